@@ -1,0 +1,37 @@
+# Weymouth-SF build: synthesis, layout stages, simulation and sign-off of both levels
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 4
+
+PDK_ROOT ?= /opt/pdk
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+# sources
+PKG_RTL := rtl/weymouth_pkg.sv
+WRAPPER_RTL := rtl/clock_gate.sv rtl/sync_cell.sv rtl/reset_sync.sv rtl/l1_ram.sv
+REGION_RTL := $(PKG_RTL) rtl/clock_gate.sv $(sort $(wildcard rtl/region_*.sv)) rtl/region.sv
+TOP_RTL := $(PKG_RTL) $(WRAPPER_RTL) $(sort $(wildcard rtl/top_*.sv)) rtl/weymouth.sv
+ALL_RTL := $(PKG_RTL) $(WRAPPER_RTL) $(sort $(wildcard rtl/region_*.sv)) rtl/region.sv $(sort $(wildcard rtl/top_*.sv)) rtl/weymouth.sv
+
+# Content stamps: a stage depends on $(BUILD)/stamps/NAME.sum, which is rewritten only when
+# the listed files' contents change, so touching a file without changing it rebuilds nothing.
+define content_stamp
+$(BUILD)/stamps/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+all: place
+
+include tools/tools.mk
+-include flow/region.mk
+-include flow/top.mk
+-include tb/bench.mk
