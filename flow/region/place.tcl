@@ -1,0 +1,83 @@
+# Region placement with scan chains, timed at the slow corner with an ideal clock
+
+source [file dirname [info script]]/settings.tcl
+
+read_liberty $slow_lib
+read_db $results_dir/2_pdn.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell
+
+# scan flip-flops
+set swapped [scan_swap_flops $scan_enable]
+puts "scan flip-flops: $swapped"
+
+# Registers at the ports stand beside their pins, so that the long wires inside are on
+# paths with a whole cycle, not on the port budgets. They hold still while the rest is
+# placed around them.
+set port_registers [place_port_registers FIRM]
+puts "port registers: [llength $port_registers]"
+
+# global placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -density $place_density
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# scan chains by location, west to east
+set band [expr {round($scan_band_height * $dbu)}]
+set chain_lengths {}
+foreach group [scan_groups [scan_flops] $scan_chain_count] in_port [port_bits scan_in] out_port [port_bits scan_out] {
+  lappend chain_lengths [scan_connect [scan_order $group $band] $in_port $out_port $scan_buffer]
+}
+puts "scan chains: $chain_lengths"
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# scan chains as they stand after repair
+set traced [lmap in_port [port_bits scan_in] out_port [port_bits scan_out] {scan_trace $in_port $out_port}]
+if {[tcl::mathop::+ {*}$traced] != [llength [scan_flops]]} {
+  error "scan chains hold $traced of [llength [scan_flops]] flip-flops"
+}
+
+# reports
+estimate_parasitics -placement
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+sta::redirect_file_begin $reports_dir/3_place.rpt
+puts [format "cells %d, cell area %.1f um2, core %.1f um2, utilization %.1f%%" \
+  [llength [$block getInsts]] $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
+puts "scan chains: $traced"
+report_design_area
+report_worst_slack -max -digits 3
+report_wns -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
+
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def

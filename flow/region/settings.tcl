@@ -1,0 +1,59 @@
+# Region layout settings, by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/pins.tcl
+source $flow_dir/../common/scan.tcl
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/make_tracks.tcl
+set site unithd
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# design and files
+set design region
+set netlist $::env(REGION_NETLIST)
+set sdc_file $::env(REGION_SDC)
+set results_dir $::env(REGION_RESULTS)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# floorplan
+# The width is 832 met4 pitches, so that the mirrored copies keep their pins on the top's
+# tracks and four regions with three 30 um channels fit under the SRAM stacks.
+set die_width 765.44
+set core_margin_x 4.6
+set core_margin_y 5.44
+set target_utilization 0.50
+set repair_allowance 0.05
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# pins
+set vertical_pin_layer met2
+set horizontal_pin_layer met3
+set sram_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set sram_offset 20.0
+set corner_gap 2.0
+set nbr_bottom 20.0
+set nbr_pair_tracks 4
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 27.14
+set strap_offset 13.57
+
+# placement
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set place_density 0.60
+set scan_enable scan_en
+set scan_chain_count 4
+set scan_band_height 10.88
+set scan_buffer sky130_fd_sc_hd__buf_2
