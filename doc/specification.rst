@@ -30,8 +30,14 @@ level          contents
 =============  =====================================================================
 
 The one sizing parameter is ``SLOTS`` in ``weymouth_pkg``, the hit slots per layer and
-crossing. It is 6. Both levels read it from the package and no instance overrides it,
-because the four regions share one netlist.
+crossing. It may be 4 to 6, and it is 5. At the first synthesis a region had 17,809 cells at
+6 and 13,745 at 5 (no clock), and after scan, taps and placement about 21,500 and 16,000
+placed cells besides taps. With a top of about 10,000 placed cells, 5 brings the block
+nearest the planned 17,000 a region and 82,000 in all. Both levels read ``SLOTS`` from the
+package and no instance overrides it, because the four regions share one netlist.
+
+At full load a layer brings six own hits a crossing, so a region accepts ``SLOTS`` of them a
+layer, and the four regions accept ``8*SLOTS`` hits a crossing (40), eight for each slot.
 
 Data formats
 ------------
@@ -90,7 +96,7 @@ that it holds. Slots are filled once a crossing is complete, so the order below 
 whole crossing.
 
 * Inner slots take the region's own inner hits in arrival order: phase 0 positions 0, 1, 2,
-  then phase 1 positions 0, 1, 2. At ``SLOTS`` = 6 they always fit.
+  then phase 1 positions 0, 1, 2. Hits beyond ``SLOTS`` are dropped.
 * Outer slots take the region's own outer hits first, in the same arrival order. The slots
   that remain take boundary hits in this order: the low-strip neighbour's phase-0 hits, its
   phase-1 hits, the high-strip neighbour's phase-0 hits, then its phase-1 hits, each in bus
@@ -206,18 +212,21 @@ wrapper, the inner one (``u_ram_inner<r>``) and the outer one (``u_ram_outer<r>`
 four own hits of each layer in arrival order are stored, two to a word: word 0 holds hits 0
 (bits [15:0]) and 1, word 1 holds hits 2 and 3, and an absent hit is zero. A crossing takes
 two words at address ``{ring, w}``, where ``ring`` is an 8-bit ring number that advances by
-one every crossing from 0 at a core reset. The ring number is not the crossing label: a
-crossing-zero command renames crossings but never moves the ring, so the ring's addressing
-stays contiguous.
+one every crossing. After a core reset, ring number 0 and crossing label 0 both go to the
+first crossing that the block processes, and the label then advances with the ring. The ring
+number is not the crossing label: a crossing-zero command renames crossings but never moves
+the ring, so the ring's addressing stays contiguous.
 
 Port 0 writes every cycle. Word ``w`` of the crossing presented in ``c0`` and ``c0+1`` is
 written in cycle ``c0+7+w``.
 
 A trigger presented in cycle ``t`` of crossing ``m`` selects crossing ``m - L``, where ``L``
 is ``L1_LATENCY``, 4 to 256. Both words of all eight SRAMs are read on port 1 in cycles
-``t+4`` (word 0) and ``t+5`` (word 1). The SRAM gives read data after the falling edge, so a
-station of flip-flops along each ``dout1`` captures it at the next rising edge. The stations
-hold two events. A 32-bit read bus drains them in order, and the L1 port sends the event.
+``t+4`` (word 0) and ``t+5`` (word 1). When the trigger before it was presented in cycle
+``t-1``, the port is still busy, and the reads move one cycle later, to ``t+5`` and ``t+6``.
+The SRAM gives read data after the falling edge, so a station of flip-flops along each
+``dout1`` captures it at the next rising edge. The stations hold two events. A 32-bit read bus
+drains them in order, and the L1 port sends the event.
 
 With ``L`` = 256 the selected crossing has the address of crossing ``m`` itself. A trigger in
 phase 1 reads it in ``c0+5`` and ``c0+6``, and crossing ``m`` is written in ``c0+7`` and

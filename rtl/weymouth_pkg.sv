@@ -2,7 +2,7 @@
 package weymouth_pkg;
 
   // hit slots per layer and crossing (accepted range 4 to 6)
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 5;
 
   // hit: strip, fine time, time over threshold
   localparam int HIT_W = 16;
