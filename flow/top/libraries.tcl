@@ -1,0 +1,12 @@
+# Technology, cells, macros and timing views of the top
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
