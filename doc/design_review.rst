@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each row
+gives the failing case, its severity, the change that followed and the test or run that
+covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S6 from a
+second one. Every case in the table held for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``stub_out`` and ``ft_out`` on side B, the two inner regions put 168 stub wires
+       into the 30 um channel between them, which has 97 met2 and met4 tracks.
+     - serious
+     - ``stub_out`` and ``ft_out`` at the north edge, side-B corner, and ``ft_in`` at the
+       side-A corner, so the inner regions' stubs rise into the 154 um centre gap.
+     - region pin placement in ``flow/region/floorplan.tcl``; floorplan check; top global
+       route (not run yet); bus-plan script (not written yet)
+   * - R2
+     - With every port registered, an outer region's stub passed two registers in the inner
+       region and arrived one cycle after the inner regions' stubs.
+     - serious
+     - one feedthrough station beside ``ft_out``, ``ft_in`` unregistered and budgeted.
+     - bench figures ``hit_to_stub_cycles`` and ``latency_spread_cycles`` on RTL; netlist
+       simulation (not run yet)
+   * - R3
+     - A boundary hit shares the outer slots, so storing the first four slots wrote a hit
+       of the neighbour into the L1 data at a strip that did not fire.
+     - serious
+     - only the region's own hits are stored, the first four of each layer.
+     - bench run ``boundary`` compares L1 events
+   * - R4
+     - Sixteen reads word by word take 16 cycles, so at latency 250 to 256 the last words
+       come from a crossing that has already been overwritten.
+     - serious
+     - both words of all eight SRAMs are read in parallel into read stations two events
+       deep, and a crossing's write trails its hits by more than the trigger-to-read delay.
+     - bench runs ``latency_max`` and ``latency_min``
+   * - R5
+     - With toggles, a core reset during an access flipped the acknowledge, and a reset of
+       the register-port domain looked like a new request.
+     - serious
+     - level request and acknowledge through two-stage synchronisers, each reset
+       synchronised into the other domain, ``reg_ack`` low during a core reset.
+     - bench runs ``core_reset`` and ``reg_reset``
+   * - R6
+     - With every SRAM stack in R0, the mirrored ``u_region2`` met its SRAM's ``din0`` pins
+       269 um away with the bit order reversed.
+     - serious
+     - stacks over ``u_region2`` and ``u_region3`` placed MY at the region's own offset.
+     - orientation and offset check of the top floorplan
+   * - R7
+     - Eight stubs of equal bend leave in two halves, so counting latency to a stub's own
+       cycle gave a spread of 1 on a correct design.
+     - serious
+     - latency counted to the first cycle of the output frame.
+     - bench run ``tied_bends``
+   * - R8
+     - A 40/20/40 budget split on the boundary-hit path asked for the hits at the sender's
+       output 0.37 ns before they arrive.
+     - serious
+     - a split by path class, about 6.3 ns in the sender, 0.3 ns in the channel and 1.0 ns
+       in the receiver.
+     - region placed timing against ``constraints/region_budgets.tcl``; flat timing (not
+       run yet)
+   * - R9
+     - A read station 150 um from its ``dout1`` pin loads the pin with 32 fF against a
+       limit of 27.5 fF.
+     - minor
+     - one read station per SRAM along its ``dout1`` pins.
+     - top electrical check (not run yet)
+   * - R10
+     - The stacks and gaps added to 3,172 um on a 3,170 um die, and W:H came to 1.615.
+     - minor
+     - the outline is computed by the floorplan script from the measured sizes.
+     - floorplan check of W:H
+   * - R11
+     - The four regions share one netlist, so none can fill in its own region number.
+     - minor
+     - regions send 18-bit stubs and the concentrator adds the region from the bus.
+     - bench run ``boundary`` checks the region field of every region
+   * - R12
+     - With ``u_region2`` mirrored, the facing side-B edges put ``nbr_b_out`` and
+       ``nbr_b_in`` at different heights, so 128 wires jogged in the channel.
+     - minor
+     - ``nbr_a_in`` at the height of ``nbr_b_out`` and ``nbr_a_out`` at that of
+       ``nbr_b_in``, with in and out bits alternating.
+     - region pin placement; top global route (not run yet)
+   * - S1
+     - No port carried the crossing phase, so a reset released on the other cycle grouped
+       phase 1 of one crossing with phase 0 of the next.
+     - serious
+     - input ``fcmd_phase0`` marks phase 0; the phase is taken from it through an even
+       number of cycles, with no free-running counter.
+     - bench run ``core_reset`` releases the reset on both cycles of a crossing
+   * - S2
+     - The match step kept one candidate per inner hit before the duplicate check, so a
+       sent pair could hide a new pair of the same inner hit in the later crossing.
+     - serious
+     - three candidate kinds (EE, EL, LA); only EE is checked for duplicates.
+     - bench run ``duplicate``
+   * - S3
+     - At latency 256 a phase-1 trigger read each word on the same edge as its overwrite.
+     - serious
+     - writes moved to ``c0+7`` and ``c0+8``, after the reads of either phase; the
+       ``l1_ram`` wrapper asserts that the ports never meet on one address and edge.
+     - bench run ``latency_max`` with triggers in both phases
+   * - S4
+     - After a core reset a trigger could select a crossing written before the reset and
+       send its hits as a valid event.
+     - serious
+     - the top counts the crossings written since core reset, and an event of an older
+       crossing is sent as zero words with the incomplete flag.
+     - bench run ``core_reset``
+   * - S5
+     - A core reset between the acknowledge and the fall of ``reg_req`` made the core
+       perform the access again and acknowledge the host's next access with old data.
+     - serious
+     - the register-port side keeps the acknowledged state, which a core reset does not
+       clear, and requests nothing more until ``reg_req`` falls.
+     - bench run ``core_reset``
+   * - S6
+     - "Own hits first" did not say whether phase-1 own hits displace boundary hits stored in
+       phase 0, or which boundary hit goes first in a mirrored region.
+     - minor
+     - own hits have priority over the whole crossing; boundary hits are ranked by
+       low-strip then high-strip neighbour, not by side.
+     - bench run ``overflow``
