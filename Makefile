@@ -35,3 +35,4 @@ include tools/tools.mk
 -include flow/region.mk
 -include flow/top.mk
 -include tb/bench.mk
+-include scripts/checks.mk

@@ -60,7 +60,9 @@ puts [format "floorplan: region %.2f x %.2f um, SRAM %.2f x %.2f um" \
 set track_x [expr {round(0.92 * $dbu)}]
 set track_y [expr {round(0.68 * $dbu)}]
 set edge_x [expr {round(30 * $dbu)}]
-set edge_y [expr {round(20 * $dbu)}]
+# The south margin holds a region's 10 um halo and 20 um of rows for the hit-link port
+# buffers, since rows under 14 um beside a macro get no taps.
+set edge_y [expr {round(30 * $dbu)}]
 set region_gap [expr {round(30 * $dbu)}]
 
 set region_y [snap_up $edge_y $track_y]
@@ -138,16 +140,9 @@ foreach r {0 1 2 3} {
       -orientation $sram_orient($region_orient($r))
   }
 }
-# The regions keep only 4 um free below them. With the full halo the rows left in the south
-# margin are too few to keep, and the hit-link buffers stand there.
-set south_halo [expr {round(4 * $dbu)}]
 foreach inst $macros {
   $inst setPlacementStatus FIRM
-  if {[[$inst getMaster] getName] eq [$region_master getName]} {
-    $inst setHalo $halo $south_halo $halo $halo
-  } else {
-    $inst setHalo $halo $halo $halo $halo
-  }
+  $inst setHalo $halo $halo $halo $halo
 }
 
 # Soft blockages keep cells out of the gaps between SRAM stacks, from the lower SRAMs' foot
