@@ -73,9 +73,11 @@ module top_reg_port
     end
   end
 
+  // After a core reset the acknowledge comes back only while the host still holds reg_req.
+  // The registered req_q lags the pin by a cycle, so the pin itself gates the output.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) reg_ack <= 1'b0;
-    else reg_ack <= acked_next;
+    else reg_ack <= acked_next & reg_req;
   end
 
   // read data, taken as the acknowledge arrives
