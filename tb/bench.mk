@@ -1,0 +1,77 @@
+# Bench of the top: Verilator and simulator runs, the model's own test, the bench's self-test
+.PHONY: bench bench-sim bench-model bench-selftest
+
+BENCH_JOBS ?= 2
+BENCH_PERIOD ?= 13.333
+# the first error stops a Verilator run unless this allows more
+BENCH_VERILATOR_ARGS ?= +verilator+error+limit+50
+
+TB_DIR := $(BUILD)/tb
+BENCH_SOURCES := tb/weymouth_model.sv tb/weymouth_tb.sv
+KIT_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-TIMESCALEMOD --top-module weymouth_tb
+
+# one run for each plusargs entry of design.json, named as the sign-off names it
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace("+", "").replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+run_plusargs = $$(echo $(1) | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD)
+
+# A run passes when its last line is BENCH PASS and nothing printed an error. Verilator's own
+# closing lines (starting with "- ") are left out. Failing runs are listed, and the target
+# fails after all runs have been made.
+define check_runs
+	@fail=0; for log in $(1); do \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E '%Error|Error:|BENCH FAIL' $$log; then \
+	    echo "PASS $$log"; else echo "FAIL $$log"; fail=1; fi; done; exit $$fail
+endef
+
+# Verilator, as the sign-off runs it
+$(TB_DIR)/verilator/Vweymouth_tb: $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir $(@D) $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+bench: $(TB_DIR)/verilator/Vweymouth_tb
+	@for run in $(BENCH_RUNS); do \
+	  $< $(call run_plusargs,$$run) $(BENCH_VERILATOR_ARGS) > $(TB_DIR)/verilator/$$run.log 2>&1 || true; done
+	$(call check_runs,$(foreach run,$(BENCH_RUNS),$(TB_DIR)/verilator/$(run).log))
+
+# the simulator, four-state
+$(TB_DIR)/sim/files.f: $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES) > $@
+
+bench-sim: $(TB_DIR)/sim/files.f
+	@for run in $(BENCH_RUNS); do \
+	  $(call SIM_RUN,$<,weymouth_tb) $(call run_plusargs,$$run) \
+	    > $(TB_DIR)/sim/$$run.log 2>&1 || true; done
+	$(call check_runs,$(foreach run,$(BENCH_RUNS),$(TB_DIR)/sim/$(run).log))
+
+# the model alone, against cases worked by hand
+$(TB_DIR)/model/Vmodel_tb: rtl/weymouth_pkg.sv tb/weymouth_model.sv tb/model_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module model_tb \
+		-Mdir $(@D) $^ > $(@D)/build.log 2>&1 || { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+bench-model: $(TB_DIR)/model/Vmodel_tb
+	$< > $(TB_DIR)/model/run.log 2>&1 || true
+	$(call check_runs,$(TB_DIR)/model/run.log)
+
+# The bench against a behavioural top made from the model: clean, it must pass every run,
+# and with each planted fault some run must fail.
+SELFTEST_FAULTS := 0 1 2 3 4 5 6
+SELFTEST_SOURCES := rtl/weymouth_pkg.sv rtl/reset_sync.sv tb/weymouth_model.sv tb/selftest/weymouth_behav.sv tb/weymouth_tb.sv
+
+$(TB_DIR)/selftest/fault%/Vweymouth_tb: $(SELFTEST_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -DBEHAV_FAULT=$* -Mdir $(@D) $(SELFTEST_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+bench-selftest: $(foreach f,$(SELFTEST_FAULTS),$(TB_DIR)/selftest/fault$(f)/Vweymouth_tb)
+	@for f in $(SELFTEST_FAULTS); do for run in $(BENCH_RUNS); do \
+	  $(TB_DIR)/selftest/fault$$f/Vweymouth_tb $(call run_plusargs,$$run) > $(TB_DIR)/selftest/fault$$f/$$run.log 2>&1 || true; \
+	done; done
+	$(call check_runs,$(foreach run,$(BENCH_RUNS),$(TB_DIR)/selftest/fault0/$(run).log))
+	@for f in $(filter-out 0,$(SELFTEST_FAULTS)); do \
+	  caught=$$(grep -L 'BENCH PASS' $(TB_DIR)/selftest/fault$$f/test=*.log | wc -l); \
+	  echo "fault $$f: $$caught runs fail"; [ $$caught -gt 0 ] || exit 1; done
