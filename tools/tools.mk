@@ -5,6 +5,8 @@ SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS)
 SIM := poppy sim
+# a simulator run: $(call SIM_RUN,FILE_LIST,TOP) followed by plusargs
+SIM_RUN = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps
 EQ := eqcheck
 VERILATOR := verilator
 
@@ -110,3 +112,39 @@ $(SYNTH_DIR)/weymouth/equiv/verdict.txt: $(SYNTH_DIR)/weymouth/synth.v $(SRAM_LI
 .PHONY: equiv-synth-region equiv-synth-top
 equiv-synth-region: $(SYNTH_DIR)/region/equiv/verdict.txt
 equiv-synth-top: $(SYNTH_DIR)/weymouth/equiv/verdict.txt
+
+# equivalence of the placed region with its RTL, register by register
+# The placed netlist has scan flip-flops and chains. The job holds scan_en at 0 and takes
+# scan_out off both sides, since the RTL ties it to 0 and the chains drive it. The chains
+# also give register outputs readers that the RTL lacks (the next SCD), which the control
+# rule takes for a hazard, so the rule is off here. The synthesis job keeps it on.
+PLACE_EQUIV_NETLIST ?= $(BUILD)/region/3_place.v
+PLACE_EQUIV_DIR ?= $(BUILD)/ci/equiv_region
+REGION_SCAN_OUT := scan_out
+
+$(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_NETLIST) $(SYNTH_DIR)/region/synth.v
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	sed -e '/^module region (/,/);$$/{/^ *$(REGION_SCAN_OUT),$$/d}' \
+	  -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}$(REGION_SCAN_OUT);$$/ wire \1$(REGION_SCAN_OUT);/' $< > $(@D)/in/net.v
+	@if grep -qE '^ *(output .*)?$(REGION_SCAN_OUT)[,;)]' $(@D)/in/net.v \
+	  || ! grep -qE '^ wire (\[[0-9:]+\] )?$(REGION_SCAN_OUT);$$' $(@D)/in/net.v; then \
+	  echo "$(@D)/in/net.v: $(REGION_SCAN_OUT) could not be taken off the ports"; exit 1; fi
+	cp -r $(SYNTH_DIR)/region/stages $(@D)/in/stages
+	$(SYNTH) ref --top region --lib $(SLOW_LIB) --remove-port $(REGION_SCAN_OUT) \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found $(REGION_RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -n 20 $(@D)/ref.log; exit 1; }
+	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'region'"; echo "verilog_design2_top: 'region'"; \
+	  echo "liberty_files: ['$$(readlink -f $(SLOW_LIB))']"; \
+	  echo "registers: paired"; echo "coarse_cells: true"; echo "hints: ['in/stages']"; \
+	  echo "clock: ['clk_core']"; echo "constants: {scan_en: 0}"; echo "control_rule: off"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.found; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "threads: $(THREADS)"; echo "budget_wall_s: 1800"; } > $(@D)/job.yaml
+	cd $$(readlink -f $(@D)) && $(EQ) --config job.yaml > eq.log 2>&1 || { tail -n 5 eq.log; exit 1; }
+	@grep -m1 'Verdict:' $(@D)/eq.log > $@
+	@sed 's/^.*Verdict: /Verdict: /' $@ | cut -c1-200
+
+.PHONY: equiv-place-region
+equiv-place-region: $(PLACE_EQUIV_DIR)/verdict.txt
