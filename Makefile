@@ -36,3 +36,4 @@ include tools/tools.mk
 -include flow/top.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+include ci.mk

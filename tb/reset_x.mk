@@ -10,7 +10,7 @@ check-reset-x: $(RESET_X_RTL) $(RESET_X_MODELS) tb/reset_x_tb.sv
 	@test -n "$(RESET_X_RTL)" || { echo "check-reset-x: no RTL files"; exit 1; }
 	@mkdir -p $(RESET_X_DIR)
 	@printf '%s\n' $^ > $(RESET_X_DIR)/files.f
-	@$(SIM) -f $(RESET_X_DIR)/files.f --top reset_x_tb --timescale 1ns/1ps > $(RESET_X_DIR)/run.log 2>&1; \
+	@$(call SIM_RUN,$(RESET_X_DIR)/files.f,reset_x_tb) > $(RESET_X_DIR)/run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(RESET_X_DIR)/run.log)" = "RESET-X PASS" ]; then \
 	    grep '^reset-x:' $(RESET_X_DIR)/run.log; echo "RESET-X PASS"; \

@@ -4,7 +4,7 @@ source [file dirname [info script]]/settings.tcl
 
 read_liberty $slow_lib
 read_db $results_dir/2_pdn.odb
-read_sdc $sdc_file
+read_constraints $sdc_file
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -81,3 +81,4 @@ sta::redirect_file_end
 
 write_db $results_dir/3_place.odb
 write_def $results_dir/3_place.def
+write_verilog $results_dir/3_place.v

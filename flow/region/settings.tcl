@@ -57,3 +57,20 @@ set scan_enable scan_en
 set scan_chain_count 4
 set scan_band_height 10.88
 set scan_buffer sky130_fd_sc_hd__buf_2
+
+# constraints
+# The timer only warns when an SDC pattern matches nothing, and the constraint is then lost
+# without a trace. Every warning while the file is read stops the stage instead.
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $text]
+  if {$warnings ne {}} {
+    error "$file: warnings while reading the constraints ([llength $warnings]), first: [lindex $warnings 0]"
+  }
+}
