@@ -3,9 +3,11 @@
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 comma := ,
+empty :=
+space := $(empty) $(empty)
 
-# Set to mutants once the bench passes.
-CI_MUTANTS ?=
+# Coverage and mutants of the top's bench, which also covers the regions where they stand.
+CI_MUTANTS ?= coverage mutants
 
 # A run with --only or --early can at best be PARTIAL, and OPEN means that all that failed is
 # pending. The exit code tells FAIL and ERROR, and a run that printed no verdict fails too.
@@ -51,7 +53,7 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	@printf '%-26s %8s   %s\n' step seconds result > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start
-	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(addprefix $(comma),$(CI_MUTANTS))))
+	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
 	$(call ci_step,so_region,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench))
 	$(call ci_step,synth_region,$(MAKE) --no-print-directory synth-region)
 	$(call ci_step,synth_top,$(MAKE) --no-print-directory synth-top)

@@ -42,14 +42,14 @@ second one. Every case in the table held for the plan as it then stood.
      - serious
      - both words of all eight SRAMs are read in parallel into read stations two events
        deep, and a crossing's write trails its hits by more than the trigger-to-read delay.
-     - bench runs ``latency_max`` and ``latency_min``
+     - bench run ``latency`` (latencies 4, 255 and 256)
    * - R5
      - With toggles, a core reset during an access flipped the acknowledge, and a reset of
        the register-port domain looked like a new request.
      - serious
      - level request and acknowledge through two-stage synchronisers, each reset
        synchronised into the other domain, ``reg_ack`` low during a core reset.
-     - bench runs ``core_reset`` and ``reg_reset``
+     - bench run ``resets``
    * - R6
      - With every SRAM stack in R0, the mirrored ``u_region2`` met its SRAM's ``din0`` pins
        269 um away with the bit order reversed.
@@ -61,7 +61,7 @@ second one. Every case in the table held for the plan as it then stood.
        cycle gave a spread of 1 on a correct design.
      - serious
      - latency counted to the first cycle of the output frame.
-     - bench run ``tied_bends``
+     - bench run ``ties``
    * - R8
      - A 40/20/40 budget split on the boundary-hit path asked for the hits at the sender's
        output 0.37 ns before they arrive.
@@ -99,7 +99,7 @@ second one. Every case in the table held for the plan as it then stood.
      - serious
      - input ``fcmd_phase0`` marks phase 0; the phase is taken from it through an even
        number of cycles, with no free-running counter.
-     - bench run ``core_reset`` releases the reset on both cycles of a crossing
+     - bench run ``resets`` releases the core reset in either phase
    * - S2
      - The match step kept one candidate per inner hit before the duplicate check, so a
        sent pair could hide a new pair of the same inner hit in the later crossing.
@@ -111,21 +111,23 @@ second one. Every case in the table held for the plan as it then stood.
      - serious
      - writes moved to ``c0+7`` and ``c0+8``, after the reads of either phase; the
        ``l1_ram`` wrapper asserts that the ports never meet on one address and edge.
-     - bench run ``latency_max`` with triggers in both phases
+     - bench run ``latency`` with back-to-back triggers in both phases at 256
    * - S4
      - After a core reset a trigger could select a crossing written before the reset and
        send its hits as a valid event.
      - serious
      - the top counts the crossings written since core reset, and an event of an older
        crossing is sent as zero words with the incomplete flag.
-     - bench run ``core_reset``
+     - bench run ``resets``
    * - S5
      - A core reset between the acknowledge and the fall of ``reg_req`` made the core
        perform the access again and acknowledge the host's next access with old data.
      - serious
      - the register-port side keeps the acknowledged state, which a core reset does not
-       clear, and requests nothing more until ``reg_req`` falls.
-     - bench run ``core_reset``
+       clear, and requests nothing more until ``reg_req`` falls. The same run found that
+       ``reg_ack`` could rise once after ``reg_req`` fell; it is now gated by the pin.
+     - bench run ``resets`` (core reset while the host holds ``reg_req`` after the
+       acknowledge)
    * - S6
      - "Own hits first" did not say whether phase-1 own hits displace boundary hits stored in
        phase 0, or which boundary hit goes first in a mirrored region.
