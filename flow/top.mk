@@ -1,22 +1,37 @@
-# Top layout stages: floorplan with pins, taps and power grid, then placement
+# Top layout stages: floorplan with pins, taps and power grid, placement with scan, clock tree,
+# global and detailed routing, GDS
 
 TOP_DIR := $(BUILD)/weymouth
 TOP_NETLIST ?= $(SYNTH_DIR)/weymouth/synth.v
 TOP_SDC ?= constraints/weymouth_func.sdc
+TOP_SHIFT_SDC ?= constraints/weymouth_shift.sdc
 TOP_REGION_LEF ?= $(REGION_LEF)
 TOP_REGION_LIBS ?= $(wildcard $(REGION_DIR)/region_slow.lib)
-TOP_PLACE_DENSITY ?= 0.60
+TOP_REGION_VIEWS ?= $(wildcard $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib))
+TOP_REGION_GDS ?= $(REGION_DIR)/final.gds
+TOP_PLACE_DENSITY ?= 0.30
+TOP_ROUTE_THREADS ?= $(THREADS)
+TOP_CORNERS := slow typical fast
 
-TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=weymouth \
+TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=weymouth DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(SRAM_LEF) $(TOP_REGION_LEF)" \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB) $(TOP_REGION_LIBS)" \
-	NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
+	SC_LIB_DIR=$(SC_LIB_DIR) SRAM_LIB=$(SRAM_LIB) REGION_VIEWS="$(TOP_REGION_VIEWS)" \
+	RCX_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane \
+	NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
 	MAKE_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
 
+TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tcl flow/common/scan_domains.tcl
+TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
-$(eval $(call content_stamp,top_place,flow/top/libraries.tcl flow/top/place.tcl $(TOP_SDC)))
+$(eval $(call content_stamp,top_place,flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)))
+$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/shift_hold.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC)))
+$(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,top_clock_report,flow/top/clock_report.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,top_gds,flow/top/gds.py))
 $(eval $(call content_stamp,top_image,flow/top/image.tcl))
 
 # $(call top_run,TOOL,SCRIPT,LOG)
@@ -36,11 +51,47 @@ $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/floorplan.odb $(SRAM_LIB
 	@rm -f $(TOP_DIR)/place.odb $(TOP_DIR)/place.def
 	$(call top_run,$(PNR),place,place)
 
-$(TOP_DIR)/place.png: $(TOP_DIR)/place.def $(BUILD)/stamps/top_image.sum
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/place.odb $(SRAM_LIB) $(TOP_REGION_VIEWS) \
+		$(BUILD)/stamps/top_cts.sum
+	@rm -f $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def
+	$(call top_run,$(PNR),cts,cts)
+	$(call top_run,$(PNR),shift_hold,shift_hold)
+
+# A route with overflow or violations fails its stage, and its database is kept under
+# another name to be looked at.
+$(TOP_DIR)/groute.odb $(TOP_DIR)/groute.def &: $(TOP_DIR)/cts.odb $(BUILD)/stamps/top_groute.sum
+	@rm -f $(TOP_DIR)/groute.odb $(TOP_DIR)/groute.def
+	$(call top_run,$(PNR),groute,groute)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/groute.odb \
+		$(BUILD)/stamps/top_droute.sum
+	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
+	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),droute,droute)
+
+# Clock arrivals at each corner on the extracted wires that the route stage left.
+$(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_clock_report.sum
 	@rm -f $@
-	$(call top_run,IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD),image,image)
+	$(call top_run,CORNER=$* STAGE_NAME=final STAGE_DB=$< STAGE_SPEF=$(TOP_DIR)/final_$*.spef $(PNR),clock_report,clock_final_$*)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_REGION_GDS) $(TOP_REGION_LEF) $(SRAM_LEF) \
+		$(BUILD)/stamps/top_gds.sum
+	@rm -f $@
+	$(PYTHON) flow/top/gds.py --def $< --top weymouth --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TOP_REGION_LEF)) \
+	  --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  --gds $(SRAM_DIR)/gds/$(SRAM).gds --region-gds $(TOP_REGION_GDS) \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
+
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.def $(BUILD)/stamps/top_image.sum
+	@rm -f $@
+	$(call top_run,IMAGE_DEF=$< IMAGE_FILE=$@ $(OPENROAD),image,image_$*)
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
-.PHONY: floorplan-top place-top
+.PHONY: floorplan-top place-top cts-top route-top gds-top clock-top top
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/final.odb
+gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
+clock-top: $(addprefix $(TOP_DIR)/reports/clock_final_,$(addsuffix .rpt,$(TOP_CORNERS)))
+top: gds-top clock-top

@@ -45,7 +45,6 @@ foreach inst [$block getInsts] {
 verdict [expr {[array size region_inst] == 4 && [array size sram_inst] == 8 && [llength $macros] == 12}] \
   "four regions and eight SRAMs, [llength $macros] macros in all"
 
-# Regions keep 4 um below them for the rows of the hit-link buffers.
 set halo_um 10
 foreach inst $macros {
   set box [$inst getBBox]
@@ -54,13 +53,12 @@ foreach inst $macros {
     && [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
     && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
     "[$inst getName] $status inside the core at [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]"
-  set south_um [expr {[string match u_region* [$inst getName]] ? 4 : $halo_um}]
   set halo [$inst getHalo]
   verdict [expr {$halo ne "NULL" && [near [$halo xMin] [expr {$halo_um * $dbu}] 1] \
-    && [near [$halo yMin] [expr {$south_um * $dbu}] 1] \
+    && [near [$halo yMin] [expr {$halo_um * $dbu}] 1] \
     && [near [$halo xMax] [expr {$halo_um * $dbu}] 1] \
     && [near [$halo yMax] [expr {$halo_um * $dbu}] 1]}] \
-    "[$inst getName] has a halo of $halo_um um, $south_um um on its south side"
+    "[$inst getName] has a halo of $halo_um um"
 }
 set clashes {}
 foreach a $macros {
@@ -79,14 +77,15 @@ foreach a $macros {
 }
 verdict [expr {[llength $clashes] == 0}] "no macro within another's halo [join $clashes {, }]"
 
-# regions: one row on the south edge, R0 R0 MY MY, about 30 um apart
+# regions: one row 30 um above the south edge, R0 R0 MY MY, about 30 um apart. The south
+# margin holds a halo and 20 um of rows for the hit-link buffers.
 array set region_orient {0 R0 1 R0 2 MY 3 MY}
 foreach r {0 1 2 3} {
   set box [$region_inst($r) getBBox]
   verdict [expr {[$region_inst($r) getOrient] eq $region_orient($r)}] \
     "u_region$r is $region_orient($r)"
-  verdict [near [$box yMin] [expr {20 * $dbu}] [expr {0.7 * $dbu}]] \
-    "u_region$r at y [microns [$box yMin]], planned 20"
+  verdict [near [$box yMin] [expr {30 * $dbu}] [expr {0.7 * $dbu}]] \
+    "u_region$r at y [microns [$box yMin]], planned 30"
   if {$r > 0} {
     set west [$region_inst([expr {$r - 1}]) getBBox]
     set gap [expr {[$box xMin] - [$west xMax]}]

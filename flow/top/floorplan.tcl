@@ -13,6 +13,10 @@ proc snap_up {value grid} {
   expr {int(ceil(double($value) / $grid - 1e-9)) * $grid}
 }
 
+proc snap_down {value grid} {
+  expr {int(floor(double($value) / $grid + 1e-9)) * $grid}
+}
+
 proc snap_near {value grid offset} {
   expr {int(round(double($value - $offset) / $grid)) * $grid + $offset}
 }
@@ -60,12 +64,12 @@ puts [format "floorplan: region %.2f x %.2f um, SRAM %.2f x %.2f um" \
 set track_x [expr {round(0.92 * $dbu)}]
 set track_y [expr {round(0.68 * $dbu)}]
 set edge_x [expr {round(30 * $dbu)}]
-# The south margin holds a region's 10 um halo and 20 um of rows for the hit-link port
-# buffers, since rows under 14 um beside a macro get no taps.
+# The south margin, at most 30 um, holds a region's 10 um halo and about 20 um of rows for
+# the hit-link port buffers, since rows under 14 um beside a macro get no taps.
 set edge_y [expr {round(30 * $dbu)}]
 set region_gap [expr {round(30 * $dbu)}]
 
-set region_y [snap_up $edge_y $track_y]
+set region_y [snap_down $edge_y $track_y]
 set region_x(0) [snap_up $edge_x $track_x]
 set region_x(1) [snap_up [expr {$region_x(0) + $region_w + $region_gap}] $track_x]
 set side_a [snap_up [expr {$region_x(1) + 2 * $region_w + $region_gap}] $track_x]

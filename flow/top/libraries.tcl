@@ -7,6 +7,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# The stages after placement read their views corner by corner, from corners.tcl.
+if {![info exists top_corners]} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }

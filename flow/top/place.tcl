@@ -1,9 +1,11 @@
-# Top placement: stations and top logic guided to their places, global and detailed placement,
-# placed timing at the slow corner
+# Top placement: scan flip-flops, stations and top logic guided to their places, global
+# placement, scan chains, detailed placement, placed timing at the slow corner
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] settings.tcl]
 read_db $::env(RESULTS_DIR)/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+set_dont_use $dont_use
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,6 +13,10 @@ set core [$block getCoreArea]
 set row_h [expr {round(2.72 * $dbu)}]
 set row_base [$core yMin]
 set halo [expr {round(10 * $dbu)}]
+
+# scan flip-flops
+set swapped [scan_swap_flops $scan_enable]
+puts "place: $swapped scan flip-flops"
 
 # Guides keep to whole rows, since the rows stop a halo short of every macro.
 proc row_above {y} {
@@ -64,6 +70,37 @@ proc unit_cells {modules instance_pattern} {
     dict set units $path [list $path $insts]
   }
   return $units
+}
+
+# Gates of a unit, found through its nets, since a flat netlist names only its registers: every
+# gate within the given levels of logic from the unit's registers. Registers, clock gates and
+# nets of over 32 pins (resets, enables) stop the search.
+proc unit_gates {registers levels} {
+  set found [dict create]
+  set front $registers
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          set master [$cell getMaster]
+          if {[dict exists $found $cell] || [$master isBlock] || [$master getType] ne "CORE"
+              || [$master findMTerm CLK] ne "NULL"} {
+            continue
+          }
+          dict set found $cell 1
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
 }
 
 proc cell_area {insts} {
@@ -136,11 +173,13 @@ set centre_x2 [$sram_box(inner,2) xMin]
 set centre_x [expr {($centre_x1 + $centre_x2) / 2}]
 
 # Station guides are sized for 40% use, so that repair can still grow the cells in them.
-# Control stations sit in corridor 1 under their region's ctrl_in pins, stub stations in
-# corridor 1 under the centre gap, on their region's side of it, and read stations in the
-# rows along their SRAM's dout1 pins.
+# Control stations sit in corridor 1 under their region's ctrl_in pins, and read stations in
+# the rows along their SRAM's dout1 pins. Stub stations stand in the foot of the centre gap,
+# just above corridor 1, each on its region's side and over its stub_out pins. In corridor 1
+# their wires fanned out sideways through rows full of cells and overflowed there.
 set guide_util 0.4
 set guides {}
+set stub_top 0
 foreach kind {ctrl stub read} {
   set guided($kind) 0
 }
@@ -162,16 +201,16 @@ dict for {name unit} [unit_cells {top_ctrl_station top_stub_station top_read_sta
     stub {
       set pins [macro_pins $insts {stub_out*}]
       lassign [pins_box $pins] x1 y1 x2 y2
-      set y_low $corridor_y1
-      set y_high $corridor_y2
-      set width [expr {max($area / ($y_high - $y_low), $centre_x - $centre_x1)}]
       if {$x1 + $x2 < 2 * $centre_x} {
-        set x_low [expr {round($centre_x - $width)}]
+        set x_low [expr {$centre_x1 + $halo}]
         set x_high $centre_x
       } else {
         set x_low $centre_x
-        set x_high [expr {round($centre_x + $width)}]
+        set x_high [expr {$centre_x2 - $halo}]
       }
+      set y_low [row_above [$sram_box(inner,1) yMin]]
+      set y_high [row_above [expr {$y_low + $area / ($x_high - $x_low)}]]
+      set stub_top [expr {max($stub_top, $y_high)}]
     }
     read {
       set pins [macro_pins $insts {dout1*}]
@@ -196,8 +235,18 @@ if {$guided(ctrl) != 4 || $guided(stub) != 2 || $guided(read) != 8} {
   error "place: expected 4 control, 2 stub and 8 read stations"
 }
 
+# The centre gap's blockage now starts above the stub stations.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box xMin] <= $centre_x && [$box xMax] >= $centre_x && [$box yMin] < $stub_top} {
+    set trimmed [odb::dbBlockage_create $block [$box xMin] $stub_top [$box xMax] [$box yMax]]
+    $trimmed setSoft
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The concentrator, L1 readout, register file and crossing logic share one guide at north
-# centre, under the north pins and as wide as their stretch of the edge.
+# centre, under the north pins, with the gates that their registers reach.
 set logic_units [unit_cells {top_concentrator top_l1_readout top_reg_file top_ctrl} \
   {u_concentrator|u_l1_readout|u_reg_file|u_ctrl}]
 set logic_insts {}
@@ -207,9 +256,12 @@ dict for {name unit} $logic_units {
 if {[llength $logic_insts] == 0} {
   error "place: the netlist shows none of the top logic"
 }
-set logic_width [expr {round(500 * $dbu)}]
-set logic_rows [expr {max(int(ceil([cell_area $logic_insts] / $guide_util / $logic_width / $row_h)), 20)}]
-set y_high [row_below [$core yMax]]
+set logic_gates [unit_gates $logic_insts $logic_levels]
+puts "place: top logic of [llength $logic_insts] registers and [llength $logic_gates] gates"
+lappend logic_insts {*}$logic_gates
+set logic_width [expr {round($logic_width_um * $dbu)}]
+set logic_rows [expr {max(int(ceil([cell_area $logic_insts] / $logic_util / $logic_width / $row_h)), 20)}]
+set y_high [row_below [expr {[$core yMax] - $halo}]]
 set y_low [expr {$y_high - $logic_rows * $row_h}]
 set x_low [expr {$centre_x - $logic_width / 2}]
 set x_high [expr {$centre_x + $logic_width / 2}]
@@ -219,6 +271,41 @@ lappend guides [list top_logic logic $logic_insts $objects $x_low $y_low $x_high
 
 # placement
 global_placement -density $::env(PLACE_DENSITY)
+
+# Scan chains by location. The clk_reg flip-flops form a chain of their own, and the clk_core
+# ones are split by x into the others, west to east. Every chain starts and ends near the
+# north pins.
+set clock_flops [dict create]
+set all_flops [scan_flops]
+foreach clock [list $scan_core_clock $scan_reg_clock] {
+  dict set clock_flops $clock [scan_clock_flops $clock]
+}
+set domain_flops [concat {*}[dict values $clock_flops]]
+if {[llength [lsort -unique $domain_flops]] != [llength $domain_flops]
+    || [llength $domain_flops] != [llength $all_flops]} {
+  error "place: of [llength $all_flops] scan flip-flops, [llength $domain_flops] lie in $scan_core_clock and $scan_reg_clock"
+}
+set sync_pairs [scan_sync_pairs $scan_sync_first]
+puts "place: [dict size $sync_pairs] synchronisers, each kept in order in its chain"
+if {[dict size $sync_pairs] != $scan_sync_count} {
+  error "place: expected $scan_sync_count synchronisers"
+}
+set band [expr {round($scan_band_height * $dbu)}]
+set chain_plan {}
+foreach group [scan_groups [dict get $clock_flops $scan_core_clock] [expr {[llength $scan_chains] - 1}]] \
+    bit [lrange $scan_chains 0 end-1] {
+  lappend chain_plan [list $bit $scan_core_clock $group]
+}
+lappend chain_plan [list [lindex $scan_chains end] $scan_reg_clock [dict get $clock_flops $scan_reg_clock]]
+set chain_report {}
+foreach entry $chain_plan {
+  lassign $entry bit clock group
+  set chain [scan_keep_pairs [scan_order $group $band] $sync_pairs]
+  scan_connect $chain scan_in\[$bit\] scan_out\[$bit\] $scan_buffer
+  lappend chain_report [list $bit $clock [llength $chain] [scan_span $chain] \
+    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+puts "place: scan chains [join [lmap entry $chain_report {lindex $entry 2}] {, }]"
 
 # The guides steer global placement only. Legal placement would keep every other cell out of
 # them, port and repair buffers too, so they go before repair.
@@ -268,6 +355,38 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
+
+# Chains as they stand after repair, and the regions' chains through the top
+set report [open $::env(REPORTS_DIR)/place_scan.rpt w]
+puts $report [format "%-12s %-9s %6s %9s  %s" chain clock flops "span (um)" "first and last flip-flop"]
+set traced 0
+foreach entry $chain_report {
+  lassign $entry bit clock length span first last
+  set length_now [scan_trace scan_in\[$bit\] scan_out\[$bit\]]
+  if {$length_now != $length} {
+    error "place: chain $bit holds $length_now flip-flops after repair, $length before"
+  }
+  incr traced $length_now
+  puts $report [format "%-12s %-9s %6d %9.0f  %s, %s" scan_in\[$bit\] $clock $length $span $first $last]
+}
+if {$traced != [llength [scan_flops]]} {
+  error "place: the chains hold $traced of [llength [scan_flops]] flip-flops"
+}
+foreach r {0 1 2 3} {
+  foreach bit {0 1 2 3} {
+    set top_bit [expr {4 * $r + $bit}]
+    scan_feedthrough scan_in\[$top_bit\] u_region$r scan_in\[$bit\]
+    scan_feedthrough scan_out\[$top_bit\] u_region$r scan_out\[$bit\]
+  }
+}
+puts $report "scan_in\[15:0\] and scan_out\[15:0\] reach the regions' chains through buffers alone"
+set enable_loads [llength [[[$block findBTerm $scan_enable] getNet] getITerms]]
+puts $report "$scan_enable drives $enable_loads pins at the port"
+close $report
+if {$enable_loads > 2} {
+  error "place: $scan_enable drives $enable_loads pins without a buffer tree"
+}
 
 set report [open $::env(REPORTS_DIR)/place_guides.rpt w]
 puts $report [format "%-24s %-5s %6s %7s  %-35s  %s" unit kind cells inside "guide (um)" "next to"]

@@ -1,0 +1,207 @@
+# Clock arrivals of a top stage at one corner: the registers, the regions' lead and the SRAMs
+source [file join [file dirname [info script]] settings.tcl]
+set top_corners [list $::env(CORNER)]
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set corner $::env(CORNER)
+read_corners [list $corner]
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+  set wires "wires extracted ([file tail $::env(STAGE_SPEF)])"
+} else {
+  estimate_parasitics -placement
+  set wires "wires estimated from placement"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock pins that a port reaches through the tree's buffers, inverters and delay cells and
+# through clock gates, as {registers blocks}.
+proc clock_sinks {port} {
+  set registers {}
+  set blocks {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set visited [dict create]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        lappend blocks $iterm
+      } elseif {[$master findMTerm Q] ne "NULL" && $pin eq "CLK"} {
+        lappend registers $iterm
+      } elseif {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]]
+          || ([regexp {__s?dlclkp_[0-9]+$} [$master getName]] && $pin eq "CLK")} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  list $registers $blocks
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Insertion delay of a block's clock pin from its view (max_clock_tree_path, rising), at the
+# slew given, by linear interpolation in the view's table.
+proc view_insertion {lib_file pin_name slew} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ns"} $text]} {
+    error "$lib_file: time unit is not 1ns"
+  }
+  set templates [dict create]
+  foreach {all name body} [regexp -all -inline {lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^\}]*)\}} $text] {
+    if {[regexp {index_1\s*\(\s*"([^"]*)"} $body -> index]} {
+      dict set templates $name [split [string map {" " ""} $index] ,]
+    }
+  }
+  set at -1
+  foreach form [list "pin(\"$pin_name\")" "pin($pin_name)"] {
+    if {$at < 0} {
+      set at [string first $form $text]
+    }
+  }
+  if {$at < 0} {
+    error "$lib_file: no pin $pin_name"
+  }
+  set rest [string range $text $at end]
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;(.*)} $rest -> rest]
+      || ![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"} $rest -> template values]} {
+    error "$lib_file: $pin_name has no max_clock_tree_path"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $values] == 1 || ![dict exists $templates $template]} {
+    return [lindex $values 0]
+  }
+  set index [dict get $templates $template]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    if {$slew <= $x1} {
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $values end]
+}
+
+set failures 0
+set report [open $::env(REPORTS_DIR)/clock_$::env(STAGE_NAME)_$corner.rpt w]
+proc verdict {ok text} {
+  upvar failures failures report report
+  if {!$ok} {
+    incr failures
+  }
+  puts $report "[expr {$ok ? {PASS} : {FAIL}}] $text"
+}
+puts $report "clock arrivals of $::env(STAGE_NAME) at $corner, $wires, latest rising edge"
+
+# registers
+lassign [clock_sinks clk_core] core_registers core_blocks
+lassign [clock_sinks clk_reg] reg_registers reg_blocks
+set core_arrivals [lmap iterm $core_registers {arrival $iterm}]
+set core_mean [mean $core_arrivals]
+set sorted [lsort -real $core_arrivals]
+puts $report [format "clk_core: %d registers, arrival %.3f to %.3f ns, mean %.3f ns" \
+  [llength $core_registers] [lindex $sorted 0] [lindex $sorted end] $core_mean]
+set reg_arrivals [lmap iterm $reg_registers {arrival $iterm}]
+set sorted [lsort -real $reg_arrivals]
+puts $report [format "clk_reg: %d registers, arrival %.3f to %.3f ns, mean %.3f ns" \
+  [llength $reg_registers] [lindex $sorted 0] [lindex $sorted end] [mean $reg_arrivals]]
+verdict [expr {[llength $reg_blocks] == 0}] "clk_reg reaches no block"
+
+# In scan shift both clocks come in phase, so their registers are clocked together.
+set error [expr {[mean $reg_arrivals] - $core_mean}]
+verdict [expr {abs($error) <= $balance_tolerance}] \
+  [format "clk_reg registers differ from clk_core's by %+.3f ns on the mean" $error]
+
+# The regions' pins lead the top's registers by their own insertion delay, so that their
+# registers are clocked with the top's.
+puts $report ""
+puts $report [format "%-22s %8s %8s %9s %9s %8s" pin arrival slew insertion "at flops" "vs mean"]
+set region_pins [lmap iterm $core_blocks {expr {[[[$iterm getInst] getMaster] getName] eq "region" ? $iterm : [continue]}}]
+verdict [expr {[llength $region_pins] == 4}] "clk_core reaches [llength $region_pins] region clock pins"
+foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $region_pins] {
+  set pin [get_pins [pin_name $iterm]]
+  set time [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  if {[dict exists $region_views $corner]} {
+    set insertion [view_insertion [dict get $region_views $corner] [[$iterm getMTerm] getName] $slew]
+    set error [expr {$time + $insertion - $core_mean}]
+    puts $report [format "%-22s %8.3f %8.3f %9.3f %9.3f %+8.3f" [pin_name $iterm] $time $slew $insertion \
+      [expr {$time + $insertion}] $error]
+    verdict [expr {abs($error) <= $balance_tolerance}] \
+      [format "[pin_name $iterm] leads by %.3f ns for an insertion of %.3f ns" [expr {$core_mean - $time}] $insertion]
+  } else {
+    puts $report [format "%-22s %8.3f %8.3f %9s" [pin_name $iterm] $time $slew "no view"]
+    verdict 0 "[pin_name $iterm]: the region has no timing view at $corner, so its lead cannot be judged"
+  }
+}
+
+# Each SRAM's clock pins arrive with the registers around it, the read station among them.
+puts $report ""
+puts $report [format "%-30s %8s %9s %8s %9s" pin arrival neighbours mean "vs mean"]
+set reach [expr {round(150 * $dbu)}]
+foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $core_blocks] {
+  if {[[[$iterm getInst] getMaster] getName] eq "region"} {
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set near {}
+  foreach register $core_registers {
+    lassign [[$register getInst] getLocation] x y
+    if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+      lappend near [arrival $register]
+    }
+  }
+  set time [arrival $iterm]
+  if {$near eq {}} {
+    verdict 0 "[pin_name $iterm] has no registers within 150 um"
+    continue
+  }
+  set error [expr {$time - [mean $near]}]
+  puts $report [format "%-30s %8.3f %9d %8.3f %+9.3f" [pin_name $iterm] $time [llength $near] [mean $near] $error]
+  verdict [expr {abs($error) <= $balance_tolerance}] [format "[pin_name $iterm] differs from its neighbours by %+.3f ns" $error]
+}
+set sram_pins [expr {[llength $core_blocks] - [llength $region_pins]}]
+verdict [expr {$sram_pins == 16}] "clk_core reaches $sram_pins SRAM clock pins"
+
+puts $report ""
+puts $report "$failures failed"
+close $report
+if {$failures > 0} {
+  error "clock report: $failures checks failed at $corner, see clock_$::env(STAGE_NAME)_$corner.rpt"
+}

@@ -1,0 +1,58 @@
+# Top layout settings after the floorplan, by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/scan.tcl
+source $flow_dir/../common/scan_domains.tcl
+
+set dont_use $::env(DONT_USE_CELLS)
+
+# placement: scan
+set scan_enable scan_en
+set scan_core_clock clk_core
+set scan_reg_clock clk_reg
+# The last chain takes the clk_reg registers.
+set scan_chains {16 17 18 19}
+# first stages of the sync_cell and reset_sync instances
+set scan_sync_first *.meta\$*
+set scan_sync_count 6
+set scan_band_height 10.88
+set scan_buffer sky130_fd_sc_hd__buf_2
+
+# placement: guide of the top logic
+set logic_levels 3
+set logic_width_um 1000
+set logic_util 0.25
+
+# routing layers: met5 carries the power grid
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set max_skew 0.15
+# The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
+# distance from the clk_core registers.
+set balance_tolerance 0.3
+# cells that delay the clk_reg root, each used while the lag exceeds its value (ns)
+set reg_delay_steps {1.0 sky130_fd_sc_hd__clkdlybuf4s50_2 0.55 sky130_fd_sc_hd__clkdlybuf4s25_2 0.15 sky130_fd_sc_hd__clkbuf_8}
+
+# timing repair
+set repair_corners {slow fast}
+# Repair keeps 30% of each slew limit in hand, since extracted wires read slews up to a
+# quarter above the estimates.
+set slew_margin 30
+set setup_margin 0.1
+set hold_margin 0.1
+set shift_hold_margin 0.1
+
+# global route
+# Shares of each layer's tracks held back from the global router, so that detailed routing
+# finds room for pin access and vias.
+set layer_adjustments {met1 0.3 met2 0.05 met3 0.05 met4 0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# detailed route and fill
+set route_rounds 3
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set final_corners {slow typical fast}
