@@ -36,4 +36,5 @@ include tools/tools.mk
 -include flow/top.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
 include ci.mk

@@ -1,0 +1,224 @@
+# Own sign-off checks that the sign-off command does not make: flat timing of both levels,
+# the bus plan, clock trees, utilization and channels, scan shift and netlist latency
+
+OWN_DIR := $(BUILD)/checks
+REGION_VIEW_DIR := $(BUILD)/region
+
+# corners
+OWN_CORNERS := slow fast
+CORNER_NAME_slow := ss_100C_1v60
+CORNER_NAME_fast := ff_n40C_1v95
+CORNER_LIB_slow := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIB_fast := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Routed views of both levels, from the layout stages (layout), from the sign-off command's
+# own export and extraction (signoff), or with the top taken from its placed database (placed),
+# before the top is routed. Each can be set by hand as well.
+FINAL_FROM ?= layout
+SIGNOFF_OUT ?= $(BUILD)/signoff
+PLACED_DIR := $(OWN_DIR)/placed
+ifeq ($(FINAL_FROM),signoff)
+REGION_FINAL_DEF ?= $(SIGNOFF_OUT)/region/layout/final.def
+REGION_FINAL_NETLIST ?= $(SIGNOFF_OUT)/region/layout/final.v
+REGION_FINAL_SPEF_slow ?= $(SIGNOFF_OUT)/region/parasitics/$(CORNER_NAME_slow).spef
+REGION_FINAL_SPEF_fast ?= $(SIGNOFF_OUT)/region/parasitics/$(CORNER_NAME_fast).spef
+TOP_FINAL_DEF ?= $(SIGNOFF_OUT)/weymouth/layout/final.def
+TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/weymouth/layout/final.v
+TOP_FINAL_SPEF_slow ?= $(SIGNOFF_OUT)/weymouth/parasitics/$(CORNER_NAME_slow).spef
+TOP_FINAL_SPEF_fast ?= $(SIGNOFF_OUT)/weymouth/parasitics/$(CORNER_NAME_fast).spef
+else
+REGION_FINAL_DEF ?= $(BUILD)/region/final.def
+REGION_FINAL_NETLIST ?= $(BUILD)/region/final.v
+REGION_FINAL_SPEF_slow ?= $(BUILD)/region/region_slow.spef
+REGION_FINAL_SPEF_fast ?= $(BUILD)/region/region_fast.spef
+ifeq ($(FINAL_FROM),placed)
+TOP_FINAL_DEF ?= $(PLACED_DIR)/weymouth.def
+TOP_FINAL_NETLIST ?= $(PLACED_DIR)/weymouth.v
+TOP_FINAL_SPEF_slow ?= $(PLACED_DIR)/weymouth.spef
+TOP_FINAL_SPEF_fast ?= $(PLACED_DIR)/weymouth.spef
+else
+TOP_FINAL_DEF ?= $(BUILD)/weymouth/final.def
+TOP_FINAL_NETLIST ?= $(BUILD)/weymouth/final.v
+TOP_FINAL_SPEF_slow ?= $(BUILD)/weymouth/final_slow.spef
+TOP_FINAL_SPEF_fast ?= $(BUILD)/weymouth/final_fast.spef
+endif
+endif
+region_final_spef = $(REGION_FINAL_SPEF_$(1))
+top_final_spef = $(TOP_FINAL_SPEF_$(1))
+
+# Placed views are made again whenever the placed database is newer than they are. The top
+# has no clock tree then, so flat timing takes ideal clocks.
+PLACED_DB ?= $(BUILD)/weymouth/place.odb
+.PHONY: own-placed-top
+own-placed-top:
+	@if [ "$(FINAL_FROM)" = placed ]; then \
+	  test -s $(PLACED_DB) || { echo "$(PLACED_DB): no placed top"; exit 1; }; \
+	  if [ ! -s $(PLACED_DIR)/weymouth.v ] || [ $(PLACED_DB) -nt $(PLACED_DIR)/weymouth.v ]; then \
+	    mkdir -p $(PLACED_DIR); \
+	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEF) $(REGION_LEF)" \
+	    LIBS="$(SLOW_LIB) $(SRAM_LIB)" STAGE_DB=$(PLACED_DB) SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	    OUT_DIR=$(PLACED_DIR) $(PNR) -exit scripts/placed_top.tcl > $(PLACED_DIR)/placed_top.log 2>&1 \
+	      || { tail -n 20 $(PLACED_DIR)/placed_top.log; exit 1; }; \
+	  fi; \
+	fi
+
+# flat timing
+FLAT_DIR := $(OWN_DIR)/flat_timing
+FLAT_CLOCKS := $(if $(filter placed,$(FINAL_FROM)),ideal,propagated)
+FLAT_TOP_WIRES := $(if $(filter placed,$(FINAL_FROM)),estimated from placement,extracted)
+
+# one session for each corner
+define flat_timing_rule
+.PHONY: flat-timing-$(1)
+flat-timing-$(1): own-placed-top $$(SRAM_LIB)
+	@mkdir -p $$(FLAT_DIR)
+	@rm -f $$(FLAT_DIR)/summary_$(1).rpt $$(FLAT_DIR)/net_slack_$(1).txt
+	@THREADS=$$(THREADS) FLAT_CORNER=$(1) FLAT_OUT=$$(FLAT_DIR) FLAT_CLOCKS=$$(FLAT_CLOCKS) \
+	  FLAT_TOP_WIRES="$$(FLAT_TOP_WIRES)" FLAT_TOP_NETLIST=$$(TOP_FINAL_NETLIST) \
+	  FLAT_TOP_SPEF=$$(call top_final_spef,$(1)) FLAT_REGION_NETLIST=$$(REGION_FINAL_NETLIST) \
+	  FLAT_REGION_SPEF=$$(call region_final_spef,$(1)) FLAT_SDC=constraints/weymouth_func.sdc \
+	  FLAT_LIBS="$$(CORNER_LIB_$(1)) $$(SRAM_LIB)" \
+	  $$(PNR) -exit scripts/flat_timing.tcl > $$(FLAT_DIR)/$(1).log 2>&1; status=$$$$?; \
+	  if tail -n 1 $$(FLAT_DIR)/summary_$(1).rpt 2>/dev/null | grep -q '^FLAT TIMING'; then \
+	    grep '^FAIL' $$(FLAT_DIR)/summary_$(1).rpt; tail -n 1 $$(FLAT_DIR)/summary_$(1).rpt; \
+	  else grep -m1 'Error' $$(FLAT_DIR)/$(1).log || tail -n 3 $$(FLAT_DIR)/$(1).log; \
+	    echo "flat timing at $(1) did not finish, see $$(FLAT_DIR)/$(1).log"; status=1; fi; \
+	  exit $$$$status
+endef
+$(foreach corner,$(OWN_CORNERS),$(eval $(call flat_timing_rule,$(corner))))
+
+.PHONY: flat-timing
+flat-timing:
+	@fail=0; for corner in $(OWN_CORNERS); do $(MAKE) --no-print-directory flat-timing-$$corner || fail=1; done; \
+	  exit $$fail
+
+# bus plan
+# The slack of each segment comes from the flat timing's net reports, which must be newer
+# than the layout.
+BUS_PLAN_DIR := $(OWN_DIR)/bus_plan
+BUS_PLAN_STAGE := $(if $(filter placed,$(FINAL_FROM)),placed,routed)
+BUS_PLAN_TIMING := $(foreach corner,$(OWN_CORNERS),$(FLAT_DIR)/net_slack_$(corner).txt)
+
+.PHONY: check-bus-plan
+check-bus-plan: own-placed-top $(SRAM_LEF)
+	@mkdir -p $(BUS_PLAN_DIR)
+	@for report in $(BUS_PLAN_TIMING); do \
+	  test -s $$report || { echo "$$report is missing: run make flat-timing first"; exit 1; }; \
+	  test ! $(TOP_FINAL_DEF) -nt $$report || { echo "$$report is older than $(TOP_FINAL_DEF): run make flat-timing"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/bus_plan_check.py --def $(TOP_FINAL_DEF) --plan flow/top/bus_plan.csv \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(REGION_LEF) --rtl rtl/weymouth.sv \
+	  --timing $(BUS_PLAN_TIMING) --stage $(BUS_PLAN_STAGE) --report $(BUS_PLAN_DIR)/bus_plan.txt \
+	  --routed-plan $(BUS_PLAN_DIR)/bus_plan_routed.csv
+
+# clock trees, each level and corner in a session of its own
+CLOCK_DIR := $(OWN_DIR)/clock
+
+# $(call clock_report_rule,LEVEL,CORNER,NETLIST,SPEF,SDC,LIBS,VIEW)
+define clock_report_rule
+.PHONY: clock-report-$(1)-$(2)
+clock-report-$(1)-$(2): own-placed-top $$(SRAM_LIB)
+	@mkdir -p $$(CLOCK_DIR)
+	@rm -f $$(CLOCK_DIR)/$(1)_$(2).rpt
+	@THREADS=$$(THREADS) CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_OUT=$$(CLOCK_DIR) CLOCK_NETLIST=$(3) \
+	  CLOCK_SPEF=$(4) CLOCK_SDC=$(5) CLOCK_LIBS="$(6)" CLOCK_REGION_VIEW=$(7) \
+	  $$(PNR) -exit scripts/clock_report.tcl > $$(CLOCK_DIR)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  if tail -n 1 $$(CLOCK_DIR)/$(1)_$(2).rpt 2>/dev/null | grep -q '^CLOCK'; then \
+	    grep '^FAIL' $$(CLOCK_DIR)/$(1)_$(2).rpt | head -n 10; tail -n 1 $$(CLOCK_DIR)/$(1)_$(2).rpt; \
+	  else grep -m1 'Error' $$(CLOCK_DIR)/$(1)_$(2).log || tail -n 3 $$(CLOCK_DIR)/$(1)_$(2).log; \
+	    echo "clock report of $(1) at $(2) did not finish, see $$(CLOCK_DIR)/$(1)_$(2).log"; status=1; fi; \
+	  exit $$$$status
+endef
+$(foreach corner,$(OWN_CORNERS),$(eval $(call clock_report_rule,region,$(corner),$(REGION_FINAL_NETLIST),$(call region_final_spef,$(corner)),constraints/region_func.sdc,$(CORNER_LIB_$(corner)),)))
+$(foreach corner,$(OWN_CORNERS),$(eval $(call clock_report_rule,weymouth,$(corner),$(TOP_FINAL_NETLIST),$(call top_final_spef,$(corner)),constraints/weymouth_func.sdc,$(CORNER_LIB_$(corner)) $(SRAM_LIB),$(REGION_VIEW_DIR)/region_$(corner).lib)))
+
+.PHONY: clock-report
+clock-report:
+	@fail=0; for level in region weymouth; do for corner in $(OWN_CORNERS); do \
+	  $(MAKE) --no-print-directory clock-report-$$level-$$corner || fail=1; done; done; exit $$fail
+
+# utilization of the region and channels between the regions
+.PHONY: check-utilisation
+check-utilisation: own-placed-top
+	@mkdir -p $(OWN_DIR)
+	@$(PYTHON) scripts/utilisation.py --region-def $(REGION_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(REGION_LEF) --settings flow/region/settings.tcl > $(OWN_DIR)/utilisation.txt 2>&1 \
+	  && tail -n 1 $(OWN_DIR)/utilisation.txt || { grep -v '^PASS' $(OWN_DIR)/utilisation.txt; exit 1; }
+
+# Netlist simulation takes its cell views from the typical Liberty. The kit's own Verilog
+# builds flip-flops from primitives that Verilator updates at once, so registers behind a clock
+# gate saw data of the same edge.
+CELL_VIEWS := $(OWN_DIR)/cells/cells.v
+CELL_VIEW_LIB := $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+YOSYS ?= yosys
+$(CELL_VIEWS): $(CELL_VIEW_LIB)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@.tmp" > $(@D)/cells.log 2>&1 \
+	  || { tail -n 20 $(@D)/cells.log; exit 1; }
+	@grep -q '^module sky130_fd_sc_hd__sdfrtp_1(' $@.tmp || { echo "$@: no scan flip-flop view"; exit 1; }
+	mv $@.tmp $@
+
+NETLIST_MODELS := $(CELL_VIEWS) tb/netlist_cells.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+NETLIST_VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	--x-initial unique --x-assign unique
+# registers without a reset start from random values
+NETLIST_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+1
+
+# $(call netlist_build,TOP,FILES), for a binary in $(@D)
+define netlist_build
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(NETLIST_VERILATOR_FLAGS) --top-module $(1) -Mdir $(@D) $(NETLIST_MODELS) rtl/weymouth_pkg.sv \
+	  $(2) > $(@D)/build.log 2>&1 || { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+endef
+
+# scan shift of the final top with the regions' final netlists
+SCAN_DIR := $(OWN_DIR)/scan_shift
+$(eval $(call content_stamp,own_scan_netlists,$(TOP_FINAL_NETLIST) $(REGION_FINAL_NETLIST) tb/scan_shift_tb.sv \
+	tb/netlist_cells.sv scripts/signoff.mk))
+
+$(SCAN_DIR)/obj/Vscan_shift_tb: $(BUILD)/stamps/own_scan_netlists.sum $(NETLIST_MODELS)
+	$(call netlist_build,scan_shift_tb,$(TOP_FINAL_NETLIST) $(REGION_FINAL_NETLIST) tb/scan_shift_tb.sv)
+
+.PHONY: check-scan-shift
+check-scan-shift: own-placed-top
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --region-def $(REGION_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --plusargs $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.log 2>&1 || { cat $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/chains.log
+	@$(MAKE) --no-print-directory $(SCAN_DIR)/obj/Vscan_shift_tb
+	@$(SCAN_DIR)/obj/Vscan_shift_tb $$(cat $(SCAN_DIR)/chains.txt) $(NETLIST_RUN_FLAGS) > $(SCAN_DIR)/run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(SCAN_DIR)/run.log | tail -n 1)" = "SCAN PASS" ]; then \
+	    grep '^scan: [0-9]* chains' $(SCAN_DIR)/run.log; echo "SCAN PASS"; \
+	  else grep 'scan:' $(SCAN_DIR)/run.log | grep -v 'shifts through' | head -n 20; \
+	    tail -n 3 $(SCAN_DIR)/run.log; echo "SCAN FAIL, see $(SCAN_DIR)/run.log"; exit 1; fi
+
+# The bench's workload on the netlists of both levels, synthesized (synth) and final (final).
+LATENCY_DIR := $(OWN_DIR)/netlist_latency
+LATENCY_STAGES ?= synth final
+LATENCY_NETLISTS_synth := $(SYNTH_DIR)/weymouth/synth.v $(SYNTH_DIR)/region/synth.v
+LATENCY_NETLISTS_final := $(TOP_FINAL_NETLIST) $(REGION_FINAL_NETLIST)
+LATENCY_BENCH := tb/weymouth_model.sv tb/weymouth_tb.sv
+
+$(foreach stage,synth final,$(eval $(call content_stamp,own_latency_$(stage),$(LATENCY_NETLISTS_$(stage)) \
+	$(LATENCY_BENCH) tb/netlist_cells.sv scripts/signoff.mk)))
+
+$(LATENCY_DIR)/%/obj/Vweymouth_tb: $(BUILD)/stamps/own_latency_%.sum $(NETLIST_MODELS)
+	$(call netlist_build,weymouth_tb,$(LATENCY_NETLISTS_$*) $(LATENCY_BENCH))
+
+.PHONY: check-netlist-latency
+check-netlist-latency:
+	@fail=0; for stage in $(LATENCY_STAGES); do \
+	  $(MAKE) --no-print-directory $(LATENCY_DIR)/$$stage/obj/Vweymouth_tb || { fail=1; continue; }; \
+	  $(LATENCY_DIR)/$$stage/obj/Vweymouth_tb +test=workload +period_ns=$(BENCH_PERIOD) $(NETLIST_RUN_FLAGS) \
+	    > $(LATENCY_DIR)/$$stage/workload.log 2>&1; \
+	  echo "$$stage netlists:"; \
+	  $(PYTHON) scripts/bench_figures.py $(LATENCY_DIR)/$$stage/workload.log || fail=1; \
+	done; exit $$fail
+
+# the scripts above on small good and faulty inputs
+.PHONY: check-signoff-tests
+check-signoff-tests: $(CELL_VIEWS) $(SRAM_LIB)
+	@PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+	  CELL_VIEWS=$(CELL_VIEWS) PNR="$(PNR)" VERILATOR="$(VERILATOR)" THREADS=$(THREADS) \
+	  SIGNOFF_TESTS_DIR=$(OWN_DIR)/signoff_tests tests/run_signoff_script_tests.sh
