@@ -2,7 +2,8 @@
 
 # tools
 SYNTH := gatesyn
-PNR := laypnr -no_init -no_splash -threads $(THREADS)
+# Hooks hold the place-and-route tool's own options, which the layout scripts source by name.
+PNR := PNR_HOOKS=$(CURDIR)/tools/hooks laypnr -no_init -no_splash -threads $(THREADS)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS)
 SIM := poppy sim
 # a simulator run: $(call SIM_RUN,FILE_LIST,TOP) followed by plusargs
