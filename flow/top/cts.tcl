@@ -16,7 +16,11 @@ set block [ord::get_db_block]
 # clock trees
 # The tree reaches the SRAMs' and the regions' clock pins as well as the registers. It lets
 # each region's pin lead by the insertion delay that the region's view gives.
-clock_tree_synthesis -max_skew $max_skew -buf_list $clock_buffers
+set clock_tree_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)/clock_tree.tcl
+}
+clock_tree_synthesis {*}$clock_tree_options -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which exists only now.

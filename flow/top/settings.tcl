@@ -30,6 +30,7 @@ set clock_layers met3-met4
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew 0.15
+set clone_clock_gates 0
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3

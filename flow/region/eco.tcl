@@ -1,0 +1,107 @@
+# Region ECO on the routed database: one round of timing and electrical repair on extracted
+# wires, only where the routed design still fails. A clean design is copied through.
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/route_settings.tcl
+
+read_corners $repair_corners
+read_db $results_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $repair_corners {
+  read_spef -corner $corner $results_dir/5_route_$corner.spef
+}
+
+proc failures {} {
+  return [list \
+    setup [expr {[worst_slack -max] < 0}] \
+    hold [expr {[worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+set before [failures]
+puts "routed design: $before"
+
+if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+  foreach suffix {odb def v} {
+    file copy -force $results_dir/5_route.$suffix $results_dir/final.$suffix
+  }
+  puts "no violations, routed design copied through"
+} else {
+  # Cells as they stand, so that only new and resized ones move and get new wires.
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_hold $eco_hold_margin
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "ECO cells: [llength $changed] new or resized"
+
+  # Every net on a new or resized cell is routed afresh.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports_dir/6_eco_congestion.rpt
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $reports_dir/6_eco_drc.rpt \
+    -bottom_routing_layer $bottom_route_layer -top_routing_layer $top_route_layer -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  write_db $results_dir/final.odb
+  write_def $results_dir/final.def
+  write_verilog $results_dir/final.v
+
+  extract_corners $repair_corners $results_dir/6_eco
+  sta::redirect_file_begin $reports_dir/6_eco.rpt
+  puts "before: $before"
+  puts "after: [failures]"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+  sta::redirect_file_end
+}

@@ -1,0 +1,70 @@
+# Region settings after placement, by stage, with the corners that these stages time
+
+# corners and extraction rules
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_libs [dict create \
+  slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  typical $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corner_rules [dict create \
+  slow $rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
+  fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+set repair_corners {slow fast}
+
+# clock tree
+set max_skew 0.15
+set clone_clock_gates 1
+set cts_setup_margin 0.1
+set cts_hold_margin 0.03
+set scan_enable_fanout 100
+
+# hold repair
+# The nbr_*_in ports leave the register beside them a window of a few tens of ps between
+# setup at the slow corner and hold at the fast one. A buf_1 or clkbuf_1/2 costs about 2.4
+# times its fast delay at the slow corner, larger buffers and the delay cells 2.7 to 3.3
+# times, so hold repair is kept to the small buffers.
+set hold_barred [concat {sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly* sky130_fd_sc_hd__bufbuf_*} \
+  [lmap size {4 6 8 12 16} { string cat sky130_fd_sc_hd__buf_ $size }] \
+  [lmap size {4 8 16} { string cat sky130_fd_sc_hd__clkbuf_ $size }]]
+
+# global route
+set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+set grt_setup_margin 0.05
+set grt_hold_margin 0.03
+
+# antennas, detailed route and fill
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set bottom_route_layer met1
+set top_route_layer met4
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.01
+
+proc read_corners {names} {
+  define_corners {*}$names
+  foreach name $names {
+    read_liberty -corner $name [dict get $::corner_libs $name]
+  }
+}
+
+proc repair_hold {margin} {
+  set_dont_use $::hold_barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_barred
+}
+
+# Extracts the routed wires once for each corner, with that corner's rules, and reads them
+# back for it. Writes PREFIX_CORNER.spef.
+proc extract_corners {names prefix} {
+  foreach name $names {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [dict get $::corner_rules $name]
+    write_spef ${prefix}_$name.spef
+    read_spef -corner $name ${prefix}_$name.spef
+  }
+}

@@ -1,0 +1,20 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+top_route_1,2026-12-22,top,global route,1.305,0.000,0.105,18114,,,3fbdd0e+
+top_route_2,2026-12-22,top,global route,0.973,0.000,0.114,790,,,3fbdd0e+
+top_route_3,2026-12-22,top,global route,1.557,0.000,0.116,248,,,d4977ea+
+top_route_4,2026-12-22,top,global route,0.553,0.000,0.112,33,,,d4977ea+
+top_route_5,2026-12-22,top,detailed route,0.897,0.000,0.094,0,0,194433,d4977ea+
+top_route_6,2026-12-22,top,global route,0.022,0.000,0.103,3,,,2da2156+
+top_route_7,2026-12-22,top,detailed route,0.553,0.000,0.102,0,0,,26ebf48+
+top_route_7,2026-12-22,top,sign-off slack,0.615,,-2.898,,,,26ebf48+
+top_route_8,2026-12-22,top,detailed route,0.379,0.000,0.094,0,0,,26ebf48+
+top_route_8,2026-12-22,top,sign-off slack,0.473,,-0.083,,,,26ebf48+
+top_route_9,2026-12-22,top,detailed route,0.347,0.000,0.095,0,0,218147,26ebf48+
+top_route_9,2026-12-22,top,sign-off slack,0.417,,0.091,,,,26ebf48+
+top_route_10,2026-12-22,top,detailed route,0.319,0.000,0.082,0,0,214821,26ebf48+
+top_route_10,2026-12-22,top,sign-off slack,0.308,,0.080,,,,26ebf48+
+top_route_11,2026-12-22,top,detailed route,0.319,0.000,0.085,0,0,214824,26ebf48+
+top_route_11,2026-12-22,top,sign-off slack,0.306,,0.082,,,,26ebf48+
+region_route_1,2026-12-22,region,sign-off slack,-0.096,-1.932,0.006,11916,,,3fbdd0e+
+region_route_2,2026-12-22,region,sign-off slack,-0.032,-0.134,0.016,12,,,26ebf48+
+region_route_2,2026-12-22,region,sign-off,-0.032,-0.134,0.016,12,0,163875,26ebf48+
