@@ -22,12 +22,15 @@ set static_in [expr {0.1 * $core_period}]
 set hit_in 5.3
 # 30 um channel to the neighbour, unbuffered
 set channel 0.3
-# the receiver's input buffer and the register beside nbr_*_in
-set receiver 1.0
-# what the cycle leaves for the sender, about 6.3 ns
+# the receiver's input buffer, a hold buffer and the register beside nbr_*_in
+# Rebalanced once against flat timing: the first split gave the receiver 1.0 ns, and the
+# routed region missed it by 0.032 ns (setup 0.44, port buffer 0.19, hold buffer 0.17, derate
+# on the clock 0.17), while flat timing across both levels left the whole path +0.41 ns.
+set receiver 1.2
+# what the cycle leaves for the sender, about 6.1 ns
 set sender [expr {$core_period - $setup_uncertainty - $hit_in - $channel - $receiver}]
 set nbr_out [expr {$channel + $receiver}]
-# arrival at nbr_*_in after the hit budget, the sender and the channel, about 11.9 ns
+# arrival at nbr_*_in after the hit budget, the sender and the channel, about 11.7 ns
 set nbr_in [expr {$hit_in + $sender + $channel}]
 
 # stubs of the outer neighbour, unregistered here until the feedthrough station beside ft_out

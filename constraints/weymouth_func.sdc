@@ -93,3 +93,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the same from the core to the register port
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# In the flow only, where scan_en and test_mode are left free: they count on clk_core, and the
+# clk_reg registers see them only in scan shift, which sign-off times with both held by case
+# analysis. Under the crossing bound above, the scan_en tree would have to reach the clk_reg
+# registers 2.5 ns after leaving the pin, which cost about 5,000 buffers at the top.
+if {!([info exists ::env(SCAN_CONTROLS)] && $::env(SCAN_CONTROLS) eq "held")} {
+    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
+}

@@ -49,11 +49,11 @@ input_pct = [0.0, 39.75]
 
 [[timing.port]]
 name = ["nbr_a_in*", "nbr_b_in*"]
-input_pct = [0.0, 89.49]
+input_pct = [0.0, 87.99]
 
 [[timing.port]]
 name = ["nbr_a_out*", "nbr_b_out*"]
-output_pct = [0.0, 9.75]
+output_pct = [0.0, 11.25]
 
 [[timing.port]]
 name = ["ft_in_*"]
@@ -89,3 +89,17 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test the top's reset_sync bypass takes the reset pin straight to rst_n and the flip-flops; the tester holds it while it shifts"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["nbr_a_out[48]", "nbr_a_out[49]", "nbr_a_out[50]", "nbr_a_out[51]", "nbr_a_out[52]", "nbr_a_out[53]", "nbr_a_out[54]", "nbr_a_out[55]", "nbr_a_out[56]", "nbr_a_out[57]", "nbr_a_out[58]", "nbr_a_out[59]", "nbr_a_out[60]", "nbr_a_out[61]", "nbr_a_out[62]", "nbr_a_out[63]",
+         "nbr_b_out[48]", "nbr_b_out[49]", "nbr_b_out[50]", "nbr_b_out[51]", "nbr_b_out[52]", "nbr_b_out[53]", "nbr_b_out[54]", "nbr_b_out[55]", "nbr_b_out[56]", "nbr_b_out[57]", "nbr_b_out[58]", "nbr_b_out[59]", "nbr_b_out[60]", "nbr_b_out[61]", "nbr_b_out[62]", "nbr_b_out[63]"]
+reason = "position 3 of each 64-bit boundary bus is always zero; three positions carry the three hits a cycle of the outer link"
+
+[[allow]]
+what = "unread_input"
+names = ["nbr_a_in[48]", "nbr_a_in[49]", "nbr_a_in[50]", "nbr_a_in[51]", "nbr_a_in[52]", "nbr_a_in[53]", "nbr_a_in[54]", "nbr_a_in[55]", "nbr_a_in[56]", "nbr_a_in[57]", "nbr_a_in[58]", "nbr_a_in[59]", "nbr_a_in[60]", "nbr_a_in[61]", "nbr_a_in[62]", "nbr_a_in[63]",
+         "nbr_b_in[48]", "nbr_b_in[49]", "nbr_b_in[50]", "nbr_b_in[51]", "nbr_b_in[52]", "nbr_b_in[53]", "nbr_b_in[54]", "nbr_b_in[55]", "nbr_b_in[56]", "nbr_b_in[57]", "nbr_b_in[58]", "nbr_b_in[59]", "nbr_b_in[60]", "nbr_b_in[61]", "nbr_b_in[62]", "nbr_b_in[63]",
+         "test_mode"]
+reason = "position 3 of a received boundary bus is always zero, and the region has no reset or clock logic that test mode bypasses (its reset comes already synchronised from the top)"
