@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 BUILD := build
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 
 PDK_ROOT ?= /opt/pdk
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
