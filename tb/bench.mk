@@ -1,5 +1,5 @@
 # Bench of the top: Verilator and simulator runs, the model's own test, the bench's self-test
-.PHONY: bench bench-sim bench-model bench-selftest
+.PHONY: bench bench-sim bench-model bench-selftest bench-start
 
 BENCH_JOBS ?= 2
 BENCH_PERIOD ?= 13.333
@@ -35,6 +35,24 @@ bench: $(TB_DIR)/verilator/Vweymouth_tb
 	@for run in $(BENCH_RUNS); do \
 	  $< $(call run_plusargs,$$run) $(BENCH_VERILATOR_ARGS) > $(TB_DIR)/verilator/$$run.log 2>&1 || true; done
 	$(call check_runs,$(foreach run,$(BENCH_RUNS),$(TB_DIR)/verilator/$(run).log))
+
+# Every run from all ones and from random starts, as the gate-level runs start, on the RTL.
+# BENCH_STARTS names them: ones, or seedN for random values from Verilator's seed N.
+BENCH_STARTS ?= ones seed1 seed2 seed3
+start_plusargs = $$(case $(1) in ones) echo +verilator+rand+reset+1;; \
+	seed*) echo +verilator+rand+reset+2 +verilator+seed+$$(echo $(1) | sed 's/^seed//');; esac)
+
+$(TB_DIR)/start/Vweymouth_tb: $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) --x-initial unique --x-assign unique -Mdir $(@D) \
+		$(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+bench-start: $(TB_DIR)/start/Vweymouth_tb
+	@for start in $(BENCH_STARTS); do for run in $(BENCH_RUNS); do \
+	  $< $(call run_plusargs,$$run) $(call start_plusargs,$$start) \
+	    > $(TB_DIR)/start/$$run.$$start.log 2>&1 || true; done; done
+	$(call check_runs,$(foreach start,$(BENCH_STARTS),$(foreach run,$(BENCH_RUNS),$(TB_DIR)/start/$(run).$(start).log)))
 
 # the simulator, four-state
 $(TB_DIR)/sim/files.f: $(ALL_RTL) $(KIT_MODELS) $(BENCH_SOURCES)
