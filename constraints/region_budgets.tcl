@@ -55,6 +55,10 @@ set port_load 0.010
 set ram_inner_load 0.015
 # the SRAM's limit on its other inputs, which its address pins are also held to at the top
 set ram_slew 0.5
+# The top holds every net to 0.5 ns, and repairs to 30% under it. The region's outputs drive
+# top nets, so they are held to the same limit here: a region pin that the view gives 0.33 ns
+# at no load can't be mended from outside, and the top's repair then strings buffers on it.
+set out_slew 0.5
 
 # raw reset in shift mode
 # The test bypass takes the reset pin straight to the registers. The region takes 40% of the

@@ -23,6 +23,7 @@ if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS) ne "none"} {
 }
 set_load $port_load [all_outputs]
 set_load $ram_inner_load [get_ports ram_inner_*]
+set_max_transition $out_slew [all_outputs]
 set_max_transition $ram_slew [get_ports ram_*]
 
 # on-chip variation

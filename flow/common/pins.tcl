@@ -208,3 +208,50 @@ proc place_port_registers {status} {
   }
   return [dict keys $registers]
 }
+
+# Moves the buffer that drives each output port to the core's edge beside its pin, and keeps
+# it from being resized or removed, so that the pin's slew does not hang on the region's own
+# wire or on a small cell. Returns the buffers.
+proc place_output_buffers {master_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getName] ne $master_name} {
+      continue
+    }
+    lassign [pin_place $bterm] x y edge
+    set width [$master getWidth]
+    set height [$master getHeight]
+    switch $edge {
+      north { set y [expr {[$core yMax] - $height}] }
+      south { set y [$core yMin] }
+      west  { set x [$core xMin] }
+      east  { set x [expr {[$core xMax] - $width}] }
+    }
+    if {$edge in {north south}} {
+      set x [expr {$x - $width / 2}]
+    } else {
+      set y [expr {$y - $height / 2}]
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, $y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend buffers [$inst getName]
+  }
+  if {$buffers ne {}} {
+    set_dont_touch [get_cells $buffers]
+  }
+  return $buffers
+}

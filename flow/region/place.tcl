@@ -41,11 +41,21 @@ puts "scan chains: $chain_lengths"
 
 # ports and electrical repair
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+# Outputs drive top nets with the top's slew limit, over up to 125 um of the region's own wire:
+# the smallest buffer gave 0.33 ns at the pin with no load.
+buffer_ports -outputs -buffer_cell $output_port_buffer
+set output_buffers [place_output_buffers $output_port_buffer]
+puts "output buffers beside their pins: [llength $output_buffers]"
 repair_design
 
 # legal placement
 detailed_placement
+# Later repair moves cells that are only PLACED, dont_touch or not, so the output buffers are
+# held where legal placement left them.
+foreach name $output_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -57,6 +57,7 @@ set scan_enable scan_en
 set scan_chain_count 4
 set scan_band_height 10.88
 set scan_buffer sky130_fd_sc_hd__buf_2
+set output_port_buffer sky130_fd_sc_hd__buf_4
 
 # constraints
 # The timer only warns when an SDC pattern matches nothing, and the constraint is then lost
