@@ -16,6 +16,48 @@ foreach corner $repair_corners {
   read_spef -corner $corner $results_dir/5_route_$corner.spef
 }
 
+# Hold buffers that the earlier stages added, with padding for coupling and variation, on
+# paths that now miss setup or come within setup_below of it. One is taken out where the hold
+# slack at the path's end, less the buffer's own earliest delay, stays at hold_margin or above.
+# Returns the nets whose pins changed.
+proc trim_hold_padding {setup_below hold_margin} {
+  set block [ord::get_db_block]
+  set nets {}
+  set removed {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_below -group_path_count 1000 -endpoint_path_count 1] {
+    set end_pin [$path_end pin]
+    set hold_slack [get_property $end_pin slack_min]
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {![regexp {^(hold[0-9]+)/X$} $name -> inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set delay [expr {[get_property $pin arrival_min] - [get_property [get_pins $inst_name/A] arrival_min]}]
+      if {$hold_slack - $delay < $hold_margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      }
+      lappend removed $inst_name
+      break
+    }
+  }
+  # remove_buffers with no names would take out every buffer
+  if {$removed ne {}} {
+    remove_buffers {*}$removed
+  }
+  puts "hold buffers taken out of paths near a setup miss: [llength $removed]"
+  return $nets
+}
+
 proc failures {} {
   return [list \
     setup [expr {[worst_slack -max] < 0}] \
@@ -43,6 +85,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
 
   remove_fillers
   global_route -start_incremental
+  set trimmed_nets [trim_hold_padding $eco_trim_setup $eco_trim_hold]
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
@@ -73,6 +116,12 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {

@@ -44,6 +44,9 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # ECO
 set eco_setup_margin 0.02
 set eco_hold_margin 0.01
+# hold buffers come out of paths under this setup slack, where this much hold slack stays
+set eco_trim_setup 0.05
+set eco_trim_hold 0.03
 
 proc read_corners {names} {
   define_corners {*}$names
