@@ -95,3 +95,11 @@ route-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 clock-top: $(addprefix $(TOP_DIR)/reports/clock_final_,$(addsuffix .rpt,$(TOP_CORNERS)))
 top: gds-top clock-top
+
+# any script in the layout tool with the top's settings, for tests and inspection
+.PHONY: top-script
+top-script:
+	@test -n "$(TOP_SCRIPT)" || { echo "top-script: set TOP_SCRIPT"; exit 1; }
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) $(PNR) -exit $(TOP_SCRIPT) > $(TOP_DIR)/logs/$(notdir $(basename $(TOP_SCRIPT))).log 2>&1 \
+		|| { tail -n 20 $(TOP_DIR)/logs/$(notdir $(basename $(TOP_SCRIPT))).log; exit 1; }

@@ -21,7 +21,7 @@ set scan_buffer sky130_fd_sc_hd__buf_2
 # placement: guide of the top logic
 set logic_levels 3
 set logic_width_um 1000
-set logic_util 0.25
+set logic_util 0.20
 
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
