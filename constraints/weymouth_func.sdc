@@ -19,7 +19,11 @@ if {[info exists ::env(SCAN_CONTROLS)] && $::env(SCAN_CONTROLS) eq "held"} {
 }
 
 # drivers, loads and slew
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views are written with PORT_DRIVERS=none, because a driver on a clock port
+# would be counted into every arc of the views.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS) ne "none"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 # The SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets. They are held to
 # this limit instead, which the SRAM's Liberty sets on its other inputs.
@@ -64,13 +68,25 @@ set_output_delay {*}$reg -max 45.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
 # scan
-# Scan ports take 40% of the period at the pins, as the region's budgets expect. They all count
-# on clk_core. The chain of the clk_reg registers then crosses clocks here, under the bound below.
+# Scan ports take 40% of their clock's period at the pins, as the region's budgets expect. The
+# top's last chain (bit 19) holds the clk_reg registers, so its two pins count on clk_reg and
+# the others on clk_core.
 set scan_share 0.4
-set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set reg_chain 19
+set core_scan_ins {}
+set core_scan_outs {}
+for {set bit 0} {$bit < $reg_chain} {incr bit} {
+    lappend core_scan_ins "scan_in\[$bit\]"
+    lappend core_scan_outs "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports [list scan_en {*}$core_scan_ins]]
+set_input_delay {*}$core -min 0.0 [get_ports [list scan_en {*}$core_scan_ins]]
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports $core_scan_outs]
+set_output_delay {*}$core -min 0.0 [get_ports $core_scan_outs]
+set_input_delay {*}$reg -max [expr {$scan_share * $reg_period}] [get_ports "scan_in\[$reg_chain\]"]
+set_input_delay {*}$reg -min 0.0 [get_ports "scan_in\[$reg_chain\]"]
+set_output_delay {*}$reg -max [expr {$scan_share * $reg_period}] [get_ports "scan_out\[$reg_chain\]"]
+set_output_delay {*}$reg -min 0.0 [get_ports "scan_out\[$reg_chain\]"]
 # test_mode holds through a whole test and gets a nominal tenth of the period
 set_input_delay {*}$core -max [expr {0.1 * $core_period}] [get_ports test_mode]
 set_input_delay {*}$core -min 0.0 [get_ports test_mode]

@@ -111,3 +111,8 @@ scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_file.core_rdata"]
 modes = ["func"]
 reason = "held by the four-phase handshake; the core reads the request only behind its synchronised request, and the port takes the read data only behind the synchronised acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["fcmd_code[3]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "fcmd_code bit 3 is a reserved flag that the block ignores, and no register field is wider than nine bits (L1_LATENCY [8:0]), so reg_wdata[15:9] are written nowhere"
