@@ -34,6 +34,8 @@ all: place
 include tools/tools.mk
 -include flow/region.mk
 -include flow/top.mk
+-include flow/handoff.mk
+-include flow/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk

@@ -18,7 +18,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers, loads and slew
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views are written with PORT_DRIVERS=none, because a driver on a clock port
+# would be counted into every arc of the views.
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS) ne "none"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 # The SRAMs' address and mask pins carry a 0.04 ns limit that no cell meets. They are held to
 # this limit instead, which the SRAM's Liberty sets on its other inputs.

@@ -1,0 +1,49 @@
+# make signoff: both levels to GDS and their hand-off views, the sign-off command at each level
+# (the region first, one run at a time), then the own checks on the same layouts.
+#
+# Every step runs even when an earlier one fails, and the target fails unless every step
+# passed. A sign-off run is repeated only when a committed file or a layout result changed:
+# its stamp covers every file that git lists, and the runs depend on the final layouts.
+
+SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+# --record renews runs/signoff.csv, which is then committed
+SIGNOFF_FLAGS ?=
+SIGNOFF_COMMITTED := $(shell git ls-files 2>/dev/null)
+ifeq ($(strip $(SIGNOFF_COMMITTED)),)
+SIGNOFF_COMMITTED := $(wildcard rtl/* tb/*.sv constraints/* signoff/* designs/* design.json runs/signoff.csv)
+endif
+$(eval $(call content_stamp,signoff_inputs,$(SIGNOFF_COMMITTED)))
+
+# $(SIGNOFF_OUT)/LEVEL.verdict holds the run's last line, SIGNOFF and its verdict.
+$(SIGNOFF_OUT)/region.verdict: $(BUILD)/stamps/signoff_inputs.sum $(REGION_DIR)/final.def \
+		$(REGION_DIR)/final.gds $(SYNTH_DIR)/region/synth.v
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $@
+	-$(SIGNOFF) run signoff/region.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/region > $(SIGNOFF_OUT)/region.log 2>&1
+	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/region.log | tail -n 1 > $@.tmp; \
+	  test -s $@.tmp || echo "SIGNOFF ERROR region: the run printed no verdict" > $@.tmp; mv $@.tmp $@
+
+$(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/signoff_inputs.sum \
+		$(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SYNTH_DIR)/weymouth/synth.v
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $@
+	-$(SIGNOFF) run signoff/weymouth.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/weymouth > $(SIGNOFF_OUT)/weymouth.log 2>&1
+	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth.log | tail -n 1 > $@.tmp; \
+	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
+
+OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
+	check-netlist-latency check-reset-x
+
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory region top handoff
+	@$(MAKE) --no-print-directory $(SIGNOFF_OUT)/weymouth.verdict
+	@mkdir -p $(SIGNOFF_OUT)
+	@fail=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=pass; \
+	  else result=FAIL; fail=1; fi; printf '%-24s %s\n' $$check $$result; done > $(SIGNOFF_OUT)/own_checks.txt; \
+	  echo; cat $(SIGNOFF_OUT)/region.verdict $(SIGNOFF_OUT)/weymouth.verdict $(SIGNOFF_OUT)/own_checks.txt; \
+	  for level in region weymouth; do grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/$$level.verdict || fail=1; done; \
+	  if [ $$fail -eq 0 ]; then echo "make signoff: both levels signed off, own checks pass"; \
+	  else echo "make signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; fi
