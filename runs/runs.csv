@@ -18,3 +18,11 @@ top_route_11,2026-12-22,top,sign-off slack,0.306,,0.082,,,,26ebf48+
 region_route_1,2026-12-22,region,sign-off slack,-0.096,-1.932,0.006,11916,,,3fbdd0e+
 region_route_2,2026-12-22,region,sign-off slack,-0.032,-0.134,0.016,12,,,26ebf48+
 region_route_2,2026-12-22,region,sign-off,-0.032,-0.134,0.016,12,0,163875,26ebf48+
+top_route_12,2026-12-22,top,global route,-0.328,-0.862,0.113,1,,,b12bd2f
+region_route_3,2026-12-22,region,detailed route,0.012,0.000,0.037,0,0,164057,b12bd2f
+region_route_4,2026-12-22,region,detailed route,-0.031,-0.115,0.042,0,0,,25e99a9
+region_route_5,2026-12-22,region,detailed route,0.020,0.000,0.035,0,0,164057,641702d
+top_route_13,2026-12-22,top,global route,0.512,0.000,0.097,1,,,641702d
+top_route_14,2026-12-22,top,global route,0.842,0.000,0.118,0,,,535d8c0
+top_route_14,2026-12-22,top,detailed route,0.799,0.000,0.081,0,0,,535d8c0
+top_route_15,2026-12-22,top,detailed route,0.804,0.000,0.084,0,0,,06481c6
