@@ -23,11 +23,11 @@ placed cells, taps incl.   27,064           20,292
 core                       756 x 558 um     756 x 427 um
 utilization                49.9%            50.4%
 setup slack, ideal clock   +0.345 ns        +0.344 ns
-worst path                 ``nbr_b_in`` into its input registers
+worst path                 ``nbr_b_in``     ``nbr_b_in``
 =========================  ===============  ===============
 
-The worst path at both sizes is the boundary-hit input, which is budgeted to arrive at about
-11.9 ns. The longest internal path is the LA best-match search in ``u_match``, with about
+The worst path at both sizes is the boundary-hit input ``nbr_b_in`` into its input
+registers, which is budgeted to arrive at about 11.9 ns. The longest internal path is the LA best-match search in ``u_match``, with about
 0.55 ns to spare.
 
 Top
