@@ -9,6 +9,8 @@ THREADS ?= 8
 
 PDK_ROOT ?= /opt/pdk
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# the cells' layouts, one copy for both levels
+SC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 # sources

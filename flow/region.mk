@@ -111,11 +111,11 @@ $(REGION_DIR)/7_abstract.done: $(REGION_DIR)/final.odb $(BUILD)/stamps/region_vi
 	@if cmp -s $(REGION_LEF).new $(REGION_LEF); then rm $(REGION_LEF).new; else mv $(REGION_LEF).new $(REGION_LEF); fi
 	@touch $@
 
-$(REGION_DIR)/final.gds: $(REGION_DIR)/final.def $(BUILD)/stamps/region_gds.sum
+$(REGION_DIR)/final.gds: $(REGION_DIR)/final.def $(SC_GDS) $(BUILD)/stamps/region_gds.sum
 	@rm -f $@
 	@mkdir -p $(REGION_DIR)/logs
 	$(PYTHON) flow/region/gds.py --def $< --tech $(PLATFORM_DIR)/sky130hd.lyt \
-		--lef $(TECH_LEF) --lef $(SC_LEF) --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+		--lef $(TECH_LEF) --lef $(SC_LEF) --cells $(SC_GDS) \
 		--out $@ > $(REGION_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(REGION_DIR)/logs/gds.log; exit 1; }
 	@tail -n 1 $(REGION_DIR)/logs/gds.log
 

@@ -78,7 +78,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_REGION_GDS) $(TOP_REGION_LEF) $
 	@rm -f $@
 	$(PYTHON) flow/top/gds.py --def $< --top weymouth --out $@ --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TOP_REGION_LEF)) \
-	  --gds $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  --gds $(SC_GDS) \
 	  --gds $(SRAM_DIR)/gds/$(SRAM).gds --region-gds $(TOP_REGION_GDS) \
 	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/gds.log; exit 1; }
 

@@ -26,6 +26,12 @@ config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
+# The cells that the DEF places hold their LEF abstracts. They are emptied, so that each
+# holds only its own layout from the cells' GDS (via cells stay).
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if not cell.name.startswith("VIA"):
+        cell.clear()
 for path in args.cells:
     layout.read(path)
 

@@ -37,12 +37,12 @@ def merge(layout, gds_files, region_gds, top_name):
             cell.clear()
             abstracts.add(cell.name)
 
-    # The region's GDS comes first, since it carries its own copies of the kit's cells. The
-    # kit's GDS then replaces those copies, so that every cell is the kit's own.
+    # The region's GDS comes first, and its cells replace those of the same name, so that the
+    # region's tree is its own GDS: merged into the DEF's via cells, its vias were drawn twice.
+    # The kit's GDS then replaces the cells of the kit, which the region holds unchanged.
     options = db.LoadLayoutOptions()
-    options.cell_conflict_resolution = db.LoadLayoutOptions.AddToCell
-    layout.read(region_gds, options)
     options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    layout.read(region_gds, options)
     for path in gds_files:
         layout.read(path, options)
 
@@ -81,10 +81,12 @@ def main():
     if empty:
         sys.exit(f"gds: no layout for {len(empty)} cells: {', '.join(empty[:10])}")
 
-    # The top's own pins and the region's are drawn on datatype 16 only, so the top's wires
-    # would otherwise end short of them.
+    # The top's own pins are drawn on datatype 16 only, so the top's wires would otherwise end
+    # short of them. The region's GDS carries its pins on datatype 20 already.
+    if layout.cell(args.region) is None:
+        sys.exit(f"gds: no cell {args.region}")
     pins = {}
-    for name in (args.top, args.region):
+    for name in (args.top,):
         cell = layout.cell(name)
         if cell is None:
             sys.exit(f"gds: no cell {name}")
