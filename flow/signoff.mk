@@ -3,13 +3,16 @@
 #
 # Every step runs even when an earlier one fails, and the target fails unless every step
 # passed. A sign-off run is repeated only when a committed file or a layout result changed:
-# its stamp covers every file that git lists, and the runs depend on the final layouts.
+# its stamp covers every file that git lists, documents and run records aside, and the runs
+# depend on the final layouts.
 
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_FLAGS ?=
-SIGNOFF_COMMITTED := $(shell git ls-files 2>/dev/null)
+# Documents and run records are left out, but for the figures that a run compares.
+SIGNOFF_COMMITTED := $(filter-out README.md %.rst %.png runs/%,$(shell git ls-files 2>/dev/null)) \
+	$(wildcard runs/signoff.csv)
 ifeq ($(strip $(SIGNOFF_COMMITTED)),)
 SIGNOFF_COMMITTED := $(wildcard rtl/* tb/*.sv constraints/* signoff/* designs/* design.json runs/signoff.csv)
 endif
@@ -20,6 +23,7 @@ $(SIGNOFF_OUT)/region.verdict: $(BUILD)/stamps/signoff_inputs.sum $(REGION_DIR)/
 		$(REGION_DIR)/final.gds $(SYNTH_DIR)/region/synth.v
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $@
+	@git describe --always --dirty > $(SIGNOFF_OUT)/region.commit 2>/dev/null || echo unknown > $(SIGNOFF_OUT)/region.commit
 	-$(SIGNOFF) run signoff/region.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/region > $(SIGNOFF_OUT)/region.log 2>&1
 	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/region.log | tail -n 1 > $@.tmp; \
 	  test -s $@.tmp || echo "SIGNOFF ERROR region: the run printed no verdict" > $@.tmp; mv $@.tmp $@
@@ -28,6 +32,7 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 		$(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(SYNTH_DIR)/weymouth/synth.v
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $@
+	@git describe --always --dirty > $(SIGNOFF_OUT)/weymouth.commit 2>/dev/null || echo unknown > $(SIGNOFF_OUT)/weymouth.commit
 	-$(SIGNOFF) run signoff/weymouth.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/weymouth > $(SIGNOFF_OUT)/weymouth.log 2>&1
 	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth.log | tail -n 1 > $@.tmp; \
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
@@ -47,3 +52,15 @@ signoff:
 	  for level in region weymouth; do grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/$$level.verdict || fail=1; done; \
 	  if [ $$fail -eq 0 ]; then echo "make signoff: both levels signed off, own checks pass"; \
 	  else echo "make signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; fi
+
+# Short excerpts of the last whole runs for the repository: each check's verdict line, its
+# notes and failures, and the figures, with the commit that the run was made on.
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	@for level in region weymouth; do \
+	  test -s $(SIGNOFF_OUT)/$$level.log || { echo "$(SIGNOFF_OUT)/$$level.log: no run"; exit 1; }; \
+	  grep -qE '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$level.log || { echo "$(SIGNOFF_OUT)/$$level.log: no verdict"; exit 1; }; \
+	  { echo "# Excerpt of the whole sign-off run of $$level, written by 'make signoff-excerpts'"; \
+	    echo "# from $(SIGNOFF_OUT)/$$level.log; run on checkout $$(cat $(SIGNOFF_OUT)/$$level.commit 2>/dev/null || echo unknown)"; \
+	    grep -vE '^signoff [0-9.a-z]+: ' $(SIGNOFF_OUT)/$$level.log | sed 's#$(abspath $(BUILD))#build#g; s#$(CURDIR)/##g'; \
+	  } > runs/signoff_$$level.txt; echo "runs/signoff_$$level.txt"; done
