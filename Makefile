@@ -9,8 +9,9 @@ THREADS ?= 8
 
 PDK_ROOT ?= /opt/pdk
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-# the cells' layouts, one copy for both levels
-SC_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+# the cells' layouts, one copy for both levels: the platform's, whose and2_0 keeps npc.2 where
+# the kit's breaks it beside its neighbours
+SC_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 # sources
