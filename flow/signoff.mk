@@ -64,3 +64,12 @@ signoff-excerpts:
 	    echo "# from $(SIGNOFF_OUT)/$$level.log; run on checkout $$(cat $(SIGNOFF_OUT)/$$level.commit 2>/dev/null || echo unknown)"; \
 	    grep -vE '^signoff [0-9.a-z]+: ' $(SIGNOFF_OUT)/$$level.log | sed 's#$(abspath $(BUILD))#build#g; s#$(CURDIR)/##g'; \
 	  } > runs/signoff_$$level.txt; echo "runs/signoff_$$level.txt"; done
+
+# The routed pictures in the documents, scaled down from each level's final picture
+DOC_PICTURE_WIDTH := 800
+.PHONY: doc-pictures
+doc-pictures: doc/images/weymouth_routed.png doc/images/region_routed.png
+doc/images/weymouth_routed.png: $(TOP_DIR)/final.png
+	convert $< -resize $(DOC_PICTURE_WIDTH)x -colors 256 $@
+doc/images/region_routed.png: $(REGION_DIR)/final.png
+	convert $< -resize $(DOC_PICTURE_WIDTH)x -colors 256 $@
