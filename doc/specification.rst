@@ -11,7 +11,10 @@ a trigger on the fast-command input reads one crossing out on the L1 port. The b
 Ports, registers, handshakes and the behaviour around resets are in :doc:`interface`. This
 document gives the function, the pipeline, the memories, the floorplan and the clocking.
 
-RTL freeze has not been declared.
+RTL freeze is declared: the RTL in ``rtl/`` is frozen as it stood after the first full pass of
+both levels to GDS and sign-off (last RTL change in commit 58844c8). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its commit message.
+The die outline at the freeze is given under Floorplan.
 
 Levels
 ------
@@ -189,20 +192,20 @@ station between its region and the concentrator: the stubs of ``u_region0`` and
 ``u_region3`` pass the feedthrough station in their inner neighbour, and those of the inner
 regions a station of the top.
 
-===================================================  ===========  ======  ==========
-step                                                 where        cycles  ends in
-===================================================  ===========  ======  ==========
-the window's hits are presented                      link         4       ``c0+3``
-input register, boundary hits registered             region       1
-slot assignment and write                            region       1
-pair checks                                          region       1
-best match of each inner hit, stub time              region       1
-duplicate check                                      region       1
-keep four, stub register (stubs 0 and 1 on the port) region       1       ``c0+9``
-one station                                          region, top  1
-concentrator input, second pair one cycle later      top          2
-sort, merge, output register                         top          2       ``c0+14``
-===================================================  ===========  ======  ==========
+======================================================  ===========  ======  ==========
+step                                                    where        cycles  ends in
+======================================================  ===========  ======  ==========
+the window's hits are presented                         link         4       ``c0+3``
+input register, boundary hits registered                region       1
+slot assignment and write                               region       1
+pair checks                                             region       1
+best match of each inner hit, stub time                 region       1
+duplicate check                                         region       1
+keep four, stub register (stubs 0 and 1 on the port)    region       1       ``c0+9``
+one station                                             region, top  1
+concentrator input, second pair one cycle later         top          2
+sort, merge, output register                            top          2       ``c0+14``
+======================================================  ===========  ======  ==========
 
 L1 ring
 -------
@@ -296,7 +299,20 @@ file sit at north centre, stubs and L1 readout leave on the north edge near the 
 the fast command and register port enter on the east edge at the height of the north strip.
 
 The outline and the macro positions are computed by ``flow/top/floorplan.tcl`` from the
-measured region size. The figures of the current run are in the README.
+measured region size. At the RTL freeze the floorplan uses this outline (lower-left corners,
+in um):
+
+===========================  ==========================================================
+object                       outline
+===========================  ==========================================================
+die                          3,213.56 x 2,015.52 (W:H 1.594); core 2.76 (x) and 2.72 (y) inside
+region                       765.44 x 437.92, at y = 29.92
+``u_region0`` to ``3``       x = 30.36, 826.16, 1,621.96 and 2,417.76; R0, R0, MY, MY
+SRAM stacks                  lower SRAM tops at y = 925.40, upper at 1,415.30; each stack
+                             at x = 50.36, 846.16 (R0) and 1,684.30, 2,480.10 (MY)
+channels                     30.36 between regions; corridor 1 41.02 high, corridor 2
+                             73.36, north strip 600.22
+===========================  ==========================================================
 
 Clocking and resets
 -------------------
