@@ -17,3 +17,22 @@ region,setup_slack_ns,0.043216
 region,synth_cells,14412
 region,timed_endpoints,9820
 region,wire_length_um,960641
+weymouth,bench_cycles,2711
+weymouth,bench_hit_to_stub_cycles,14
+weymouth,bench_hits_per_crossing,40
+weymouth,bench_latency_spread_cycles,0
+weymouth,bench_slots,5
+weymouth,cell_area_um2,203410
+weymouth,core_area_um2,6.44842e+06
+weymouth,die_area_um2,6.47699e+06
+weymouth,excepted_endpoints,3530
+weymouth,exceptions,12
+weymouth,hits_per_slot_per_crossing,8
+weymouth,hold_slack_ns,0.097189
+weymouth,max_delays_ns,63.333
+weymouth,period_ns,13.333
+weymouth,power_mw,157.907
+weymouth,setup_slack_ns,0.828509
+weymouth,synth_cells,8819
+weymouth,timed_endpoints,18936
+weymouth,wire_length_um,1.81955e+06
