@@ -32,7 +32,7 @@ endef
 
 FORCE:
 
-all: place
+all: region top handoff
 
 include tools/tools.mk
 -include flow/region.mk
