@@ -77,7 +77,7 @@ the project's sign-off.
 | command | what it does |
 |---|---|
 | `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
-| `make signoff` | `make`, then the sign-off command on the region and then the top (one run at a time), then the own checks; fails unless all pass (about 20 minutes at `THREADS=8`) |
+| `make signoff` | `make`, then the sign-off command on the region and then the top (one run at a time), then the own checks; fails unless all pass (28 minutes from a clean checkout at `THREADS=8`, where it passed with the same layouts) |
 | `make ci` | the test command, which CI runs: bench, coverage and mutants through sign-off, the bench from random start states, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts with sign-off's slack, electrical, clock, structure and crossing checks, and the own checks' tests |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics |
