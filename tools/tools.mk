@@ -3,6 +3,7 @@
 # tools
 SYNTH := gatesyn
 # Hooks hold the place-and-route tool's own options, which the layout scripts source by name.
+PNR_HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
 PNR := PNR_HOOKS=$(CURDIR)/tools/hooks laypnr -no_init -no_splash -threads $(THREADS)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS)
 SIM := poppy sim
