@@ -22,7 +22,7 @@ TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=weymouth DONT_USE_CELLS="$(DONT_USE_C
 	MAKE_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
 
-TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tcl flow/common/scan_domains.tcl
+TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tcl flow/common/scan_domains.tcl $(PNR_HOOK_FILES)
 TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))

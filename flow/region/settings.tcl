@@ -30,7 +30,10 @@ set die_width 765.44
 set core_margin_x 4.6
 set core_margin_y 5.44
 set target_utilization 0.50
-set repair_allowance 0.05
+# Cell area grew 10.7% from the scan netlist to the routed region (148,588 to 164,530 um2 in
+# run region_route_5), mostly hold padding, port buffers and the clock tree. The core is sized
+# for that growth, so that the routed region lands at the target.
+set repair_allowance 0.107
 set signal_layers met1-met4
 set clock_layers met3-met4
 

@@ -67,7 +67,9 @@ set edge_x [expr {round(30 * $dbu)}]
 # The south margin, at most 30 um, holds a region's 10 um halo and about 20 um of rows for
 # the hit-link port buffers, since rows under 14 um beside a macro get no taps.
 set edge_y [expr {round(30 * $dbu)}]
-set region_gap [expr {round(30 * $dbu)}]
+# Channels are 32 met4 pitches (29.44 um), within the specification's 30 um, so that the
+# regions' corners stay on the met4 tracks without snapping.
+set region_gap [expr {32 * $track_x}]
 
 set region_y [snap_down $edge_y $track_y]
 set region_x(0) [snap_up $edge_x $track_x]

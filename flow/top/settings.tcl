@@ -43,7 +43,10 @@ set repair_corners {slow fast}
 # quarter above the estimates.
 set slew_margin 30
 set setup_margin 0.1
-set hold_margin 0.1
+# Hold at sign-off came out 17 ps under the global-route estimate (+0.097 against +0.114 ns in
+# run top_route_15), so 50 ps in hand covers it. At 0.1 ns the repair padded 81 endpoints with
+# 461 buffers, most of them on paths that already met.
+set hold_margin 0.05
 set shift_hold_margin 0.1
 
 # global route
