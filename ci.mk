@@ -67,7 +67,9 @@ ci:
 	$(call ci_step,so_region_routed,$(call ci_signoff,so_region_routed,signoff/region.toml,--only slack$(comma)electrical$(comma)clocks))
 	$(call ci_step,so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
 	$(call ci_step,check_floorplan_region,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
+	$(call ci_step,check_utilisation,$(call ci_own_check,check_utilisation,check-utilisation))
 	$(call ci_step,check_tests,$(call ci_own_check,check_tests,check-tests))
+	$(call ci_step,check_signoff_tests,$(call ci_own_check,check_signoff_tests,check-signoff-tests))
 	$(call ci_step,check_reset_x,$(call ci_own_check,check_reset_x,check-reset-x))
 	@printf '%-26s %8d\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) >> $(CI_SUMMARY)
 	@echo; cat $(CI_SUMMARY); echo "CI PASS"

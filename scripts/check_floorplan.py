@@ -1007,9 +1007,9 @@ def check_top(report, layout, args):
         if r > 0:
             west = boxes[regions[r - 1]]
             gap = box[0] - west[2]
-            report.judge(30 * dbu <= gap < 30.92 * dbu,
+            report.judge(20 * dbu <= gap <= 30 * dbu,
                          f"regions: {regions[r - 1]} to {name} gap {layout.um(gap):.2f} um, "
-                         "planned 30 (up to one met4 pitch more)")
+                         "at most 30 and room for both halos")
             report.judge(box[1] == west[1], f"regions: {name} at y {layout.um(box[1]):.2f} um, "
                          f"level with {regions[r - 1]} at {layout.um(west[1]):.2f}")
 

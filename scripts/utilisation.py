@@ -9,9 +9,8 @@ from pathlib import Path
 REGIONS = ["u_region0", "u_region1", "u_region2", "u_region3"]
 FILL = re.compile(r"__(fill|decap)_\d+$")
 TAP = re.compile(r"__tapvpwrvgnd_\d+$")
-BAND_POINTS = 5.0
+BAND_POINTS = 1.0
 CHANNEL_UM = 30.0
-MET4_PITCH_UM = 0.92
 
 
 class InputError(Exception):
@@ -148,7 +147,7 @@ def main():
     print(f"NOTE region: {cell_count} cells, {cells:.0f} um2, taps {taps:.0f} um2, rows {core:.0f} um2")
     verdict(abs(with_taps - target) <= BAND_POINTS,
             f"region utilization {with_taps:.1f}% with taps ({without_taps:.1f}% without), "
-            f"target {target:.0f}% within {BAND_POINTS:.0f} points")
+            f"target {target:.0f}% within {BAND_POINTS:.0f} point")
 
     # top: gaps between the regions' outlines, west to east
     boxes = []
@@ -175,9 +174,8 @@ def main():
                   and west[3] <= component["location"][0] < east[1]
                   and component["location"][1] < max(west[4], east[4])
                   and not FILL.search(component["master"])]
-        verdict(0 < gap <= CHANNEL_UM + MET4_PITCH_UM,
-                f"channel {west[0]} to {east[0]}: {gap:.2f} um, at most {CHANNEL_UM:.0f} um "
-                f"(and one met4 pitch for the tracks)")
+        verdict(0 < gap <= CHANNEL_UM + 1e-6,
+                f"channel {west[0]} to {east[0]}: {gap:.2f} um, at most {CHANNEL_UM:.2f} um")
         tap_count = sum(1 for name in inside if TAP.search(top_components[name]["master"]))
         print(f"NOTE channel {west[0]} to {east[0]}: {tap_count} taps and {len(inside) - tap_count} other cells "
               f"stand in it")

@@ -69,7 +69,7 @@ while IFS='|' read -r name top_spef region_spef sdc expected; do
   THREADS=$THREADS FLAT_CORNER=slow FLAT_OUT="$OUT/flat_$name" FLAT_CLOCKS=propagated FLAT_TOP_WIRES=extracted \
     FLAT_TOP_NETLIST="$timing/weymouth.v" FLAT_TOP_SPEF="$timing/$top_spef" FLAT_REGION_NETLIST="$timing/region.v" \
     FLAT_REGION_SPEF="$timing/$region_spef" FLAT_SDC="$timing/$sdc" FLAT_LIBS="$SLOW_LIB" \
-    $PNR -exit scripts/flat_timing.tcl > "$log" 2>&1
+    env $PNR -exit scripts/flat_timing.tcl > "$log" 2>&1
   status=$?
   cat "$OUT/flat_$name/summary_slow.rpt" >> "$log" 2>/dev/null
   verdict "flat_$name" $status "$log" "$expected"
@@ -87,7 +87,7 @@ while IFS='|' read -r name level netlist spef sdc view expected; do
   log="$OUT/clock_$name.log"
   THREADS=$THREADS CLOCK_LEVEL=$level CLOCK_CORNER=slow CLOCK_OUT="$OUT/clock_$name" CLOCK_NETLIST="$timing/$netlist" \
     CLOCK_SPEF="$timing/$spef" CLOCK_SDC="$timing/$sdc" CLOCK_LIBS="$SLOW_LIB $SRAM_LIB" \
-    CLOCK_REGION_VIEW="${view:+$timing/$view}" $PNR -exit scripts/clock_report.tcl > "$log" 2>&1
+    CLOCK_REGION_VIEW="${view:+$timing/$view}" env $PNR -exit scripts/clock_report.tcl > "$log" 2>&1
   status=$?
   cat "$OUT/clock_$name/${level}_slow.rpt" >> "$log" 2>/dev/null
   verdict "clock_$name" $status "$log" "$expected"
@@ -127,6 +127,9 @@ done <<'EOF'
 good|region.def|top.def|PASS
 full|region_full.def|top.def|FAIL region utilization 75.0%
 wide_channel|region.def|top_wide_channel.def|FAIL channel u_region1 to u_region2: 40.00 um
+pitch_channel|region.def|top_pitch_channel.def|FAIL channel u_region1 to u_region2: 30.36 um
+dense|region_dense.def|top.def|FAIL region utilization 52.5%
+sparse|region_sparse.def|top.def|FAIL region utilization 47.7%
 cut_def|region_cut.def|top.def|the file is cut short
 EOF
 

@@ -423,6 +423,7 @@ def top_cases():
         ("top_aspect", "place", die_height(218120), "FAIL die 370.80 x 218.12 um, W:H 1.700"),
         ("top_region_orient", "place", orient("u_region2", "N"), "FAIL regions: u_region2 is R0, planned MY"),
         ("top_region_gap", "place", move(region, 5000, 0), "FAIL regions: u_region0 to u_region1 gap 35.00 um"),
+        ("top_region_gap_pitch", "place", move(region, 360, 0), "FAIL regions: u_region0 to u_region1 gap 30.36 um"),
         ("top_region_lifted", "place", move(["u_region3"], 0, 15000), "FAIL regions: u_region3 stands 35.00 um above"),
         ("top_sram_orient", "place", orient("u_ram_inner2.u_sram", "N"),
          "FAIL SRAMs: u_ram_inner2.u_sram is R0 over a MY region, planned MY"),

@@ -523,6 +523,7 @@ def write_layout_cases(folder):
     (folder / "top_met5.def").write_text(top_layout(high_wire=True).text())
     (folder / "top_placed.def").write_text(top_layout(routed=False).text())
     (folder / "top_wide_channel.def").write_text(top_layout(gap=40.0).text())
+    (folder / "top_pitch_channel.def").write_text(top_layout(gap=30.36).text())
     (folder / "top_broken_chain.def").write_text(top_layout(broken=True).text())
     (folder / "top_forked_chain.def").write_text(top_layout(fork=True).text())
     (folder / "slack.txt").write_text(net_slacks(good))
@@ -532,6 +533,8 @@ def write_layout_cases(folder):
     region = region_layout()
     (folder / "region.def").write_text(region.text())
     (folder / "region_full.def").write_text(region_layout(rows=4).text())
+    (folder / "region_dense.def").write_text(region_layout(sites=80).text())
+    (folder / "region_sparse.def").write_text(region_layout(sites=88).text())
     (folder / "region_cut.def").write_text(region.text(cut=True))
 
 
