@@ -222,3 +222,20 @@ check-signoff-tests: $(CELL_VIEWS) $(SRAM_LIB)
 	@PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
 	  CELL_VIEWS=$(CELL_VIEWS) PNR="$(PNR)" VERILATOR="$(VERILATOR)" THREADS=$(THREADS) \
 	  SIGNOFF_TESTS_DIR=$(OWN_DIR)/signoff_tests tests/run_signoff_script_tests.sh
+
+# cells of each layout stage by class, for the run records
+CELL_GROWTH_DIR := $(OWN_DIR)/cell_growth
+CELL_GROWTH_TOP := place:$(TOP_DIR)/place.odb cts:$(TOP_DIR)/cts.odb groute:$(TOP_DIR)/groute.odb final:$(TOP_DIR)/final.odb
+CELL_GROWTH_REGION := place:$(REGION_DIR)/3_place.odb cts:$(REGION_DIR)/4_cts.odb route:$(REGION_DIR)/5_route.odb final:$(REGION_DIR)/final.odb
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(CELL_GROWTH_DIR)
+	@fail=0; for level in top region; do \
+	  if [ $$level = top ]; then stages="$(CELL_GROWTH_TOP)"; else stages="$(CELL_GROWTH_REGION)"; fi; files=; \
+	  for entry in $$stages; do stage=$${entry%%:*}; db=$${entry#*:}; out=$(CELL_GROWTH_DIR)/$${level}_$$stage.csv; \
+	    test -s $$db || { echo "$$db: no database"; fail=1; continue; }; \
+	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) CELL_GROWTH_STAGE=$$stage CELL_GROWTH_DB=$$db CELL_GROWTH_OUT=$$out \
+	      $(PNR) -exit scripts/cell_growth.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; fail=1; }; \
+	    files="$$files $$out"; done; \
+	  echo "$$level:"; $(PYTHON) scripts/cell_growth_table.py $$files | tee $(CELL_GROWTH_DIR)/$$level.rst || fail=1; \
+	done; exit $$fail

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Cells by stage and class, from the CSV files of scripts/cell_growth.tcl, as an RST table."""
+
+import csv
+import sys
+from collections import defaultdict
+
+
+def main():
+    if len(sys.argv) < 2:
+        print("usage: cell_growth_table.py STAGE.csv ...", file=sys.stderr)
+        return 1
+    stages = []
+    counts = defaultdict(dict)
+    for path in sys.argv[1:]:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+        if not rows:
+            print(f"{path}: no rows", file=sys.stderr)
+            return 1
+        for row in rows:
+            if len(row) != 5:
+                print(f"{path}: unparsed row {row}", file=sys.stderr)
+                return 1
+            stage, kind, group, cells, _ = row
+            if stage not in stages:
+                stages.append(stage)
+            counts[(kind, group)][stage] = int(cells)
+
+    header = ["class", "group"] + stages
+    lines = []
+    for key in sorted(counts):
+        lines.append(list(key) + [str(counts[key].get(stage, 0)) for stage in stages])
+    lines.append(["all", ""] + [str(sum(row.get(stage, 0) for row in counts.values())) for stage in stages])
+    widths = [max(len(row[index]) for row in [header] + lines) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
+    print(rule)
+    for row in lines:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    print(rule)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
