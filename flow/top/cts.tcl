@@ -65,11 +65,7 @@ puts "cts: [llength $delay_cells] delay cells at the clk_reg root leave it [form
 
 # timing repair
 repair_design -slew_margin $slew_margin
-set repair_setup_options {}
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)/repair_timing.tcl
-}
-repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

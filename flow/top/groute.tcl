@@ -31,11 +31,7 @@ repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-set repair_setup_options {}
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)/repair_timing.tcl
-}
-repair_timing -setup -setup_margin $setup_margin {*}$repair_setup_options
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
