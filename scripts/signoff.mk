@@ -222,3 +222,12 @@ check-signoff-tests: $(CELL_VIEWS) $(SRAM_LIB)
 	@PYTHON=$(PYTHON) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
 	  CELL_VIEWS=$(CELL_VIEWS) PNR="$(PNR)" VERILATOR="$(VERILATOR)" THREADS=$(THREADS) \
 	  SIGNOFF_TESTS_DIR=$(OWN_DIR)/signoff_tests tests/run_signoff_script_tests.sh
+
+# port budgets of both levels, written to doc/budgets.rst from the SDCs, the RTL port lists and
+# sign-off's port entries; check-budgets fails when the committed page no longer matches
+.PHONY: budgets check-budgets
+budgets:
+	@$(PYTHON) scripts/port_budgets.py --out doc/budgets.rst
+
+check-budgets:
+	@$(PYTHON) scripts/port_budgets.py --check

@@ -76,6 +76,14 @@ else
   failures=$((failures + 1))
 fi
 
+# Port budgets: the constraints must give every port a budget, and without the line that
+# budgets zero_tot_count the region must fail.
+"$PYTHON" scripts/port_budgets.py --out "$OUT/budgets.rst" > "$OUT/budgets_good.log" 2>&1
+verdict budgets_good $? "$OUT/budgets_good.log" PASS
+"$PYTHON" scripts/port_budgets.py --region-func tests/cases/budgets_no_zero_tot.sdc \
+  --out "$OUT/budgets_no_zero_tot.rst" > "$OUT/budgets_no_zero_tot.log" 2>&1
+verdict budgets_no_zero_tot $? "$OUT/budgets_no_zero_tot.log" "region func: zero_tot_count[0] has no budget"
+
 if [ $failures -ne 0 ]; then
   echo "CHECK TESTS FAIL: $failures of $count cases"
   exit 1
