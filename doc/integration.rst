@@ -1,0 +1,300 @@
+Integration notes
+=================
+
+Weymouth-SF reaches the chip as one hard block, ``weymouth``, with the four regions, the
+eight L1 SRAMs and the top logic inside it. The chip places it, brings its clocks, resets and
+supplies to it, and wires the hit links, the fast command, the stub and L1 outputs, the
+register port and the scan pins to the block's edge pins. This note gives what the chip
+needs for that, beyond the ports and registers in :doc:`interface`. Every measured figure
+is collected in the last section, Figures of the last layout, with the run and commit that
+made it, so that a new layout changes that table alone.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/`` with a
+``MANIFEST.sha256`` of every file. The chip needs the ``weymouth`` views only. The region's
+views are there for timing the whole block flat, with the region's netlist and parasitics
+read under each ``u_region<r>`` instance.
+
+================================  ===========================================================
+file in ``weymouth/``             contents
+================================  ===========================================================
+``weymouth.gds``                  the layout, with the regions' and SRAMs' own layouts merged
+``weymouth.lef``                  abstract: outline, signal pins, supply straps, antenna data
+``weymouth_<corner>.lib``         timing view at ``slow`` (ss_100C_1v60), ``typical``
+                                  (tt_025C_1v80) and ``fast`` (ff_n40C_1v95)
+``weymouth.v``                    final netlist, fill and tap cells left out
+``weymouth_<corner>.spef``        extracted parasitics of the top at each corner
+``weymouth_func.sdc``             functional constraints, scan controls held at 0
+``weymouth_shift.sdc``            scan shift constraints
+================================  ===========================================================
+
+The SDCs are written from the final database, so every figure is resolved and the clocks
+are propagated.
+
+Outline and pins
+----------------
+
+The outline is a rectangle. The four regions stand in a row along the south edge, under
+their own hit-link pins, with their SRAMs above them and the top logic at north centre (see
+the floorplan in :doc:`specification`). The pins follow that plan, so the chip sees the hit
+links on the south edge, the outputs on the north edge and the slow control interfaces on
+the east edge. The west edge has no signal pins.
+
+=============================================  ======  =======  ============================================
+ports                                          edge    layer    placement
+=============================================  ======  =======  ============================================
+``hit_*`` bits of region ``r``                 south   met2     under region ``r``, across its width
+``stub_*``, ``l1_*``                           north   met2     within 250 um of the centre of the edge
+``clk_core``, ``rst_core_n``                   north   met2     as above
+``scan_en``, ``test_mode``, ``scan_in``,       north   met2     as above
+``scan_out``
+``fcmd_*``, ``reg_*``, ``clk_reg``,            east    met3     from 20 um above the upper SRAMs' tops to
+``rst_reg_n``                                                   20 um below the north edge
+``VDD``, ``VSS``                               west,   met5     ends of the horizontal met5 straps
+                                               east
+=============================================  ======  =======  ============================================
+
+The pins sit on the edge itself, and the abstract obstructs every layer from li1 to met5
+over the whole outline. The chip therefore routes nothing across the block and reaches
+each pin from outside its edge, on the pin's layer. The order of the pins within a group
+is the pin placer's, so the chip's wiring should be generated from ``weymouth.lef`` and not
+from a fixed order. The LEF carries the antenna areas of every pin, for the chip's antenna
+check.
+
+Clocks
+------
+
+``clk_core`` runs at 75 MHz and clocks everything but the register-port front end, which
+runs on ``clk_reg`` at 10 MHz. The two clocks are asynchronous and the block synchronises
+between them. In scan shift the tester drives both at 20 MHz and in phase.
+
+Each clock pin feeds a tree inside the block, so the block's registers see the edge an
+insertion delay after the pin. The timing views carry this delay as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path``, and the port budgets count from the
+mean arrival at the registers, not from the pin. The chip should build its own tree so that
+the registers that talk to the block are clocked with the block's registers. A tree builder
+that reads these arcs can balance them by itself.
+
+Inside the block, the ``clk_core`` tree also drives the four region clock pins and the
+sixteen SRAM clock pins. Each region has its own tree, so the top drives each region pin
+ahead of its own registers by that region's insertion delay, and the regions' registers are
+then clocked with the top's. The lead of each region pin and what is left between the
+regions' registers and the top's are in the figures below. The chip does not see these
+pins, but they explain why the region view's insertion delay must stay as it is in the
+hand-off.
+
+Port budgets
+------------
+
+Every port's budget at both levels is listed in :doc:`budgets`. Top ports keep the
+specification's figures for the hit links, the fast command, the stub and L1 outputs and the
+register port. The top's scan ports get 40% of their clock's period, ``test_mode`` a nominal
+tenth, and the raw resets a maximum delay of one period to their synchronisers. In scan shift
+every port keeps its functional share of the shift period. Drive and load are those of Port
+timing in :doc:`interface`, and every net is held to a transition of 0.5 ns.
+
+For the chip this means, for example, that a hit-link bit launched by a chip register must
+reach its pin no later than the hit-link input budget after the block's registers see the
+same edge. Every input tolerates a minimum delay of 0.0 ns, so the chip needs no hold padding
+on its way into the block.
+
+The region's budgets are split by path class, and their derivation is in :doc:`budgets`. The
+boundary-hit path is the one that crosses both levels in one cycle. The hit enters at the
+top's pin, passes through the sending region without a register, crosses the 30 um channel
+and is registered in the neighbour. The first split gave the receiving region 1.0 ns. The
+routed region missed that by 0.032 ns at the slow corner on ``nbr_a_in``, because a scan
+flip-flop's setup, the port buffer, one hold buffer and the derate on the clock tree need
+more, while flat timing of both levels left the whole path with 0.41 ns to spare. We moved
+0.2 ns from the sender to the receiver once, and the budgets have not changed since.
+
+=====================================  =========================  ===========================
+figure                                 before (26ebf48)           after (f8dfb03, signed off
+                                                                  on e4558a8)
+=====================================  =========================  ===========================
+receiver share                         1.0 ns                     1.2 ns
+sender share                           6.333 ns                   6.133 ns
+``nbr_*_in`` input delay               11.933 ns (89.49%)         11.733 ns (87.99%)
+``nbr_*_out`` output delay             1.3 ns (9.75%)             1.5 ns (11.25%)
+region setup slack, sign-off           -0.032 ns (10 ends fail)   +0.043 ns
+region hold slack, sign-off            +0.016 ns                  +0.030 ns
+boundary path, flat timing, slow       +0.41 ns                   +0.960 ns
+=====================================  =========================  ===========================
+
+The "before" figures are those of run region_route_2, recorded in the region's first-route
+run record, and the flat timing quoted with the rebalance in commit f8dfb03. The "after" figures are the whole sign-off and the flat
+timing of ``make signoff`` on e4558a8, on a region rebuilt in between with port buffers at its
+pins.
+
+Resets and test mode
+--------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low and independent. Each may be asserted at any
+time without a clock and is released inside the block through two synchroniser stages of its
+own clock, so the chip needs no synchroniser of its own. The block ignores hits and fast
+commands during a core reset and for 12 cycles after it ends, as :doc:`interface` gives in
+Resets.
+
+``test_mode`` must be 0 in operation and 1 throughout scan test. With it at 1 the reset pins
+go straight to the registers' clears, so the tester controls the resets directly. ``scan_en``
+is 1 while the chains shift. The block has 20 chains: bits ``4r`` to ``4r+3`` of ``scan_in``
+and ``scan_out`` belong to region ``r``, and bits 16 to 19 to the top, where chain 19 holds
+the ``clk_reg`` registers. Their lengths are in the figures below.
+
+Crossing phase
+--------------
+
+A bunch crossing is two ``clk_core`` cycles, and the block takes its phase from the
+``fcmd_phase0`` input alone. The chip must drive ``fcmd_phase0`` to 1 in exactly the cycle in
+which the hit links present phase 0 of a crossing at the block's pins, and to 0 in the next.
+The fast command presented in the same cycle belongs to that crossing. The alignment is at
+the block's pins, so any difference in latency between the chip's link receivers and its
+fast-command decoder must be evened out on the chip.
+
+==========  ===============  ============================  ==========================
+cycle       ``fcmd_phase0``  hit links present             a fast command belongs to
+==========  ===============  ============================  ==========================
+``c0``      1                phase 0 of crossing ``m``     crossing ``m``
+``c0+1``    0                phase 1 of crossing ``m``     crossing ``m``
+``c0+2``    1                phase 0 of crossing ``m+1``   crossing ``m+1``
+==========  ===============  ============================  ==========================
+
+The block cannot detect a wrong phase. It would then group phase 1 of one crossing with phase 0
+of the next. With the right phase, the first output frame of
+the window that starts at ``c0`` leaves in ``c0+14`` with ``stub_first`` at 1.
+
+Power grid
+----------
+
+The block has one supply, VDD with VSS, and no power domains. Its grid has met1 rails, met4
+straps and horizontal met5 straps, and the regions have met1 and met4 only, which the top's
+met5 joins. The met5 straps are the supply pins. They alternate between VDD and VSS and run
+from the west edge to the east edge, and the chip feeds them there, at both ends of every
+strap.
+
+The specification allows 3% of static IR drop a rail, with 1% in the regions and 2% at the
+top, which leaves the chip's own grid out of the block's share. Sign-off measured both levels
+far inside their shares. Note that sign-off took every met5 strap as an ideal source along
+its whole length, so its figure leaves out the drop along the straps themselves. A hand
+estimate of that drop is in the figures below. It stays within the top's share if the
+straps are fed at both ends. Fed at one end only, the drop along a strap is four times as
+large, which would use up the top's share over the regions.
+
+Halos and keep-outs
+-------------------
+
+Inside the block, every region and SRAM has a 10 um halo for cells, soft blockages keep cells
+out of the gaps between the SRAM stacks, and the rows start a little inside the outline. None
+of this reaches beyond the outline. For the chip, the whole outline is a keep-out for cells
+and wires on every layer. The block asks for no halo of its own, but the chip's wiring must
+reach the south-edge hit pins over the full width of the regions and the north-edge pins over
+a 500 um span, so we suggest a routing channel along both edges.
+
+SRAM timing views
+-----------------
+
+The L1 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) come with a typical Liberty view only.
+Every path that starts or ends at an SRAM is timed at the slow and fast corners with the
+typical figures, and the constraints give the SRAM's cells twice the usual derate (0.90 and
+1.10 instead of 0.95 and 1.05). These paths are estimates. They stay inside the block,
+because no port is an SRAM pin and every port is registered beside its pin, so the block's
+port timing in the hand-off views does not rest on them. What does rest on typical-only
+figures is:
+
+* the internal SRAM write and read paths and the SRAM clock pins' balance at slow and fast
+* the SRAM address and mask pins, which the kit limits to a 0.04 ns transition that no cell
+  meets, and which are held to the 0.5 ns of the SRAM's other inputs instead
+* the SRAMs' power, taken as 5 mW each, and so the block's power and IR drop
+
+Left to the chip
+----------------
+
+The block stops at its pins. The chip must provide:
+
+* metal fill and the density rules, which sign-off's DRC did not run (the block has filler
+  cells but no metal fill)
+* the link receivers and deserialisers that present three hits a cycle on each of the eight
+  links, in parallel at the south-edge pins
+* the serialisers for the 85-bit stub output and the 34-bit L1 stream, with the
+  ``l1_ready`` back-pressure
+* the fast-command decoder that gives ``fcmd_valid``, ``fcmd_code`` and ``fcmd_phase0``,
+  aligned as above
+* the 75 MHz and 10 MHz clocks, the resets, the register-port host, and the tester's access
+  to ``scan_*`` and ``test_mode``
+* the supply connections at both ends of every met5 strap, the pads, ESD and the chip's own
+  grid
+
+Figures of the last layout
+--------------------------
+
+Unless a row says otherwise, every figure comes from the layouts that ``make signoff`` signed
+off on commit e4558a8 (SIGNOFF PASS at both levels), read from its own checks, its sign-off
+reports or the hand-off views written from the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - figure
+     - value
+     - source
+   * - outline
+     - 3,213.56 x 2,015.52 um (W:H 1.594), rows 2.76 um (x) and 2.72 um (y) inside it
+     - ``weymouth.lef``
+   * - hit pins of ``u_region0`` to ``3``
+     - x from 37.95 to 788.67, 833.75 to 1,584.47, 1,628.63 to 2,379.35 and 2,424.43 to
+       3,175.15 um, at least 4.6 um apart
+     - ``weymouth.lef``
+   * - north pins
+     - x from 1,357.23 to 1,855.87 um, ``clk_core`` at 1,761.11 um
+     - ``weymouth.lef``
+   * - east pins
+     - y from 1,436.50 to 1,995.46 um, ``clk_reg`` at 1,470.50 um
+     - ``weymouth.lef``
+   * - pin shapes
+     - met2 0.14 x 0.485 um (north, south), met3 0.8 x 0.3 um (east)
+     - ``weymouth.lef``
+   * - met5 straps
+     - 74 of VDD and 74 of VSS, 1.6 um wide at a pitch of 27.2 um each; every VSS strap and
+       73 VDD straps reach both edges
+     - ``weymouth.lef``
+   * - ``clk_core`` insertion, top registers
+     - slow 4.298 to 4.557 ns (mean 4.471), fast 1.589 to 1.669 ns (mean 1.638)
+     - ``make clock-report``
+   * - ``clk_reg`` insertion
+     - slow 4.221 to 4.317 ns, fast 1.554 to 1.572 ns
+     - ``make clock-report``
+   * - region clock pin lead on the top's mean
+     - slow 1.807 to 1.894 ns, fast 0.660 to 0.684 ns. Region registers then lie 0.102 to
+       0.188 ns (slow) and 0.027 to 0.049 ns (fast) before the top's mean
+     - ``make clock-report``
+   * - region insertion
+     - slow 1.706 to 1.846 ns (mean 1.786), fast 0.629 to 0.692 ns
+     - ``make clock-report``
+   * - SRAM clock pins on the top's mean
+     - slow -0.124 to +0.105 ns
+     - ``make clock-report``
+   * - power, typical corner, bench workload
+     - 157.9 mW for the block, of which 15.6 mW in each region and 5 mW assumed for each SRAM
+     - sign-off ``power``
+   * - static IR drop, sign-off
+     - top 0.043% (VDD) and 0.041% (VSS), region 0.005% and 0.005%
+     - sign-off ``ir``
+   * - drop along the met5 straps, hand estimate
+     - about 0.5% if the current is spread evenly, about 0.8% on the straps over the regions,
+       each strap fed at both ends. From 87.7 mA over 73 straps of 57.2 ohm (0.0285 ohm/sq)
+       and a drop of I R / 8; not run in any tool
+     - this note
+   * - scan chains
+     - 16 region chains of 542 flip-flops, top chains of 1,031, 1,031, 1,032 and 44
+     - ``make check-scan-shift``
+   * - flat timing of both levels
+     - setup +0.178 ns (slow), hold +0.084 ns (fast), boundary-hit path +0.960 ns (slow)
+     - ``make flat-timing``
+   * - region sign-off slack
+     - setup +0.043 ns, hold +0.030 ns
+     - whole sign-off
+   * - top sign-off slack
+     - setup +0.829 ns, hold +0.097 ns
+     - whole sign-off
