@@ -22,14 +22,16 @@ second one. Every case in the table held for the plan as it then stood.
      - ``stub_out`` and ``ft_out`` at the north edge, side-B corner, and ``ft_in`` at the
        side-A corner, so the inner regions' stubs rise into the 154 um centre gap.
      - region pin placement in ``flow/region/floorplan.tcl``; floorplan check; top global
-       route (not run yet); bus-plan script (not written yet)
+       route with no overflow and detailed route with no violations (runs top_route_14 and
+       top_route_15); ``make check-bus-plan``, 69 buses pass (``make signoff`` on e4558a8)
    * - R2
      - With every port registered, an outer region's stub passed two registers in the inner
        region and arrived one cycle after the inner regions' stubs.
      - serious
      - one feedthrough station beside ``ft_out``, ``ft_in`` unregistered and budgeted.
-     - bench figures ``hit_to_stub_cycles`` and ``latency_spread_cycles`` on RTL; netlist
-       simulation (not run yet)
+     - bench figures ``hit_to_stub_cycles`` and ``latency_spread_cycles`` on RTL; the same
+       figures on the synthesized and final netlists in ``make check-netlist-latency``, 14
+       cycles and spread 0 (``make signoff`` on e4558a8)
    * - R3
      - A boundary hit shares the outer slots, so storing the first four slots wrote a hit
        of the neighbour into the L1 data at a strip that did not fire.
@@ -66,16 +68,18 @@ second one. Every case in the table held for the plan as it then stood.
      - A 40/20/40 budget split on the boundary-hit path asked for the hits at the sender's
        output 0.37 ns before they arrive.
      - serious
-     - a split by path class, about 6.3 ns in the sender, 0.3 ns in the channel and 1.0 ns
-       in the receiver.
-     - region placed timing against ``constraints/region_budgets.tcl``; flat timing (not
-       run yet)
+     - a split by path class, first about 6.3 ns in the sender, 0.3 ns in the channel and
+       1.0 ns in the receiver. The routed region missed the receiver's share by 0.032 ns,
+       so the split was rebalanced once to 6.1 ns and 1.2 ns.
+     - region sign-off against ``constraints/region_budgets.tcl``, setup +0.043 ns; ``make
+       flat-timing`` across both levels, boundary-hit path +0.960 ns at the slow corner
+       (both in ``make signoff`` on e4558a8)
    * - R9
      - A read station 150 um from its ``dout1`` pin loads the pin with 32 fF against a
        limit of 27.5 fF.
      - minor
      - one read station per SRAM along its ``dout1`` pins.
-     - top electrical check (not run yet)
+     - top electrical check of sign-off, 19 of 19 items pass (``make signoff`` on e4558a8)
    * - R10
      - The stacks and gaps added to 3,172 um on a 3,170 um die, and W:H came to 1.615.
      - minor
@@ -92,7 +96,9 @@ second one. Every case in the table held for the plan as it then stood.
      - minor
      - ``nbr_a_in`` at the height of ``nbr_b_out`` and ``nbr_a_out`` at that of
        ``nbr_b_in``, with in and out bits alternating.
-     - region pin placement; top global route (not run yet)
+     - region pin placement; floorplan check of the boundary heights; top global route with
+       no overflow and detailed route with no violations (runs top_route_14 and
+       top_route_15)
    * - S1
      - No port carried the crossing phase, so a reset released on the other cycle grouped
        phase 1 of one crossing with phase 0 of the next.
