@@ -537,7 +537,8 @@ def main():
         rows, problems, region_periods = build(args)
         classes = {name for row in rows if row[0] == "region" for name in row[-1].strip("`").split(", ")}
         text = page(rows, derivation(args.region_budgets, classes), region_periods)
-    except (BudgetError, OSError, KeyError, ValueError, subprocess.TimeoutExpired, tomllib.TOMLDecodeError) as error:
+    except (BudgetError, OSError, KeyError, IndexError, ValueError, subprocess.TimeoutExpired,
+            tomllib.TOMLDecodeError) as error:
         print(f"FAIL {error}")
         print("BUDGETS FAIL")
         return 1
