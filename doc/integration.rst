@@ -123,16 +123,16 @@ boundary path, flat timing, slow       +0.41 ns                   +0.960 ns
 =====================================  =========================  ===========================
 
 The "before" figures are those of run region_route_2, recorded in the region's first-route
-run record, and the flat timing quoted with the rebalance in commit f8dfb03. The "after" figures are the whole sign-off and the flat
-timing of ``make signoff`` on e4558a8, on a region rebuilt in between with port buffers at its
-pins.
+run record, and the flat timing quoted with the rebalance in commit f8dfb03. The "after"
+figures are the whole sign-off and the flat timing of ``make signoff`` on e4558a8, on a
+region rebuilt in between with port buffers at its pins.
 
 Resets and test mode
 --------------------
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and independent. Each may be asserted at any
 time without a clock and is released inside the block through two synchroniser stages of its
-own clock, so the chip needs no synchroniser of its own. The block ignores hits and fast
+own clock, so the chip needs no synchroniser of its own. The block may ignore hits and fast
 commands during a core reset and for 12 cycles after it ends, as :doc:`interface` gives in
 Resets.
 
