@@ -237,5 +237,15 @@ cell-growth:
 	    TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) CELL_GROWTH_STAGE=$$stage CELL_GROWTH_DB=$$db CELL_GROWTH_OUT=$$out \
 	      $(PNR) -exit scripts/cell_growth.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; fail=1; }; \
 	    files="$$files $$out"; done; \
-	  echo "$$level:"; $(PYTHON) scripts/cell_growth_table.py $$files | tee $(CELL_GROWTH_DIR)/$$level.rst || fail=1; \
+	  echo "$$level:"; $(PYTHON) scripts/cell_growth_table.py $$files > $(CELL_GROWTH_DIR)/$$level.rst \
+	    && cat $(CELL_GROWTH_DIR)/$$level.rst || fail=1; \
 	done; exit $$fail
+
+# port budgets of both levels, written to doc/budgets.rst from the SDCs, the RTL port lists and
+# sign-off's port entries; check-budgets fails when the committed page no longer matches
+.PHONY: budgets check-budgets
+budgets:
+	@$(PYTHON) scripts/port_budgets.py --out doc/budgets.rst
+
+check-budgets:
+	@$(PYTHON) scripts/port_budgets.py --check
