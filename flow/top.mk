@@ -30,6 +30,7 @@ $(eval $(call content_stamp,top_place,flow/top/place.tcl $(TOP_SETTINGS) $(TOP_S
 $(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/shift_hold.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,top_eco,flow/top/eco.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_clock_report,flow/top/clock_report.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_gds,flow/top/gds.py))
 $(eval $(call content_stamp,top_image,flow/top/image.tcl))
@@ -63,10 +64,14 @@ $(TOP_DIR)/groute.odb $(TOP_DIR)/groute.def &: $(TOP_DIR)/cts.odb $(BUILD)/stamp
 	@rm -f $(TOP_DIR)/groute.odb $(TOP_DIR)/groute.def
 	$(call top_run,$(PNR),groute,groute)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/groute.odb \
-		$(BUILD)/stamps/top_droute.sum
-	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/groute.odb $(BUILD)/stamps/top_droute.sum
+	@rm -f $(TOP_DIR)/route.odb $(TOP_DIR)/route.def
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),droute,droute)
+
+# The ECO copies a clean routed design through and repairs one that still fails.
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route.odb $(BUILD)/stamps/top_eco.sum
+	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
+	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)
 
 # Clock arrivals at each corner on the extracted wires that the route stage left.
 $(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_clock_report.sum
@@ -91,7 +96,7 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.def $(BUILD)/stamps/top_image.sum
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/place.png
 cts-top: $(TOP_DIR)/cts.odb
-route-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/final.odb
+route-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/route.odb $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 clock-top: $(addprefix $(TOP_DIR)/reports/clock_final_,$(addsuffix .rpt,$(TOP_CORNERS)))
 top: gds-top clock-top

@@ -25,4 +25,9 @@ region_route_5,2026-12-22,region,detailed route,0.020,0.000,0.035,0,0,164057,641
 top_route_13,2026-12-22,top,global route,0.512,0.000,0.097,1,,,641702d
 top_route_14,2026-12-22,top,global route,0.842,0.000,0.118,0,,,535d8c0
 top_route_14,2026-12-22,top,detailed route,0.799,0.000,0.081,0,0,,535d8c0
-top_route_15,2026-12-22,top,detailed route,0.804,0.000,0.084,0,0,,06481c6
+top_route_15,2026-12-22,top,detailed route,0.804,0.000,0.084,0,0,203410,06481c6
+region_route_6,2026-12-22,region,detailed route,0.020,0.000,0.035,0,0,164450,2e186e6
+top_route_16,2026-12-22,top,global route,0.225,0.000,-0.070,2,,,2e186e6
+top_route_17,2026-12-22,top,global route,0.818,0.000,-0.069,3,,,0934530
+top_route_18,2026-12-22,top,global route,,,,4,,,0934530+
+top_route_19,2026-12-22,top,detailed route,1.170,0.000,-0.006,0,0,204667,0934530+

@@ -1,4 +1,4 @@
-# Top detailed route with antenna repair, fill, then the final database, netlist and timing
+# Top detailed route with antenna repair and fill
 source [file join [file dirname [info script]] settings.tcl]
 set top_corners $final_corners
 source [file join [file dirname [info script]] libraries.tcl]
@@ -50,36 +50,5 @@ if {$violations > 0 || $antennas > 0} {
   write_db $::env(RESULTS_DIR)/droute_failed.odb
   error "droute: $violations router and $antennas antenna violations remain"
 }
-write_db $::env(RESULTS_DIR)/final.odb
-write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $::env(RESULTS_DIR)/final.v
-
-# final timing on extracted wires
-extract_corners $final_corners $::env(RESULTS_DIR)/final
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    incr wire_length [[$net getWire] getLength]
-  }
-}
-sta::redirect_file_begin $::env(REPORTS_DIR)/final.rpt
-puts "final timing at [join $final_corners {, }], wires extracted with each corner's rules"
-if {[dict size $region_views] == 0} {
-  puts "The regions have no timing view here, so paths into and out of them are not timed."
-}
-puts "router violations: $violations"
-puts "antenna violations: $antennas"
-puts [format "signal and clock wire: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
-report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-foreach corner $final_corners {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 3
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
-sta::redirect_file_end
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/route.def

@@ -21,6 +21,10 @@ proc snap_near {value grid offset} {
   expr {int(round(double($value - $offset) / $grid)) * $grid + $offset}
 }
 
+proc snap_up_offset {value grid offset} {
+  expr {int(ceil(double($value - $offset) / $grid - 1e-9)) * $grid + $offset}
+}
+
 proc um {value} {
   format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -91,15 +95,17 @@ if {[$din0_box yMin] + [$din0_box yMax] < $sram_h} {
 }
 puts "floorplan: SRAM orientation $sram_orient(R0) over R0 regions, $sram_orient(MY) over MY regions"
 
-# SRAM tops land 0.8 um above a multiple of 6.9 um, nearest to the planned corridors.
+# SRAM tops land 0.8 um above a multiple of 6.9 um, at the first such line that leaves the
+# planned corridors.
 set sram_offset [expr {round(20 * $dbu)}]
 set corridor_1 [expr {round(40 * $dbu)}]
 set corridor_2 [expr {round(70 * $dbu)}]
 set sram_grid [expr {round(6.9 * $dbu)}]
 set sram_grid_offset [expr {round(0.8 * $dbu)}]
 set region_top [expr {$region_y + $region_h}]
-set lower_top [snap_near [expr {$region_top + $corridor_1 + $sram_h}] $sram_grid $sram_grid_offset]
-set upper_top [snap_near [expr {$lower_top + $corridor_2 + $sram_h}] $sram_grid $sram_grid_offset]
+# Corridors only grow in the snapping: at 37 um, corridor 1 overflowed over region 2.
+set lower_top [snap_up_offset [expr {$region_top + $corridor_1 + $sram_h}] $sram_grid $sram_grid_offset]
+set upper_top [snap_up_offset [expr {$lower_top + $corridor_2 + $sram_h}] $sram_grid $sram_grid_offset]
 set sram_y(inner) [expr {$lower_top - $sram_h}]
 set sram_y(outer) [expr {$upper_top - $sram_h}]
 foreach r {0 1 2 3} {
@@ -168,8 +174,17 @@ cut_rows
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # pins
+# The clock enters exactly at north centre, on the met2 track nearest to it, so that its trunk
+# reaches the two halves of the die alike. Left to the pin placer it landed up to 176 um off
+# centre, and the tree's insertion moved with it.
+set met2_pitch [expr {round(0.46 * $dbu)}]
+set met2_offset [expr {round(0.23 * $dbu)}]
+set clock_x [snap_near [expr {$die_w / 2}] $met2_pitch $met2_offset]
+place_pin -pin_name clk_core -layer met2 -location [list [um $clock_x] [um $die_h]] \
+  -pin_size {0.14 0.485} -force_to_die_boundary
+
 set north_pins {}
-foreach pattern {stub_* l1_* clk_core rst_core_n scan_en test_mode scan_in* scan_out*} {
+foreach pattern {stub_* l1_* rst_core_n scan_en test_mode scan_in* scan_out*} {
   foreach port [get_ports $pattern] {
     lappend north_pins [get_full_name $port]
   }

@@ -44,8 +44,8 @@ set repair_corners {slow fast}
 set slew_margin 30
 set setup_margin 0.1
 # Hold at sign-off came out 17 ps under the global-route estimate (+0.097 against +0.114 ns in
-# run top_route_15), so 50 ps in hand covers it. At 0.1 ns the repair padded 81 endpoints with
-# 461 buffers, most of them on paths that already met.
+# run top_route_15). Repair before routing keeps 50 ps in hand, and the ECO mends what routing
+# then leaves short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
 set hold_margin 0.05
 set shift_hold_margin 0.1
 
@@ -60,3 +60,8 @@ set antenna_margin 30
 set route_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set final_corners {slow typical fast}
+
+# ECO on the routed database
+# Only hold is repaired there, with less in hand than before routing, since the wires are
+# extracted by then.
+set eco_hold_margin 0.03

@@ -1,0 +1,144 @@
+# Top ECO on the routed database: hold and electrical repair on extracted wires where the
+# routed design still fails, then the final database, netlist and timing
+source [file join [file dirname [info script]] settings.tcl]
+set top_corners $final_corners
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+
+read_corners $final_corners
+read_db $::env(RESULTS_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+extract_corners $final_corners $::env(RESULTS_DIR)/route
+
+proc failures {} {
+  return [list \
+    setup [expr {[worst_slack -max] < 0}] \
+    hold [expr {[worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+set before [failures]
+set before_hold [worst_slack -min]
+puts "routed design: $before, worst hold [format %.3f $before_hold] ns"
+set eco_cells 0
+set violations 0
+set antennas 0
+
+if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
+  # Cells as they stand, so that only new and resized ones move and get new wires.
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  if {[dict get $before setup]} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set eco_cells [llength $changed]
+  puts "ECO cells: $eco_cells new or resized"
+
+  # Every net on a new or resized cell is routed afresh.
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+  set route_args [list -output_drc $drc_report -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+  detailed_route {*}$route_args
+  set antenna_report $::env(REPORTS_DIR)/eco_antenna.rpt
+  set antennas [check_antennas -report_file $antenna_report]
+  for {set round 1} {$antennas > 0 && $round <= $route_rounds} {incr round} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+    set antennas [check_antennas -report_file $antenna_report]
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all {violation type} [read $handle]]
+    close $handle
+  }
+  if {$violations > 0 || $antennas > 0} {
+    write_db $::env(RESULTS_DIR)/eco_failed.odb
+    error "eco: $violations router and $antennas antenna violations remain"
+  }
+}
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $::env(RESULTS_DIR)/final.v
+
+# final timing on extracted wires
+extract_corners $final_corners $::env(RESULTS_DIR)/final
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    incr wire_length [[$net getWire] getLength]
+  }
+}
+sta::redirect_file_begin $::env(REPORTS_DIR)/final.rpt
+puts "final timing at [join $final_corners {, }], wires extracted with each corner's rules"
+if {[dict size $region_views] == 0} {
+  puts "The regions have no timing view here, so paths into and out of them are not timed."
+}
+puts "routed design before the ECO: $before, worst hold [format %.3f $before_hold] ns"
+puts "ECO cells: $eco_cells new or resized"
+puts "after the ECO: [failures]"
+puts "router violations: $violations"
+puts "antenna violations: $antennas"
+puts [format "signal and clock wire: %.0f um" [expr {double($wire_length) / [$block getDbUnitsPerMicron]}]]
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+foreach corner $final_corners {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+sta::redirect_file_end
