@@ -69,7 +69,7 @@ while IFS='|' read -r name top_spef region_spef sdc expected; do
   THREADS=$THREADS FLAT_CORNER=slow FLAT_OUT="$OUT/flat_$name" FLAT_CLOCKS=propagated FLAT_TOP_WIRES=extracted \
     FLAT_TOP_NETLIST="$timing/weymouth.v" FLAT_TOP_SPEF="$timing/$top_spef" FLAT_REGION_NETLIST="$timing/region.v" \
     FLAT_REGION_SPEF="$timing/$region_spef" FLAT_SDC="$timing/$sdc" FLAT_LIBS="$SLOW_LIB" \
-    $PNR -exit scripts/flat_timing.tcl > "$log" 2>&1
+    env $PNR -exit scripts/flat_timing.tcl > "$log" 2>&1
   status=$?
   cat "$OUT/flat_$name/summary_slow.rpt" >> "$log" 2>/dev/null
   verdict "flat_$name" $status "$log" "$expected"
@@ -87,7 +87,7 @@ while IFS='|' read -r name level netlist spef sdc view expected; do
   log="$OUT/clock_$name.log"
   THREADS=$THREADS CLOCK_LEVEL=$level CLOCK_CORNER=slow CLOCK_OUT="$OUT/clock_$name" CLOCK_NETLIST="$timing/$netlist" \
     CLOCK_SPEF="$timing/$spef" CLOCK_SDC="$timing/$sdc" CLOCK_LIBS="$SLOW_LIB $SRAM_LIB" \
-    CLOCK_REGION_VIEW="${view:+$timing/$view}" $PNR -exit scripts/clock_report.tcl > "$log" 2>&1
+    CLOCK_REGION_VIEW="${view:+$timing/$view}" env $PNR -exit scripts/clock_report.tcl > "$log" 2>&1
   status=$?
   cat "$OUT/clock_$name/${level}_slow.rpt" >> "$log" 2>/dev/null
   verdict "clock_$name" $status "$log" "$expected"
