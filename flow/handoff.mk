@@ -45,8 +45,12 @@ $(2): $(1)
 	cp $$< $$@
 endef
 
+# The region's GDS also holds the layouts of the cells that it never places, each a top cell
+# of its own. The hand-off copy keeps the region's tree alone, so that it has one top cell.
 HANDOFF_REGION := $(HANDOFF_DIR)/region
-$(eval $(call handoff_copy,$(REGION_DIR)/final.gds,$(HANDOFF_REGION)/region.gds))
+$(HANDOFF_REGION)/region.gds: $(REGION_DIR)/final.gds
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_gds.py tree --cell region $< $@
 $(eval $(call handoff_copy,$(REGION_LEF),$(HANDOFF_REGION)/region.lef))
 $(eval $(call handoff_copy,$(REGION_DIR)/final.v,$(HANDOFF_REGION)/region.v))
 $(foreach corner,$(HANDOFF_CORNERS),\
@@ -68,9 +72,71 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,weymouth.gds weymouth.lef weymo
 	$(foreach corner,$(HANDOFF_CORNERS),weymouth_$(corner).lib weymouth_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),weymouth_$(mode).sdc))
 
+# Read-back of every view by the tool that would use it: the abstract and each timing view
+# linked as a macro in a wrapper, the netlist with each mode's constraints (every warning an
+# error) and with each corner's parasitics, all in the timer, and the GDS in KLayout. These
+# targets read what is in $(HANDOFF_DIR) and rebuild nothing.
+HANDOFF_READ_DIR := $(HANDOFF_DIR)/readback
+READ_LEFS_region :=
+READ_LIBS_region := $(SLOW_LIB)
+READ_LEFS_weymouth := $(SRAM_LEF) $(HANDOFF_REGION)/region.lef
+READ_LIBS_weymouth := $(SLOW_LIB) $(SRAM_LIB) $(HANDOFF_REGION)/region_slow.lib
+
+read_netlist_settings = VIEW_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v MACRO_LEFS="$(READ_LEFS_$(1))" VIEW_LIBS="$(READ_LIBS_$(1))"
+
+# $(call read_view_rule,LEVEL,SESSION,SETTINGS)
+define read_view_rule
+.PHONY: handoff-read-$(1)-$(2)
+HANDOFF_READS += handoff-read-$(1)-$(2)
+handoff-read-$(1)-$(2): $$(SRAM_LIB) $$(SRAM_LEF)
+	@mkdir -p $$(HANDOFF_READ_DIR)
+	@rm -f $$(HANDOFF_READ_DIR)/$(1)_$(2).txt
+	@$(3) VIEW_CELL=$(1) VIEW_REPORT=$$(HANDOFF_READ_DIR)/$(1)_$(2).txt TECH_LEF=$$(TECH_LEF) SC_LEF=$$(SC_LEF) \
+	  $$(PNR) -exit flow/common/read_views.tcl > $$(HANDOFF_READ_DIR)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && tail -n 1 $$(HANDOFF_READ_DIR)/$(1)_$(2).txt 2>/dev/null | grep -q '^READ PASS '; then \
+	    tail -n 1 $$(HANDOFF_READ_DIR)/$(1)_$(2).txt; \
+	  else grep -m1 '^FAIL' $$(HANDOFF_READ_DIR)/$(1)_$(2).txt 2>/dev/null || tail -n 3 $$(HANDOFF_READ_DIR)/$(1)_$(2).log; \
+	    echo "READ FAIL $(1) $(2), see $$(HANDOFF_READ_DIR)/$(1)_$(2).log"; exit 1; fi
+endef
+
+# $(call read_gds_rule,LEVEL)
+define read_gds_rule
+.PHONY: handoff-read-$(1)-gds
+HANDOFF_READS += handoff-read-$(1)-gds
+handoff-read-$(1)-gds:
+	@mkdir -p $$(HANDOFF_READ_DIR)
+	@$$(PYTHON) scripts/handoff_gds.py check --gds $$(HANDOFF_DIR)/$(1)/$(1).gds --cell $(1) \
+	  --lef $$(HANDOFF_DIR)/$(1)/$(1).lef > $$(HANDOFF_READ_DIR)/$(1)_gds.txt 2>&1; status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && tail -n 1 $$(HANDOFF_READ_DIR)/$(1)_gds.txt | grep -q '^GDS PASS '; then \
+	    tail -n 1 $$(HANDOFF_READ_DIR)/$(1)_gds.txt; \
+	  else grep -m1 '^FAIL' $$(HANDOFF_READ_DIR)/$(1)_gds.txt || tail -n 3 $$(HANDOFF_READ_DIR)/$(1)_gds.txt; \
+	    echo "GDS FAIL $(1), see $$(HANDOFF_READ_DIR)/$(1)_gds.txt"; exit 1; fi
+endef
+
+HANDOFF_READS :=
+$(foreach level,region weymouth,\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call read_view_rule,$(level),abstract_$(corner),VIEW_CHECK=abstract \
+      VIEW_LEF=$(HANDOFF_DIR)/$(level)/$(level).lef VIEW_LIB=$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))\
+    $(eval $(call read_view_rule,$(level),parasitics_$(corner),VIEW_CHECK=parasitics \
+      $(call read_netlist_settings,$(level)) VIEW_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef)))\
+  $(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call read_view_rule,$(level),constraints_$(mode),VIEW_CHECK=constraints \
+      $(call read_netlist_settings,$(level)) VIEW_SDC=$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)))\
+  $(eval $(call read_gds_rule,$(level))))
+
+# Every read-back runs, and the target fails if any of them failed.
+.PHONY: handoff-readback
+handoff-readback:
+	@rm -rf $(HANDOFF_READ_DIR)
+	@fail=0; for read in $(HANDOFF_READS); do $(MAKE) --no-print-directory $$read || fail=1; done; \
+	  if [ $$fail -eq 0 ]; then echo "hand-off read-back: $(words $(HANDOFF_READS)) reads pass"; \
+	  else echo "hand-off read-back failed, see $(HANDOFF_READ_DIR)"; exit 1; fi
+
 .PHONY: handoff handoff-region handoff-top
 handoff-region: $(HANDOFF_REGION_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff: handoff-region handoff-top
+	@$(MAKE) --no-print-directory handoff-readback
 	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_REGION_FILES) $(HANDOFF_TOP_FILES)) > MANIFEST.sha256
 	@echo "hand-off views: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), listed in MANIFEST.sha256"

@@ -180,6 +180,44 @@ failed|did not end with BENCH PASS
 no_figure|no FIGURE hit_to_stub_cycles
 EOF
 
+# hand-off read-back on a small block, good and with one broken view at a time
+handoff=tests/cases/handoff
+handoff_out=$OUT/handoff
+if ! "$PYTHON" tests/cases/handoff_cases.py "$handoff_out/cases" > "$OUT/handoff_cases.log" 2>&1; then
+  cat "$OUT/handoff_cases.log"
+  echo "FAIL the hand-off cases could not be written"
+  exit 1
+fi
+while IFS='|' read -r name check lef lib netlist sdc spef expected; do
+  log="$OUT/handoff_$name.log"
+  VIEW_CHECK=$check VIEW_CELL=handoff_case VIEW_REPORT="$handoff_out/readback/$name.txt" \
+    TECH_LEF="$TECH_LEF" SC_LEF="$SC_LEF" VIEW_LIBS="$SLOW_LIB" VIEW_LEF="$handoff/$lef" VIEW_LIB="$handoff/$lib" \
+    VIEW_NETLIST="$handoff/$netlist" VIEW_SDC="$handoff/$sdc" VIEW_SPEF="$handoff_out/cases/$spef" \
+    env $PNR -exit flow/common/read_views.tcl > "$log" 2>&1
+  status=$?
+  tail -n 1 "$handoff_out/readback/$name.txt" 2>/dev/null | grep -q '^READ PASS ' || [ $status -ne 0 ] || status=1
+  verdict "handoff_$name" $status "$log" "$expected"
+done <<'CASES'
+abstract|abstract|handoff_case.lef|handoff_case_slow.lib|-|-|-|PASS
+cut_lef|abstract|handoff_case_cut.lef|handoff_case_slow.lib|-|-|-|handoff_case_cut.lef is discarded due to errors
+no_end|abstract|handoff_case_no_end.lef|handoff_case_slow.lib|-|-|-|handoff_case_no_end.lef: 1 warnings
+wrong_cell|abstract|handoff_case.lef|handoff_case_wrong_cell.lib|-|-|-|cells handoff_block, where handoff_case alone was expected
+constraints|constraints|-|-|handoff_case.v|handoff_case.sdc|-|PASS
+missing_port|constraints|-|-|handoff_case.v|handoff_case_missing_port.sdc|-|port 'd[2]' not found
+parasitics|parasitics|-|-|handoff_case.v|-|handoff_case_slow.spef|PASS
+short_spef|parasitics|-|-|handoff_case.v|-|handoff_case_short.spef|1 driven nets have none, first: unannotated q1_reg/Q
+CASES
+while IFS='|' read -r name gds expected; do
+  log="$handoff_out/readback/gds_$name.txt"
+  "$PYTHON" scripts/handoff_gds.py check --gds "$handoff_out/cases/$gds" --cell handoff_case \
+    --lef "$handoff/handoff_case.lef" > "$log" 2>&1
+  verdict "handoff_gds_$name" $? "$log" "$expected"
+done <<'CASES'
+good|handoff_case.gds|PASS
+no_cell|handoff_case_no_cell.gds|handoff_case is missing, top cells handoff_block
+narrow|handoff_case_narrow.gds|the abstract's SIZE gives (0,0;20.24,10.88)
+CASES
+
 if [ $failures -ne 0 ]; then
   echo "SIGNOFF SCRIPT TESTS FAIL: $failures of $count cases"
   echo "tests: $((count - failures)) passed, $failures failed"
