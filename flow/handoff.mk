@@ -133,10 +133,18 @@ handoff-readback:
 	  if [ $$fail -eq 0 ]; then echo "hand-off read-back: $(words $(HANDOFF_READS)) reads pass"; \
 	  else echo "hand-off read-back failed, see $(HANDOFF_READ_DIR)"; exit 1; fi
 
+# The manifest names each view's layout run (the level's final database, by checksum and date)
+# and the commit of the checkout, and is written only after every view was read back.
+.PHONY: handoff-manifest
+handoff-manifest:
+	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --readback $(HANDOFF_READ_DIR) \
+	  --database region=$(REGION_DIR)/final.odb --database weymouth=$(TOP_DIR)/final.odb \
+	  --out $(HANDOFF_DIR)/MANIFEST.csv --sums $(HANDOFF_DIR)/MANIFEST.sha256 \
+	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_REGION_FILES) $(HANDOFF_TOP_FILES))
+
 .PHONY: handoff handoff-region handoff-top
 handoff-region: $(HANDOFF_REGION_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 handoff: handoff-region handoff-top
 	@$(MAKE) --no-print-directory handoff-readback
-	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_REGION_FILES) $(HANDOFF_TOP_FILES)) > MANIFEST.sha256
-	@echo "hand-off views: $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in $(HANDOFF_DIR), listed in MANIFEST.sha256"
+	@$(MAKE) --no-print-directory handoff-manifest

@@ -218,6 +218,33 @@ no_cell|handoff_case_no_cell.gds|handoff_case is missing, top cells handoff_bloc
 narrow|handoff_case_narrow.gds|the abstract's SIZE gives (0,0;20.24,10.88)
 CASES
 
+# manifest of a hand-off folder of the small block, with the passed read-backs above
+views=$handoff_out/views
+passed=$handoff_out/passed
+mkdir -p "$views/handoff_case" "$passed"
+touch -d '1 hour ago' "$handoff_out/handoff_case.odb"
+cp "$handoff/handoff_case.lef" "$handoff/handoff_case.v" "$handoff_out/cases/handoff_case.gds" "$views/handoff_case/"
+cp "$handoff_out/readback/"{abstract,constraints,parasitics,gds_good}.txt "$passed/"
+manifest() {
+  "$PYTHON" scripts/handoff_manifest.py --dir "$views" --readback "$passed" \
+    --database "handoff_case=$handoff_out/handoff_case.odb" --out "$handoff_out/MANIFEST.csv" \
+    --sums "$handoff_out/MANIFEST.sha256" handoff_case/handoff_case.lef handoff_case/handoff_case.v \
+    handoff_case/handoff_case.gds "$@"
+}
+manifest > "$OUT/handoff_manifest_good.log" 2>&1
+verdict handoff_manifest_good $? "$OUT/handoff_manifest_good.log" PASS
+cp "$handoff/handoff_case.sdc" "$views/handoff_case/handoff_case_func.sdc"
+manifest handoff_case/handoff_case_func.sdc > "$OUT/handoff_manifest_unread.log" 2>&1
+verdict handoff_manifest_unread $? "$OUT/handoff_manifest_unread.log" "handoff_case_func.sdc: no read-back report names this view"
+cp "$handoff_out/readback/cut_lef.txt" "$passed/"
+manifest > "$OUT/handoff_manifest_failed.log" 2>&1
+verdict handoff_manifest_failed $? "$OUT/handoff_manifest_failed.log" "cut_lef.txt: the read-back did not pass"
+rm "$passed/cut_lef.txt"
+touch -d '30 minutes ago' "$handoff_out/handoff_case.odb"
+touch -d '40 minutes ago' "$views/handoff_case/handoff_case.gds"
+manifest > "$OUT/handoff_manifest_stale.log" 2>&1
+verdict handoff_manifest_stale $? "$OUT/handoff_manifest_stale.log" "handoff_case.gds is older than"
+
 if [ $failures -ne 0 ]; then
   echo "SIGNOFF SCRIPT TESTS FAIL: $failures of $count cases"
   echo "tests: $((count - failures)) passed, $failures failed"
