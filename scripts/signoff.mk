@@ -109,7 +109,15 @@ check-bus-plan: own-placed-top $(SRAM_LEF)
 	@$(PYTHON) scripts/bus_plan_check.py --def $(TOP_FINAL_DEF) --plan flow/top/bus_plan.csv \
 	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(REGION_LEF) --rtl rtl/weymouth.sv \
 	  --timing $(BUS_PLAN_TIMING) --stage $(BUS_PLAN_STAGE) --report $(BUS_PLAN_DIR)/bus_plan.txt \
-	  --routed-plan $(BUS_PLAN_DIR)/bus_plan_routed.csv
+	  --routed-plan $(BUS_PLAN_DIR)/bus_plan_routed.csv $(if $(BUS_PLAN_TABLE),--table $(BUS_PLAN_TABLE))
+
+# The routed lengths and segment slacks of the signed-off top, as a document beside the plan.
+# Flat timing runs first, so that the slacks are those of the current layouts.
+.PHONY: bus-plan-table
+bus-plan-table:
+	@test "$(FINAL_FROM)" != placed || { echo "bus-plan-table: the table is made from the routed top only"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing
+	@$(MAKE) --no-print-directory check-bus-plan BUS_PLAN_TABLE=doc/bus_plan_routed.rst
 
 # clock trees, each level and corner in a session of its own
 CLOCK_DIR := $(OWN_DIR)/clock

@@ -117,6 +117,34 @@ cut_def|top_cut.def|slack.txt|routed|top_cut.def: no
 no_slack|top.def|slack_short.txt|routed|has no slack for net nbr0_1
 EOF
 
+# routed bus-plan table: written only when every bus of the plan is found and every segment has slack
+table_cases=$OUT/bus_table
+mkdir -p "$table_cases"
+cp "$layout/plan.csv" "$table_cases/plan_missing_bus.csv"
+echo 'hit_inner_1,2,port:hit_inner_data[3:2],u_region1:hit_inner_data[1:0],met2,,,south margin,20,' \
+  >> "$table_cases/plan_missing_bus.csv"
+sed 's/^\(u_stub_station1\.out_data\[[0-9]\]\) .*/\1 - -/' "$layout/slack.txt" > "$table_cases/slack_unconstrained.txt"
+while IFS='|' read -r name plan slack expected; do
+  log="$OUT/bus_table_$name.log"
+  rm -f "$table_cases/$name.rst"
+  "$PYTHON" scripts/bus_plan_check.py --def "$layout/top.def" --plan "$plan" \
+    --lef "$TECH_LEF" "$SC_LEF" "$layout/region.lef" --rtl rtl/weymouth.sv --timing "$slack" \
+    --stage routed --report "$table_cases/$name.txt" --table "$table_cases/$name.rst" > "$log" 2>&1
+  status=$?
+  if [ -s "$table_cases/$name.rst" ] && [ "$expected" != PASS ]; then
+    echo "BAD  bus_table_$name wrote a table" >> "$log"
+    status=2
+  elif [ ! -s "$table_cases/$name.rst" ] && [ "$expected" = PASS ]; then
+    echo "FAIL no table written" >> "$log"
+    status=1
+  fi
+  verdict "bus_table_$name" $status "$log" "$expected"
+done <<EOF
+good|$layout/plan.csv|$layout/slack.txt|PASS
+missing_bus|$table_cases/plan_missing_bus.csv|$layout/slack.txt|plan names port hit_inner_data[3], which the DEF lacks
+no_slack|$layout/plan.csv|$table_cases/slack_unconstrained.txt|stub_1: segment 2 has no slack figure
+EOF
+
 # utilization and channels
 while IFS='|' read -r name region top expected; do
   log="$OUT/utilisation_$name.log"
