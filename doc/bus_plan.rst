@@ -4,7 +4,8 @@ Bus plan
 The bus plan lists every bus of the top with its width, its layers, its pipeline stations, the
 regions that it passes through and its planned route and length. The table for scripts is
 ``flow/top/bus_plan.csv``, one row per bus. Its column ``routed_um`` stays empty here and is
-filled in by the script that compares the routed top with the plan.
+filled in by the script that compares the routed top with the plan. The routed lengths and
+the slack of each segment of the signed-off top are listed in :doc:`bus_plan_routed`.
 
 Signals at the top are routed on met1 to met4 only, because met5 carries the power grid. The
 planned length of a bus is that of its longest bit, from pin to pin along the planned route and
