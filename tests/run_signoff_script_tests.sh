@@ -229,6 +229,7 @@ done <<'CASES'
 abstract|abstract|handoff_case.lef|handoff_case_slow.lib|-|-|-|PASS
 cut_lef|abstract|handoff_case_cut.lef|handoff_case_slow.lib|-|-|-|handoff_case_cut.lef is discarded due to errors
 no_end|abstract|handoff_case_no_end.lef|handoff_case_slow.lib|-|-|-|handoff_case_no_end.lef: 1 warnings
+wrong_direction|abstract|handoff_case_wrong_direction.lef|handoff_case_slow.lib|-|-|-|pin q[1] is an input in the abstract and an output in
 wrong_cell|abstract|handoff_case.lef|handoff_case_wrong_cell.lib|-|-|-|cells handoff_block, where handoff_case alone was expected
 constraints|constraints|-|-|handoff_case.v|handoff_case.sdc|-|PASS
 missing_port|constraints|-|-|handoff_case.v|handoff_case_missing_port.sdc|-|port 'd[2]' not found

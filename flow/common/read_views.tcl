@@ -84,6 +84,7 @@ if {$check eq "abstract"} {
 
   # signal pins by bus, and their antenna values
   set pins {}
+  set directions [dict create]
   set buses [dict create]
   set inputs 0
   set input_areas 0
@@ -96,6 +97,7 @@ if {$check eq "abstract"} {
     set name [$mterm getName]
     lappend pins $name
     set direction [string tolower [$mterm getIoType]]
+    dict set directions $name $direction
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
       if {[dict exists $buses $base]} {
         lassign [dict get $buses $base] low high
@@ -131,13 +133,24 @@ if {$check eq "abstract"} {
 
   read_strict "timing view" $lib 0 [list read_liberty $lib]
   set names {}
-  foreach library [get_libs *] {
-    if {[$library filename] eq $lib} {
+  foreach candidate [get_libs *] {
+    if {[$candidate filename] eq $lib} {
+      set library $candidate
       set names [lmap library_cell [get_lib_cells -quiet [get_name $library]/*] {get_name $library_cell}]
     }
   }
   if {$names ne [list $cell]} {
     fail "timing view $lib: cells [join $names {, }], where $cell alone was expected"
+  }
+  foreach library_pin [get_lib_pins -quiet [get_name $library]/$cell/*] {
+    set name [get_name $library_pin]
+    set direction [get_property $library_pin direction]
+    if {![dict exists $directions $name]} {
+      fail "timing view $lib: pin $name is not in the abstract"
+    }
+    if {[dict get $directions $name] ne $direction} {
+      fail "pin $name is an [dict get $directions $name] in the abstract and an $direction in $lib"
+    }
   }
 
   # a wrapper with the macro's pins as its ports
@@ -170,9 +183,6 @@ if {$check eq "abstract"} {
     }
   }
   set library_pins [get_lib_pins -quiet -of_objects $linked]
-  if {[llength $library_pins] != [llength $pins]} {
-    fail "$lib gives $cell [llength $library_pins] pins, the abstract [llength $pins]"
-  }
 
   # Paths through the macro must exist, so that its arcs are on the linked pins.
   set clocks {}
