@@ -117,6 +117,34 @@ cut_def|top_cut.def|slack.txt|routed|top_cut.def: no
 no_slack|top.def|slack_short.txt|routed|has no slack for net nbr0_1
 EOF
 
+# routed bus-plan table: written only when every bus of the plan is found and every segment has slack
+table_cases=$OUT/bus_table
+mkdir -p "$table_cases"
+cp "$layout/plan.csv" "$table_cases/plan_missing_bus.csv"
+echo 'hit_inner_1,2,port:hit_inner_data[3:2],u_region1:hit_inner_data[1:0],met2,,,south margin,20,' \
+  >> "$table_cases/plan_missing_bus.csv"
+sed 's/^\(u_stub_station1\.out_data\[[0-9]\]\) .*/\1 - -/' "$layout/slack.txt" > "$table_cases/slack_unconstrained.txt"
+while IFS='|' read -r name plan slack expected; do
+  log="$OUT/bus_table_$name.log"
+  rm -f "$table_cases/$name.rst"
+  "$PYTHON" scripts/bus_plan_check.py --def "$layout/top.def" --plan "$plan" \
+    --lef "$TECH_LEF" "$SC_LEF" "$layout/region.lef" --rtl rtl/weymouth.sv --timing "$slack" \
+    --stage routed --report "$table_cases/$name.txt" --table "$table_cases/$name.rst" > "$log" 2>&1
+  status=$?
+  if [ -s "$table_cases/$name.rst" ] && [ "$expected" != PASS ]; then
+    echo "BAD  bus_table_$name wrote a table" >> "$log"
+    status=2
+  elif [ ! -s "$table_cases/$name.rst" ] && [ "$expected" = PASS ]; then
+    echo "FAIL no table written" >> "$log"
+    status=1
+  fi
+  verdict "bus_table_$name" $status "$log" "$expected"
+done <<EOF
+good|$layout/plan.csv|$layout/slack.txt|PASS
+missing_bus|$table_cases/plan_missing_bus.csv|$layout/slack.txt|plan names port hit_inner_data[3], which the DEF lacks
+no_slack|$layout/plan.csv|$table_cases/slack_unconstrained.txt|stub_1: segment 2 has no slack figure
+EOF
+
 # utilization and channels
 while IFS='|' read -r name region top expected; do
   log="$OUT/utilisation_$name.log"
@@ -182,6 +210,72 @@ spread|FAIL latency_spread_cycles 1, at most 0
 failed|did not end with BENCH PASS
 no_figure|no FIGURE hit_to_stub_cycles
 EOF
+
+# hand-off read-back on a small block, good and with one broken view at a time
+handoff=tests/cases/handoff
+handoff_out=$OUT/handoff
+if ! "$PYTHON" tests/cases/handoff_cases.py "$handoff_out/cases" > "$OUT/handoff_cases.log" 2>&1; then
+  cat "$OUT/handoff_cases.log"
+  echo "FAIL the hand-off cases could not be written"
+  exit 1
+fi
+while IFS='|' read -r name check lef lib netlist sdc spef expected; do
+  log="$OUT/handoff_$name.log"
+  VIEW_CHECK=$check VIEW_CELL=handoff_case VIEW_REPORT="$handoff_out/readback/$name.txt" \
+    TECH_LEF="$TECH_LEF" SC_LEF="$SC_LEF" VIEW_LIBS="$SLOW_LIB" VIEW_LEF="$handoff/$lef" VIEW_LIB="$handoff/$lib" \
+    VIEW_NETLIST="$handoff/$netlist" VIEW_SDC="$handoff/$sdc" VIEW_SPEF="$handoff_out/cases/$spef" \
+    env $PNR -exit flow/common/read_views.tcl > "$log" 2>&1
+  status=$?
+  tail -n 1 "$handoff_out/readback/$name.txt" 2>/dev/null | grep -q '^READ PASS ' || [ $status -ne 0 ] || status=1
+  verdict "handoff_$name" $status "$log" "$expected"
+done <<'CASES'
+abstract|abstract|handoff_case.lef|handoff_case_slow.lib|-|-|-|PASS
+cut_lef|abstract|handoff_case_cut.lef|handoff_case_slow.lib|-|-|-|handoff_case_cut.lef is discarded due to errors
+no_end|abstract|handoff_case_no_end.lef|handoff_case_slow.lib|-|-|-|handoff_case_no_end.lef: 1 warnings
+wrong_direction|abstract|handoff_case_wrong_direction.lef|handoff_case_slow.lib|-|-|-|pin q[1] is an input in the abstract and an output in
+wrong_cell|abstract|handoff_case.lef|handoff_case_wrong_cell.lib|-|-|-|cells handoff_block, where handoff_case alone was expected
+constraints|constraints|-|-|handoff_case.v|handoff_case.sdc|-|PASS
+missing_port|constraints|-|-|handoff_case.v|handoff_case_missing_port.sdc|-|port 'd[2]' not found
+parasitics|parasitics|-|-|handoff_case.v|-|handoff_case_slow.spef|PASS
+short_spef|parasitics|-|-|handoff_case.v|-|handoff_case_short.spef|1 driven nets have none, first: unannotated q1_reg/Q
+CASES
+while IFS='|' read -r name gds expected; do
+  log="$handoff_out/readback/gds_$name.txt"
+  "$PYTHON" scripts/handoff_gds.py check --gds "$handoff_out/cases/$gds" --cell handoff_case \
+    --lef "$handoff/handoff_case.lef" > "$log" 2>&1
+  verdict "handoff_gds_$name" $? "$log" "$expected"
+done <<'CASES'
+good|handoff_case.gds|PASS
+no_cell|handoff_case_no_cell.gds|handoff_case is missing, top cells handoff_block
+narrow|handoff_case_narrow.gds|the abstract's SIZE gives (0,0;20.24,10.88)
+CASES
+
+# manifest of a hand-off folder of the small block, with the passed read-backs above
+views=$handoff_out/views
+passed=$handoff_out/passed
+mkdir -p "$views/handoff_case" "$passed"
+touch -d '1 hour ago' "$handoff_out/handoff_case.odb"
+cp "$handoff/handoff_case.lef" "$handoff/handoff_case.v" "$handoff_out/cases/handoff_case.gds" "$views/handoff_case/"
+cp "$handoff_out/readback/"{abstract,constraints,parasitics,gds_good}.txt "$passed/"
+manifest() {
+  "$PYTHON" scripts/handoff_manifest.py --dir "$views" --readback "$passed" \
+    --database "handoff_case=$handoff_out/handoff_case.odb" --out "$handoff_out/MANIFEST.csv" \
+    --sums "$handoff_out/MANIFEST.sha256" handoff_case/handoff_case.lef handoff_case/handoff_case.v \
+    handoff_case/handoff_case.gds "$@"
+}
+manifest > "$OUT/handoff_manifest_good.log" 2>&1
+verdict handoff_manifest_good $? "$OUT/handoff_manifest_good.log" PASS
+cp "$handoff/handoff_case.sdc" "$views/handoff_case/handoff_case_func.sdc"
+manifest handoff_case/handoff_case_func.sdc > "$OUT/handoff_manifest_unread.log" 2>&1
+verdict handoff_manifest_unread $? "$OUT/handoff_manifest_unread.log" "handoff_case_func.sdc: no read-back report names this view"
+cp "$handoff_out/readback/cut_lef.txt" "$passed/"
+manifest > "$OUT/handoff_manifest_failed.log" 2>&1
+verdict handoff_manifest_failed $? "$OUT/handoff_manifest_failed.log" "cut_lef.txt: the read-back did not pass"
+rm "$passed/cut_lef.txt"
+touch -d '30 minutes ago' "$handoff_out/handoff_case.odb"
+touch -d '40 minutes ago' "$views/handoff_case/handoff_case.gds"
+manifest > "$OUT/handoff_manifest_stale.log" 2>&1
+verdict handoff_manifest_stale $? "$OUT/handoff_manifest_stale.log" "handoff_case.gds is older than"
 
 if [ $failures -ne 0 ]; then
   echo "SIGNOFF SCRIPT TESTS FAIL: $failures of $count cases"
