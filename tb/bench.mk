@@ -1,5 +1,5 @@
 # Bench of the top: Verilator and simulator runs, the model's own test, the bench's self-test
-.PHONY: bench bench-sim bench-model bench-selftest bench-start
+.PHONY: bench bench-sim bench-model bench-selftest bench-start bench-region bench-region-selftest
 
 BENCH_JOBS ?= 2
 BENCH_PERIOD ?= 13.333
@@ -93,3 +93,48 @@ bench-selftest: $(foreach f,$(SELFTEST_FAULTS),$(TB_DIR)/selftest/fault$(f)/Vwey
 	@for f in $(filter-out 0,$(SELFTEST_FAULTS)); do \
 	  caught=$$(grep -L 'BENCH PASS' $(TB_DIR)/selftest/fault$$f/test=*.log | wc -l); \
 	  echo "fault $$f: $$caught runs fail"; [ $$caught -gt 0 ] || exit 1; done
+
+# The region alone at its own pins, in Verilator from zeros, all ones and random starts, and
+# in the simulator
+REGION_BENCH_SOURCES := tb/weymouth_model.sv tb/region_tb.sv
+REGION_BENCH_SEEDS ?= 1 2 3
+REGION_STARTS := zeros ones seed1
+
+$(TB_DIR)/region/Vregion_tb: $(REGION_RTL) tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(REGION_BENCH_SOURCES)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(subst weymouth_tb,region_tb,$(VERILATOR_BENCH_FLAGS)) --x-initial unique --x-assign unique \
+		-Mdir $(@D) $^ > $(@D)/build.log 2>&1 || { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+$(TB_DIR)/region-sim/files.f: $(REGION_RTL) tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(REGION_BENCH_SOURCES)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+bench-region: $(TB_DIR)/region/Vregion_tb $(TB_DIR)/region-sim/files.f
+	@for seed in $(REGION_BENCH_SEEDS); do for start in $(REGION_STARTS); do \
+	  $< +seed=$$seed +period_ns=$(BENCH_PERIOD) $$(case $$start in ones) echo +verilator+rand+reset+1;; \
+	    seed*) echo +verilator+rand+reset+2 +verilator+seed+$${start#seed};; esac) \
+	    > $(TB_DIR)/region/seed=$$seed.$$start.log 2>&1 || true; done; \
+	  $(call SIM_RUN,$(TB_DIR)/region-sim/files.f,region_tb) +seed=$$seed +period_ns=$(BENCH_PERIOD) \
+	    > $(TB_DIR)/region-sim/seed=$$seed.log 2>&1 || true; done
+	$(call check_runs,$(foreach seed,$(REGION_BENCH_SEEDS),$(foreach start,$(REGION_STARTS),$(TB_DIR)/region/seed=$(seed).$(start).log) $(TB_DIR)/region-sim/seed=$(seed).log))
+
+# The region bench against the faults of tests/cases/region_bench_faults.txt, each planted in a
+# copy of the RTL: a fault that changes no line, or that no run catches, fails the target.
+REGION_FAULTS := tests/cases/region_bench_faults.txt
+
+bench-region-selftest: $(REGION_RTL) tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(REGION_BENCH_SOURCES) $(REGION_FAULTS)
+	@rm -rf $(TB_DIR)/region-faults; n=0; fail=0; \
+	while IFS=$$'\t' read -r file edit what; do \
+	  case "$$file" in ''|'#'*) continue;; esac; n=$$((n + 1)); dir=$(TB_DIR)/region-faults/fault$$n; \
+	  mkdir -p $$dir/rtl; cp $(REGION_RTL) $$dir/rtl/; sed -i "$$edit" $$dir/$$file; \
+	  if cmp -s $$file $$dir/$$file; then echo "FAIL fault $$n ($$what): the edit changed nothing"; fail=1; continue; fi; \
+	  if ! $(VERILATOR) $(subst weymouth_tb,region_tb,$(VERILATOR_BENCH_FLAGS)) -Mdir $$dir/obj \
+	      $(addprefix $$dir/,$(REGION_RTL)) tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(REGION_BENCH_SOURCES) \
+	      > $$dir/build.log 2>&1; then echo "FAIL fault $$n ($$what): the bench did not build"; fail=1; continue; fi; \
+	  caught=0; for seed in $(REGION_BENCH_SEEDS); do \
+	    $$dir/obj/Vregion_tb +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$dir/seed=$$seed.log 2>&1; \
+	    [ "$$(grep -v '^- ' $$dir/seed=$$seed.log | tail -n 1)" = "BENCH PASS" ] || caught=$$((caught + 1)); done; \
+	  if [ $$caught -gt 0 ]; then echo "fault $$n ($$what): $$caught runs fail"; \
+	  else echo "FAIL fault $$n ($$what): every run passes"; fail=1; fi; \
+	done < $(REGION_FAULTS); \
+	[ $$n -gt 0 ] || { echo "FAIL no fault in $(REGION_FAULTS)"; fail=1; }; exit $$fail
