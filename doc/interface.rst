@@ -254,6 +254,7 @@ cycle ``c0+9`` and the second pair in ``c0+10``. ``ft_out`` repeats ``ft_in`` on
 ``ram_*`` carries the write of word ``w`` of the crossing presented in ``c0`` in cycle ``c0+7+w``,
 with ``csb`` and ``web`` at 0. A crossing is written only if ``run`` was 1 in both of its cycles,
 and ``csb`` is 1 in a cycle that has nothing to write. The top counts the written crossings by
-the same rule. A region keeps no stubs from a window unless ``run`` was 1 in all four of its
-cycles. Every region output except ``nbr_*_out`` and ``scan_out`` comes from a
-register beside its pin.
+the same rule. In a core reset the region holds ``csb`` and ``web`` of both SRAMs at 1 from the
+moment ``rst_n`` falls, and keeps them at 1 until its first write after the reset. A region
+keeps no stubs from a window unless ``run`` was 1 in all four of its cycles. Every region
+output except ``nbr_*_out`` and ``scan_out`` comes from a register beside its pin.
