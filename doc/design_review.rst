@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row
 gives the failing case, its severity, the change that followed and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S6 from a
-second one. Every case in the table held for the plan as it then stood.
+second one. Every case in the table held for the plan as it then stood. Rows M1 to M4 are the
+control mutants of the region that the top bench left alive in the sign-off's mutant check
+(run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +137,49 @@ second one. Every case in the table held for the plan as it then stood.
      - own hits have priority over the whole crossing; boundary hits are ranked by
        low-strip then high-strip neighbour, not by side.
      - bench run ``overflow``
+   * - M1
+     - Mutant 102, ``ram_inner_csb`` stuck at 0. Port 0 of the inner SRAM then reads in every
+       cycle without a write, and no top output changes because nothing uses ``dout0``. At
+       the top the sign-off sets such mutants aside as changes to a RAM's idle pins (10, 91
+       and 100 in run ``so_top_mut``), but the region has no SRAM of its own to show it.
+     - minor
+     - The interface now states the SRAM pins in and after a core reset, and a region bench
+       checks ``csb`` and ``web`` at the region's own pins. The RTL is unchanged.
+     - region bench, every seed (``csb`` at 0 in cycle 0, in reset); caught in run
+       ``so_region_extra`` (19 of 20 control mutants caught)
+   * - M2
+     - Mutant 99, ``ram_inner_web`` never reset. A reset that falls during a write leaves
+       ``web`` at 0 until the next edge, while ``csb`` is already 1, so the SRAM sees no
+       access.
+     - minor
+     - as M1
+     - region bench, ``web`` checked 0.5 ns after ``rst_n`` falls; caught in run
+       ``so_region_extra``
+   * - M3
+     - Mutant 106, ``ram_outer_web`` at 0 from the first edge after a reset. Outside writes
+       ``web`` is then 0 beside ``csb`` at 1, which the SRAM ignores.
+     - minor
+     - as M1
+     - region bench, ``web`` in the cycles before the first write after a reset; caught in
+       run ``so_region_extra``
+   * - M4
+     - Mutant 92, ``u_input.phase`` never reset, survives both benches. It changes no port of
+       the region. Let the reset fall in cycle ``k`` while phase is 1. Phase stays 1 up to
+       the edge that ends ``k`` and then takes ``ctrl_in[19]`` like any other register.
+       Every register that it feeds and that has a reset (the stage pulses, ``later_bank``,
+       the banks' ``ok`` bits, the L1 writer's ``second`` and port registers) is held through
+       the reset. Only the slot data of one bank and the pair array's window registers take
+       the stray phase, and the first write after the reset loads the same bank again.
+       Phase can differ after the release only if ``ctrl_in[19]`` was 1 in the last reset
+       cycle, which the top never drives because its stations hold ``ctrl_in`` at 0. Even
+       then, the extra write in the first cycle after the release has ``run`` at 0 in both
+       cycles, so it stores ``ok`` 0 and only swaps the banks. Its stage pulse finds ``ok`` at
+       0 in the earlier bank, so ``first`` stays 0 and ``window_ok`` leaves every candidate
+       invalid. From the second crossing written after the reset, both banks and the window
+       registers hold what they hold without the mutant.
+     - none
+     - none, listed as a survivor
+     - Differential runs of the region bench on the mutant and on the RTL, outside the
+       repository: seeds 1 to 8, 20,000 cycles each, from zeros, all ones and a random
+       start. No region output differed in any cycle, while phase itself differed in 418 to
+       525 sampled cycles of seeds 1 to 3. Not a proof.
