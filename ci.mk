@@ -56,6 +56,7 @@ ci:
 	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
 	$(call ci_step,so_region,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench))
 	$(call ci_step,bench_start,$(MAKE) --no-print-directory bench-start)
+	$(call ci_step,bench_region,$(MAKE) --no-print-directory bench-region bench-region-selftest)
 	$(call ci_step,synth_region,$(MAKE) --no-print-directory synth-region)
 	$(call ci_step,synth_top,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,place_region,$(MAKE) --no-print-directory place-region)

@@ -17,6 +17,13 @@ vars = { SCAN_CONTROLS = "held" }
 name = "shift"
 sdc = ["constraints/region_shift.sdc"]
 
+# The region's own bench drives its pins directly and checks the SRAM write port through
+# core resets, which the top's outputs cannot show.
+[[extra_bench]]
+top = "region_tb"
+files = ["tb/weymouth_model.sv", "tb/region_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # port budgets
 # The figures are derived in constraints/region_budgets.tcl. They are shares of the period,
 # rounded down, so that one entry holds in both modes.
