@@ -66,6 +66,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
       $inst setPlacementStatus PLACED
     }
   }
+  # The padding serves legal placement only. Diodes that routing put beside a tie cell earlier
+  # would fail its check.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   set eco_cells [llength $changed]
   puts "ECO cells: $eco_cells new or resized"
 

@@ -62,6 +62,6 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set final_corners {slow typical fast}
 
 # ECO on the routed database
-# Only hold is repaired there, with less in hand than before routing, since the wires are
-# extracted by then.
-set eco_hold_margin 0.03
+# Only hold is repaired there, with 10 ps in hand, since the wires are extracted by then. At
+# 30 ps the repair padded 158 buffers for one end that missed by 6 ps.
+set eco_hold_margin 0.01
