@@ -89,10 +89,12 @@ $(REGION_DIR)/5_route.odb $(REGION_DIR)/5_route.def &: $(REGION_DIR)/4_cts.odb \
 		$(BUILD)/stamps/region_route_settings.sum $(BUILD)/stamps/region_route.sum
 	$(call region_run,$(PNR),route,5_route)
 
-# The ECO stage copies the routed design through when it has no violations.
+# The ECO stage copies the routed design through when it has no violations. A copy keeps the
+# routed files' times, so the results are touched, or the stage would run again at every make.
 $(REGION_DIR)/final.odb $(REGION_DIR)/final.def $(REGION_DIR)/final.v &: $(REGION_DIR)/5_route.odb \
 		$(BUILD)/stamps/region_route_settings.sum $(BUILD)/stamps/region_eco.sum
 	$(call region_run,$(PNR),eco,6_eco)
+	@touch $(REGION_DIR)/final.odb $(REGION_DIR)/final.def $(REGION_DIR)/final.v
 
 $(REGION_DIR)/final.png: $(REGION_DIR)/final.def $(BUILD)/stamps/region_final_picture.sum
 	@rm -f $@

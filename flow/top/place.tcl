@@ -178,6 +178,10 @@ set centre_x [expr {($centre_x1 + $centre_x2) / 2}]
 # just above corridor 1, each on its region's side and over its stub_out pins. In corridor 1
 # their wires fanned out sideways through rows full of cells and overflowed there.
 set guide_util 0.4
+# Read stations get a deeper band, at 30%. Their rows also carry the hold and repair buffers of
+# the SRAM pins beside them, and at 40% the band over u_ram_outer2 overflowed by a track
+# (runs top_route_20 and top_route_22).
+set read_guide_util 0.3
 set guides {}
 set stub_top 0
 foreach kind {ctrl stub read} {
@@ -187,7 +191,7 @@ dict for {name unit} [unit_cells {top_ctrl_station top_stub_station top_read_sta
     {u_ctrl_station.*|u_stub_station.*|u_read_station.*}] {
   lassign $unit label insts
   regexp {(ctrl|stub|read)_station} $label -> kind
-  set area [expr {[cell_area $insts] / $guide_util}]
+  set area [expr {[cell_area $insts] / [expr {$kind eq "read" ? $read_guide_util : $guide_util}]}]
   switch $kind {
     ctrl {
       set pins [macro_pins $insts {ctrl_in*}]
