@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all FORCE
+.DEFAULT_GOAL := all
 
 BUILD := build
 PYTHON ?= python3
