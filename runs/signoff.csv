@@ -4,35 +4,35 @@ region,bench_hit_to_stub_cycles,14
 region,bench_hits_per_crossing,40
 region,bench_latency_spread_cycles,0
 region,bench_slots,5
-region,cell_area_um2,164530
-region,core_area_um2,322945
-region,die_area_um2,335201
+region,cell_area_um2,164450
+region,core_area_um2,341457
+region,die_area_um2,353939
 region,excepted_endpoints,566
 region,exceptions,6
-region,hold_slack_ns,0.029776
+region,hold_slack_ns,0.022811
 region,max_delays_ns,20
 region,period_ns,13.333
-region,power_mw,15.6164
-region,setup_slack_ns,0.043216
+region,power_mw,15.6052
+region,setup_slack_ns,0.067193
 region,synth_cells,14412
-region,timed_endpoints,9820
-region,wire_length_um,960641
+region,timed_endpoints,9816
+region,wire_length_um,942071
 weymouth,bench_cycles,2711
 weymouth,bench_hit_to_stub_cycles,14
 weymouth,bench_hits_per_crossing,40
 weymouth,bench_latency_spread_cycles,0
 weymouth,bench_slots,5
-weymouth,cell_area_um2,203410
-weymouth,core_area_um2,6.44842e+06
-weymouth,die_area_um2,6.47699e+06
+weymouth,cell_area_um2,210483
+weymouth,core_area_um2,6.53877e+06
+weymouth,die_area_um2,6.5675e+06
 weymouth,excepted_endpoints,3530
 weymouth,exceptions,12
 weymouth,hits_per_slot_per_crossing,8
-weymouth,hold_slack_ns,0.097189
+weymouth,hold_slack_ns,0.013563
 weymouth,max_delays_ns,63.333
 weymouth,period_ns,13.333
-weymouth,power_mw,157.907
-weymouth,setup_slack_ns,0.828509
+weymouth,power_mw,157.716
+weymouth,setup_slack_ns,1.06425
 weymouth,synth_cells,8819
 weymouth,timed_endpoints,18936
-weymouth,wire_length_um,1.81955e+06
+weymouth,wire_length_um,1.9285e+06

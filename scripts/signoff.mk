@@ -257,3 +257,13 @@ budgets:
 
 check-budgets:
 	@$(PYTHON) scripts/port_budgets.py --check
+
+# the worst paths of each class at both levels, for the run records
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(OWN_DIR)
+	@$(REGION_ENV) WORST_LEVEL=region WORST_OUT=$(OWN_DIR)/worst_paths_region.txt $(PNR) -exit scripts/worst_paths.tcl \
+	  > $(OWN_DIR)/worst_paths_region.log 2>&1 || { tail -n 5 $(OWN_DIR)/worst_paths_region.log; exit 1; }
+	@$(TOP_ENV) WORST_LEVEL=weymouth WORST_OUT=$(OWN_DIR)/worst_paths_weymouth.txt $(PNR) -exit scripts/worst_paths.tcl \
+	  > $(OWN_DIR)/worst_paths_weymouth.log 2>&1 || { tail -n 5 $(OWN_DIR)/worst_paths_weymouth.log; exit 1; }
+	@echo "worst paths in $(OWN_DIR)/worst_paths_region.txt and worst_paths_weymouth.txt"
