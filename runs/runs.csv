@@ -31,3 +31,7 @@ top_route_16,2026-12-22,top,global route,0.225,0.000,-0.070,2,,,2e186e6
 top_route_17,2026-12-22,top,global route,0.818,0.000,-0.069,3,,,0934530
 top_route_18,2026-12-22,top,global route,,,,4,,,0934530+
 top_route_19,2026-12-22,top,detailed route,1.170,0.000,-0.006,0,0,204667,0934530+
+top_route_20,2026-12-22,top,global route,1.167,0.000,,1,,,0934530+
+top_route_21,2026-12-22,top,detailed route,1.170,0.000,0.083,0,0,,9e1ff7d
+top_route_22,2026-12-22,top,global route,,,,1,,,9e1ff7d
+top_route_23,2026-12-22,top,detailed route,0.926,0.000,0.072,0,0,210483,b7a54a8
