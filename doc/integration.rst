@@ -102,7 +102,7 @@ on its way into the block.
 
 The region's budgets are split by path class, and their derivation is in :doc:`budgets`. The
 boundary-hit path is the one that crosses both levels in one cycle. The hit enters at the
-top's pin, passes through the sending region without a register, crosses the 30 um channel
+top's pin, passes through the sending region without a register, crosses the 29.44 um channel
 and is registered in the neighbour. The first split gave the receiving region 1.0 ns. The
 routed region missed that by 0.032 ns at the slow corner on ``nbr_a_in``, because a scan
 flip-flop's setup, the port buffer, one hold buffer and the derate on the clock tree need
@@ -229,8 +229,9 @@ Figures of the last layout
 --------------------------
 
 Unless a row says otherwise, every figure comes from the layouts that ``make signoff`` signed
-off on commit e4558a8 (SIGNOFF PASS at both levels), read from its own checks, its sign-off
-reports or the hand-off views written from the same layouts.
+off with ``--record`` on commit 877fc27 (SIGNOFF PASS at both levels, runs region_route_6 and
+top_route_23), read from its own checks, its sign-off reports or the hand-off views written
+from the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -240,46 +241,46 @@ reports or the hand-off views written from the same layouts.
      - value
      - source
    * - outline
-     - 3,213.56 x 2,015.52 um (W:H 1.594), rows 2.76 um (x) and 2.72 um (y) inside it
+     - 3,210.80 x 2,045.44 um (W:H 1.570), rows 2.76 um (x) and 2.72 um (y) inside it
      - ``weymouth.lef``
    * - hit pins of ``u_region0`` to ``3``
-     - x from 37.95 to 788.67, 833.75 to 1,584.47, 1,628.63 to 2,379.35 and 2,424.43 to
-       3,175.15 um, at least 4.6 um apart
+     - x from 37.95 to 788.67, 832.83 to 1,583.55, 1,626.79 to 2,377.51 and 2,421.67 to
+       3,172.39 um, at least 4.6 um apart
      - ``weymouth.lef``
    * - north pins
-     - x from 1,357.23 to 1,855.87 um, ``clk_core`` at 1,761.11 um
+     - x from 1,356.31 to 1,854.95 um, ``clk_core`` at 1,605.63 um (the centre)
      - ``weymouth.lef``
    * - east pins
-     - y from 1,436.50 to 1,995.46 um, ``clk_reg`` at 1,470.50 um
+     - y from 1,463.70 to 2,025.38 um, ``clk_reg`` at 1,477.30 um
      - ``weymouth.lef``
    * - pin shapes
      - met2 0.14 x 0.485 um (north, south), met3 0.8 x 0.3 um (east)
      - ``weymouth.lef``
    * - met5 straps
-     - 74 of VDD and 74 of VSS, 1.6 um wide at a pitch of 27.2 um each; every VSS strap and
-       73 VDD straps reach both edges
+     - 76 of VDD and 75 of VSS across the whole width, 1.6 um wide at a pitch of 27.2 um
+       each
      - ``weymouth.lef``
    * - ``clk_core`` insertion, top registers
-     - slow 4.298 to 4.557 ns (mean 4.471), fast 1.589 to 1.669 ns (mean 1.638)
+     - slow 5.188 to 5.510 ns (mean 5.352), fast 1.884 to 2.030 ns (mean 1.955)
      - ``make clock-report``
    * - ``clk_reg`` insertion
-     - slow 4.221 to 4.317 ns, fast 1.554 to 1.572 ns
+     - slow 5.315 to 5.364 ns, fast 1.941 to 1.955 ns
      - ``make clock-report``
    * - region clock pin lead on the top's mean
-     - slow 1.807 to 1.894 ns, fast 0.660 to 0.684 ns. Region registers then lie 0.102 to
-       0.188 ns (slow) and 0.027 to 0.049 ns (fast) before the top's mean
+     - slow 1.797 to 1.864 ns, fast 0.658 to 0.690 ns. Region registers then lie 0.040 to
+       0.114 ns (slow) and 0.037 to 0.071 ns (fast) before the top's mean
      - ``make clock-report``
    * - region insertion
-     - slow 1.706 to 1.846 ns (mean 1.786), fast 0.629 to 0.692 ns
+     - slow 1.742 to 1.897 ns (mean 1.827), fast 0.625 to 0.681 ns
      - ``make clock-report``
    * - SRAM clock pins on the top's mean
-     - slow -0.124 to +0.105 ns
+     - slow -0.150 to +0.124 ns
      - ``make clock-report``
    * - power, typical corner, bench workload
-     - 157.9 mW for the block, of which 15.6 mW in each region and 5 mW assumed for each SRAM
+     - 157.7 mW for the block, of which 15.6 mW in each region and 5 mW assumed for each SRAM
      - sign-off ``power``
    * - static IR drop, sign-off
-     - top 0.043% (VDD) and 0.041% (VSS), region 0.005% and 0.005%
+     - top 0.043%, region 0.006% (worst rail)
      - sign-off ``ir``
    * - drop along the met5 straps, hand estimate
      - about 0.5% if the current is spread evenly, about 0.8% on the straps over the regions,
@@ -290,11 +291,11 @@ reports or the hand-off views written from the same layouts.
      - 16 region chains of 542 flip-flops, top chains of 1,031, 1,031, 1,032 and 44
      - ``make check-scan-shift``
    * - flat timing of both levels
-     - setup +0.178 ns (slow), hold +0.084 ns (fast), boundary-hit path +0.960 ns (slow)
+     - setup +0.189 ns (slow), hold +0.012 ns (fast), boundary-hit path +1.153 ns (slow)
      - ``make flat-timing``
    * - region sign-off slack
-     - setup +0.043 ns, hold +0.030 ns
+     - setup +0.067 ns, hold +0.023 ns
      - whole sign-off
    * - top sign-off slack
-     - setup +0.829 ns, hold +0.097 ns
+     - setup +1.064 ns, hold +0.014 ns
      - whole sign-off
