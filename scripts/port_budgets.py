@@ -50,7 +50,7 @@ foreach command {set_clock_uncertainty set_driving_cell set_load set_max_transit
 }
 rename source tcl_source
 proc source {path} {
-    # the sign-off helper that defines at_mean_arrival, which is stubbed above
+    # the sign-off procedure file that defines at_mean_arrival, which is stubbed above
     if {[file tail $path] eq "sdc.tcl" && [file tail [file dirname $path]] eq "signoff"} { return }
     uplevel #0 [list tcl_source $path]
 }
