@@ -12,21 +12,192 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# clock trees
-# The tree reaches the SRAMs' and the regions' clock pins as well as the registers. It lets
-# each region's pin lead by the insertion delay that the region's view gives.
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# The trunk already drives the regions' pins. The top's other clk_core sinks are split into a
+# north group, under a tap beside the trunk's first buffer, and groups by column and channel,
+# each under a tap on the nearest spine of the trunk. The tree builder then builds below these
+# taps, below clk_reg and below the clock gates only.
+set port_net [[$block findBTerm clk_core] getNet]
+set trunk_first [$block findInst clk_trunk_pin]
+set north_y [expr {[[[$block findInst u_ram_outer0.u_sram] getBBox] yMax] + round($north_group_margin * $dbu)}]
+set column_x {}
+foreach r {0 1 2 3} {
+  set box [[[$block findInst u_region$r] findITerm clk_core] getBBox]
+  lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set spines {corridor1 corridor2 strip}
+foreach spine $spines {
+  set spine_y($spine) [lindex [[$block findInst clk_trunk_${spine}_west] getLocation] 1]
+}
+set groups [dict create]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] eq $trunk_first} {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y >= $north_y} {
+    dict lappend groups north $iterm
+    continue
+  }
+  set column 0
+  foreach c {1 2 3} {
+    if {abs($x - [lindex $column_x $c]) < abs($x - [lindex $column_x $column])} {
+      set column $c
+    }
+  }
+  set near corridor1
+  foreach spine $spines {
+    if {abs($y - $spine_y($spine)) < abs($y - $spine_y($near))} {
+      set near $spine
+    }
+  }
+  dict lappend groups ${near}_$column $iterm
+}
+
+lassign [$trunk_first getLocation] x y
+set tap_place(north) [list [expr {double($x) / $dbu + 10}] [expr {double($y) / $dbu}]]
+set tap_drive(north) $port_net
+foreach spine $spines {
+  foreach c {0 1 2 3} side {west west east east} {
+    set tap_place(${spine}_$c) [list [expr {double([lindex $column_x $c]) / $dbu + 10}] \
+      [expr {double($spine_y($spine)) / $dbu}]]
+    set tap_drive(${spine}_$c) [$block findNet clk_trunk_${spine}_${side}_out]
+  }
+}
+set group_nets [dict create]
+set group_taps [dict create]
+dict for {group iterms} $groups {
+  insert_buffer -buffer_cell $clock_group_tap -load_pins [lmap iterm $iterms {pin_name $iterm}] \
+    -location $tap_place($group) -buffer_name clk_tap_$group -net_name clk_group_$group
+  set net [[lindex $iterms 0] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set group_taps $group [$iterm getInst]
+    }
+  }
+  dict set group_nets $group $net
+  puts "cts: group $group of [llength $iterms] sinks under [[dict get $group_taps $group] getName]"
+}
+dict for {group tap} $group_taps {
+  if {$tap_drive($group) ne $port_net} {
+    set input [$tap findITerm A]
+    $input disconnect
+    unset_dont_touch [$tap_drive($group) getName]
+    $input connect $tap_drive($group)
+    set_dont_touch [$tap_drive($group) getName]
+  }
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {__s?dlclkp_[0-9]+$} [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_nets [concat [lmap net [dict values $group_nets] {$net getName}] [[[$block findBTerm clk_reg] getNet] getName]]
+
+# The trees behind the clock gates come first, so that the trees above them count their delay.
 set clock_tree_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/clock_tree.tcl
 }
-clock_tree_synthesis {*}$clock_tree_options -buf_list $clock_buffers
+clock_tree_synthesis {*}$clock_tree_options -buf_list $clock_buffers -clk_nets $gated_nets
+clock_tree_synthesis {*}$clock_tree_options -buf_list $clock_buffers -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The regions' registers are clocked at their pin's arrival plus the insertion that their view
+# gives. Delay cells go in at each group's tap until its registers are clocked with the regions'
+# at the slow corner.
+proc region_register_mean {} {
+  set times {}
+  foreach r {0 1 2 3} {
+    set pin [get_pins u_region$r/clk_core]
+    set slew [get_property $pin slew_max_rise]
+    lappend times [expr {[get_property $pin arrival_max_rise]
+      + [view_insertion [dict get $::region_views slow] clk_core $slew]}]
+  }
+  mean $times
+}
+
+# registers below a net, through the tree's buffers and the clock gates
+proc net_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } elseif {![$master isBlock]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+set target [region_register_mean]
+set delay_cells 0
+dict for {group net} $group_nets {
+  set tap [dict get $group_taps $group]
+  set first 1
+  while {1} {
+    set registers [net_registers $net]
+    set lag [expr {$target - [mean [lmap iterm $registers {arrival $iterm}]]}]
+    if {$first} {
+      puts [format "cts: group %s, %d registers at %.3f ns before delay cells" $group [llength $registers] \
+        [expr {$target - $lag}]]
+      set first 0
+    }
+    set cell ""
+    foreach {least candidate} $top_delay_steps {
+      if {$lag > $least} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq "" || $delay_cells >= 60} {
+      break
+    }
+    set drive [[$tap findITerm A] getNet]
+    unset_dont_touch [$drive getName]
+    insert_buffer -buffer_cell $cell -load_pins [list [$tap getName]/A] -location $tap_place($group) \
+      -buffer_name clk_delay_$group -net_name clk_delay_${group}_net
+    set_dont_touch [$drive getName]
+    incr delay_cells
+    estimate_parasitics -placement
+  }
+  puts [format "cts: group %s, %d registers at %.3f ns, %+.3f ns from the regions' %.3f ns" $group \
+    [llength $registers] [mean [lmap iterm $registers {arrival $iterm}]] [expr {-$lag}] $target]
+  if {$lag < -$balance_tolerance} {
+    puts "cts: group $group is clocked late"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    set pin [get_pins [$inst getName]/X]
+    puts [format "cts: %-20s %s at %.3f ns, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+}
 
 # In scan shift both clocks come from the tester in phase, and the paths between their domains
 # are timed. The clk_reg tree is far shorter than clk_core's, so delay cells go in at its root

@@ -273,6 +273,8 @@ set objects [add_guide top_logic $logic_insts $x_low $y_low $x_high $y_high]
 lappend guides [list top_logic logic $logic_insts $objects $x_low $y_low $x_high $y_high \
   [dict keys $logic_units]]
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # placement
 global_placement -density $::env(PLACE_DENSITY)
 

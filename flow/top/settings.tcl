@@ -23,6 +23,11 @@ set logic_levels 3
 set logic_width_um 1000
 set logic_util 0.20
 
+# placement: clk_core trunk
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_spacing {met3:met4 *2}
+
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -31,6 +36,12 @@ set clock_layers met3-met4
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set max_skew 0.15
 set clone_clock_gates 0
+# Sinks this far above the outer SRAMs form the north group, the others a group for each column.
+set north_group_margin 100
+set clock_group_tap sky130_fd_sc_hd__clkbuf_16
+# Cells that delay a group's tap, each used while the lag exceeds its value (ns). The values
+# are the cells' own delays at the slow corner, less half the step to the next one.
+set top_delay_steps {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2 0.36 sky130_fd_sc_hd__clkdlybuf4s15_2 0.15 sky130_fd_sc_hd__clkbuf_8}
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3
