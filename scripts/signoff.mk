@@ -267,3 +267,17 @@ worst-paths:
 	@$(TOP_ENV) WORST_LEVEL=weymouth WORST_OUT=$(OWN_DIR)/worst_paths_weymouth.txt $(PNR) -exit scripts/worst_paths.tcl \
 	  > $(OWN_DIR)/worst_paths_weymouth.log 2>&1 || { tail -n 5 $(OWN_DIR)/worst_paths_weymouth.log; exit 1; }
 	@echo "worst paths in $(OWN_DIR)/worst_paths_region.txt and worst_paths_weymouth.txt"
+
+# estimated against extracted slew on the top, which sets timing repair's slew margin
+.PHONY: slew-gap
+slew-gap:
+	@mkdir -p $(OWN_DIR)
+	@$(TOP_ENV) SLEW_GAP_OUT=$(OWN_DIR)/slew_gap.txt $(PNR) -exit scripts/slew_gap.tcl \
+	  > $(OWN_DIR)/slew_gap.log 2>&1 || { tail -n 5 $(OWN_DIR)/slew_gap.log; exit 1; }
+	@cat $(OWN_DIR)/slew_gap.txt
+
+# the runs/runs.csv row of the top's last layout run: make run-row RUN=name
+.PHONY: run-row
+run-row:
+	@test -n "$(RUN)" || { echo "run-row: set RUN"; exit 1; }
+	@$(PYTHON) scripts/run_row.py --run $(RUN) --build $(BUILD)
