@@ -71,11 +71,12 @@ proc connect_pin {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-# The trunk: a buffer beside the pin drives the wire down the centre gap. Where it crosses
-# corridor 1, corridor 2 and the foot of the north strip, one buffer for each half drives a
-# spine along that channel to the columns of SRAMs. The corridor 1 spines also drive a tap
-# beside each region's clock pin. Each stage costs 0.35 to 0.55 ns at the slow corner, so
-# there are as few as keep the slew within the design's limit.
+# The trunk: an inverter beside the pin drives the wire to the foot of the north strip, where a
+# second one drives the wire down the centre gap. Where that wire passes the strip, corridor 2
+# and corridor 1, one buffer for each half of the die drives a spine along the channel to the
+# columns of SRAMs. The corridor 1 spines also drive a tap beside each region's clock pin. At
+# the slow corner a buffer costs 0.5 ns on such a wire and an inverter 0.3 ns, and a stage
+# fewer would break the slew limit on the long wires.
 set port_net [[$block findBTerm clk_core] getNet]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -85,12 +86,16 @@ set spine_y(strip) [row_above [expr {[$sram_box(outer,1) yMax] + $halo}]]
 set trunk_insts {}
 set trunk_nets {}
 
-set inst [place_fixed clk_trunk_pin $clock_trunk_buffer $trunk_x [expr {[$port_box yMin] - 6 * $row_h}]]
-connect_pin $inst A $port_net
-set down_net [trunk_net clk_trunk_pin_out]
-connect_pin $inst X $down_net
-lappend trunk_insts $inst
-lappend trunk_nets $down_net
+set net $port_net
+foreach {name y} [list clk_trunk_pin [expr {[$port_box yMin] - 6 * $row_h}] clk_trunk_strip $spine_y(strip)] {
+  set inst [place_fixed $name $clock_trunk_inverter $trunk_x $y]
+  connect_pin $inst A $net
+  set net [trunk_net ${name}_out]
+  connect_pin $inst Y $net
+  lappend trunk_insts $inst
+  lappend trunk_nets $net
+}
+set down_net $net
 
 foreach spine {corridor1 corridor2 strip} {
   foreach side {west east} {

@@ -193,7 +193,7 @@ dict for {group net} $group_nets {
 }
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_* [$inst getName]]} {
-    set pin [get_pins [$inst getName]/X]
+    set pin [get_pins [$inst getName]/[expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]]
     puts [format "cts: %-20s %s at %.3f ns, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] \
       [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
   }

@@ -24,6 +24,7 @@ set logic_width_um 1000
 set logic_util 0.20
 
 # placement: clk_core trunk
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_trunk_spacing {met3:met4 *2}
