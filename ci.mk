@@ -73,6 +73,7 @@ ci:
 	$(call ci_step,bus_plan,$(MAKE) --no-print-directory flat-timing && $(call ci_own_check,bus_plan,check-bus-plan))
 	$(call ci_step,check_tests,$(call ci_own_check,check_tests,check-tests))
 	$(call ci_step,check_budgets,$(call ci_own_check,check_budgets,check-budgets))
+	$(call ci_step,strap_ends,$(MAKE) --no-print-directory check-strap-ends-tests check-strap-ends)
 	$(call ci_step,check_signoff_tests,$(call ci_own_check,check_signoff_tests,check-signoff-tests))
 	$(call ci_step,check_reset_x,$(call ci_own_check,check_reset_x,check-reset-x))
 	@printf '%-26s %8d\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) >> $(CI_SUMMARY)

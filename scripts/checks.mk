@@ -33,3 +33,34 @@ check-tests:
 	  tests/run_check_tests.sh
 
 include tb/reset_x.mk
+
+# The top's IR feed: sign-off's [power] sources at both ends of every met5 strap, written
+# from the final layout. check-strap-ends fails when the committed list no longer matches it.
+STRAP_ENDS := $(PYTHON) scripts/strap_ends.py
+STRAP_ENDS_DEF ?= $(BUILD)/weymouth/final.def
+STRAP_ENDS_LIST := signoff/weymouth_feed.toml
+
+.PHONY: strap-ends check-strap-ends check-strap-ends-tests ir-feed-study
+
+strap-ends: $(STRAP_ENDS_DEF)
+	@$(STRAP_ENDS) --def $(STRAP_ENDS_DEF) --out $(STRAP_ENDS_LIST)
+
+check-strap-ends: $(STRAP_ENDS_DEF)
+	@$(STRAP_ENDS) --def $(STRAP_ENDS_DEF) --check $(STRAP_ENDS_LIST)
+
+check-strap-ends-tests:
+	@PYTHON=$(PYTHON) STRAP_TESTS_DIR=$(CHECKS_DIR)/strap_ends_tests tests/run_strap_ends_tests.sh
+
+# A study outside sign-off: the same IR run with one end of each strap fed (IR_STUDY_ENDS is
+# west or east). Its configuration is sign-off's with the source list swapped.
+IR_STUDY_ENDS ?= west
+IR_STUDY_DIR := $(BUILD)/ir_study
+ir-feed-study: $(STRAP_ENDS_DEF)
+	@mkdir -p $(IR_STUDY_DIR)
+	@$(STRAP_ENDS) --def $(STRAP_ENDS_DEF) --ends $(IR_STUDY_ENDS) --out $(IR_STUDY_DIR)/feed_$(IR_STUDY_ENDS).toml
+	@sed 's|"$(STRAP_ENDS_LIST)"|"$(IR_STUDY_DIR)/feed_$(IR_STUDY_ENDS).toml"|' signoff/weymouth.toml \
+	  > $(IR_STUDY_DIR)/weymouth_$(IR_STUDY_ENDS).toml
+	@grep -qF '"$(IR_STUDY_DIR)/feed_$(IR_STUDY_ENDS).toml"' $(IR_STUDY_DIR)/weymouth_$(IR_STUDY_ENDS).toml \
+	  || { echo "ir-feed-study: signoff/weymouth.toml does not include $(STRAP_ENDS_LIST)"; exit 1; }
+	$(SIGNOFF) run $(IR_STUDY_DIR)/weymouth_$(IR_STUDY_ENDS).toml --only ir -j $(THREADS) \
+	  --out $(BUILD)/so_ir_$(IR_STUDY_ENDS)
