@@ -1,5 +1,5 @@
 # Weymouth-SF top level
-include = "signoff/weymouth.limits.toml"
+include = ["signoff/weymouth.limits.toml", "signoff/weymouth_feed.toml"]
 design = "design.json"
 
 [files]
