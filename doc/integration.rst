@@ -174,12 +174,14 @@ from the west edge to the east edge, and the chip feeds them there, at both ends
 strap.
 
 The specification allows 3% of static IR drop a rail, with 1% in the regions and 2% at the
-top, which leaves the chip's own grid out of the block's share. Sign-off measured both levels
-far inside their shares. Note that sign-off took every met5 strap as an ideal source along
-its whole length, so its figure leaves out the drop along the straps themselves. A hand
-estimate of that drop is in the figures below. It stays within the top's share if the
-straps are fed at both ends. Fed at one end only, the drop along a strap is four times as
-large, which would use up the top's share over the regions.
+top, which leaves the chip's own grid out of the block's share. Sign-off feeds the top as the
+chip will, at both ends of every met5 strap and nowhere else (the points are in
+``signoff/weymouth_feed.toml``), so its figure includes the drop along the straps. That is
+0.35% at the top, against 0.04% when every strap was taken as a source along its whole
+length. Fed at one end only, the top drops 1.28% at the far end, and the via4 next to each
+feed point carries more than the technology's DC limit, so the chip must feed every strap
+at both ends. The figures and their runs are in the table below and in
+``runs/ir_feed_study.rst``.
 
 Halos and keep-outs
 -------------------
@@ -280,13 +282,14 @@ from the same layouts.
      - 157.7 mW for the block, of which 15.6 mW in each region and 5 mW assumed for each SRAM
      - sign-off ``power``
    * - static IR drop, sign-off
-     - top 0.043%, region 0.006% (worst rail)
-     - sign-off ``ir``
-   * - drop along the met5 straps, hand estimate
-     - about 0.5% if the current is spread evenly, about 0.8% on the straps over the regions,
-       each strap fed at both ends. From 87.7 mA over 73 straps of 57.2 ohm (0.0285 ohm/sq)
-       and a drop of I R / 8; not run in any tool
-     - this note
+     - top 0.354% (6.37 mV at ``u_ram_inner1``), each met5 strap fed at both ends; region
+       0.006% (worst rail). The top read 0.043% with every strap fed along its whole length
+     - sign-off ``ir`` on 27e0102 (``build/so_ir_ends``); region and whole-strap figures from
+       the whole sign-off
+   * - static IR drop, top fed at one end of each strap
+     - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``)
+     - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
+       ``runs/ir_feed_study.rst``
    * - scan chains
      - 16 region chains of 542 flip-flops, top chains of 1,031, 1,031, 1,032 and 44
      - ``make check-scan-shift``
