@@ -21,13 +21,14 @@ in every run, as in 1.0. Each run took 3 to 4 minutes at ``-j 4``::
     make ir-feed-study IR_STUDY_ENDS=west THREADS=4      # build/so_ir_west
     make ir-feed-study IR_STUDY_ENDS=east THREADS=4      # build/so_ir_east
 
-The study runs are no part of sign-off. ``make ir-feed-study`` writes the list for one end
+The sign-off run was made with the files of 27e0102 and repeated on e0a8ae3, with the same
+figures to the last digit. The study runs are no part of sign-off. ``make ir-feed-study`` writes the list for one end
 of every strap into ``build/ir_study`` and runs sign-off's ``ir`` check on a copy of
 ``signoff/weymouth.toml`` that includes it in place of the committed list. The straps run
 west to east, so a strap has no north or south end, and the study took the west and the
 east ends instead.
 
-Sign-off's lines for the committed feed::
+Sign-off's output for the committed feed, with the two items of its ``report.json``::
 
     PASS  ir           2 of 2 items passed, 257 s
             note: static, with ideal supplies: VDD at the 152 points of power.sources; VSS at the 150 points of power.sources
@@ -49,9 +50,10 @@ east ends only (study)      76, 75      1.277% (23.0 mV)    1.154% (20.8 mV)    
                                                                                 ``u_ram_inner0`` (391.91, 744.73)
 ==========================  ==========  ==================  ==================  ===============================================
 
-The whole-strap row is the release run on 877fc27. The same figures came out of the last
-whole sign-off in our build folder (``build/signoff/weymouth``), on the same layout, and
-its reports gave the worst places and the currents below. The limit is 2% at the top.
+The whole-strap figures are those of the release run on 877fc27. Its excerpt has no worst
+place, so the places and the currents of that row come from the whole sign-off on 9228418
+that is still in our build folder (``build/signoff/weymouth``), on the same layout and with
+the same figures. The limit is 2% at the top.
 
 Fed at both ends, the drop is 0.35%, eight times the whole-strap figure and below the hand
 estimate of 0.5%. Standard cells see nearly as much as the SRAMs (0.341% at a filler at
@@ -64,13 +66,13 @@ Currents
 
 Sign-off does not judge current density, so these figures were read from its
 ``ir/NET.current.csv`` and set against the technology LEF's ``DCCURRENTDENSITY`` (2.49 mA for
-a via4 cut, 10.17 mA/um on met5, at Tj = 90 C). Both via4 arrays of the grid hold a single cut, so
-every met4 to met5 joint is one cut.
+a via4 cut, 10.17 mA/um on met5, at Tj = 90 C). Both via4 arrays of the grid hold a single
+cut, so every met4 to met5 joint is one cut.
 
 ==========================  ==============================  ====================
 feed                        worst via4 cut                  worst met5 segment
 ==========================  ==============================  ====================
-whole strap (1.0)           1.16 mA at (55.99, 737.12)      below 0.001 mA
+whole strap (1.0)           1.16 mA at (55.99, 737.12)      none (the source)
 both ends (sign-off)        2.11 mA at (3154.81, 737.12)    2.88 mA
 west ends only (study)      3.75 mA at (48.53, 261.12)      5.57 mA
 east ends only (study)      3.72 mA at (3162.27, 261.12)    5.64 mA
@@ -97,9 +99,9 @@ The region's feed
 
 ``signoff/region.toml`` sets no sources, so sign-off feeds the region over its block pins,
 the met4 straps, along their whole length. At the top a met5 strap of the same net
-crosses each region strap every 27.2 um, 17 times over its 452 um, and feeds it there
+crosses each region strap every 27.2 um, 16 or 17 times over its 452 um, and feeds it there
 through a via4. Between two crossings a met4 segment is 17 squares (0.8 ohm) and carries
-about 18 uA (8.7 mA over 28 straps and 17 segments), so the drop it leaves out is some
+about 19 uA (8.7 mA over 28 straps and 16 segments), so the drop it leaves out is some
 2 uV. The top's run already counts the drop from the strap ends to those crossings, since
 it draws the region's power at the region's pins. The region's configuration is right as
 it stands, and we left it unchanged.
