@@ -154,7 +154,7 @@ proc net_registers {net} {
 }
 
 estimate_parasitics -placement
-set target [region_register_mean]
+set target [expr {[region_register_mean] + $region_lead}]
 set delay_cells 0
 dict for {group net} $group_nets {
   set tap [dict get $group_taps $group]

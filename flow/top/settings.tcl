@@ -46,6 +46,10 @@ set top_delay_steps {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd_
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3
+# The regions' registers are clocked this much ahead of the top's. Their inputs (hit links,
+# boundary hits, control) then need less hold padding, which at 0 took dlygate cells on the
+# hit links and cost 0.46 ns of setup there (top_route_25).
+set region_lead 0.1
 # cells that delay the clk_reg root, each used while the lag exceeds its value (ns)
 set reg_delay_steps {1.0 sky130_fd_sc_hd__clkdlybuf4s50_2 0.55 sky130_fd_sc_hd__clkdlybuf4s25_2 0.15 sky130_fd_sc_hd__clkbuf_8}
 
