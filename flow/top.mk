@@ -5,6 +5,7 @@ TOP_DIR := $(BUILD)/weymouth
 TOP_NETLIST ?= $(SYNTH_DIR)/weymouth/synth.v
 TOP_SDC ?= constraints/weymouth_func.sdc
 TOP_SHIFT_SDC ?= constraints/weymouth_shift.sdc
+TOP_SCAN_SDC ?= constraints/weymouth_scan.sdc
 TOP_REGION_LEF ?= $(REGION_LEF)
 TOP_REGION_LIBS ?= $(wildcard $(REGION_DIR)/region_slow.lib)
 TOP_REGION_VIEWS ?= $(wildcard $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib))
@@ -13,12 +14,15 @@ TOP_PLACE_DENSITY ?= 0.30
 TOP_ROUTE_THREADS ?= $(THREADS)
 TOP_CORNERS := slow typical fast
 
+# The layout holds scan_en and test_mode in the functional mode, as sign-off does, and times
+# them free in a scan mode of its own after the clock tree.
 TOP_ENV = NUM_CORES=$(THREADS) DESIGN_NAME=weymouth DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(SRAM_LEF) $(TOP_REGION_LEF)" \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB) $(TOP_REGION_LIBS)" \
 	SC_LIB_DIR=$(SC_LIB_DIR) SRAM_LIB=$(SRAM_LIB) REGION_VIEWS="$(TOP_REGION_VIEWS)" \
 	RCX_RULES_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane \
 	NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+	SCAN_SDC_FILE=$(TOP_SCAN_SDC) SCAN_CONTROLS=held \
 	MAKE_TRACKS=$(PLATFORM_DIR)/make_tracks.tcl SET_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports
 
@@ -26,8 +30,9 @@ TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tc
 TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
-$(eval $(call content_stamp,top_place,flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)))
-$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/shift_hold.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC)))
+$(eval $(call content_stamp,top_place,flow/top/place.tcl flow/top/test_tree.tcl $(TOP_SETTINGS) $(TOP_SDC)))
+$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/scan_mode.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC) \
+	$(TOP_SCAN_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_eco,flow/top/eco.tcl $(TOP_TIMING)))
@@ -56,7 +61,7 @@ $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/place.odb $(SRAM_LIB) $(TOP_
 		$(BUILD)/stamps/top_cts.sum
 	@rm -f $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def
 	$(call top_run,$(PNR),cts,cts)
-	$(call top_run,$(PNR),shift_hold,shift_hold)
+	$(call top_run,$(PNR),scan_mode,scan_mode)
 
 # A route with overflow or violations fails its stage, and its database is kept under
 # another name to be looked at.

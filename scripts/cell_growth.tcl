@@ -5,7 +5,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 
 # Cells that layout adds are known by the prefix that each step gives their names.
-set added_pattern {^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
+set added_pattern {^(tree_|load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
 
 proc is_buffer_like {inst} {
   global added_pattern
@@ -53,6 +53,9 @@ proc root_driver {inst} {
       return "none"
     }
     set driver_inst [$driver getInst]
+    if {[regexp {^tree_(.+)_[0-9]+$} [$driver_inst getName] -> tree]} {
+      return "tree:$tree"
+    }
     if {[is_buffer_like $driver_inst]} {
       set inst $driver_inst
       continue
@@ -103,8 +106,8 @@ proc end_loads {inst} {
 
 # net groups, first match wins
 set net_groups {
-  {scan_en} {^port:scan_en$}
-  {test_mode} {^port:test_mode$}
+  {scan_en} {^(port|tree):scan_en$}
+  {test_mode} {^(port|tree):test_mode$}
   {resets} {rst|reset}
   {scan chains} {scan_in|scan_out|^port:scan}
   {hit links} {^port:hit_}
@@ -161,6 +164,9 @@ proc cell_class {inst} {
   set master [$inst getMaster]
   if {[regexp {^(input|output|port_buffer)} $name]} {
     return [list "port buffers" [expr {[regexp {^output} $name] ? "outputs" : "inputs"}]]
+  }
+  if {[regexp {^tree_(.+)_[0-9]+$} $name -> tree]} {
+    return [list "planned trees" [net_group "tree:$tree"]]
   }
   if {[regexp {^(clkbuf|clkload)} $name]} {
     return [list "clock tree" "buffers"]

@@ -349,6 +349,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers buffers on ports wired to blocks"
 
+# trees of the scan controls and resets, which repair would only string buffers along
+source [file join [file dirname [info script]] test_tree.tcl]
+
 repair_design
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

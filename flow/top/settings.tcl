@@ -23,6 +23,24 @@ set logic_levels 3
 set logic_width_um 1000
 set logic_util 0.20
 
+# placement: trees of the scan controls and resets
+set tree_ports {scan_en test_mode rst_core_n rst_reg_n}
+# reset_sync instances, each with the name of the reset it gives out
+set tree_reset_syncs {u_core_reset core_rst_n u_reg_reset reg_rst_n u_core_link_reset core_link_rst_n u_reg_link_reset reg_link_rst_n}
+set tree_leaf_fanout 32
+set tree_fanout 6
+set tree_max_wire_um 600
+# Wire capacitance in pF/um of met1, the layer that the placement estimates use (setRC.tcl).
+set tree_wire_cap 0.000172
+# Each buffer with the most load it is given (pF), about two thirds of what gives 0.3 ns of slew
+# at the slow corner, since the estimates lead wires round the macros. Leaves and the levels
+# above are split until their load fits the cells named.
+set tree_buffers {sky130_fd_sc_hd__buf_2 0.025 sky130_fd_sc_hd__buf_4 0.05 sky130_fd_sc_hd__buf_6 0.075 sky130_fd_sc_hd__buf_8 0.1 sky130_fd_sc_hd__buf_12 0.15 sky130_fd_sc_hd__buf_16 0.2}
+set tree_leaf_load 0.2
+set tree_max_load 0.2
+# slew that sizing allows at a tree's loads, under the 0.5 ns limit less the repair's margin
+set tree_slew_target 0.33
+
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -48,6 +66,7 @@ set setup_margin 0.1
 # then leaves short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
 set hold_margin 0.05
 set shift_hold_margin 0.1
+set scan_hold_margin $hold_margin
 
 # global route
 # Shares of each layer's tracks held back from the global router, so that detailed routing
