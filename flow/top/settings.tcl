@@ -27,7 +27,7 @@ set logic_util 0.20
 set tree_ports {scan_en test_mode rst_core_n rst_reg_n}
 # reset_sync instances, each with the name of the reset it gives out
 set tree_reset_syncs {u_core_reset core_rst_n u_reg_reset reg_rst_n u_core_link_reset core_link_rst_n u_reg_link_reset reg_link_rst_n}
-set tree_leaf_fanout 32
+set tree_leaf_fanout 24
 set tree_fanout 6
 set tree_max_wire_um 600
 # Wire capacitance in pF/um of met1, the layer that the placement estimates use (setRC.tcl).
