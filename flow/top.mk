@@ -31,7 +31,7 @@ TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
 $(eval $(call content_stamp,top_place,flow/top/place.tcl flow/top/test_tree.tcl $(TOP_SETTINGS) $(TOP_SDC)))
-$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/scan_mode.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC) \
+$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/scan_mode.tcl flow/top/scan_reach.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC) \
 	$(TOP_SCAN_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the region flow's checks on faulty inputs and expects each to stop the flow
+# Runs the layout flow's checks on faulty inputs and expects each to stop the flow
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -82,6 +82,22 @@ else
     PLACE_EQUIV_DIR="$OUT/changed_gate/equiv" > "$OUT/changed_gate.log" 2>&1
   verdict changed_gate $? "$OUT/changed_gate.log" "Verdict: NOT-EQUIVALENT (exit 1)"
 fi
+
+# the top's scan mode: scan_en must end a checked path at every scan enable pin, which the
+# functional constraints, holding it, leave unchecked
+if ! $MAKE --no-print-directory -s cts-top > "$OUT/top_cts.log" 2>&1; then
+  tail -n 20 "$OUT/top_cts.log"
+  echo "FLOW GUARD TESTS FAIL: the top's clock tree could not be built"
+  exit 1
+fi
+while IFS='|' read -r name sdc expected; do
+  REACH_SDC=$sdc $MAKE --no-print-directory -s top-script TOP_SCRIPT=tests/cases/top_scan_reach.tcl \
+    > "$OUT/$name.log" 2>&1
+  verdict "$name" $? "$OUT/$name.log" "$expected"
+done <<'CASES'
+scan_mode_reach|constraints/weymouth_scan.sdc|PASS
+func_mode_reach|constraints/weymouth_func.sdc|scan_en reaches 0 of
+CASES
 
 if [ $failures -ne 0 ]; then
   echo "FLOW GUARD TESTS FAIL: $failures of $count cases"

@@ -15,6 +15,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+source [file join [file dirname [info script]] scan_reach.tcl]
+
 # Worst path from a control port at each corner, and how many ends it reaches with a check,
 # by kind of end.
 proc report_control {port} {
@@ -88,6 +90,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+set enable_pins [check_scan_enable_reach scan_en]
 sta::redirect_file_append_begin $::env(REPORTS_DIR)/scan_mode.rpt
 puts ""
 puts "scan mode after repair"
@@ -101,6 +104,7 @@ foreach corner $repair_corners {
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 puts ""
 puts "worst scan_en and test_mode paths"
+puts "scan_en reaches all $enable_pins scan enable pins of flip-flops, clock gates and regions with a check"
 report_control scan_en
 report_control test_mode
 sta::redirect_file_end
