@@ -9,8 +9,8 @@ set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # scan controls
-# Sign-off holds both at 0 in this mode (SCAN_CONTROLS=held). The flow leaves them free, so
-# that the shift paths are timed and repaired for hold as well.
+# Sign-off and the layout hold both at 0 in this mode (SCAN_CONTROLS=held), and the layout
+# times them free in weymouth_scan.sdc. Synthesis leaves them free here.
 if {[info exists ::env(SCAN_CONTROLS)] && $::env(SCAN_CONTROLS) eq "held"} {
     # scan_en is 0 outside scan shift
     set_case_analysis 0 [get_ports scan_en]
@@ -110,9 +110,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the same from the core to the register port
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# In the flow only, where scan_en and test_mode are left free: they count on clk_core, and the
-# clk_reg registers see them only in scan shift, which sign-off times with both held by case
-# analysis. Under the crossing bound above, the scan_en tree would have to reach the clk_reg
+# In synthesis only, where scan_en and test_mode are left free: they count on clk_core, and the
+# clk_reg registers see them only in scan test, which weymouth_scan.sdc times at the shift
+# period. Under the crossing bound above, the scan_en tree would have to reach the clk_reg
 # registers 2.5 ns after leaving the pin, which cost about 5,000 buffers at the top.
 if {!([info exists ::env(SCAN_CONTROLS)] && $::env(SCAN_CONTROLS) eq "held")} {
     set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk_reg]
