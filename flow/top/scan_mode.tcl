@@ -46,7 +46,7 @@ proc report_control {port} {
 # shift
 # Both clocks come in phase from the tester, so the paths between clk_reg and clk_core, which
 # the functional constraints bound as crossings only, are repaired for hold, first in shift
-# with the wider margin that sign-off's shift mode has needed.
+# with the margin that the release flow kept there.
 estimate_parasitics -placement
 sta::redirect_file_begin $::env(REPORTS_DIR)/scan_mode.rpt
 puts "scan shift ([file tail $::env(SHIFT_SDC_FILE)]) at [join $repair_corners { and }], wires estimated from placement"

@@ -32,9 +32,9 @@ set tree_fanout 6
 set tree_max_wire_um 600
 # Wire capacitance in pF/um of met1, the layer that the placement estimates use (setRC.tcl).
 set tree_wire_cap 0.000172
-# Each buffer with the most load it is given (pF), about two thirds of what gives 0.3 ns of slew
-# at the slow corner, since the estimates lead wires round the macros. Leaves and the levels
-# above are split until their load fits the cells named.
+# First choice of buffer by planned load (pF). Leaves and the levels above are split until their
+# load fits. The placement's wires go round the macros and come out longer than planned, so the
+# trees are sized again on them.
 set tree_buffers {sky130_fd_sc_hd__buf_2 0.025 sky130_fd_sc_hd__buf_4 0.05 sky130_fd_sc_hd__buf_6 0.075 sky130_fd_sc_hd__buf_8 0.1 sky130_fd_sc_hd__buf_12 0.15 sky130_fd_sc_hd__buf_16 0.2}
 set tree_leaf_load 0.2
 set tree_max_load 0.2
@@ -66,6 +66,8 @@ set setup_margin 0.1
 # then leaves short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
 set hold_margin 0.05
 set shift_hold_margin 0.1
+# Hold in the scan mode keeps the functional margin, so that the capture paths, which the
+# functional repair has padded already, are not padded again.
 set scan_hold_margin $hold_margin
 
 # global route
