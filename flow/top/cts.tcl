@@ -217,9 +217,9 @@ set location [list [expr {double([$reg_pin xMin]) / $dbu - 20}] [expr {double([$
 set delay_cells {}
 estimate_parasitics -placement
 while {[llength $delay_cells] < 20} {
-  set lag [expr {[mean_latency clk_core] - [mean_latency clk_reg]}]
+  set lag [expr {[mean_latency clk_core] + $reg_clock_bias - [mean_latency clk_reg]}]
   set cell ""
-  foreach {least candidate} $reg_delay_steps {
+  foreach {least candidate} $top_delay_steps {
     if {$lag > $least} {
       set cell $candidate
       break

@@ -58,18 +58,20 @@ set clone_clock_gates 0
 # Sinks this far above the outer SRAMs form the north group, the others a group for each column.
 set north_group_margin 100
 set clock_group_tap sky130_fd_sc_hd__clkbuf_16
-# Cells that delay a group's tap, each used while the lag exceeds its value (ns). The values
+# Cells that delay a group's tap or the clk_reg root, each used while the lag exceeds its value (ns). The values
 # are the cells' own delays at the slow corner, less half the step to the next one.
 set top_delay_steps {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2 0.36 sky130_fd_sc_hd__clkdlybuf4s15_2 0.15 sky130_fd_sc_hd__clkbuf_8}
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3
-# The regions' registers are clocked this much ahead of the top's. Their inputs (hit links,
-# boundary hits, control) then need less hold padding, which at 0 took dlygate cells on the
-# hit links and cost 0.46 ns of setup there (top_route_25).
-set region_lead 0.1
-# cells that delay the clk_reg root, each used while the lag exceeds its value (ns)
-set reg_delay_steps {1.0 sky130_fd_sc_hd__clkdlybuf4s50_2 0.55 sky130_fd_sc_hd__clkdlybuf4s25_2 0.15 sky130_fd_sc_hd__clkbuf_8}
+# The regions' registers are clocked this much ahead of the top's, so that their inputs (hit
+# links, control) need no hold padding. At 0 the hit links took dlygate cells and lost 0.7 ns
+# of setup (top_route_25), and at 0.1 global routing padded them with 890 hold buffers
+# (top_route_27).
+set region_lead 0.2
+# The clk_reg root is delayed this much beyond the clk_core mean, since its short tree came out
+# 0.2 ns earlier on extracted wires than on the estimates (top_route_28).
+set reg_clock_bias 0.15
 
 # timing repair
 set repair_corners {slow fast}
