@@ -35,3 +35,8 @@ top_route_20,2026-12-22,top,global route,1.167,0.000,,1,,,0934530+,,,,,
 top_route_21,2026-12-22,top,detailed route,1.170,0.000,0.083,0,0,,9e1ff7d,,,,,
 top_route_22,2026-12-22,top,global route,,,,1,,,9e1ff7d,,,,,
 top_route_23,2026-12-22,top,detailed route,0.926,0.000,0.072,0,0,210483,b7a54a8,,,,,
+top_route_24,2026-12-23,top,detailed route,1.088,0.000,0.072,0,0,215105,fd9f925,19814,1.674/1.658/1.647/1.660,0.617/0.610/0.606/0.612,1.698/1.714/1.725/1.712,0.617/0.623/0.627/0.621
+top_route_25,2026-12-23,top,detailed route,0.593,0.000,0.051,0,0,218023,1829ce1,19759,1.588/1.570/1.548/1.562,0.604/0.595/0.591/0.597,1.698/1.715/1.738/1.724,0.613/0.621/0.626/0.620
+top_route_26,2026-12-23,top,detailed route,0.707,0.000,0.049,0,0,217783,b8f330d,19772,1.582/1.567/1.557/1.571,0.602/0.595/0.592/0.599,1.772/1.788/1.798/1.784,0.641/0.648/0.651/0.644
+top_route_27,2026-12-23,top,detailed route,1.305,0.000,0.058,0,0,216988,8c21fcf,19655,1.563/1.549/1.552/1.566,0.598/0.592/0.591/0.597,1.800/1.813/1.811/1.796,0.647/0.653/0.654/0.648
+top_route_28,2026-12-23,top,detailed route,1.092,0.000,0.070,0,0,216322,f922761,19409,1.573/1.558/1.556/1.571,0.599/0.593/0.592/0.598,1.946/1.960/1.963/1.948,0.704/0.710/0.712/0.705
