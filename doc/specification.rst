@@ -14,6 +14,12 @@ document gives the function, the pipeline, the memories, the floorplan and the c
 RTL freeze is declared: the RTL in ``rtl/`` is frozen as it stood after the first full pass of
 both levels to GDS and sign-off (last RTL change in commit 58844c8). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
+One such change was made after the freeze: the read stations are wired into the read bus in a
+new order (outer1, inner1, inner0, outer0, outer3, inner3, inner2, outer2), so that the two
+stations of a stack are neighbours and the chain starts and ends beside the centre gap. The
+reason is the cell-growth report of release 1.0, which counted 1,653 repair buffers on the hops
+from the read stations to the L1 readout. A station places its words by its ``INDEX`` alone, so
+the words, their order on the L1 port and all timing at the ports stay as they were.
 The die outline at the freeze is given under Floorplan.
 
 Levels

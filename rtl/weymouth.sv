@@ -576,6 +576,9 @@ module weymouth
     .read_data  (read_data[7])
   );
 
+  // Chain order: readout, outer1, inner1, inner0, outer0, outer3, inner3, inner2, outer2 and
+  // back. Each stack's two stations are neighbours and the chain starts and ends beside the
+  // centre gap. A station's words depend on its INDEX alone, not on its place in the chain.
   top_read_station #(.INDEX(0)) u_read_station_inner0 (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -587,16 +590,16 @@ module weymouth
     .ram_read_csb   (read_csb[0]),
     .ram_read_addr  (read_addr[0]),
     .ram_read_data  (read_data[0]),
-    .tag_in_valid   (bus_valid[0]),
-    .tag_in_header  (bus_header[0]),
-    .tag_in_slot    (bus_slot[0]),
-    .tag_in_word    (bus_word[0]),
-    .data_in        (bus_data[0]),
-    .tag_out_valid  (bus_valid[1]),
-    .tag_out_header (bus_header[1]),
-    .tag_out_slot   (bus_slot[1]),
-    .tag_out_word   (bus_word[1]),
-    .data_out       (bus_data[1])
+    .tag_in_valid   (bus_valid[2]),
+    .tag_in_header  (bus_header[2]),
+    .tag_in_slot    (bus_slot[2]),
+    .tag_in_word    (bus_word[2]),
+    .data_in        (bus_data[2]),
+    .tag_out_valid  (bus_valid[3]),
+    .tag_out_header (bus_header[3]),
+    .tag_out_slot   (bus_slot[3]),
+    .tag_out_word   (bus_word[3]),
+    .data_out       (bus_data[3])
   );
 
   top_read_station #(.INDEX(1)) u_read_station_outer0 (
@@ -610,16 +613,16 @@ module weymouth
     .ram_read_csb   (read_csb[1]),
     .ram_read_addr  (read_addr[1]),
     .ram_read_data  (read_data[1]),
-    .tag_in_valid   (bus_valid[1]),
-    .tag_in_header  (bus_header[1]),
-    .tag_in_slot    (bus_slot[1]),
-    .tag_in_word    (bus_word[1]),
-    .data_in        (bus_data[1]),
-    .tag_out_valid  (bus_valid[2]),
-    .tag_out_header (bus_header[2]),
-    .tag_out_slot   (bus_slot[2]),
-    .tag_out_word   (bus_word[2]),
-    .data_out       (bus_data[2])
+    .tag_in_valid   (bus_valid[3]),
+    .tag_in_header  (bus_header[3]),
+    .tag_in_slot    (bus_slot[3]),
+    .tag_in_word    (bus_word[3]),
+    .data_in        (bus_data[3]),
+    .tag_out_valid  (bus_valid[4]),
+    .tag_out_header (bus_header[4]),
+    .tag_out_slot   (bus_slot[4]),
+    .tag_out_word   (bus_word[4]),
+    .data_out       (bus_data[4])
   );
 
   top_read_station #(.INDEX(2)) u_read_station_inner1 (
@@ -633,16 +636,16 @@ module weymouth
     .ram_read_csb   (read_csb[2]),
     .ram_read_addr  (read_addr[2]),
     .ram_read_data  (read_data[2]),
-    .tag_in_valid   (bus_valid[2]),
-    .tag_in_header  (bus_header[2]),
-    .tag_in_slot    (bus_slot[2]),
-    .tag_in_word    (bus_word[2]),
-    .data_in        (bus_data[2]),
-    .tag_out_valid  (bus_valid[3]),
-    .tag_out_header (bus_header[3]),
-    .tag_out_slot   (bus_slot[3]),
-    .tag_out_word   (bus_word[3]),
-    .data_out       (bus_data[3])
+    .tag_in_valid   (bus_valid[1]),
+    .tag_in_header  (bus_header[1]),
+    .tag_in_slot    (bus_slot[1]),
+    .tag_in_word    (bus_word[1]),
+    .data_in        (bus_data[1]),
+    .tag_out_valid  (bus_valid[2]),
+    .tag_out_header (bus_header[2]),
+    .tag_out_slot   (bus_slot[2]),
+    .tag_out_word   (bus_word[2]),
+    .data_out       (bus_data[2])
   );
 
   top_read_station #(.INDEX(3)) u_read_station_outer1 (
@@ -656,16 +659,16 @@ module weymouth
     .ram_read_csb   (read_csb[3]),
     .ram_read_addr  (read_addr[3]),
     .ram_read_data  (read_data[3]),
-    .tag_in_valid   (bus_valid[3]),
-    .tag_in_header  (bus_header[3]),
-    .tag_in_slot    (bus_slot[3]),
-    .tag_in_word    (bus_word[3]),
-    .data_in        (bus_data[3]),
-    .tag_out_valid  (bus_valid[4]),
-    .tag_out_header (bus_header[4]),
-    .tag_out_slot   (bus_slot[4]),
-    .tag_out_word   (bus_word[4]),
-    .data_out       (bus_data[4])
+    .tag_in_valid   (bus_valid[0]),
+    .tag_in_header  (bus_header[0]),
+    .tag_in_slot    (bus_slot[0]),
+    .tag_in_word    (bus_word[0]),
+    .data_in        (bus_data[0]),
+    .tag_out_valid  (bus_valid[1]),
+    .tag_out_header (bus_header[1]),
+    .tag_out_slot   (bus_slot[1]),
+    .tag_out_word   (bus_word[1]),
+    .data_out       (bus_data[1])
   );
 
   top_read_station #(.INDEX(4)) u_read_station_inner2 (
@@ -679,16 +682,16 @@ module weymouth
     .ram_read_csb   (read_csb[4]),
     .ram_read_addr  (read_addr[4]),
     .ram_read_data  (read_data[4]),
-    .tag_in_valid   (bus_valid[4]),
-    .tag_in_header  (bus_header[4]),
-    .tag_in_slot    (bus_slot[4]),
-    .tag_in_word    (bus_word[4]),
-    .data_in        (bus_data[4]),
-    .tag_out_valid  (bus_valid[5]),
-    .tag_out_header (bus_header[5]),
-    .tag_out_slot   (bus_slot[5]),
-    .tag_out_word   (bus_word[5]),
-    .data_out       (bus_data[5])
+    .tag_in_valid   (bus_valid[6]),
+    .tag_in_header  (bus_header[6]),
+    .tag_in_slot    (bus_slot[6]),
+    .tag_in_word    (bus_word[6]),
+    .data_in        (bus_data[6]),
+    .tag_out_valid  (bus_valid[7]),
+    .tag_out_header (bus_header[7]),
+    .tag_out_slot   (bus_slot[7]),
+    .tag_out_word   (bus_word[7]),
+    .data_out       (bus_data[7])
   );
 
   top_read_station #(.INDEX(5)) u_read_station_outer2 (
@@ -702,16 +705,16 @@ module weymouth
     .ram_read_csb   (read_csb[5]),
     .ram_read_addr  (read_addr[5]),
     .ram_read_data  (read_data[5]),
-    .tag_in_valid   (bus_valid[5]),
-    .tag_in_header  (bus_header[5]),
-    .tag_in_slot    (bus_slot[5]),
-    .tag_in_word    (bus_word[5]),
-    .data_in        (bus_data[5]),
-    .tag_out_valid  (bus_valid[6]),
-    .tag_out_header (bus_header[6]),
-    .tag_out_slot   (bus_slot[6]),
-    .tag_out_word   (bus_word[6]),
-    .data_out       (bus_data[6])
+    .tag_in_valid   (bus_valid[7]),
+    .tag_in_header  (bus_header[7]),
+    .tag_in_slot    (bus_slot[7]),
+    .tag_in_word    (bus_word[7]),
+    .data_in        (bus_data[7]),
+    .tag_out_valid  (bus_valid[8]),
+    .tag_out_header (bus_header[8]),
+    .tag_out_slot   (bus_slot[8]),
+    .tag_out_word   (bus_word[8]),
+    .data_out       (bus_data[8])
   );
 
   top_read_station #(.INDEX(6)) u_read_station_inner3 (
@@ -725,16 +728,16 @@ module weymouth
     .ram_read_csb   (read_csb[6]),
     .ram_read_addr  (read_addr[6]),
     .ram_read_data  (read_data[6]),
-    .tag_in_valid   (bus_valid[6]),
-    .tag_in_header  (bus_header[6]),
-    .tag_in_slot    (bus_slot[6]),
-    .tag_in_word    (bus_word[6]),
-    .data_in        (bus_data[6]),
-    .tag_out_valid  (bus_valid[7]),
-    .tag_out_header (bus_header[7]),
-    .tag_out_slot   (bus_slot[7]),
-    .tag_out_word   (bus_word[7]),
-    .data_out       (bus_data[7])
+    .tag_in_valid   (bus_valid[5]),
+    .tag_in_header  (bus_header[5]),
+    .tag_in_slot    (bus_slot[5]),
+    .tag_in_word    (bus_word[5]),
+    .data_in        (bus_data[5]),
+    .tag_out_valid  (bus_valid[6]),
+    .tag_out_header (bus_header[6]),
+    .tag_out_slot   (bus_slot[6]),
+    .tag_out_word   (bus_word[6]),
+    .data_out       (bus_data[6])
   );
 
   top_read_station #(.INDEX(7)) u_read_station_outer3 (
@@ -748,16 +751,16 @@ module weymouth
     .ram_read_csb   (read_csb[7]),
     .ram_read_addr  (read_addr[7]),
     .ram_read_data  (read_data[7]),
-    .tag_in_valid   (bus_valid[7]),
-    .tag_in_header  (bus_header[7]),
-    .tag_in_slot    (bus_slot[7]),
-    .tag_in_word    (bus_word[7]),
-    .data_in        (bus_data[7]),
-    .tag_out_valid  (bus_valid[8]),
-    .tag_out_header (bus_header[8]),
-    .tag_out_slot   (bus_slot[8]),
-    .tag_out_word   (bus_word[8]),
-    .data_out       (bus_data[8])
+    .tag_in_valid   (bus_valid[4]),
+    .tag_in_header  (bus_header[4]),
+    .tag_in_slot    (bus_slot[4]),
+    .tag_in_word    (bus_word[4]),
+    .data_in        (bus_data[4]),
+    .tag_out_valid  (bus_valid[5]),
+    .tag_out_header (bus_header[5]),
+    .tag_out_slot   (bus_slot[5]),
+    .tag_out_word   (bus_word[5]),
+    .data_out       (bus_data[5])
   );
 
   // outputs with no reader
