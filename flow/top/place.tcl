@@ -273,8 +273,11 @@ set objects [add_guide top_logic $logic_insts $x_low $y_low $x_high $y_high]
 lappend guides [list top_logic logic $logic_insts $objects $x_low $y_low $x_high $y_high \
   [dict keys $logic_units]]
 
+source [file join [file dirname [info script]] repeaters.tcl]
+
 # placement
 global_placement -density $::env(PLACE_DENSITY)
+release_repeaters
 
 # Scan chains by location. The clk_reg flip-flops form a chain of their own, and the clk_core
 # ones are split by x into the others, west to east. Every chain starts and ends near the

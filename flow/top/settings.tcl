@@ -23,6 +23,13 @@ set logic_levels 3
 set logic_width_um 1000
 set logic_util 0.20
 
+# placement: planned repeaters of the long buses (bus_plan.csv, doc/bus_plan.rst)
+# A station flip-flop as synthesized (dfrtp_1) keeps its slew within limit up to 60 um of wire
+# into a buf_12, so the first repeater stands there. Below 270 um repair sizes the flip-flop
+# instead, so a shorter net gets no repeater.
+set repeater_head_um 60
+set repeater_min_um 270
+
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
 set clock_layers met3-met4
