@@ -18,6 +18,10 @@ REPEATER = re.compile(r"__(buf|clkbuf|bufinv|dlygate|dlymetal|inv|clkinv|clkinvl
 FLOP = re.compile(r"__s?e?df[a-z]*_\d+$")
 SIGNAL_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 COLUMNS = ["bus", "width", "source", "sink", "layers", "stations", "crossed", "route", "planned_um", "routed_um"]
+# optional, written by scripts/repeater_plan.py
+REPEATER_COLUMNS = ["repeater_cell", "repeater_um", "repeaters"]
+# cells that the flow puts in as planned repeaters
+PLANNED_REPEATER = re.compile(r"^bus_repeater")
 
 
 class InputError(Exception):
@@ -585,6 +589,21 @@ def check_bus(row, design, masters, connections, slacks, stage, out):
         failures.append(f"{segment_count} segments, the plan's stations give "
                         f"{len(stations) + (1 if crossed else 0) + 1}")
 
+    # planned repeaters on each bit, branches included
+    planned_repeaters = int(row.get("repeaters") or 0)
+    counts = []
+    for _, segments in wires:
+        passed = set()
+        for segment in segments:
+            for net in segment:
+                for owner, pin in design["nets"][net]["pins"]:
+                    if PLANNED_REPEATER.match(owner) and tracer.direction(owner, pin) == "INPUT":
+                        passed.add(owner)
+        counts.append(len(passed))
+    repeaters = max(counts) if counts else 0
+    if planned_repeaters > 0 and wires and repeaters == 0:
+        failures.append(f"no bit passes a planned repeater, the plan has {planned_repeaters} on the longest")
+
     kind = "estimated" if estimated and lengths else "routed" if lengths else "-"
     slack_text = "  ".join(f"{show(setup)}/{show(hold)}" for setup, hold in segment_slacks) or "-"
     found = f"{len(wires)}+{len(unused)}" if unused else f"{len(wires)}"
@@ -592,7 +611,8 @@ def check_bus(row, design, masters, connections, slacks, stage, out):
           f"{show(mean, 0):>6} {show(longest, 0):>6} {row['planned_um']:>7}  {slack_text}", file=out)
     figures = {"bus": name, "width": planned_width, "stations": row["stations"].strip() or "-",
                "planned": row["planned_um"], "kind": kind, "mean": mean, "longest": longest,
-               "segments": segment_slacks}
+               "segments": segment_slacks, "repeaters": repeaters if planned_repeaters else None,
+               "planned_repeaters": planned_repeaters if row.get("repeaters") else None}
     return failures, notes, figures
 
 
@@ -628,7 +648,7 @@ def rst_table(header, rows):
 
 def write_table(path, buses, args):
     segments = max(len(bus["segments"]) for bus in buses)
-    header = ["bus", "width", "stations", "planned um", "routed um", "mean um"]
+    header = ["bus", "width", "stations", "planned um", "routed um", "mean um", "repeaters"]
     for index in range(1, segments + 1):
         header += [f"setup {index} ns", f"hold {index} ns"]
     rows = []
@@ -637,6 +657,10 @@ def write_table(path, buses, args):
             raise InputError(f"{bus['bus']}: no routed length")
         line = [bus["bus"], str(bus["width"]), bus["stations"], bus["planned"], f"{bus['longest']:.0f}",
                 f"{bus['mean']:.0f}"]
+        if bus["planned_repeaters"] is None:
+            line.append("-")
+        else:
+            line.append(f"{bus['repeaters']} of {bus['planned_repeaters']}")
         for setup, hold in bus["segments"]:
             line += [show(setup), show(hold)]
         rows.append(line + [""] * (len(header) - len(line)))
@@ -656,7 +680,9 @@ def write_table(path, buses, args):
         "A bit's length is that of every net on its way from the source to the sink, branches to other sinks "
         "included. ``routed um`` is the longest bit and ``mean um`` the mean over the bits. Segment 1 runs from "
         "the source to the bus's station (or into the region that it crosses) and segment 2 from there to the "
-        "sink, and a bus without a station has one segment. The slack of a segment is the worst over its nets "
+        "sink, and a bus without a station has one segment. ``repeaters`` gives the planned repeaters that "
+        "the bit with the most of them passes, branches included, against the plan's count for the longest "
+        "bit. The slack of a segment is the worst over its nets "
         "and over both corners of the flat timing, in which the top and the regions are timed together on "
         "their extracted wires with propagated clocks.",
     ]
@@ -700,8 +726,9 @@ def main():
         try:
             with open(args.plan, newline="") as handle:
                 reader = csv.DictReader(handle)
-                if reader.fieldnames != COLUMNS:
-                    raise InputError(f"{args.plan}: columns {reader.fieldnames}, expected {COLUMNS}")
+                if reader.fieldnames not in (COLUMNS, COLUMNS + REPEATER_COLUMNS):
+                    raise InputError(f"{args.plan}: columns {reader.fieldnames}, expected {COLUMNS}"
+                                     f" with or without {REPEATER_COLUMNS}")
                 rows = list(reader)
         except OSError as error:
             raise InputError(f"{args.plan}: {error.strerror}")
@@ -757,7 +784,7 @@ def main():
 
     if args.routed_plan:
         with open(args.routed_plan, "w", newline="") as handle:
-            writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
+            writer = csv.DictWriter(handle, fieldnames=list(rows[0].keys()), lineterminator="\n")
             writer.writeheader()
             writer.writerows(rows)
     lines = Path(args.report).read_text().splitlines()

@@ -5,7 +5,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 
 # Cells that layout adds are known by the prefix that each step gives their names.
-set added_pattern {^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
+set added_pattern {^(bus_repeater|load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
 
 proc is_buffer_like {inst} {
   global added_pattern
@@ -176,6 +176,9 @@ proc cell_class {inst} {
   }
   if {[regexp {^(scan_out|scan_buffer)} $name]} {
     return [list "scan" "chain buffers"]
+  }
+  if {[regexp {^bus_repeater} $name]} {
+    return [list "planned repeaters" [net_group [root_driver $inst]]]
   }
   if {[regexp {^(load_slew|rebuffer|split|wire|max_cap|max_length|fanout|delay)} $name]} {
     return [list "repair buffers" [net_group [root_driver $inst]]]

@@ -117,6 +117,23 @@ cut_def|top_cut.def|slack.txt|routed|top_cut.def: no
 no_slack|top.def|slack_short.txt|routed|has no slack for net nbr0_1
 EOF
 
+# planned repeaters: the columns are read, and a bus whose planned repeaters are all gone fails
+awk -F, 'NR == 1 {print $0 ",repeater_cell,repeater_um,repeaters"; next} {print $0 ",,,"}' \
+  "$layout/plan.csv" > "$OUT/plan_repeater_columns.csv"
+awk -F, 'NR == 1 {print $0 ",repeater_cell,repeater_um,repeaters"; next}
+  $1 == "stub_1" {print $0 ",sky130_fd_sc_hd__buf_12,850,2"; next} {print $0 ",,,"}' \
+  "$layout/plan.csv" > "$OUT/plan_repeaters_gone.csv"
+while IFS='|' read -r name plan expected; do
+  log="$OUT/bus_$name.log"
+  "$PYTHON" scripts/bus_plan_check.py --def "$layout/top.def" --plan "$OUT/$plan" \
+    --lef "$TECH_LEF" "$SC_LEF" "$layout/region.lef" --rtl rtl/weymouth.sv --timing "$layout/slack.txt" \
+    --stage routed --report "$OUT/bus_$name.txt" > "$log" 2>&1
+  verdict "bus_$name" $? "$log" "$expected"
+done <<'EOF'
+repeater_columns|plan_repeater_columns.csv|PASS
+repeaters_gone|plan_repeaters_gone.csv|stub_1: no bit passes a planned repeater
+EOF
+
 # routed bus-plan table: written only when every bus of the plan is found and every segment has slack
 table_cases=$OUT/bus_table
 mkdir -p "$table_cases"
