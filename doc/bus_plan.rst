@@ -160,11 +160,12 @@ every long bus uses it with a spacing of 740 um. The first stretch is driven by 
 flip-flop (or a region output, which leaves through a ``buf_4``). A ``dfrtp_1``, as synthesis
 leaves it, reaches 64 um into a ``buf_12``, so the first repeater stands 60 um from the driver.
 A net of up to 270 um needs none, since repair can size its flip-flop to ``dfrtp_4``, which
-drives 275 um into a flip-flop. A bus of planned length L above 270 um thus gets
-ceil((L - 60) / 740) repeaters on its longest bit: one for the inner write buses, the SRAM
-read addresses and the readout's own hops, two for the outer write buses and the hops between
-stations, three for the stubs, the read command and the inner control branches, and four
-for the outer control branches and the hop from outer0 to outer3. The generator is run as::
+drives 275 um into a flip-flop, and a net from a region output needs none up to 310 um, the
+reach of the region's ``buf_4``. A longer bus of planned length L thus gets
+ceil((L - 60) / 740) repeaters on its longest bit: none for the inner write buses (310 um),
+one for the SRAM read addresses and the readout's own hops, two for the outer write buses and
+the hops between stations, three for the stubs, the read command and the inner control
+branches, and four for the outer control branches and the hop from outer0 to outer3. The generator is run as::
 
    python3 scripts/repeater_plan.py --plan flow/top/bus_plan.csv \
      --set-rc $FLOW_HOME/platforms/sky130hd/setRC.tcl \
@@ -180,7 +181,7 @@ of the gaps, that crosses no macro or region. A net with loads in several units 
 trunk, the read command) is split into a western and an eastern chain, each passing its units
 nearest first, and a repeater drives the next one and every unit before it. The repeaters stand
 at 60 um from the driver and then at equal steps of at most 740 um, on nets longer than
-270 um. Global placement takes
+270 um (310 um from a region output). Global placement takes
 them as fixed, legal placement may then move them to a free site, and ``set_dont_touch`` keeps
 later repair from removing them, while it may still add buffers where a net still misses its
 limit. Every net is planned once, with the first row that takes it, so the nets of the control trunk

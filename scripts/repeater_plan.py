@@ -14,10 +14,11 @@ PLANNED = re.compile(r"^(stub_\d|ctrl_\d|write_(inner|outer)_\d|read_command|rea
 COLUMNS = ["repeater_cell", "repeater_um", "repeaters"]
 CANDIDATES = ["buf_2", "buf_4", "buf_6", "buf_8", "buf_12"]
 # What drives the first stretch of a bus: a station flip-flop as synthesis leaves it, and the
-# size to which repair takes it on a net too short for a repeater. Both are weaker than the
-# buf_4 behind every region output.
+# size to which repair takes it on a net too short for a repeater. A region output leaves
+# through a buf_4 of the region, which repair cannot size.
 FIRST_DRIVER = "dfrtp_1"
 SIZED_DRIVER = "dfrtp_4"
+REGION_DRIVER = "buf_4"
 
 
 class InputError(Exception):
@@ -234,14 +235,18 @@ def main():
             chosen = min((option for option in options if option[2] <= 1.05 * fastest), key=lambda option: option[3])
             head = reach(first, target, target, r, c, cells[chosen[0]].input_cap) * args.margin
             shortest = reach(sized, target, target, r, c, 3.0) * args.margin
-            plans[key] = (chosen, head, shortest, options)
+            from_region = reach(cells[REGION_DRIVER], target, target, r, c, 3.0) * args.margin
+            plans[key] = (chosen, head, shortest, from_region, options)
             print(f"\nwire of {' '.join(layers)}: {r:.3f} ohm/um, {c:.3f} fF/um")
             print("cell     reach um  delay ns/mm  area um2/mm")
             for name, span, delay, area in options:
                 print(f"{name:<8} {span:8.0f}  {delay:11.3f}  {area:11.1f}{'  chosen' if name == chosen[0] else ''}")
             print(f"first stretch from a {FIRST_DRIVER}: {head:.0f} um")
             print(f"longest net without a repeater, from a {SIZED_DRIVER} into a flip-flop: {shortest:.0f} um")
-        (name, span, _, _), head, shortest, _ = plans[key]
+            print(f"longest net without a repeater, from a region's {REGION_DRIVER}: {from_region:.0f} um")
+        (name, span, _, _), head, shortest, from_region, _ = plans[key]
+        if row["source"].startswith("u_region"):
+            shortest = from_region
         length = float(row["planned_um"])
         count = 0 if length <= shortest else math.ceil((length - head) / span)
         # spacing rounded down to 10 um, so the count still covers the planned length

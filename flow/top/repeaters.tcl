@@ -369,7 +369,7 @@ proc plan_net {net cell spacing head} {
       continue
     }
     set total [lindex $stops end 0]
-    if {$total <= $::repeater_min} {
+    if {$total <= ([[[$driver getInst] getMaster] isBlock] ? $::repeater_region_min : $::repeater_min)} {
       continue
     }
     set count [expr {int(ceil(double($total - $head) / $spacing))}]
@@ -434,6 +434,7 @@ foreach net [$block getNets] {
 set repeater_insts {}
 set repeater_head [expr {round($repeater_head_um * $dbu)}]
 set repeater_min [expr {round($repeater_min_um * $dbu)}]
+set repeater_region_min [expr {round($repeater_region_min_um * $dbu)}]
 set planned_nets [dict create]
 set repeater_report {}
 set unplaced {}

@@ -29,6 +29,8 @@ set logic_util 0.20
 # instead, so a shorter net gets no repeater.
 set repeater_head_um 60
 set repeater_min_um 270
+# A region output leaves through the region's own buf_4, which drives 310 um.
+set repeater_region_min_um 310
 
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
