@@ -90,6 +90,7 @@ lappend gap_x [expr {([$sram_box(inner,3) xMax] + [$core xMax]) / 2}]
 
 # Where each unit stands for planning: the centre of its guide.
 set unit_point [dict create]
+set station_sram [dict create]
 foreach guide $guides {
   lassign $guide name kind insts objects x1 y1 x2 y2 macros
   set point [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
@@ -99,6 +100,9 @@ foreach guide $guides {
     }
   } else {
     dict set unit_point $name $point
+  }
+  if {$kind eq "read"} {
+    dict set station_sram $name [lindex $macros 0]
   }
 }
 
@@ -304,6 +308,19 @@ proc row_nets {row} {
   return [lsort -unique $nets]
 }
 
+proc dout_point {unit bit point} {
+  if {![dict exists $::station_sram $unit]} {
+    return $point
+  }
+  set sram [$::block findInst [dict get $::station_sram $unit]]
+  set iterm [$sram findITerm "dout1\[$bit\]"]
+  if {$iterm eq "NULL"} {
+    return $point
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [lindex $point 1]]
+}
+
 # Repeaters of one net, the first one head from the driver and the rest at equal steps of at
 # most spacing. Its loads are grouped by unit or block pin, the groups are split into
 # those west and east of the driver, and each side is one chain through its groups, nearest
@@ -337,6 +354,15 @@ proc plan_net {net cell spacing head} {
     return -1
   }
   lassign $driver_group driver_group start
+
+  # Bit b of the read bus is muxed from the registers on dout1[b], so in a read station it
+  # stands over that pin rather than at the station's centre.
+  if {[regexp {\.data_out\\?\[(\d+)\\?\]$} [$net getName] -> bit]} {
+    set start [dout_point $driver_group $bit $start]
+    foreach name [dict keys $loads] {
+      dict set loads $name point [dout_point $name $bit [dict get $loads $name point]]
+    }
+  }
   set sides [dict create west {} east {}]
   dict for {name group} $loads {
     if {$name eq $driver_group} {
