@@ -611,7 +611,7 @@ def check_bus(row, design, masters, connections, slacks, stage, out):
           f"{show(mean, 0):>6} {show(longest, 0):>6} {row['planned_um']:>7}  {slack_text}", file=out)
     figures = {"bus": name, "width": planned_width, "stations": row["stations"].strip() or "-",
                "planned": row["planned_um"], "kind": kind, "mean": mean, "longest": longest,
-               "segments": segment_slacks, "repeaters": repeaters if planned_repeaters else None,
+               "segments": segment_slacks, "repeaters": repeaters,
                "planned_repeaters": planned_repeaters if row.get("repeaters") else None}
     return failures, notes, figures
 
