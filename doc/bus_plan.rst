@@ -165,7 +165,8 @@ reach of the region's ``buf_4``. A longer bus of planned length L thus gets
 ceil((L - 60) / 740) repeaters on its longest bit: none for the inner write buses (310 um),
 one for the SRAM read addresses and the readout's own hops, two for the outer write buses and
 the hops between stations, three for the stubs, the read command and the inner control
-branches, and four for the outer control branches and the hop from outer0 to outer3. The generator is run as::
+branches, and four for the outer control branches and the hop from outer0 to outer3. The
+generator is run as::
 
    python3 scripts/repeater_plan.py --plan flow/top/bus_plan.csv \
      --set-rc $FLOW_HOME/platforms/sky130hd/setRC.tcl \
@@ -176,13 +177,14 @@ branches, and four for the outer control branches and the hop from outer0 to out
 ``flow/top/repeaters.tcl`` puts the repeaters in before global placement. It takes the nets of
 each planned bus from its block pins and from the nets that its units drive into its stations
 or its sink, finds where each end stands (a block pin just outside the block's halo, a unit at
-the centre of its guide) and routes each net as the shortest L-shaped path, or path through one
+the centre of its guide, and bit b of the read bus in a read station over its SRAM's
+``dout1[b]`` pin, since that bit is muxed from the registers on the pin) and routes each net as the shortest L-shaped path, or path through one
 of the gaps, that crosses no macro or region. A net with loads in several units (the control
 trunk, the read command) is split into a western and an eastern chain, each passing its units
 nearest first, and a repeater drives the next one and every unit before it. The repeaters stand
 at 60 um from the driver and then at equal steps of at most 740 um, on nets longer than
-270 um (310 um from a region output). Global placement takes
-them as fixed, legal placement may then move them to a free site, and ``set_dont_touch`` keeps
-later repair from removing them, while it may still add buffers where a net still misses its
-limit. Every net is planned once, with the first row that takes it, so the nets of the control trunk
-are counted under ``ctrl_0``.
+270 um (310 um from a region output). Global placement takes them as fixed, legal placement
+may then move them to a free site, and ``set_dont_touch`` keeps later repair from removing
+them, while it may still add buffers where a net still misses its limit. Every net is planned
+once, with the first row that takes it, so the nets of the control trunk are counted under
+``ctrl_0``.
