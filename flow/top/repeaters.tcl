@@ -40,6 +40,11 @@ proc unit_of {name} {
 set plan_file [file join [file dirname [info script]] bus_plan.csv]
 set plan_handle [open $plan_file]
 set plan_header [csv_fields [gets $plan_handle]]
+foreach column {repeater_cell repeater_um repeaters} {
+  if {[lsearch -exact $plan_header $column] < 0} {
+    error "repeaters: $plan_file has no column $column"
+  }
+}
 set plan_rows {}
 set wide_rows {}
 while {[gets $plan_handle line] >= 0} {
@@ -63,11 +68,6 @@ while {[gets $plan_handle line] >= 0} {
 }
 close $plan_handle
 lappend plan_rows {*}$wide_rows
-foreach column {repeater_cell repeater_um repeaters} {
-  if {[lsearch -exact $plan_header $column] < 0} {
-    error "repeaters: $plan_file has no column $column"
-  }
-}
 if {[llength $plan_rows] == 0} {
   error "repeaters: $plan_file plans no repeater"
 }
