@@ -17,24 +17,24 @@ its size when their height changes, so the lengths moved by under 10 um over tha
 Columns
 -------
 
-==============  ==================================================================
-column          content
-==============  ==================================================================
-``bus``         name of the bus, with the region or SRAM that it serves
-``width``       number of wires
-``source``      driving pins, as ``INSTANCE:PINS`` or ``port:PORTS``, bit ranges
-                high to low, several patterns separated by spaces
-``sink``        receiving pins in the same form, or the receiving instance
-``layers``      routing layers planned for the bus
-``stations``    pipeline registers that the bus passes, in order
-``crossed``     region that the bus passes through on its feedthrough
-``route``       channels of the floorplan that the bus uses
-``planned_um``  planned length of the longest bit, rounded to 10 um
-``routed_um``   routed length of the longest bit, written after routing
+=================  ==================================================================
+column             content
+=================  ==================================================================
+``bus``            name of the bus, with the region or SRAM that it serves
+``width``          number of wires
+``source``         driving pins, as ``INSTANCE:PINS`` or ``port:PORTS``, bit ranges
+                   high to low, several patterns separated by spaces
+``sink``           receiving pins in the same form, or the receiving instance
+``layers``         routing layers planned for the bus
+``stations``       pipeline registers that the bus passes, in order
+``crossed``        region that the bus passes through on its feedthrough
+``route``          channels of the floorplan that the bus uses
+``planned_um``     planned length of the longest bit, rounded to 10 um
+``routed_um``      routed length of the longest bit, written after routing
 ``repeater_cell``  planned repeater cell, for the long buses below
 ``repeater_um``    largest planned distance between two repeaters
 ``repeaters``      planned repeaters on the longest bit
-==============  ==================================================================
+=================  ==================================================================
 
 The last three columns are written by ``scripts/repeater_plan.py`` (see Repeaters).
 
