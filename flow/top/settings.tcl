@@ -47,6 +47,15 @@ set tree_max_load 0.2
 # slew that sizing allows at a tree's loads, under the 0.5 ns limit less the repair's margin
 set tree_slew_target 0.33
 
+# placement: planned repeaters of the long buses (bus_plan.csv, doc/bus_plan.rst)
+# A station flip-flop as synthesized (dfrtp_1) keeps its slew within limit up to 60 um of wire
+# into a buf_12, so the first repeater stands there. Below 270 um repair sizes the flip-flop
+# instead, so a shorter net gets no repeater.
+set repeater_head_um 60
+set repeater_min_um 270
+# A region output leaves through the region's own buf_4, which drives 310 um.
+set repeater_region_min_um 310
+
 # routing layers: met5 carries the power grid
 set signal_layers met1-met4
 set clock_layers met3-met4
