@@ -236,7 +236,11 @@ puts "cts: [llength $delay_cells] delay cells at the clk_reg root leave it [form
 
 # timing repair
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+set setup_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)/setup_repair.tcl
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

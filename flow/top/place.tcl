@@ -356,14 +356,14 @@ puts "place: $port_buffers buffers on ports wired to blocks"
 # trees of the scan controls and resets, which repair would only string buffers along
 source [file join [file dirname [info script]] test_tree.tcl]
 
-repair_design
+repair_design -slew_margin $slew_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Legal placement moves some drivers away from their loads, and a second repair mends most of that.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_connect
