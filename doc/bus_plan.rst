@@ -120,9 +120,10 @@ Clock, reset and scan-enable wires are not counted.
 Repeaters
 ---------
 
-The long buses are buffered by plan instead of by repair. Repair keeps 30% of the 0.5 ns slew
-limit of the constraints in hand, so every pin of these buses must see 0.35 ns or less at the
-slow corner (ss, 100 C, 1.60 V). A bus runs on met2 to met4, and we take the mean of its
+The long buses are buffered by plan instead of by repair. The plan keeps 30% of the 0.5 ns slew
+limit of the constraints in hand, more than the 22% that repair keeps, so every pin of these
+buses must see 0.35 ns or less at the slow corner (ss, 100 C, 1.60 V) and repair leaves them
+alone. A bus runs on met2 to met4, and we take the mean of its
 layers' figures, since a long bit uses all three in turn. Per layer the larger of the
 platform's RC table and the technology LEF (width times area capacitance plus both edges) is
 used:

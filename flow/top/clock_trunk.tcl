@@ -82,7 +82,7 @@ set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set spine_y(corridor1) [expr {($corridor_y1 + $corridor_y2) / 2}]
 set spine_y(corridor2) [expr {([$sram_box(inner,1) yMax] + [$sram_box(outer,1) yMin]) / 2}]
-set spine_y(strip) [row_above [expr {[$sram_box(outer,1) yMax] + $halo + round($strip_spine_rise * $dbu)}]]
+set spine_y(strip) [row_above [expr {[$sram_box(outer,1) yMax] + $halo}]]
 set trunk_insts {}
 set trunk_nets {}
 

@@ -28,10 +28,6 @@ set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_trunk_spacing {met3 *2}
-# The strip's spine runs this far (um) above the outer SRAMs' halo, clear of the mouth of the
-# centre gap, where the buses leave it and global routing overflowed by five tracks beside the
-# trunk's cells (top_route_31).
-set strip_spine_rise 0
 
 # placement: trees of the scan controls and resets
 set tree_ports {scan_en test_mode rst_core_n rst_reg_n}
@@ -88,8 +84,9 @@ set reg_clock_bias 0.15
 
 # timing repair
 set repair_corners {slow fast}
-# Repair keeps 30% of each slew limit in hand, since extracted wires read slews up to a
-# quarter above the estimates.
+# Repair keeps 22% of each slew limit in hand: on extracted wires 99% of the nets near the limit
+# read at most 1.29 times their estimated slew (make slew-gap, top_route_24), and the ECO mends
+# the rest.
 set slew_margin 22
 set setup_margin 0.1
 # Hold at sign-off came out 17 ps under the global-route estimate (+0.097 against +0.114 ns in
