@@ -59,6 +59,7 @@ puts $report ""
 puts $report [format "%-22s %8s %8s %9s %9s %8s" pin arrival slew insertion "at flops" "vs mean"]
 set region_pins [lmap iterm $core_blocks {expr {[[[$iterm getInst] getMaster] getName] eq "region" ? $iterm : [continue]}}]
 verdict [expr {[llength $region_pins] == 4}] "clk_core reaches [llength $region_pins] region clock pins"
+set region_times {}
 foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $region_pins] {
   set pin [get_pins [pin_name $iterm]]
   set time [get_property $pin arrival_max_rise]
@@ -66,6 +67,7 @@ foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_n
   if {[dict exists $region_views $corner]} {
     set insertion [view_insertion [dict get $region_views $corner] [[$iterm getMTerm] getName] $slew]
     set error [expr {$time + $insertion - $core_mean}]
+    lappend region_times [expr {$time + $insertion}]
     puts $report [format "%-22s %8.3f %8.3f %9.3f %9.3f %+8.3f" [pin_name $iterm] $time $slew $insertion \
       [expr {$time + $insertion}] $error]
     verdict [expr {abs($error) <= $balance_tolerance}] \
@@ -76,30 +78,42 @@ foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_n
   }
 }
 
-# Each SRAM's clock pins arrive with the registers around it, the read station among them.
+# An SRAM's read port (clk1) is clocked with the registers around it, the read station among
+# them. Its write port (clk0) takes its data from a region and is clocked with the regions'
+# registers.
 puts $report ""
-puts $report [format "%-30s %8s %9s %8s %9s" pin arrival neighbours mean "vs mean"]
+puts $report [format "%-30s %8s %11s %8s %9s" pin arrival "reference" mean "vs mean"]
 set reach [expr {round(150 * $dbu)}]
 foreach iterm [lsort -command {apply {{a b} {string compare [pin_name $a] [pin_name $b]}}} $core_blocks] {
   if {[[[$iterm getInst] getMaster] getName] eq "region"} {
     continue
   }
-  set box [[$iterm getInst] getBBox]
-  set near {}
-  foreach register $core_registers {
-    lassign [[$register getInst] getLocation] x y
-    if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
-      lappend near [arrival $register]
-    }
-  }
   set time [arrival $iterm]
-  if {$near eq {}} {
-    verdict 0 "[pin_name $iterm] has no registers within 150 um"
-    continue
+  if {[[$iterm getMTerm] getName] eq "clk0"} {
+    if {[llength $region_times] != 4} {
+      verdict 0 "[pin_name $iterm]: the regions' registers have no arrival at $corner"
+      continue
+    }
+    set reference "regions"
+    set near $region_times
+  } else {
+    set box [[$iterm getInst] getBBox]
+    set near {}
+    foreach register $core_registers {
+      lassign [[$register getInst] getLocation] x y
+      if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+        lappend near [arrival $register]
+      }
+    }
+    if {$near eq {}} {
+      verdict 0 "[pin_name $iterm] has no registers within 150 um"
+      continue
+    }
+    set reference "[llength $near] near"
   }
   set error [expr {$time - [mean $near]}]
-  puts $report [format "%-30s %8.3f %9d %8.3f %+9.3f" [pin_name $iterm] $time [llength $near] [mean $near] $error]
-  verdict [expr {abs($error) <= $balance_tolerance}] [format "[pin_name $iterm] differs from its neighbours by %+.3f ns" $error]
+  puts $report [format "%-30s %8.3f %11s %8.3f %+9.3f" [pin_name $iterm] $time $reference [mean $near] $error]
+  verdict [expr {abs($error) <= $balance_tolerance}] [format "[pin_name $iterm] differs from its reference by %+.3f ns" $error]
 }
 set sram_pins [expr {[llength $core_blocks] - [llength $region_pins]}]
 verdict [expr {$sram_pins == 16}] "clk_core reaches $sram_pins SRAM clock pins"

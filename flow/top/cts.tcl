@@ -56,7 +56,13 @@ foreach iterm [$port_net getITerms] {
       set near $spine
     }
   }
-  dict lappend groups ${near}_$column $iterm
+  # An SRAM's write port takes its data from a region, so it is clocked with the regions'
+  # registers, apart from its column's group.
+  if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk0"} {
+    dict lappend groups ${near}_write_$column $iterm
+  } else {
+    dict lappend groups ${near}_$column $iterm
+  }
 }
 
 lassign [$trunk_first getLocation] x y
@@ -67,6 +73,8 @@ foreach spine $spines {
     set tap_place(${spine}_$c) [list [expr {double([lindex $column_x $c]) / $dbu + 10}] \
       [expr {double($spine_y($spine)) / $dbu}]]
     set tap_drive(${spine}_$c) [$block findNet clk_trunk_${spine}_${side}_out]
+    set tap_place(${spine}_write_$c) $tap_place(${spine}_$c)
+    set tap_drive(${spine}_write_$c) $tap_drive(${spine}_$c)
   }
 }
 set group_nets [dict create]
@@ -128,7 +136,7 @@ proc region_register_mean {} {
   mean $times
 }
 
-# registers below a net, through the tree's buffers and the clock gates
+# register and block clock pins below a net, through the tree's buffers and the clock gates
 proc net_registers {net} {
   set registers {}
   set nets [list $net]
@@ -139,9 +147,9 @@ proc net_registers {net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {([$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK") || [$master isBlock]} {
         lappend registers $iterm
-      } elseif {![$master isBlock]} {
+      } else {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -154,16 +162,17 @@ proc net_registers {net} {
 }
 
 estimate_parasitics -placement
-set target [expr {[region_register_mean] + $region_lead}]
+set region_mean [region_register_mean]
 set delay_cells 0
 dict for {group net} $group_nets {
   set tap [dict get $group_taps $group]
+  set target [expr {[string match *_write_* $group] ? $region_mean : $region_mean + $region_lead}]
   set first 1
   while {1} {
     set registers [net_registers $net]
     set lag [expr {$target - [mean [lmap iterm $registers {arrival $iterm}]]}]
     if {$first} {
-      puts [format "cts: group %s, %d registers at %.3f ns before delay cells" $group [llength $registers] \
+      puts [format "cts: group %s, %d sinks at %.3f ns before delay cells" $group [llength $registers] \
         [expr {$target - $lag}]]
       set first 0
     }
@@ -185,7 +194,7 @@ dict for {group net} $group_nets {
     incr delay_cells
     estimate_parasitics -placement
   }
-  puts [format "cts: group %s, %d registers at %.3f ns, %+.3f ns from the regions' %.3f ns" $group \
+  puts [format "cts: group %s, %d sinks at %.3f ns, %+.3f ns from its target %.3f ns" $group \
     [llength $registers] [mean [lmap iterm $registers {arrival $iterm}]] [expr {-$lag}] $target]
   if {$lag < -$balance_tolerance} {
     puts "cts: group $group is clocked late"
