@@ -5,7 +5,7 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 
 # Cells that layout adds are known by the prefix that each step gives their names.
-set added_pattern {^(tree_|bus_repeater|load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|clk_trunk|clk_tap|clk_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
+set added_pattern {^(tree_|bus_repeater|load_slew|rebuffer|split|wire|max_cap|max_length|fanout|hold|input|output|port_buffer|clkbuf|clkload|clk_reg_delay|clk_trunk|clk_tap|clk_root|clk_delay|scan_out|scan_buffer|delay|antbuf|antload|ANTENNA)}
 
 proc is_buffer_like {inst} {
   global added_pattern
@@ -177,7 +177,7 @@ proc cell_class {inst} {
   if {[regexp {^clk_trunk} $name]} {
     return [list "clock tree" "trunk"]
   }
-  if {[regexp {^(clk_tap|clk_delay)} $name]} {
+  if {[regexp {^(clk_tap|clk_root|clk_delay)} $name]} {
     return [list "clock tree" "group taps and delay"]
   }
   if {[regexp {^hold} $name]} {

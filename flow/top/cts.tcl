@@ -77,17 +77,29 @@ foreach spine $spines {
     set tap_drive(${spine}_write_$c) $tap_drive(${spine}_$c)
   }
 }
-set group_nets [dict create]
-set group_taps [dict create]
-dict for {group iterms} $groups {
-  insert_buffer -buffer_cell $clock_group_tap -load_pins [lmap iterm $iterms {pin_name $iterm}] \
-    -location $tap_place($group) -buffer_name clk_tap_$group -net_name clk_group_$group
-  set net [[lindex $iterms 0] getNet]
+# Each group gets a tap, which alone loads the trunk, and a root buffer that drives the group's
+# tree. Delay cells go in between the two, so that the trunk's load, and with it the regions'
+# arrival, stays the same from run to run.
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      dict set group_taps $group [$iterm getInst]
+      return [$iterm getInst]
     }
   }
+  error "cts: [$net getName] has no driver"
+}
+set group_nets [dict create]
+set group_taps [dict create]
+set group_roots [dict create]
+dict for {group iterms} $groups {
+  set pins [lmap iterm $iterms {pin_name $iterm}]
+  insert_buffer -buffer_cell $clock_group_tap -load_pins $pins -location $tap_place($group) \
+    -buffer_name clk_tap_$group -net_name clk_tap_${group}_net
+  dict set group_taps $group [net_driver [[lindex $iterms 0] getNet]]
+  insert_buffer -buffer_cell $clock_group_root -load_pins $pins -location $tap_place($group) \
+    -buffer_name clk_root_$group -net_name clk_group_$group
+  set net [[lindex $iterms 0] getNet]
+  dict set group_roots $group [net_driver $net]
   dict set group_nets $group $net
   puts "cts: group $group of [llength $iterms] sinks under [[dict get $group_taps $group] getName]"
 }
@@ -186,11 +198,9 @@ dict for {group net} $group_nets {
     if {$cell eq "" || $delay_cells >= 60} {
       break
     }
-    set drive [[$tap findITerm A] getNet]
-    unset_dont_touch [$drive getName]
-    insert_buffer -buffer_cell $cell -load_pins [list [$tap getName]/A] -location $tap_place($group) \
+    set root [dict get $group_roots $group]
+    insert_buffer -buffer_cell $cell -load_pins [list [$root getName]/A] -location $tap_place($group) \
       -buffer_name clk_delay_$group -net_name clk_delay_${group}_net
-    set_dont_touch [$drive getName]
     incr delay_cells
     estimate_parasitics -placement
   }

@@ -66,7 +66,10 @@ set max_skew 0.15
 set clone_clock_gates 0
 # Sinks this far above the outer SRAMs form the north group, the others a group for each column.
 set north_group_margin 100
-set clock_group_tap sky130_fd_sc_hd__clkbuf_16
+# A group's tap is small, since it alone loads the trunk and drives only a short wire to the
+# group's root buffer.
+set clock_group_tap sky130_fd_sc_hd__clkbuf_4
+set clock_group_root sky130_fd_sc_hd__clkbuf_16
 # Cells that delay a group's tap or the clk_reg root, each used while the lag exceeds its value (ns). The values
 # are the cells' own delays at the slow corner, less half the step to the next one.
 set top_delay_steps {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2 0.36 sky130_fd_sc_hd__clkdlybuf4s15_2 0.15 sky130_fd_sc_hd__clkbuf_8}
