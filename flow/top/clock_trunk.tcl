@@ -122,10 +122,14 @@ foreach r {0 1 2 3} side {west west east east} {
   lappend trunk_nets $tap_net
 }
 
-# Wider spacing on the trunk's wires, which the router gives where it has room.
+# Twice the spacing on the corridor 1 spines and the region taps. The centre gap, corridor 2 and
+# the strip's spine run through channels that the buses fill, and there the wider wires
+# overflowed global routing (top_route_31 and top_route_37).
 create_ndr -name clock_trunk -spacing $clock_trunk_spacing
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  if {[string match clk_trunk_corridor1_* [$net getName]] || [string match clk_trunk_tap* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 set_dont_touch [lmap net $trunk_nets {$net getName}]

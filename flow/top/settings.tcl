@@ -27,7 +27,7 @@ set logic_util 0.20
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_trunk_spacing {met3 *2}
+set clock_trunk_spacing {met3:met4 *2}
 
 # placement: trees of the scan controls and resets
 set tree_ports {scan_en test_mode rst_core_n rst_reg_n}
