@@ -26,7 +26,7 @@ TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tc
 TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
-$(eval $(call content_stamp,top_place,flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)))
+$(eval $(call content_stamp,top_place,flow/top/place.tcl flow/common/spares.tcl $(TOP_SETTINGS) $(TOP_SDC)))
 $(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/shift_hold.tcl $(TOP_TIMING) $(TOP_SHIFT_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))

@@ -31,6 +31,10 @@ foreach inst $port_registers {
   $inst setPlacementStatus PLACED
 }
 
+# spare cells
+source $flow_dir/../common/spares.tcl
+puts "spare cells: [add_spare_clusters [spare_grid 3 3] clk_core $scan_enable]"
+
 # scan chains by location, west to east
 set band [expr {round($scan_band_height * $dbu)}]
 set chain_lengths {}

@@ -276,6 +276,20 @@ lappend guides [list top_logic logic $logic_insts $objects $x_low $y_low $x_high
 # placement
 global_placement -density $::env(PLACE_DENSITY)
 
+# spare cells
+# One cluster at the middle of each station's guide and three along the top logic's strip.
+source $flow_dir/../common/spares.tcl
+set spare_points {}
+foreach guide $guides {
+  lassign $guide name kind insts objects x1 y1 x2 y2
+  set columns [expr {$kind eq "logic" ? 3 : 1}]
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend spare_points [expr {$x1 + (2 * $column + 1) * ($x2 - $x1) / (2 * $columns)}] \
+      [expr {($y1 + $y2) / 2}]
+  }
+}
+puts "place: [add_spare_clusters $spare_points $scan_core_clock $scan_enable] spare cells"
+
 # Scan chains by location. The clk_reg flip-flops form a chain of their own, and the clk_core
 # ones are split by x into the others, west to east. Every chain starts and ends near the
 # north pins.
