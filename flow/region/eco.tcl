@@ -58,10 +58,83 @@ proc trim_hold_padding {setup_below hold_margin} {
   return $nets
 }
 
+# Every choice of cells from a list for each place, as lists.
+proc cell_choices {places} {
+  set result {{}}
+  foreach choices $places {
+    set next {}
+    foreach partial $result {
+      foreach choice $choices {
+        lappend next [concat $partial [list $choice]]
+      }
+    }
+    set result $next
+  }
+  return $result
+}
+
+# The hold and input buffers on each path that ends under hold_margin are tried in every
+# combination of hold_sizes, and the path keeps the combination that reaches the margin with
+# the most setup slack, or else the most hold, while its setup stays at setup_floor (or where
+# it stood). On the nbr_*_in ports one buffer more costs 0.15 to 0.2 ns of setup at the slow
+# corner for 0.05 ns of hold at the fast one, and only another size of the buffers already
+# there moves hold by the few ps that are missing. Buffers that drive more than one pin are
+# left as they are.
+proc resize_hold_buffers {hold_margin setup_floor} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set end_pin [$path_end pin]
+    set names {}
+    foreach pin [[$path_end path] pins] {
+      if {![regexp {^((hold|input)[0-9]+)/X$} [get_full_name $pin] -> inst_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      set output [[$inst findITerm X] getNet]
+      if {![$inst isDoNotTouch] && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
+        lappend names $inst_name
+      }
+    }
+    if {$names eq {} || [llength $names] > 3} {
+      continue
+    }
+
+    set originals [lmap name $names {[[$block findInst $name] getMaster] getName}]
+    set floor [expr {min($setup_floor, [get_property $end_pin slack_max])}]
+    set best $originals
+    set best_key [list 0 [get_property $end_pin slack_min]]
+    foreach cells [cell_choices [lrepeat [llength $names] $::hold_sizes]] {
+      foreach name $names cell $cells {
+        replace_cell $name $cell
+      }
+      set hold [get_property $end_pin slack_min]
+      set setup [get_property $end_pin slack_max]
+      if {$setup < $floor} {
+        continue
+      }
+      set key [expr {$hold >= $hold_margin ? [list 1 $setup] : [list 0 $hold]}]
+      if {[lindex $key 0] > [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+        set best $cells
+        set best_key $key
+      }
+    }
+    foreach name $names cell $best original $originals {
+      replace_cell $name $cell
+      if {$cell ne $original} {
+        incr resized
+      }
+    }
+  }
+  puts "hold and input buffers resized for hold: $resized"
+  return $resized
+}
+
 proc failures {} {
   return [list \
     setup [expr {[worst_slack -max] < 0}] \
-    hold [expr {[worst_slack -min] < 0}] \
+    hold [expr {[worst_slack -min] < $::eco_hold_margin}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
@@ -88,7 +161,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   set trimmed_nets [trim_hold_padding $eco_trim_setup $eco_trim_hold]
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_hold $eco_hold_margin
+  resize_hold_buffers $eco_hold_margin $eco_hold_setup
+  repair_hold $eco_hold_margin $eco_insert_setup
+  resize_hold_buffers $eco_hold_margin $eco_hold_setup
 
   set changed {}
   foreach inst [$block getInsts] {

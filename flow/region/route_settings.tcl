@@ -11,6 +11,10 @@ set corner_rules [dict create \
   slow $rules_dir/rules.openrcx.sky130A.max.calibre \
   typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
   fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+# The technology LEF gives the cut layers no resistance, and extraction then took every via as
+# a short. These are the kit's own figures (contact resistances in the extraction section of
+# its Magic technology file), in ohms a cut.
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set repair_corners {slow fast}
 
 # clock tree
@@ -29,6 +33,11 @@ set hold_barred [concat {sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly* sky130_f
   [lmap size {4 6 8 12 16} { string cat sky130_fd_sc_hd__buf_ $size }] \
   [lmap size {4 8 16} { string cat sky130_fd_sc_hd__clkbuf_ $size }]]
 
+# cells that hold and input buffers may be resized to
+set hold_sizes [lmap cell {buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4} {
+  string cat sky130_fd_sc_hd__ $cell
+}]
+
 # global route
 set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 set grt_setup_margin 0.05
@@ -42,11 +51,18 @@ set top_route_layer met4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO
+# Sign-off reads hold at the nbr_*_in registers about 10 ps under the ECO's own figure and
+# setup about 35 ps over it, since its extraction clocks those registers about 12 ps later at
+# the fast corner (runs so_spares_region_timing_c to _j). The ECO therefore runs whenever
+# hold is under 0.05 ns and pads to that. Hold buffers then go in wherever setup stays
+# positive, and the resizing after them takes back setup down to 0.06 ns where it can.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.01
+set eco_hold_margin 0.05
+set eco_hold_setup 0.06
+set eco_insert_setup 0.0
 # hold buffers come out of paths under this setup slack, where this much hold slack stays
 set eco_trim_setup 0.05
-set eco_trim_hold 0.03
+set eco_trim_hold 0.045
 
 proc read_corners {names} {
   define_corners {*}$names
@@ -55,15 +71,19 @@ proc read_corners {names} {
   }
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0}} {
   set_dont_use $::hold_barred
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
   unset_dont_use $::hold_barred
 }
 
 # Extracts the routed wires once for each corner, with that corner's rules, and reads them
 # back for it. Writes PREFIX_CORNER.spef.
 proc extract_corners {names prefix} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   foreach name $names {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [dict get $::corner_rules $name]
