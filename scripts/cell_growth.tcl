@@ -159,6 +159,9 @@ proc hold_group {loads} {
 proc cell_class {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
+  if {[string match spare_* $name]} {
+    return [list "spares" [regsub {^sky130_fd_sc_hd__} [$master getName] {}]]
+  }
   if {[regexp {^(input|output|port_buffer)} $name]} {
     return [list "port buffers" [expr {[regexp {^output} $name] ? "outputs" : "inputs"}]]
   }

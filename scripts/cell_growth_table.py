@@ -5,6 +5,8 @@ import csv
 import sys
 from collections import defaultdict
 
+SPARES = "spares"
+
 
 def main():
     if len(sys.argv) < 2:
@@ -27,11 +29,19 @@ def main():
                 stages.append(stage)
             counts[(kind, group)][stage] = int(cells)
 
+    # Spare cells are counted apart, below the total of the placed design.
     header = ["class", "group"] + stages
     lines = []
-    for key in sorted(counts):
+    placed = [key for key in sorted(counts) if key[0] != SPARES]
+    spares = [key for key in sorted(counts) if key[0] == SPARES]
+    for key in placed:
         lines.append(list(key) + [str(counts[key].get(stage, 0)) for stage in stages])
-    lines.append(["all", ""] + [str(sum(row.get(stage, 0) for row in counts.values())) for stage in stages])
+    lines.append(["all", "spares aside" if spares else ""]
+                 + [str(sum(counts[key].get(stage, 0) for key in placed)) for stage in stages])
+    for key in spares:
+        lines.append(list(key) + [str(counts[key].get(stage, 0)) for stage in stages])
+    if spares:
+        lines.append([SPARES, "all"] + [str(sum(counts[key].get(stage, 0) for key in spares)) for stage in stages])
     widths = [max(len(row[index]) for row in [header] + lines) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)

@@ -9,6 +9,7 @@ from pathlib import Path
 REGIONS = ["u_region0", "u_region1", "u_region2", "u_region3"]
 FILL = re.compile(r"__(fill|decap)_\d+$")
 TAP = re.compile(r"__tapvpwrvgnd_\d+$")
+SPARE = re.compile(r"^spare_")
 BAND_POINTS = 1.0
 CHANNEL_UM = 30.0
 
@@ -121,8 +122,8 @@ def main():
             return 1
         width, height = sites[site]
         core += count_x * count_y * width * height
-    cells = taps = 0.0
-    cell_count = unplaced = 0
+    cells = taps = spare_area = 0.0
+    cell_count = unplaced = spare_count = 0
     missing = set()
     for name, component in components.items():
         master = component["master"]
@@ -139,12 +140,17 @@ def main():
         else:
             cells += width * height
             cell_count += 1
+            if SPARE.match(name):
+                spare_area += width * height
+                spare_count += 1
     if missing:
         verdict(False, f"region: no LEF for {len(missing)} masters, {sorted(missing)[0]} first")
     verdict(unplaced == 0, f"region: {unplaced} cells unplaced")
     with_taps = 100 * (cells + taps) / core
     without_taps = 100 * cells / core
     print(f"NOTE region: {cell_count} cells, {cells:.0f} um2, taps {taps:.0f} um2, rows {core:.0f} um2")
+    # Spare cells take rows like any other, so they count towards utilization.
+    print(f"NOTE region: {spare_count} of these are spare cells, {spare_area:.0f} um2")
     verdict(abs(with_taps - target) <= BAND_POINTS,
             f"region utilization {with_taps:.1f}% with taps ({without_taps:.1f}% without), "
             f"target {target:.0f}% within {BAND_POINTS:.0f} point")

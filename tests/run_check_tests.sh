@@ -84,6 +84,12 @@ verdict budgets_good $? "$OUT/budgets_good.log" PASS
   --out "$OUT/budgets_no_zero_tot.rst" > "$OUT/budgets_no_zero_tot.log" 2>&1
 verdict budgets_no_zero_tot $? "$OUT/budgets_no_zero_tot.log" "region func: zero_tot_count[0] has no budget"
 
+# Spare cells: the equivalence copy drops them only while they are wired as spares.
+"$PYTHON" scripts/drop_spares.py tests/cases/spares_good.v "$OUT/spares_good.v" > "$OUT/spares_good.log" 2>&1
+verdict spares_good $? "$OUT/spares_good.log" PASS
+"$PYTHON" scripts/drop_spares.py tests/cases/spares_wired.v "$OUT/spares_wired.v" > "$OUT/spares_wired.log" 2>&1
+verdict spares_wired $? "$OUT/spares_wired.log" "spare_0_nand2_0: input A is on chain_q"
+
 if [ $failures -ne 0 ]; then
   echo "CHECK TESTS FAIL: $failures of $count cases"
   exit 1
