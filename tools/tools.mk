@@ -119,12 +119,15 @@ equiv-synth-top: $(SYNTH_DIR)/weymouth/equiv/verdict.txt
 # The placed netlist has scan flip-flops and chains. The job holds scan_en at 0 and takes
 # scan_out off both sides, since the RTL ties it to 0 and the chains drive it. The chains
 # also give register outputs readers that the RTL lacks (the next SCD), which the control
-# rule takes for a hazard, so the rule is off here. The synthesis job keeps it on.
+# rule takes for a hazard, so the rule is off here. The synthesis job keeps it on. Spare cells
+# come off the copy as well, each spare flip-flop bridged from its SCD to its Q, since the RTL
+# has no partner for them; the script fails if a spare is wired to anything but its tie cell
+# and the chain.
 PLACE_EQUIV_NETLIST ?= $(BUILD)/region/3_place.v
 PLACE_EQUIV_DIR ?= $(BUILD)/ci/equiv_region
 REGION_SCAN_OUT := scan_out
 
-$(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_NETLIST) $(SYNTH_DIR)/region/synth.v
+$(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_NETLIST) $(SYNTH_DIR)/region/synth.v scripts/drop_spares.py
 	@rm -rf $(@D)
 	@mkdir -p $(@D)/in
 	sed -e '/^module region (/,/);$$/{/^ *$(REGION_SCAN_OUT),$$/d}' \
@@ -132,6 +135,7 @@ $(PLACE_EQUIV_DIR)/verdict.txt: $(PLACE_EQUIV_NETLIST) $(SYNTH_DIR)/region/synth
 	@if grep -qE '^ *(output .*)?$(REGION_SCAN_OUT)[,;)]' $(@D)/in/net.v \
 	  || ! grep -qE '^ wire (\[[0-9:]+\] )?$(REGION_SCAN_OUT);$$' $(@D)/in/net.v; then \
 	  echo "$(@D)/in/net.v: $(REGION_SCAN_OUT) could not be taken off the ports"; exit 1; fi
+	$(PYTHON) scripts/drop_spares.py $(@D)/in/net.v $(@D)/in/net.v
 	cp -r $(SYNTH_DIR)/region/stages $(@D)/in/stages
 	$(SYNTH) ref --top region --lib $(SLOW_LIB) --remove-port $(REGION_SCAN_OUT) \
 	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.found $(REGION_RTL) > $(@D)/ref.log 2>&1 \
