@@ -207,6 +207,67 @@ figures is:
   meets, and which are held to the 0.5 ns of the SRAM's other inputs instead
 * the SRAMs' power, taken as 5 mW each, and so the block's power and IR drop
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late logic fix can be made in
+metal and vias alone. The cells stand in clusters of eleven, and every cluster holds the same
+set:
+
+=============  =====  ==========================================================================
+cell           count  connection
+=============  =====  ==========================================================================
+``nand2_1``    2      inputs on the cluster's tie-low net, output open
+``nor2_1``     2      inputs on the tie-low net, output open
+``inv_1``      2      input on the tie-low net, output open
+``mux2_1``     1      inputs on the tie-low net, output open
+``buf_1``      1      input on the tie-low net, output open
+``sdfrtp_1``   2      ``D`` tied low, ``RESET_B`` tied high, ``CLK`` on a leaf of the ``clk_core``
+                      tree, ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` in a scan chain
+``conb_1``     1      the cluster's tie cell, ``LO`` and ``HI``
+=============  =====  ==========================================================================
+
+Cells are named ``spare_<cluster>_<cell>_<n>`` (``spare_3_nand2_0``, ``spare_3_flop_1``), the
+tie cell ``spare_<cluster>_tie`` and its nets ``spare_<cluster>_low`` and
+``spare_<cluster>_high``. The gates and tie cells are dont_touch, so no later step sizes or
+removes them. The flip-flops are left free, because the clock tree builder stops at a
+dont_touch flip-flop. They are ordinary ``clk_core`` sinks and are stitched into the chains by
+location with the other flip-flops, so full scan holds. Placement puts the clusters down
+after global placement, and legal placement settles them. The region's chains hold 546 and
+547 flip-flops and the top's 1,042, 1,043, 1,043 and 44 (``clk_reg``).
+
+=======  ========  =======================================================================
+level    clusters  place
+=======  ========  =======================================================================
+region   9         a 3 x 3 grid over the core, at x about 130, 383 and 634 um and y about
+                   76, 229 and 379 um in the region's own frame
+top      8         the middle of each read station's rows along its SRAM's ``dout1`` pins,
+                   at y about 985 um (inner SRAMs) and 1,475 um (outer SRAMs)
+top      4         each control station in corridor 1, under its region's ``ctrl_in`` pins,
+                   at y about 512 um
+top      2         the two stub stations at the foot of the centre gap, at y about 556 um
+top      3         the top logic's strip at north centre, at x about 1,290, 1,620 and
+                   1,960 um and y about 1,845 um
+=======  ========  =======================================================================
+
+Each cluster spans about 40 um of one or two rows. The block holds 583 spare cells, 106 of
+them flip-flops: 99 in each region (396 in all) and 187 at the top. In the region they take
+935 um2, 0.27% of the rows, and ``make check-utilisation`` counts them with the other cells.
+``make cell-growth`` lists them by cell in a class of their own, below the total of the placed
+design. These figures come from ``make region``, ``make top``, ``make cell-growth`` and
+``make check-utilisation`` at 4 threads on commit 39a06c6.
+
+A metal-only ECO takes the nearest cluster that has the cells it needs. A gate's inputs are
+cut from the tie net and wired to the nets of the fix, and its output to the loads. A spare
+flip-flop already has its clock, its scan enable and its place in a chain. For a functional
+use, ``D`` is cut from the tie-low net and wired to the new logic, ``RESET_B`` is moved to the
+reset where the register needs one, and ``Q`` is taken to its loads while it still drives the
+next ``SCD``, so the chain stays whole. Only metal and via shapes change, and the patched
+layout then goes through sign-off like any other. Note that the placed-region equivalence job
+takes the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as soon as
+a spare is wired to anything but its tie cell and its chain, so after an ECO that job must
+compare against the new RTL with the used spares kept.
+
 Left to the chip
 ----------------
 
