@@ -6,7 +6,7 @@ set spare_flop sdfrtp_1
 set spare_flops 2
 set spare_tie conb_1
 
-# Row that holds a point, as {row origin_x origin_y}, or the nearest row below it.
+# Row at a height, or the nearest row below it.
 proc spare_row {y} {
   set found ""
   foreach row [[ord::get_db_block] getRows] {
@@ -118,11 +118,4 @@ proc spare_grid {columns rows} {
     }
   }
   return $points
-}
-
-# Instances of the spare clusters, for the reports.
-proc spare_insts {} {
-  lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match spare_* [$inst getName]] ? $inst : [continue]}
-  }
 }
