@@ -52,6 +52,8 @@ $(HANDOFF_REGION)/region.gds: $(REGION_DIR)/final.gds
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/handoff_gds.py tree --cell region $< $@
 $(eval $(call handoff_copy,$(REGION_LEF),$(HANDOFF_REGION)/region.lef))
+# region.lef holds the final abstract, with its antenna figures, only once 7_abstract has run.
+$(HANDOFF_REGION)/region.lef: $(REGION_DIR)/7_abstract.done
 $(eval $(call handoff_copy,$(REGION_DIR)/final.v,$(HANDOFF_REGION)/region.v))
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(REGION_DIR)/region_$(corner).lib,$(HANDOFF_REGION)/region_$(corner).lib))\

@@ -48,7 +48,8 @@ define top_run
 		|| { tail -n 20 $(TOP_DIR)/logs/$(3).log; exit 1; }
 endef
 
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_NETLIST) $(TOP_REGION_LEF) \
+# The regions' final abstract, with antenna figures, replaces the early one in 7_abstract.
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_NETLIST) $(TOP_REGION_LEF) $(REGION_DIR)/7_abstract.done \
 		$(SRAM_LEF) $(SRAM_LIB) $(TOP_REGION_LIBS) $(BUILD)/stamps/top_floorplan.sum
 	@rm -f $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def
 	$(call top_run,$(PNR),floorplan,floorplan)

@@ -71,7 +71,7 @@ def main():
     for stage, cell_class, _group, count, cell_area in rows:
         if stage != "final":
             fail(f"unexpected stage {stage} in the final cell table")
-        if cell_class == "spare":
+        if cell_class == "spares":
             continue
         cells += int(count)
         area += float(cell_area)

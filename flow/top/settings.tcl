@@ -104,7 +104,7 @@ set scan_hold_margin $hold_margin
 # global route
 # Shares of each layer's tracks held back from the global router, so that detailed routing
 # finds room for pin access and vias.
-set layer_adjustments {met1 0.3 met2 0 met3 0.05 met4 0}
+set layer_adjustments {met1 0.3 met2 0 met3 0 met4 0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
