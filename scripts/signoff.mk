@@ -269,7 +269,7 @@ worst-paths:
 	@echo "worst paths in $(OWN_DIR)/worst_paths_region.txt and worst_paths_weymouth.txt"
 
 # estimated against extracted slew on the top, which sets timing repair's slew margin
-.PHONY: slew-gap
+.PHONY: slew-gap slew-gap-groute
 slew-gap:
 	@mkdir -p $(OWN_DIR)
 	@$(TOP_ENV) SLEW_GAP_OUT=$(OWN_DIR)/slew_gap.txt $(PNR) -exit scripts/slew_gap.tcl \
@@ -281,3 +281,8 @@ slew-gap:
 run-row:
 	@test -n "$(RUN)" || { echo "run-row: set RUN"; exit 1; }
 	@$(PYTHON) scripts/run_row.py --run $(RUN) --build $(BUILD)
+slew-gap-groute:
+	@mkdir -p $(OWN_DIR)
+	@$(TOP_ENV) SLEW_GAP_ESTIMATE=global_routing SLEW_GAP_OUT=$(OWN_DIR)/slew_gap_groute.txt $(PNR) -exit scripts/slew_gap.tcl \
+	  > $(OWN_DIR)/slew_gap_groute.log 2>&1 || { tail -n 5 $(OWN_DIR)/slew_gap_groute.log; exit 1; }
+	@cat $(OWN_DIR)/slew_gap_groute.txt

@@ -38,7 +38,15 @@ proc net_slews {} {
   return $slews
 }
 
-estimate_parasitics -placement
+# estimates from placement, or from the global route's guides with SLEW_GAP_ESTIMATE=global_routing
+if {[info exists ::env(SLEW_GAP_ESTIMATE)] && $::env(SLEW_GAP_ESTIMATE) eq "global_routing"} {
+  read_guides $::env(RESULTS_DIR)/groute.guide
+  estimate_parasitics -global_routing
+  set basis "global-route"
+} else {
+  estimate_parasitics -placement
+  set basis "placement"
+}
 set estimated [net_slews]
 read_spef $::env(RESULTS_DIR)/final_slow.spef
 set extracted [net_slews]
@@ -64,8 +72,8 @@ if {[llength $ratios] < 100} {
 }
 set ratios [lsort -real $ratios]
 set report [open $::env(SLEW_GAP_OUT) w]
-puts $report [format "extracted over estimated slew, slow corner, %d nets with extracted slew of %.3f ns or more" \
-  [llength $ratios] [expr {0.5 * $limit}]]
+puts $report [format "extracted over %s-estimated slew, slow corner, %d nets with extracted slew of %.3f ns or more" \
+  $basis [llength $ratios] [expr {0.5 * $limit}]]
 foreach share {0.5 0.9 0.99 0.999 1.0} {
   set at [expr {min([llength $ratios] - 1, int($share * [llength $ratios]))}]
   puts $report [format "%6.1f%% of nets: ratio up to %.3f (margin %.1f%%)" [expr {100 * $share}] \

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 # Places a new cell at the free site nearest to x, y (database units), searching the rows
 # above and below and the sites on either side.
 proc place_fixed {name master_name x y} {
-  upvar site_rows site_rows row_cells row_cells row_h row_h row_base row_base
+  upvar #0 site_rows site_rows row_cells row_cells row_h row_h row_base row_base
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
@@ -71,12 +71,13 @@ proc connect_pin {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-# The trunk: an inverter beside the pin drives the wire to the foot of the north strip, where a
-# second one drives the wire down the centre gap. Where that wire passes the strip, corridor 2
-# and corridor 1, one buffer for each half of the die drives a spine along the channel to the
-# columns of SRAMs. The corridor 1 spines also drive a tap beside each region's clock pin. At
-# the slow corner a buffer costs 0.5 ns on such a wire and an inverter 0.3 ns, and a stage
-# fewer would break the slew limit on the long wires.
+# The trunk is built of inverters, which at the slow corner take 0.3 to 0.4 ns on its long
+# wires where a buffer takes 0.5. One beside the pin drives the wire to the foot of the north
+# strip, where a second one drives the wire down the centre gap. Where that wire passes the
+# strip, corridor 2 and corridor 1, one inverter for each half of the die drives a spine along
+# the channel. Each spine drives a tap for each column of SRAMs, which the clock stage hangs a
+# group of the top's sinks on, and the corridor 1 spines drive a tap beside each region's clock
+# pin. The taps invert the clock back.
 set port_net [[$block findBTerm clk_core] getNet]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -86,40 +87,44 @@ set spine_y(strip) [row_above [expr {[$sram_box(outer,1) yMax] + $halo}]]
 set trunk_insts {}
 set trunk_nets {}
 
-set net $port_net
-foreach {name y} [list clk_trunk_pin [expr {[$port_box yMin] - 6 * $row_h}] clk_trunk_strip $spine_y(strip)] {
-  set inst [place_fixed $name $clock_trunk_inverter $trunk_x $y]
-  connect_pin $inst A $net
+proc trunk_stage {name master x y input} {
+  upvar trunk_insts trunk_insts trunk_nets trunk_nets
+  set inst [place_fixed $name $master $x $y]
+  connect_pin $inst A $input
   set net [trunk_net ${name}_out]
-  connect_pin $inst Y $net
+  connect_pin $inst [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}] $net
   lappend trunk_insts $inst
   lappend trunk_nets $net
+  return $net
 }
-set down_net $net
 
+set pin_y [expr {[$port_box yMin] - 6 * $row_h}]
+set net [trunk_stage clk_trunk_pin $clock_trunk_inverter $trunk_x $pin_y $port_net]
+set down_net [trunk_stage clk_trunk_strip $clock_trunk_inverter $trunk_x $spine_y(strip) $net]
+
+# the north group's tap, on the port beside the trunk's first inverter
+trunk_stage clk_trunk_group_north $clock_group_tap [expr {$trunk_x + round(10 * $dbu)}] $pin_y $port_net
+
+foreach r {0 1 2 3} {
+  set pin_box [[[$block findInst u_region$r] findITerm clk_core] getBBox]
+  set column_x($r) [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
 foreach spine {corridor1 corridor2 strip} {
-  foreach side {west east} {
-    set inst [place_fixed clk_trunk_${spine}_$side $clock_trunk_buffer $trunk_x $spine_y($spine)]
-    connect_pin $inst A $down_net
-    set side_net [trunk_net clk_trunk_${spine}_${side}_out]
-    connect_pin $inst X $side_net
-    lappend trunk_insts $inst
-    lappend trunk_nets $side_net
+  foreach side {west east} columns {{0 1} {2 3}} {
+    set side_net [trunk_stage clk_trunk_${spine}_$side $clock_trunk_inverter $trunk_x $spine_y($spine) $down_net]
+    foreach c $columns {
+      set x [expr {$column_x($c) + round(10 * $dbu)}]
+      trunk_stage clk_trunk_group_${spine}_$c $clock_group_inverter $x $spine_y($spine) $side_net
+      if {$spine ne "strip"} {
+        trunk_stage clk_trunk_group_${spine}_write_$c $clock_group_inverter $x $spine_y($spine) $side_net
+      }
+      if {$spine eq "corridor1"} {
+        set pin [[$block findInst u_region$c] findITerm clk_core]
+        $pin disconnect
+        $pin connect [trunk_stage clk_trunk_tap$c $clock_tap_inverter $column_x($c) $corridor_y1 $side_net]
+      }
+    }
   }
-}
-
-# region taps
-foreach r {0 1 2 3} side {west west east east} {
-  set pin [[$block findInst u_region$r] findITerm clk_core]
-  set pin_box [$pin getBBox]
-  $pin disconnect
-  set inst [place_fixed clk_trunk_tap$r $clock_tap_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $corridor_y1]
-  connect_pin $inst A [$block findNet clk_trunk_corridor1_${side}_out]
-  set tap_net [trunk_net clk_trunk_tap${r}_out]
-  connect_pin $inst X $tap_net
-  $pin connect $tap_net
-  lappend trunk_insts $inst
-  lappend trunk_nets $tap_net
 }
 
 # Twice the spacing on the corridor 1 spines and the region taps. The centre gap, corridor 2 and

@@ -34,7 +34,7 @@ foreach spine $spines {
 }
 set groups [dict create]
 foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] eq $trunk_first} {
+  if {[string match clk_trunk_* [[$iterm getInst] getName]]} {
     continue
   }
   set box [$iterm getBBox]
@@ -65,21 +65,9 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-lassign [$trunk_first getLocation] x y
-set tap_place(north) [list [expr {double($x) / $dbu + 10}] [expr {double($y) / $dbu}]]
-set tap_drive(north) $port_net
-foreach spine $spines {
-  foreach c {0 1 2 3} side {west west east east} {
-    set tap_place(${spine}_$c) [list [expr {double([lindex $column_x $c]) / $dbu + 10}] \
-      [expr {double($spine_y($spine)) / $dbu}]]
-    set tap_drive(${spine}_$c) [$block findNet clk_trunk_${spine}_${side}_out]
-    set tap_place(${spine}_write_$c) $tap_place(${spine}_$c)
-    set tap_drive(${spine}_write_$c) $tap_drive(${spine}_$c)
-  }
-}
-# Each group gets a tap, which alone loads the trunk, and a root buffer that drives the group's
-# tree. Delay cells go in between the two, so that the trunk's load, and with it the regions'
-# arrival, stays the same from run to run.
+# Each group's root buffer hangs on the group's tap, which the trunk built, and drives the
+# group's tree. Delay cells go in between the two, so that the trunk's load, and with it the
+# regions' arrival, stays the same from run to run.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -89,27 +77,48 @@ proc net_driver {net} {
   error "cts: [$net getName] has no driver"
 }
 set group_nets [dict create]
-set group_taps [dict create]
 set group_roots [dict create]
-dict for {group iterms} $groups {
-  set pins [lmap iterm $iterms {pin_name $iterm}]
-  insert_buffer -buffer_cell $clock_group_tap -load_pins $pins -location $tap_place($group) \
-    -buffer_name clk_tap_$group -net_name clk_tap_${group}_net
-  dict set group_taps $group [net_driver [[lindex $iterms 0] getNet]]
-  insert_buffer -buffer_cell $clock_group_root -load_pins $pins -location $tap_place($group) \
-    -buffer_name clk_root_$group -net_name clk_group_$group
-  set net [[lindex $iterms 0] getNet]
-  dict set group_roots $group [net_driver $net]
-  dict set group_nets $group $net
-  puts "cts: group $group of [llength $iterms] sinks under [[dict get $group_taps $group] getName]"
+set port_cells {}
+foreach iterm [$port_net getITerms] {
+  if {[string match clk_trunk_* [[$iterm getInst] getName]]} {
+    lappend port_cells [[$iterm getInst] getName]
+  }
 }
-dict for {group tap} $group_taps {
-  if {$tap_drive($group) ne $port_net} {
-    set input [$tap findITerm A]
-    $input disconnect
-    unset_dont_touch [$tap_drive($group) getName]
-    $input connect $tap_drive($group)
-    set_dont_touch [$tap_drive($group) getName]
+unset_dont_touch $port_cells
+dict for {group iterms} $groups {
+  set tap [$block findInst clk_trunk_group_$group]
+  if {$tap eq "NULL"} {
+    error "cts: the trunk has no tap for group $group"
+  }
+  lassign [$tap getLocation] x y
+  set tap_place($group) [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 5}]]
+  insert_buffer -buffer_cell $clock_group_root -load_pins [lmap iterm $iterms {pin_name $iterm}] \
+    -location $tap_place($group) -buffer_name clk_root_$group -net_name clk_group_$group
+  set net [[lindex $iterms 0] getNet]
+  set root [net_driver $net]
+  set input [$root findITerm A]
+  $input disconnect
+  set tap_net [[$tap findITerm [expr {[$tap findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]
+  unset_dont_touch [$tap_net getName]
+  $input connect $tap_net
+  dict set group_roots $group $root
+  dict set group_nets $group $net
+  puts "cts: group $group of [llength $iterms] sinks under [$tap getName]"
+}
+set_dont_touch $port_cells
+
+# taps that no sink needs
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_group_* [$inst getName]] && ![dict exists $group_nets [string range [$inst getName] 16 end]]} {
+    set output [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]]
+    set net [$output getNet]
+    if {[llength [$net getITerms]] > 1} {
+      error "cts: [$inst getName] drives loads of no group"
+    }
+    puts "cts: [$inst getName] serves no group and is removed"
+    unset_dont_touch [list [$inst getName] [$net getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
 }
 set gated_nets {}
@@ -152,21 +161,30 @@ proc region_register_mean {} {
 proc net_registers {net} {
   set registers {}
   set nets [list $net]
+  set visited [dict create]
   while {$nets ne {}} {
     set nets [lassign $nets net]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {([$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK") || [$master isBlock]} {
+      set pin [[$iterm getMTerm] getName]
+      if {([$master findMTerm Q] ne "NULL" && $pin eq "CLK") || [$master isBlock]} {
         lappend registers $iterm
-      } else {
+      } elseif {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]]
+          || ([regexp {__s?dlclkp_[0-9]+$} [$master getName]] && $pin eq "CLK")} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
         }
+      } else {
+        error "cts: [$net getName] reaches [pin_name $iterm], which is no clock pin"
       }
     }
   }
@@ -177,7 +195,6 @@ estimate_parasitics -placement
 set region_mean [region_register_mean]
 set delay_cells 0
 dict for {group net} $group_nets {
-  set tap [dict get $group_taps $group]
   set target [expr {[string match *_write_* $group] ? $region_mean : $region_mean + $region_lead}]
   set first 1
   while {1} {

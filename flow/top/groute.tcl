@@ -27,7 +27,7 @@ global_route -congestion_report_file $congestion_report -allow_congestion -verbo
 # timing repair on the routed estimates, each round followed by legal placement and an
 # update of the routes that it moved
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -41,7 +41,7 @@ global_route -end_incremental
 # load are repaired once more.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $groute_slew_margin
 detailed_placement
 global_route -end_incremental
 

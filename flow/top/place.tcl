@@ -367,6 +367,26 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_buffers buffers on ports wired to blocks"
 
+# The hit links reach the regions' registers with no minimum delay, and those are clocked within
+# a few tens of ps of the top's mean at the fast corner. Their port buffers become delay gates,
+# which take 0.2 ns of the links' 5 ns of setup and spare the hold padding that repair put on
+# every bit.
+set port_delays {}
+foreach bterm [$block getBTerms] {
+  if {![string match hit_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match input* [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $hit_port_buffer]
+      lappend port_delays [$inst getName]
+    }
+  }
+}
+set_dont_touch $port_delays
+puts "place: [llength $port_delays] hit-link port buffers are $hit_port_buffer"
+
 # trees of the scan controls and resets, which repair would only string buffers along
 source [file join [file dirname [info script]] test_tree.tcl]
 

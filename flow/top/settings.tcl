@@ -23,10 +23,16 @@ set logic_levels 3
 set logic_width_um 1000
 set logic_util 0.20
 
+# placement: port buffers of the hit links
+set hit_port_buffer sky130_fd_sc_hd__dlygate4sd1_1
+
 # placement: clk_core trunk
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_tap_inverter sky130_fd_sc_hd__clkinv_8
+# A group's tap is small, since it loads the trunk and drives only a short wire to the group's
+# root buffer. The north group's tap sits on the port and does not invert.
+set clock_group_inverter sky130_fd_sc_hd__clkinv_4
+set clock_group_tap sky130_fd_sc_hd__clkbuf_4
 set clock_trunk_spacing {met3:met4 *2}
 
 # placement: trees of the scan controls and resets
@@ -66,13 +72,10 @@ set max_skew 0.15
 set clone_clock_gates 0
 # Sinks this far above the outer SRAMs form the north group, the others a group for each column.
 set north_group_margin 100
-# A group's tap is small, since it alone loads the trunk and drives only a short wire to the
-# group's root buffer.
-set clock_group_tap sky130_fd_sc_hd__clkbuf_4
 set clock_group_root sky130_fd_sc_hd__clkbuf_16
 # Cells that delay a group's tap or the clk_reg root, each used while the lag exceeds its value (ns). The values
 # are the cells' own delays at the slow corner, less half the step to the next one.
-set top_delay_steps {0.85 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2 0.36 sky130_fd_sc_hd__clkdlybuf4s15_2 0.15 sky130_fd_sc_hd__clkbuf_8}
+set top_delay_steps {0.84 sky130_fd_sc_hd__clkdlybuf4s50_2 0.44 sky130_fd_sc_hd__clkdlybuf4s25_2 0.31 sky130_fd_sc_hd__clkdlybuf4s15_2 0.12 sky130_fd_sc_hd__clkbuf_8}
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3
@@ -87,15 +90,16 @@ set reg_clock_bias 0.15
 
 # timing repair
 set repair_corners {slow fast}
-# Repair keeps 22% of each slew limit in hand: on extracted wires 99% of the nets near the limit
-# read at most 1.29 times their estimated slew (make slew-gap, top_route_24), and the ECO mends
-# the rest.
-set slew_margin 22
+# Repair keeps 12% of each slew limit in hand on placement estimates and 5% on global routes:
+# on extracted wires 90% of the nets near the limit read at most 1.21 and 1.10 times their
+# estimated slew (make slew-gap and slew-gap-groute, top_route_45). The ECO mends the others on
+# the extracted wires.
+set slew_margin 12
+set groute_slew_margin 5
 set setup_margin 0.1
-# Hold at sign-off came out 17 ps under the global-route estimate (+0.097 against +0.114 ns in
-# run top_route_15). Repair before routing keeps 50 ps in hand, and the ECO mends what routing
-# then leaves short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
-set hold_margin 0.05
+# Repair before routing keeps 30 ps of hold in hand, and the ECO mends what routing then leaves
+# short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
+set hold_margin 0.03
 set shift_hold_margin 0.1
 # Hold in the scan mode keeps the functional margin, so that the capture paths, which the
 # functional repair has padded already, are not padded again.
@@ -114,6 +118,6 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set final_corners {slow typical fast}
 
 # ECO on the routed database
-# Only hold is repaired there, with 10 ps in hand, since the wires are extracted by then. At
-# 30 ps the repair padded 158 buffers for one end that missed by 6 ps.
-set eco_hold_margin 0.01
+# Hold is repaired there with 40 ps in hand, on extracted wires, so that sign-off's 30 ps target
+# holds; sign-off read 5 ps under the flow in top_route_28.
+set eco_hold_margin 0.04
