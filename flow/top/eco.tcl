@@ -35,7 +35,9 @@ set eco_cells 0
 set violations 0
 set antennas 0
 
-if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
+# Repair runs on every routed top, since sign-off's own extraction reads slews up to 4% and hold
+# a few ps worse than the routed design shows here, and the margins below cover that.
+if {1} {
   # Cells as they stand, so that only new and resized ones move and get new wires.
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -44,7 +46,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] > 0} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   if {[dict get $before setup]} {
     repair_timing -setup -setup_margin 0
   }

@@ -24,7 +24,7 @@ set logic_width_um 1000
 set logic_util 0.20
 
 # placement: port buffers of the hit links
-set hit_port_buffer sky130_fd_sc_hd__dlygate4sd1_1
+set hit_port_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 
 # placement: clk_core trunk
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
@@ -83,7 +83,7 @@ set balance_tolerance 0.3
 # links, control) need no hold padding. At 0 the hit links took dlygate cells and lost 0.7 ns
 # of setup (top_route_25), and at 0.1 global routing padded them with 890 hold buffers
 # (top_route_27).
-set region_lead 0.2
+set region_lead 0.1
 # The clk_reg root is delayed this much beyond the clk_core mean, since its short tree came out
 # 0.2 ns earlier on extracted wires than on the estimates (top_route_28).
 set reg_clock_bias 0.15
@@ -121,3 +121,6 @@ set final_corners {slow typical fast}
 # Hold is repaired there with 40 ps in hand, on extracted wires, so that sign-off's 30 ps target
 # holds; sign-off read 5 ps under the flow in top_route_28.
 set eco_hold_margin 0.04
+# Sign-off reads slews up to 8% above the ECO's own extraction (0.503 against 0.465 ns on one
+# pin in top_route_54), so the ECO keeps 10% in hand.
+set eco_slew_margin 10
