@@ -40,3 +40,30 @@ top_route_25,2026-12-23,top,detailed route,0.593,0.000,0.051,0,0,218023,1829ce1,
 top_route_26,2026-12-23,top,detailed route,0.707,0.000,0.049,0,0,217783,b8f330d,19772,1.582/1.567/1.557/1.571,0.602/0.595/0.592/0.599,1.772/1.788/1.798/1.784,0.641/0.648/0.651/0.644
 top_route_27,2026-12-23,top,detailed route,1.305,0.000,0.058,0,0,216988,8c21fcf,19655,1.563/1.549/1.552/1.566,0.598/0.592/0.591/0.597,1.800/1.813/1.811/1.796,0.647/0.653/0.654/0.648
 top_route_28,2026-12-23,top,detailed route,1.092,0.000,0.070,0,0,216322,f922761,19409,1.573/1.558/1.556/1.571,0.599/0.593/0.592/0.598,1.946/1.960/1.963/1.948,0.704/0.710/0.712/0.705
+top_route_29,2026-12-23,top,detailed route,1.111,0.000,0.061,0,0,222757,0bbccd2,17523,1.592/1.579/1.574/1.588,0.607/0.601/0.599/0.605,1.881/1.895/1.900/1.886,0.675/0.681/0.684/0.678
+top_route_30,2026-12-23,top,detailed route,1.139,0.000,0.062,0,0,221713,0bbccd2+,17305,1.601/1.585/1.572/1.586,0.608/0.601/0.597/0.602,1.918/1.934/1.947/1.933,0.691/0.698/0.703/0.697
+top_route_31,2026-12-23,top,global route,,,,5,,,0bbccd2+,,,,,
+top_route_32,2026-12-23,top,global route,,,,20,,,0bbccd2+,,,,,
+top_route_33,2026-12-23,top,detailed route,1.158,0.000,0.064,0,0,223101,46956ab,16178,1.643/1.627/1.617/1.632,0.622/0.615/0.612/0.619,1.903/1.919/1.929/1.914,0.686/0.693/0.695/0.688
+top_route_34,2026-12-23,top,detailed route,1.124,0.000,0.063,0,0,221786,38c96e9+,15989,1.664/1.647/1.631/1.646,0.631/0.623/0.620/0.626,1.916/1.933/1.949/1.934,0.692/0.699/0.703/0.697
+top_route_35,2026-12-23,top,detailed route,1.148,0.000,0.063,0,0,222052,918d24a+,15957,1.711/1.693/1.691/1.710,0.650/0.642/0.642/0.650,1.875/1.893/1.895/1.877,0.675/0.683/0.683/0.675
+top_route_36,2026-12-23,top,detailed route,1.322,0.000,0.083,0,0,220507,efbd3ee,15767,1.636/1.621/1.612/1.626,0.621/0.615/0.613/0.619,1.895/1.910/1.919/1.905,0.677/0.684/0.686/0.680
+top_route_37,2026-12-23,top,global route,,,,2,,,efbd3ee+,,,,,
+top_route_38,2026-12-23,top,global route,,,,2,,,efbd3ee+,,,,,
+top_route_39,2026-12-23,top,detailed route,1.315,0.000,0.083,0,0,220565,195be3c,15820,1.671/1.654/1.629/1.643,0.633/0.626/0.620/0.626,1.876/1.893/1.919/1.905,0.671/0.678/0.685/0.678
+top_route_40,2026-12-23,top,global route,,,,1,,,195be3c+,,,,,
+top_route_41,2026-12-23,top,detailed route,1.188,0.000,0.071,0,0,226976,195be3c+,16245,1.654/1.641/1.654/1.670,0.629/0.623/0.627/0.634,1.827/1.841/1.827/1.812,0.654/0.660/0.657/0.650
+top_route_42,2026-12-23,top,global route,,,,1,,,cdad848+,,,,,
+top_route_43,2026-12-23,top,detailed route,1.210,0.000,0.060,0,0,220624,56dd411,15715,1.719/1.705/1.709/1.724,0.654/0.648/0.650/0.656,1.814/1.828/1.824/1.809,0.647/0.653/0.652/0.645
+top_route_44,2026-12-23,top,detailed route,0.673,0.000,0.068,0,0,210204,56dd411+,16819,1.574/1.552/1.555/1.577,0.627/0.617/0.618/0.629,1.748/1.770/1.767/1.745,0.608/0.619/0.617/0.607
+top_route_45,2026-12-23,top,detailed route,0.520,0.000,0.098,0,0,209601,56dd411+,16627,1.581/1.558/1.559/1.580,0.630/0.619/0.619/0.630,1.819/1.842/1.841/1.820,0.634/0.645/0.645/0.634
+top_route_46,2026-12-23,top,detailed route,0.900,0.000,0.073,0,0,210538,56dd411+,16761,1.605/1.583/1.586/1.607,0.638/0.628/0.629/0.640,1.796/1.818/1.815/1.794,0.627/0.638/0.636/0.626
+top_route_47,2026-12-23,top,detailed route,,,,0,,,56dd411+,16524,,,,
+top_route_48,2026-12-23,top,detailed route,0.751,0.000,0.075,0,0,211779,56dd411+,16499,1.589/1.568/1.577/1.598,0.632/0.622/0.625/0.636,1.748/1.769/1.760/1.739,0.610/0.620/0.616/0.606
+top_route_49,2026-12-23,top,detailed route,0.743,0.000,0.073,0,0,210178,56dd411+,16052,1.608/1.584/1.586/1.608,0.639/0.628/0.628/0.639,1.742/1.765/1.764/1.742,0.606/0.618/0.617/0.607
+top_route_50,2026-12-23,top,detailed route,0.735,0.000,0.113,0,0,225792,56dd411+,15443,1.570/1.549/1.559/1.580,0.626/0.616/0.619/0.629,1.771/1.791/1.781/1.760,0.619/0.629/0.626/0.616
+top_route_51,2026-12-23,top,detailed route,0.779,0.000,0.114,0,0,226577,56dd411+,15517,1.606/1.582/1.567/1.587,0.638/0.627/0.622/0.632,1.736/1.760/1.775/1.755,0.607/0.619/0.623/0.613
+top_route_52,2026-12-23,top,detailed route,0.738,0.000,0.113,0,0,225723,78e7a6a,15413,1.577/1.557/1.567/1.589,0.629/0.619/0.622/0.633,1.765/1.786/1.775/1.753,0.617/0.627/0.624/0.613
+top_route_53,2026-12-23,top,detailed route,0.738,0.000,0.113,0,0,225732,78e7a6a+,15417,1.577/1.557/1.567/1.589,0.629/0.619/0.622/0.633,1.765/1.786/1.775/1.753,0.617/0.627/0.624/0.613
+top_route_54,2026-12-23,top,detailed route,0.874,0.000,0.113,0,0,226619,78e7a6a+,15480,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.715/1.693,0.583/0.594/0.591/0.581
+top_route_55,2026-12-23,top,detailed route,0.874,0.000,0.113,0,0,226629,583b9e1,15480,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.714/1.693,0.583/0.594/0.591/0.581
