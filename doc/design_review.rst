@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row
 gives the failing case, its severity, the change that followed and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S6 from a
-second one. Every case in the table held for the plan as it then stood. Rows M1 to M4 are the
+second one, and rows T1 to T7 from the review of the Release 1.1 plan. Every case in the table
+held for the plan as it then stood. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -189,3 +190,69 @@ control mutants of the region that the top bench left alive in the sign-off's mu
        repository: seeds 1 to 8, 20,000 cycles each, from zeros, all ones and a random
        start. No region output differed in any cycle, while phase itself differed in 418 to
        525 sampled cycles of seeds 1 to 3. Not a proof.
+   * - T1
+     - With the layout's functional mode holding ``scan_en`` at 0, as sign-off's does, and the
+       shift mode holding it at 1, the net to 3,138 top scan flip-flops, every clock gate and
+       four region pins would be timed in no mode, and repair would skip it.
+     - serious
+     - The flow times and repairs ``scan_en`` and ``test_mode`` in a scan mode of its own
+       (``constraints/weymouth_scan.sdc``, 50 ns, both free, ``flow/top/scan_mode.tcl``),
+       which fails unless ``scan_en`` reaches all 3,227 scan enable pins with a check.
+       Sign-off's modes keep their held values.
+     - ``build/weymouth/reports/scan_mode.rpt`` of top_route_55: ``scan_en`` setup +21.38 /
+       +26.49 ns and hold +1.47 / +0.58 ns, ``test_mode`` setup +33.8 / +40.6 ns and hold
+       +0.130 / +0.098 ns (slow / fast); sign-off's ``constrained`` in the whole runs
+       recorded in ``runs/release_1_1.rst``
+   * - T2
+     - The plan collected the read data by an AND-OR bus, which the design does not have; an
+       unregistered half chain would put about 4.5 mm into one cycle.
+     - serious
+     - The registered chain stays, with the stations ordered outer1, inner1, inner0, outer0,
+       outer3, inner3, inner2, outer2 and planned repeaters on every hop
+       (``doc/bus_plan.rst``). Each station places its words by its own index, so the order
+       at the ports does not change.
+     - ``make bench`` (all runs, back-to-back triggers and latency 256 among them) and
+       sign-off's function group on the new RTL; ``make bus-plan-table``
+       (``doc/bus_plan_routed.rst``) with the new hops and their slack
+   * - T3
+     - Spare flip-flops with a tied clock would be unclocked registers in ``constrained``, and
+       unscanned ones would break full scan.
+     - serious
+     - Each spare flip-flop is placed on the clock net before the tree is built and stitched
+       into its chain by location with its data input tied (``flow/common/spares.tcl``).
+     - ``make check-scan-shift`` with 18 spare flip-flops in each region and 34 at the top in
+       the chain counts, and sign-off at both levels (``runs/release_1_1.rst``)
+   * - T4
+     - Balancing the north-centre logic apart from the regions would move the mean arrival
+       off the port registers by about 1 ns.
+     - serious
+     - Every group of top sinks gets delay cells at its root until its registers are clocked
+       0.1 ns after the regions' registers (``region_lead``); the SRAMs' write ports are
+       clocked with the regions.
+     - ``make clock-report`` and the flow's clock reports (every top register within
+       3.18 to 3.43 ns at the slow corner in top_route_55), and sign-off's ``clocks`` (all
+       port registers within 300 ps of the mean)
+   * - T5
+     - The trunk's lead was aimed at the slow corner only, where ``hit_outer_1`` had
+       +0.017 ns of hold flat.
+     - minor
+     - The trunk's delay and the regions' lead are recorded at the slow and the fast corner
+       in every run, and the hit links' port buffers are delay cells.
+     - ``runs/runs.csv`` columns ``trunk_*`` and ``lead_*`` (top_route_55: 1.564 to 1.591 ns
+       slow, 0.621 to 0.633 ns fast); ``make flat-timing`` hold on the hit links
+   * - T6
+     - A denser top-logic guide can bring back global-route overflow.
+     - minor
+     - The guide was judged at global route once the buses had planned repeaters and the
+       test signals planned trees. 30% overflowed by a track and added 323 repair buffers at
+       placement, 15% added 425 cells, so it stays at 20%.
+     - runs top_route_39 (20%, no overflow), top_route_40 (30%, 1 track) and top_route_41
+       (15%) in ``runs/runs.csv``
+   * - T7
+     - A 30 ps hold target raises the ECO's margin, and its buffers count against the cell
+       target.
+     - minor
+     - The hold gain comes from the trunk and the hit-link delay cells first. The ECO keeps
+       40 ps of hold and 10% of slew in hand, and its cells are counted.
+     - ``make cell-growth`` (the ``final`` column against ``groute``; 16 cells new or resized
+       in top_route_55), ``build/weymouth/reports/final.rpt``
