@@ -230,7 +230,7 @@ control mutants of the region that the top bench left alive in the sign-off's mu
        0.1 ns after the regions' registers (``region_lead``); the SRAMs' write ports are
        clocked with the regions.
      - ``make clock-report`` and the flow's clock reports (every top register within
-       3.18 to 3.43 ns at the slow corner in top_route_55), and sign-off's ``clocks`` (all
+       3.12 to 3.44 ns at the slow corner in top_route_55), and sign-off's ``clocks`` (all
        port registers within 300 ps of the mean)
    * - T5
      - The trunk's lead was aimed at the slow corner only, where ``hit_outer_1`` had
