@@ -77,13 +77,16 @@ mean arrival at the registers, not from the pin. The chip should build its own t
 the registers that talk to the block are clocked with the block's registers. A tree builder
 that reads these arcs can balance them by itself.
 
-Inside the block, the ``clk_core`` tree also drives the four region clock pins and the
-sixteen SRAM clock pins. Each region has its own tree, so the top drives each region pin
-ahead of its own registers by that region's insertion delay, and the regions' registers are
-then clocked with the top's. The lead of each region pin and what is left between the
-regions' registers and the top's are in the figures below. The chip does not see these
-pins, but they explain why the region view's insertion delay must stay as it is in the
-hand-off.
+Inside the block, ``clk_core`` runs from its pin at north centre through a fixed trunk of
+inverters down the centre gap, with spines along corridor 1, corridor 2 and the north strip.
+The corridor 1 spines drive a tap beside each region's clock pin, and every other spine tap
+feeds one group of the top's registers or one SRAM write port through a tree of its own. Each
+region has its own tree, so its pin leads the top's registers by that region's insertion
+delay. The groups are delayed until the top's registers are clocked 0.1 ns after the regions'
+registers, and the SRAMs' write ports, which the regions write, with the regions' registers.
+The trunk's delay to the region pins is set by its fixed cells, about 1.6 ns at the slow
+corner and 0.6 ns at the fast one. The chip does not see these pins, but they explain why the
+region view's insertion delay must stay as it is in the hand-off.
 
 Port budgets
 ------------
