@@ -290,9 +290,11 @@ def signoff_entries(config):
     """[[timing.port]] entries of a configuration and of the limits it includes, limits marked."""
     data = tomllib.loads(config.read_text())
     entries = [(entry, False) for entry in data.get("timing", {}).get("port", [])]
-    if "include" in data:
-        limits = tomllib.loads((ROOT / data["include"]).read_text())
-        entries = [(entry, True) for entry in limits.get("timing", {}).get("port", [])] + entries
+    includes = data.get("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        included = tomllib.loads((ROOT / name).read_text())
+        locked = name.endswith(".limits.toml")
+        entries = [(entry, locked) for entry in included.get("timing", {}).get("port", [])] + entries
     return entries
 
 
