@@ -4,35 +4,35 @@ region,bench_hit_to_stub_cycles,14
 region,bench_hits_per_crossing,40
 region,bench_latency_spread_cycles,0
 region,bench_slots,5
-region,cell_area_um2,164450
+region,cell_area_um2,166208
 region,core_area_um2,341457
 region,die_area_um2,353939
 region,excepted_endpoints,566
 region,exceptions,6
-region,hold_slack_ns,0.022811
+region,hold_slack_ns,0.037167
 region,max_delays_ns,20
 region,period_ns,13.333
-region,power_mw,15.6052
-region,setup_slack_ns,0.067193
+region,power_mw,15.9189
+region,setup_slack_ns,0.069654
 region,synth_cells,14412
-region,timed_endpoints,9816
-region,wire_length_um,942071
+region,timed_endpoints,9872
+region,wire_length_um,946922
 weymouth,bench_cycles,2711
 weymouth,bench_hit_to_stub_cycles,14
 weymouth,bench_hits_per_crossing,40
 weymouth,bench_latency_spread_cycles,0
 weymouth,bench_slots,5
-weymouth,cell_area_um2,210483
+weymouth,cell_area_um2,228394
 weymouth,core_area_um2,6.53877e+06
 weymouth,die_area_um2,6.5675e+06
-weymouth,excepted_endpoints,3530
+weymouth,excepted_endpoints,3532
 weymouth,exceptions,12
 weymouth,hits_per_slot_per_crossing,8
-weymouth,hold_slack_ns,0.013563
+weymouth,hold_slack_ns,0.082745
 weymouth,max_delays_ns,63.333
 weymouth,period_ns,13.333
-weymouth,power_mw,157.716
-weymouth,setup_slack_ns,1.06425
-weymouth,synth_cells,8819
-weymouth,timed_endpoints,18936
-weymouth,wire_length_um,1.9285e+06
+weymouth,power_mw,160.061
+weymouth,setup_slack_ns,1.06752
+weymouth,synth_cells,8869
+weymouth,timed_endpoints,19005
+weymouth,wire_length_um,2.22406e+06
