@@ -295,8 +295,8 @@ Figures of the last layout
 --------------------------
 
 Unless a row says otherwise, every figure comes from the layouts that ``make signoff`` signed
-off with ``--record`` on commit 877fc27 (SIGNOFF PASS at both levels, runs region_route_6 and
-top_route_23), read from its own checks, its sign-off reports or the hand-off views written
+off with ``--record`` on commit 1c0d9ea (SIGNOFF PASS at both levels, runs region_route_7 and
+top_route_55), read from its own checks, its sign-off reports or the hand-off views written
 from the same layouts.
 
 .. list-table::
@@ -327,42 +327,45 @@ from the same layouts.
        each
      - ``weymouth.lef``
    * - ``clk_core`` insertion, top registers
-     - slow 5.188 to 5.510 ns (mean 5.352), fast 1.884 to 2.030 ns (mean 1.955)
+     - slow 3.116 to 3.439 ns (mean 3.284), fast 1.133 to 1.292 ns (mean 1.214)
      - ``make clock-report``
    * - ``clk_reg`` insertion
-     - slow 5.315 to 5.364 ns, fast 1.941 to 1.955 ns
+     - slow 3.102 to 3.139 ns, fast 1.127 to 1.145 ns
      - ``make clock-report``
    * - region clock pin lead on the top's mean
-     - slow 1.797 to 1.864 ns, fast 0.658 to 0.690 ns. Region registers then lie 0.040 to
-       0.114 ns (slow) and 0.037 to 0.071 ns (fast) before the top's mean
+     - pins at slow 1.564 to 1.591 ns, fast 0.621 to 0.633 ns after the port. Region
+       registers then lie 0.088 to 0.115 ns (slow) and 0.001 to 0.014 ns (fast) before the
+       top's mean
      - ``make clock-report``
    * - region insertion
-     - slow 1.742 to 1.897 ns (mean 1.827), fast 0.625 to 0.681 ns
+     - slow 1.794 to 1.960 ns (mean 1.887), fast 0.656 to 0.706 ns
      - ``make clock-report``
    * - SRAM clock pins on the top's mean
-     - slow -0.150 to +0.124 ns
+     - slow -0.201 to +0.072 ns; the write ports (clk0) are clocked with the regions'
+       registers
      - ``make clock-report``
    * - power, typical corner, bench workload
-     - 157.7 mW for the block, of which 15.6 mW in each region and 5 mW assumed for each SRAM
+     - 160.1 mW for the block, of which 15.9 mW in each region and 5 mW assumed for each SRAM
      - sign-off ``power``
    * - static IR drop, sign-off
-     - top 0.354% (6.37 mV at ``u_ram_inner1``), each met5 strap fed at both ends; region
-       0.006% (worst rail). The top read 0.043% with every strap fed along its whole length
-     - sign-off ``ir`` on 27e0102 (``build/so_ir_ends``); region and whole-strap figures from
-       the whole sign-off
+     - top 0.356% (6.41 mV at ``u_ram_inner1``), each met5 strap fed at both ends; region
+       0.006% (worst rail). The top of 1.0 read 0.043% with every strap fed along its whole
+       length
+     - whole sign-off; the whole-strap figure from the release run of 1.0
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``)
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
    * - scan chains
-     - 16 region chains of 542 flip-flops, top chains of 1,031, 1,031, 1,032 and 44
+     - 16 region chains of 546 or 547 flip-flops, top chains of 1,042, 1,043, 1,043 and 44,
+       spare flip-flops included
      - ``make check-scan-shift``
    * - flat timing of both levels
-     - setup +0.189 ns (slow), hold +0.012 ns (fast), boundary-hit path +1.153 ns (slow)
+     - setup +0.093 ns (slow), hold +0.097 ns (fast)
      - ``make flat-timing``
    * - region sign-off slack
-     - setup +0.067 ns, hold +0.023 ns
+     - setup +0.070 ns, hold +0.037 ns
      - whole sign-off
    * - top sign-off slack
-     - setup +1.064 ns, hold +0.014 ns
+     - setup +1.068 ns, hold +0.083 ns
      - whole sign-off

@@ -15,79 +15,85 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_route_23): four regions
+The routed top (`make doc-pictures` from the final layout of run top_route_55): four regions
 on the south edge, their SRAM stacks above them, and the concentrator, readout and register
-file at north centre. The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png).
+file at north centre. The red band down the centre gap carries the buses and the clock trunk.
+The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png).
+
+## Release 1.1
+
+Release 1.1 is the design of commit RELEASE_COMMIT. It keeps the function, floorplan, pins and
+port budgets of 1.0 and rebuilds the top's clock, buffering and test-signal distribution by
+plan: a fixed `clk_core` trunk of inverters with taps for the regions and for groups of top
+sinks, planned repeaters on the long buses and a shorter read-bus order, planned trees for
+`scan_en`, `test_mode` and the resets with a scan mode of the flow's own, spare-cell clusters
+at both levels, and the top's IR drop fed at both ends of every met5 strap. From a clean
+checkout of that commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+gave **SIGNOFF PASS at both levels** (region 28 checks, top 30 checks) and every own check
+passed. RELEASE_TIME The record is [runs/release_1_1.rst](runs/release_1_1.rst), with the
+before-and-after table against 1.0, and excerpts of both sign-off runs are in
+[runs/signoff_region.txt](runs/signoff_region.txt) and
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The testbench, its model and the
+region's bench are locked; the only RTL change since the freeze is the read-bus order, named
+in [doc/specification.rst](doc/specification.rst).
+
+Closed: the clock trunk (region pins at 1.564 to 1.591 ns slow and 0.621 to 0.633 ns fast,
+each within 38 ps over runs 44 to 55), balancing of every top register with the regions',
+planned repeaters and read-bus order, the scan mode and test-signal trees, the top-logic guide
+judged at global route, spare cells, the strap-end IR feed, hold of at least +0.030 ns at both
+levels and flat, setup no worse at both levels' sign-off, and review rows T1 to T7 in
+[doc/design_review.rst](doc/design_review.rst).
+
+Open, and weaknesses found:
+- The top has 15,480 cells against at most 15,400 (best 15,413), from 19,428 in 1.0. It stays
+  in [signoff/pending](signoff/pending) with what limits it.
+- Flat setup is +0.093 ns against +0.189 ns in 1.0, on the regions' own path, since the
+  region's extraction now counts via resistance. It stays in [signoff/pending](signoff/pending).
+- Region control mutant 92 survives, argued in review row M4; at the release sign-off counts
+  the top's bench alone (16 of 20 control mutants of the region).
+- The SRAM has a typical Liberty view only; every path that touches it is an estimate.
+- The placed-region equivalence job in CI runs on a netlist copy without the spare cells, with
+  the control rule off.
+- Sign-off's mutant check sets aside four top mutants by rule, without proof.
+- Metal density is not checked, and `frozen` is not used.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 877fc27. From a clean checkout of that commit, `make
-signoff SIGNOFF_FLAGS=--release` built both levels and the hand-off views, ran the sign-off
-command with the release bars on the region and then the top, and ran the own checks:
-**SIGNOFF PASS at both levels** (region 29 checks, top 31 checks, modes `func` and `shift` at
-every corner), and every own check passed. The run took 27 minutes at 8 threads and
-gave the same DEFs, byte for byte, as the recorded run before it. Its record is
-[runs/release_1_0.rst](runs/release_1_0.rst), and excerpts of both sign-off runs are in
-[runs/signoff_region.txt](runs/signoff_region.txt) and
-[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The commits after 877fc27 change
-documents, excerpts and CI only, and no input of the build.
-
-RTL freeze is declared in [doc/specification.rst](doc/specification.rst): the RTL is that of
-commit 58844c8, and no RTL change was made since.
-
-Closed: the specification, the RTL of both levels at full size (`SLOTS` = 5), the testbench
-with its reference model and the region's own bench, constraints by mode, both levels routed
-to GDS on the specification's outline with an ECO stage at the top, whole sign-off of both
-levels, flat timing, the own checks, the hand-off views with their read-back and manifest,
-the port budgets, the routed bus plan and the integration notes.
-
-Open, and weaknesses found:
-- The top has 19,428 cells against about 14,000 planned, 86,744 in all against about
-  82,000. It stands in [signoff/pending](signoff/pending), with the three attempts that did not
-  lower it in [runs/outline_closure.rst](runs/outline_closure.rst).
-- Hold margins are thin: sign-off reads +0.014 ns at the top and flat timing +0.012 ns, since
-  the top's ECO keeps 10 ps in hand.
-- Region control mutant 92 (`u_input.phase` never reset) survives. It changes nothing at any
-  port of the region, argued cycle by cycle in row M4 of the review table. The other three
-  former survivors are killed by the region's own bench, which sign-off counts outside a
-  release only, so the release figure is 16 of 20.
-- The SRAM has a typical Liberty view only; every path that touches it is an estimate at the
-  slow and fast corners, and the SDC gives its cells twice the derate.
-- The placed-region equivalence job in CI runs with the equivalence tool's control rule off
-  (scan readers), so glitches there are judged only at synthesis and by sign-off's
-  `crossings`.
-- Sign-off's IR figure feeds every met5 strap as a source. The drop along the straps is a hand
-  estimate (about 0.5%) in the integration notes, run in no tool. Metal density is not
-  checked.
-- Sign-off's `frozen` check is not used: no ECO configuration freezes a database.
+Release 1.0 is the design of commit 877fc27, signed off at both levels from a clean checkout
+with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. To rebuild it, check out 877fc27
+into a folder next to the lock and run the same command there. Its record is
+[runs/release_1_0.rst](runs/release_1_0.rst), and the closure of its outline is in
+[runs/outline_closure.rst](runs/outline_closure.rst).
 
 ## Targets
 
-| target | limit | measured | run, commit |
+| target | limit | measured (Release 1.1) | run |
 |---|---|---|---|
-| core clock, region | 13.333 ns at ss_100C_1v60 | setup +0.067 ns, hold +0.023 ns (sign-off slack, all corners, both modes) | release run, 877fc27 |
-| core clock, top | 13.333 ns | setup +1.064 ns, hold +0.014 ns (sign-off slack with the region's views) | release run, 877fc27 |
-| flat timing, both levels | no negative slack | setup +0.189 ns (slow), hold +0.012 ns (fast), both netlists with extracted parasitics | `make flat-timing` in the release run, 877fc27 |
-| hits per slot per crossing | at least 8 | 8 (40 hits a crossing at `SLOTS` = 5) | sign-off goals, 877fc27 |
-| hit to stub | at most 16 cycles, equal in all regions | 14 cycles, spread 0, on RTL, synthesized and final netlists | sign-off goals; `make check-netlist-latency`, 877fc27 |
-| coverage | 90% of lines and branches | top 605 of 605 lines, 230 of 230 branches; region 234 of 234 and 79 of 79 | release run, 877fc27; in CI |
-| mutants | 85% of all, 70% of control | top 30 of 30 and 20 of 20; region 30 of 30 and 16 of 20 at the release (19 of 20 with the region's bench) | release run, 877fc27; in CI |
-| DRC, LVS, antenna, routing | clean at both levels | clean at both levels | release run, 877fc27 |
-| static IR drop | region 1%, top 2% | region 0.006% at 15.6 mW; top 0.043% at 157.7 mW (typical corner, bench workload) | release run, 877fc27 |
-| die area | region at most 360,000 um2, top at most 6,600,000 um2 | region 765.44 x 462.40 um, 353,939 um2; top 3,210.80 x 2,045.44 um, 6,567,499 um2 | sign-off goals, 877fc27 |
-| region utilization | 50% | 49.8% with taps, 48.2% without (final DEF) | `make check-utilisation`, 877fc27 |
-| channels between partitions | at most 30 um | 29.44 um, all three | `make check-utilisation`, 877fc27 |
-| die W:H | 1.5 to 1.6 | 1.570 | top floorplan, 877fc27 |
-| cells | about 17,000 a region, 82,000 in all | region 14,412 synthesized, 16,829 final; top 8,819 synthesized, 19,428 final (taps, fill and macros aside); 86,744 in all. **Top over plan, pending** | `make cell-growth`, 877fc27 |
-| clock skew, insertion | own limits in scripts/clock_limits.tcl | region 0.155 ns skew, 1.83 ns insertion (slow); top 0.322 ns, 5.35 ns; region registers -0.04 to -0.11 ns from the top's mean; SRAM clock pins -0.150 to +0.124 ns from it | `make clock-report`, 877fc27 |
-| scan | full scan, four chains a region and four at the top | 20 chains flushed in a netlist simulation | `make check-scan-shift`, 877fc27 |
-| reset | no control output unknown after reset | none in a four-state simulation | `make check-reset-x`, 877fc27; in CI |
-| bus plan | every bus as planned, positive segment slack | 69 buses pass; routed lengths and segment slack in doc/bus_plan_routed.rst | `make check-bus-plan`, `make bus-plan-table`, 877fc27 |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS, with the release bars | release run, 877fc27 |
+| core clock, region | 13.333 ns at ss_100C_1v60 | setup +0.070 ns, hold +0.037 ns (1.0: +0.067, +0.023) | sign-off |
+| core clock, top | 13.333 ns | setup +1.068 ns, hold +0.083 ns (1.0: +1.064, +0.014) | sign-off, with the region's views |
+| flat timing, both levels | no negative slack, hold at least +0.030 ns, setup no worse than 1.0 | setup +0.093 ns (1.0: +0.189), hold +0.097 ns. **Setup below 1.0, pending** | `make flat-timing` |
+| top cells as placed | at most 15,400 (spares, taps, fill, macros aside) | 15,480 (1.0: 19,428). **Pending** | `make cell-growth` |
+| clock trunk to the region pins | about 1.5 ns slow, within 50 ps run to run | 1.564 to 1.591 ns slow, 0.621 to 0.633 ns fast; each pin within 38 ps over runs 44 to 55 | `make clock-top`, `runs/runs.csv` |
+| top registers against the mean | within 300 ps on port paths | worst 0.183 ns (slow); region registers 0.09 to 0.12 ns ahead of the top's mean | sign-off `clocks`, `make clock-report` |
+| static IR drop | region 1%, top 2% fed at the strap ends | region 0.006%; top 0.356% (one end only 1.27%, a study) | sign-off `ir`, `runs/ir_feed_study.rst` |
+| hits per slot per crossing | at least 8 | 8 (40 hits a crossing at `SLOTS` = 5) | sign-off goals |
+| hit to stub | at most 16 cycles, equal in all regions | 14 cycles, spread 0 | sign-off goals; `make check-netlist-latency` |
+| coverage | 90% of lines and branches | top 605 of 605 lines, 230 of 230 branches; region 234 of 234 and 79 of 79 | sign-off; in CI |
+| mutants | 85% of all, 70% of control | top 30 of 30 and 20 of 20; region 30 of 30 and 19 of 20 (16 of 20 by the top's bench alone at a release) | sign-off; in CI |
+| DRC, LVS, antenna, routing | clean at both levels | clean at both levels | sign-off |
+| die area | region at most 360,000 um2, top at most 6,600,000 um2 | region 353,939 um2; top 6,567,499 um2 (unchanged) | sign-off goals |
+| region utilization | 50% | 50.3% with taps, 48.7% without, with 99 spare cells | `make check-utilisation` |
+| channels between partitions | at most 30 um | 29.44 um | `make check-utilisation` |
+| spare cells | clusters at both levels | 9 clusters (99 cells) a region, 17 clusters (187 cells) at the top, in the scan chains | `make cell-growth`, `doc/integration.rst` |
+| scan | full scan | 20 chains flushed, spare flip-flops included | `make check-scan-shift` |
+| reset | no control output unknown after reset | none | `make check-reset-x`; in CI |
+| bus plan | every bus as planned, positive segment slack | 69 buses pass, with their planned repeaters | `make check-bus-plan`, `doc/bus_plan_routed.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS, PASS, with the release bars | release run |
 
-The figures of each layout run are in [runs/runs.csv](runs/runs.csv), the sign-off figures in
+The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
+delay and the region pins' lead at both corners, the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv), and the records of the runs that decided something in
-[runs/](runs); the last closure is [runs/outline_closure.rst](runs/outline_closure.rst).
+[runs/](runs).
 
 ## Building
 
@@ -100,12 +106,14 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 |---|---|
 | `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
 | `make signoff` | `make`, then the sign-off command on the region and then the top (one run at a time), then the own checks; fails unless all pass (`SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make ci` | the test command, which CI runs: bench, coverage and mutants through sign-off, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, utilization and channels, flat timing and the bus plan, the budget table, and the tests of the own checks |
+| `make ci` | the test command, which CI runs: bench, coverage and mutants through sign-off, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, utilization and channels, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics; the top through its ECO stage |
 | `make handoff` | each level's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
 | `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x` | the own sign-off scripts |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
+| `make strap-ends check-strap-ends ir-feed-study` | the top's IR feed points at both ends of every met5 strap, from the final layout, their check against the committed list, and the study fed at one end |
+| `make slew-gap slew-gap-groute run-row RUN=name` | estimated against extracted slew, which sets repair's slew margins, and the `runs/runs.csv` row of the last top run |
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
