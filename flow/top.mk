@@ -75,7 +75,7 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/groute.odb $(BUILD)/stam
 	@rm -f $(TOP_DIR)/route.odb $(TOP_DIR)/route.def
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),droute,droute)
 
-# The ECO copies a clean routed design through and repairs one that still fails.
+# The ECO repairs the routed design with margins on its extracted wires.
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route.odb $(BUILD)/stamps/top_eco.sum
 	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)

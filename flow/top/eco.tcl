@@ -1,5 +1,5 @@
-# Top ECO on the routed database: hold and electrical repair on extracted wires where the
-# routed design still fails, then the final database, netlist and timing
+# Top ECO on the routed database: hold and electrical repair on extracted wires, then the final
+# database, netlist and timing
 source [file join [file dirname [info script]] settings.tcl]
 set top_corners $final_corners
 source [file join [file dirname [info script]] libraries.tcl]
