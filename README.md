@@ -117,8 +117,8 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
-CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 10 minutes
-for its 22 steps on the commit after the release run, with the same final layouts.
+CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 12 minutes
+for its 23 steps on commit 3ea0ac5, with the release run going on beside it.
 
 `build/` holds every result and is never committed. Layout runs are pinned at 8 threads,
 since results differ between thread counts.
