@@ -4,10 +4,13 @@ Release 1.1 run record
 Release 1.1 keeps the function, floorplan, pins and port budgets of 1.0 and rebuilds the top's
 clock, buffering and test-signal distribution by plan. The layouts were built and signed off
 with ``make signoff SIGNOFF_FLAGS=--record`` on commit 1c0d9ea (figures in
-``runs/signoff.csv``), and then again from a clean checkout of RELEASE_COMMIT with an empty
-build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: SIGNOFF PASS for the region
-(28 checks) and the top (30 checks), and every own check passed. RELEASE_TIME Every layout run
-is a row of ``runs/runs.csv``, the last being top_route_55.
+``runs/signoff.csv``), and then again from a clean checkout of 5bb26fa with an empty build
+folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: SIGNOFF PASS for the region (29
+checks) and the top (31 checks), and every own check passed. The run took 29 minutes at 8
+threads, beside a CI run, and gave the same final DEFs at both levels, byte for byte, as the
+recorded run. Every layout run is a row of ``runs/runs.csv``, the last being top_route_55.
+The commits after 5bb26fa change documents and excerpts, comments in the ECO script (its
+rebuilt final DEF is the same), and the budget table's reader of included configurations.
 
 What changed
 ------------

@@ -22,18 +22,20 @@ The routed region is in [doc/images/region_routed.png](doc/images/region_routed.
 
 ## Release 1.1
 
-Release 1.1 is the design of commit RELEASE_COMMIT. It keeps the function, floorplan, pins and
+Release 1.1 is the design of commit 5bb26fa. It keeps the function, floorplan, pins and
 port budgets of 1.0 and rebuilds the top's clock, buffering and test-signal distribution by
 plan: a fixed `clk_core` trunk of inverters with taps for the regions and for groups of top
 sinks, planned repeaters on the long buses and a shorter read-bus order, planned trees for
 `scan_en`, `test_mode` and the resets with a scan mode of the flow's own, spare-cell clusters
 at both levels, and the top's IR drop fed at both ends of every met5 strap. From a clean
 checkout of that commit with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-gave **SIGNOFF PASS at both levels** (region 28 checks, top 30 checks) and every own check
-passed. RELEASE_TIME The record is [runs/release_1_1.rst](runs/release_1_1.rst), with the
+gave **SIGNOFF PASS at both levels** (region 29 checks, top 31 checks) and every own check
+passed. The run took 29 minutes at 8 threads, beside a CI run, and gave the same final DEFs at both levels, byte for byte, as the recorded run. The record is [runs/release_1_1.rst](runs/release_1_1.rst), with the
 before-and-after table against 1.0, and excerpts of both sign-off runs are in
 [runs/signoff_region.txt](runs/signoff_region.txt) and
-[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The testbench, its model and the
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The commits after 5bb26fa change
+documents, excerpts, comments of the ECO script (its rebuilt DEF is the same) and the budget
+table's reader, not the layouts. The testbench, its model and the
 region's bench are locked; the only RTL change since the freeze is the read-bus order, named
 in [doc/specification.rst](doc/specification.rst).
 
