@@ -121,7 +121,8 @@ What is still open
   ``signoff/pending``.
 * Flat setup is +0.093 ns against +0.189 ns in 1.0, on the regions' own path from
   ``u_slots.later_bank`` to ``u_pairs.match_q``. The region's extraction now counts via
-  resistance, which 1.0 left out, and the region's own sign-off reads +0.070 ns. It stays in
+  resistance, which 1.0 left out, and its ECO now pads hold to 0.05 ns; how much each costs
+  was not measured. The region's own sign-off reads +0.070 ns. It stays in
   ``signoff/pending``.
 * The placed-region equivalence job in CI runs on a copy of the netlist without the spare
   cells (``scripts/drop_spares.py``).

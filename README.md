@@ -49,8 +49,9 @@ levels and flat, setup no worse at both levels' sign-off, and review rows T1 to 
 Open, and weaknesses found:
 - The top has 15,480 cells against at most 15,400 (best 15,413), from 19,428 in 1.0. It stays
   in [signoff/pending](signoff/pending) with what limits it.
-- Flat setup is +0.093 ns against +0.189 ns in 1.0, on the regions' own path, since the
-  region's extraction now counts via resistance. It stays in [signoff/pending](signoff/pending).
+- Flat setup is +0.093 ns against +0.189 ns in 1.0, on the regions' own path. The region's
+  extraction now counts via resistance and its ECO pads hold to 0.05 ns; the share of each was
+  not measured. It stays in [signoff/pending](signoff/pending).
 - Region control mutant 92 survives, argued in review row M4; at the release sign-off counts
   the top's bench alone (16 of 20 control mutants of the region).
 - The SRAM has a typical Liberty view only; every path that touches it is an estimate.
