@@ -92,7 +92,9 @@ writes, and its access is acknowledged like any other.
 addr     name             access  reset        field
 =======  ===============  ======  ===========  ====================================================
 0x00     ``ID``           R       0x5346       block identifier
-0x01     ``CTRL``         RW      0x0001       [0] enable: 1 lets the regions keep stubs
+0x01     ``CTRL``         RW      0x0001       [0] enable: 1 lets the regions keep stubs.
+                                               [1] l1_mask: 1 ignores the trigger flag of
+                                               fast commands (release 1.2)
 0x02     ``BEND_LO``      RW      0x001C       [4:0] lowest bend, two's complement (-4)
 0x03     ``BEND_HI``      RW      0x0004       [4:0] highest bend, two's complement (4)
 0x04     ``TIME_WIN``     RW      0x0002       [3:0] largest fine-time difference
@@ -136,6 +138,15 @@ A write to ``L1_LATENCY`` applies to triggers. A trigger presented before ``reg_
 uses the old latency, and one presented after the host sees ``reg_ack`` uses the new one. A
 trigger already accepted keeps the crossing that it selected. A trigger in between uses one
 or the other.
+
+A write to ``CTRL.l1_mask`` applies to triggers by the same rule as ``L1_LATENCY``. A trigger
+presented before ``reg_req`` rises uses the old value, one presented after the host sees
+``reg_ack`` uses the new one, and one in between uses either. While ``l1_mask`` is 1, the
+trigger flag of a fast command is ignored. No event is taken, ``EVENT_NUM`` does not advance
+and ``L1_DROPPED`` does not count. Events accepted before the mask was set are read out
+normally, and BC0 and EC0 still act, also in the cycle of a masked trigger. For example, the
+run control sets ``l1_mask``, waits for ``l1_valid`` to stay 0, writes ``L1_LATENCY`` and
+clears ``L1_DROPPED``, and then clears ``l1_mask``, while stub finding goes on throughout.
 
 A read of ``CROSSING``, ``EVENT_NUM`` or a counter returns the value at the cycle in which the
 core performs the access. A write that clears a counter in the same cycle as the counter would
@@ -190,6 +201,16 @@ core reset, or one never written
 counter cleared as it counts                 the counter reads 0 after the write
 register access during a core reset          carried out after the reset ends
 register access during a register reset      abandoned, see Resets
+trigger while ``l1_mask`` is 1               ignored: no event, ``EVENT_NUM`` and ``L1_DROPPED`` unchanged
+masked trigger with the readout busy         the events accepted before the mask are sent in full
+masked trigger and BC0 in one cycle          the crossing is labelled 0, no event
+masked trigger and EC0 in one cycle          ``EVENT_NUM`` restarts at 0, no event
+``l1_mask`` written around triggers          old value before ``reg_req`` rises, new after ``reg_ack``
+``l1_mask`` around a ``L1_LATENCY`` write    triggers after the mask clears use the new latency
+core reset with ``l1_mask`` at 1             the mask is 0 after the reset and the next trigger is taken
+register-port reset with ``l1_mask`` at 1    the mask stays 1
+``CTRL`` write in the first cycle after a    performed, as any first access after a reset
+reset
 ===========================================  ===========================================================
 
 Region ports

@@ -22,6 +22,12 @@ from the read stations to the L1 readout. A station places its words by its ``IN
 the words, their order on the L1 port and all timing at the ports stay as they were.
 The die outline at the freeze is given under Floorplan.
 
+Release 1.2 adds one register field, ``CTRL.l1_mask``, which holds off L1 triggers while the
+run control rewrites ``L1_LATENCY`` or clears the counters. It is made as a metal-only ECO on
+the routed 1.1 top, so ``rtl/`` keeps the 1.1 design and the change stands as a patch in
+``eco/``, which the build applies to a copy. The mask register sits in the register file, and
+the trigger of the crossing logic becomes ``station_valid & station_code[0] & ~l1_mask``.
+
 Levels
 ------
 
@@ -285,7 +291,7 @@ a crossing groups the hits as the links do.
 ======  ===========  ===============================================================
 bit     command      action
 ======  ===========  ===============================================================
-0       trigger      read out crossing ``m - L`` as one event
+0       trigger      read out crossing ``m - L`` as one event, unless ``CTRL.l1_mask`` is 1
 1       BC0          the crossing in which it arrives is labelled 0
 2       EC0          the event number restarts at 0 with this command's cycle
 3       reserved     ignored
