@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/region.mk
 -include flow/top.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 -include flow/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
