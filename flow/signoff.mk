@@ -40,6 +40,25 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
 	check-netlist-latency check-reset-x
 
+# The same checks on the ECO top: its layout and netlist with the regions', and its patched RTL
+# and bench. Each runs in a make of its own with these settings.
+ECO_OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
+	check-netlist-latency check-reset-x
+ECO_CHECK_VARS = OWN_DIR=$(BUILD)/checks_eco TOP_FINAL_DEF=$(ECO_DIR)/final.def \
+	TOP_FINAL_NETLIST=$(ECO_DIR)/final.v TOP_FINAL_SPEF_slow=$(ECO_DIR)/final_slow.spef \
+	TOP_FINAL_SPEF_fast=$(ECO_DIR)/final_fast.spef \
+	LATENCY_NETLISTS_synth="$(ECO_DIR)/synth/synth.v $(SYNTH_DIR)/region/synth.v" \
+	LATENCY_BENCH="$(ECO_SRC)/tb/weymouth_model.sv $(ECO_SRC)/tb/weymouth_tb.sv" \
+	RESET_X_DIR=$(BUILD)/checks_eco/reset_x RESET_X_DESIGN=design_eco.json
+
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(ECO_SRC)/applied
+	@mkdir -p $(SIGNOFF_OUT)
+	@fail=0; for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(SIGNOFF_OUT)/eco_$$check.log 2>&1; then result=pass; \
+	  else result=FAIL; fail=1; fi; printf '%-24s %s\n' $$check $$result; done > $(SIGNOFF_OUT)/eco_own_checks.txt; \
+	  cat $(SIGNOFF_OUT)/eco_own_checks.txt; exit $$fail
+
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory region top handoff

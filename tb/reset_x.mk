@@ -2,7 +2,8 @@
 .PHONY: check-reset-x
 
 RESET_X_DIR ?= $(BUILD)/checks/reset_x
-RESET_X_RTL ?= $(shell $(PYTHON) scripts/design_files.py)
+RESET_X_DESIGN ?= design.json
+RESET_X_RTL ?= $(shell $(PYTHON) scripts/design_files.py $(RESET_X_DESIGN))
 RESET_X_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 # The bench prints RESET-X PASS as its last line only when no control output was X or Z.
