@@ -38,8 +38,8 @@ all: region top handoff
 include tools/tools.mk
 -include flow/region.mk
 -include flow/top.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 -include flow/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
