@@ -43,7 +43,7 @@ define eco_run
 		|| { tail -n 20 $(ECO_DIR)/logs/$(3).log; exit 1; }
 endef
 
-$(eval $(call content_stamp,eco_connect,flow/eco/trigger_mask.tcl flow/top/libraries.tcl))
+$(eval $(call content_stamp,eco_connect,flow/eco/trigger_mask.tcl flow/eco/find.tcl flow/top/libraries.tcl))
 
 $(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_rewired.txt &: $(TOP_DIR)/final.odb $(BUILD)/stamps/eco_connect.sum
 	@rm -f $(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt
@@ -84,3 +84,14 @@ $(ECO_DIR)/reports/clock_eco_%.rpt: $(ECO_DIR)/final.odb $(BUILD)/stamps/top_clo
 
 .PHONY: eco-top
 eco-top: $(ECO_DIR)/final.gds $(addprefix $(ECO_DIR)/reports/clock_eco_,$(addsuffix .rpt,$(TOP_CORNERS)))
+
+# feasibility study on the routed 1.1 top
+$(eval $(call content_stamp,eco_study,flow/eco/study.tcl flow/eco/find.tcl $(TOP_TIMING)))
+
+$(ECO_DIR)/reports/study.rpt: $(TOP_DIR)/final.odb $(BUILD)/stamps/eco_study.sum
+	@rm -f $@
+	$(call eco_run,$(PNR),study,study)
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+.PHONY: eco-study
+eco-study: $(ECO_DIR)/reports/study.rpt
