@@ -249,6 +249,33 @@ cell_row $handle $trigger_gate "trigger gate (new)"
 cell_row $handle $readback "read-back into bit 1 (new)"
 close $handle
 
+# spares used and left, cluster by cluster
+set used [dict create [$mask_reg getName] "l1_mask register" [$hold_mux getName] "l1_mask write hold"]
+set left [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> index kind] && ![dict exists $used [$inst getName]]} {
+    dict update left $index kinds {
+      dict incr kinds $kind
+    }
+  }
+}
+set handle [open $eco_dir/reports/spares.rpt w]
+puts $handle "spares used"
+dict for {name function} $used {
+  regexp {^spare_(\d+)_} $name -> index
+  puts $handle [format "  %-20s cluster %-3s %-28s %s" $name $index [[[$block findInst $name] getMaster] getName] $function]
+}
+puts $handle "spares left, by cluster"
+foreach index [lsort -integer [dict keys $left]] {
+  set kinds [dict get $left $index]
+  set total 0
+  foreach count [dict values $kinds] {
+    incr total $count
+  }
+  puts $handle [format "  cluster %-3s %3d: %s" $index $total [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] ", "]]
+}
+close $handle
+
 set handle [open $eco_dir/reports/removed.txt w]
 foreach row $removed {
   puts $handle [join $row \t]
