@@ -43,5 +43,6 @@ include tools/tools.mk
 -include flow/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/eco_checks.mk
 -include scripts/signoff.mk
 include ci.mk
