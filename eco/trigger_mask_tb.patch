@@ -231,7 +231,7 @@
 +    // mask set while two events are read out, the next trigger discarded
 +    trig_percent = 0;
 +    stall_percent = 85;
-+    wait_l1_quiet(10);
++    wait_l1_quiet(40);
 +    c = cyc + 4;
 +    busy[0] = c;
 +    busy[1] = c + 1;
