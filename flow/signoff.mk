@@ -95,7 +95,8 @@ signoff-excerpts:
 	  grep -qE '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$level.log || { echo "$(SIGNOFF_OUT)/$$level.log: no verdict"; exit 1; }; \
 	  { echo "# Excerpt of the whole sign-off run of $$level, written by 'make signoff-excerpts'"; \
 	    echo "# from $(SIGNOFF_OUT)/$$level.log; run on checkout $$(cat $(SIGNOFF_OUT)/$$level.commit 2>/dev/null || echo unknown)"; \
-	    grep -vE '^signoff [0-9.a-z]+: ' $(SIGNOFF_OUT)/$$level.log | sed 's#$(abspath $(BUILD))#build#g; s#$(CURDIR)/##g'; \
+	    grep -vE '^signoff [0-9.a-z]+: ' $(SIGNOFF_OUT)/$$level.log \
+	      | sed 's#$(realpath $(BUILD))#build#g; s#$(abspath $(BUILD))#build#g; s#$(CURDIR)/##g'; \
 	  } > runs/signoff_$$level.txt; echo "runs/signoff_$$level.txt"; done
 
 # The routed pictures in the documents, scaled down from each level's final picture
