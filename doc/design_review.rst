@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each row
 gives the failing case, its severity, the change that followed and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S6 from a
-second one, and rows T1 to T7 from the review of the Release 1.1 plan. Every case in the table
+second one, rows T1 to T7 from the review of the Release 1.1 plan, and rows E1 to E5 from the
+review of the Release 1.2 plan. Every case in the table
 held for the plan as it then stood. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
@@ -256,3 +257,45 @@ control mutants of the region that the top bench left alive in the sign-off's mu
        40 ps of hold and 10% of slew in hand, and its cells are counted.
      - ``make cell-growth`` (the ``final`` column against ``groute``; 16 cells new or resized
        in top_route_55), ``build/weymouth/reports/final.rpt``
+   * - E1
+     - Antenna repair would insert diode cells on the ECO's new nets, which breaks
+       ``base_layers`` and the aim of no new cell.
+     - serious
+     - No diode: the ECO nets are routed alone with every other net held, and the antenna
+       check runs after the route. The router cleared the new nets' antennas itself.
+     - sign-off ``antenna`` (pass) and ``frozen`` on the ECO top (``base_layers`` fails for
+       the three fallback cells of E4, none of them a diode); ``build/eco/reports/route_antenna.rpt``
+   * - E2
+     - A ``CTRL`` decode built from the spares of three clusters cannot meet the 0.5 ns
+       transition limit.
+     - minor
+     - The study found the select nets in the routed 1.1 netlist, so no decode is built, and
+       only cluster 16 within reach. The read select's and3_1 cannot drive to it, which
+       planned the fallback from the start.
+     - ``make eco-study`` and its table in ``runs/release_1_2.rst``; sign-off ``electrical`` on
+       the ECO top (pass; worst ECO net 0.449 ns in ``build/eco/reports/nets.rpt``)
+   * - E3
+     - The incremental route would move the clock trunk and neighbouring nets, which
+       ``clock_tree`` does not compare.
+     - minor
+     - The ECO nets are routed in a scratch session from the DEF with every other net held as
+       special wiring, and spliced into the changed DEF.
+     - sign-off ``frozen``: ``nets_rerouted`` 13, the ECO's own 13 nets; the trunk to each
+       region pin at both corners equal to 1.1's to the ps (``make eco-top`` clock reports)
+   * - E4
+     - The fallback, as written, would fail its own ``[frozen]`` table.
+     - minor
+     - The fallback was built: three new cells in place of four fill cells. ``base_layers``
+       stays kept and fails, with a row in ``signoff/pending`` that names the cells and their
+       places. ``placement`` and ``clock_tree`` pass without exceptions, because sign-off
+       does not count fill there and no flip-flop was added.
+     - sign-off ``frozen`` on the fallback layout (6 of 7 items pass, ``base_layers`` fails
+       with its 7 changes listed); ``runs/release_1_2.rst``
+   * - E5
+     - No reset case covers the new register.
+     - minor
+     - The mask register's ``RESET_B`` is on a leaf of the core reset tree, listed among the
+       ECO's nets, and the mask test resets both domains with the mask set.
+     - bench run ``mask`` on the patched RTL (core reset clears the mask and the next trigger
+       is taken, a register-port reset alone keeps it, a ``CTRL`` write in the first cycle
+       after each); sign-off ``equiv`` on the ECO top, its ``resets`` item included (pass)

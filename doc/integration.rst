@@ -13,9 +13,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` with a
-``MANIFEST.sha256`` of every file. The chip needs the ``weymouth`` views only. The region's
-views are there for timing the whole block flat, with the region's netlist and parasitics
-read under each ``u_region<r>`` instance.
+``MANIFEST.sha256`` of every file. The chip needs the ``weymouth`` views only, which from
+release 1.2 are those of the ECO top, the routed 1.1 top with the trigger mask
+(``CTRL.l1_mask``) added. The region's views are there for timing the whole block flat, with
+the region's netlist and parasitics read under each ``u_region<r>`` instance.
 
 ================================  ===========================================================
 file in ``weymouth/``             contents
@@ -259,8 +260,11 @@ Each cluster spans about 40 um of one or two rows. The block holds 583 spare cel
 them flip-flops: 99 in each region (396 in all) and 187 at the top. In the region they take
 935 um2, 0.27% of the rows, and ``make check-utilisation`` counts them with the other cells.
 ``make cell-growth`` lists them by cell in a class of their own, below the total of the placed
-design. These figures come from ``make region``, ``make top``, ``make cell-growth`` and
-``make check-utilisation`` at 4 threads on commit 39a06c6.
+design. These figures come from ``make cell-growth``, ``make check-utilisation`` and ``make
+check-scan-shift`` on the layouts of the 1.1 release run (commit 5bb26fa, 8 threads), which
+make rebuilds byte for byte on later commits. Release 1.2 used two of the top's spares for the
+trigger mask (``spare_16_flop_0`` and ``spare_16_mux2_0``, in the cluster at x about 1,960 um),
+so 185 are left at the top and all 396 in the regions.
 
 A metal-only ECO takes the nearest cluster that has the cells it needs. A gate's inputs are
 cut from the tie net and wired to the nets of the fix, and its output to the loads. A spare
@@ -272,6 +276,13 @@ layout then goes through sign-off like any other. Note that the placed-region eq
 takes the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as soon as
 a spare is wired to anything but its tie cell and its chain, so after an ECO that job must
 compare against the new RTL with the used spares kept.
+
+The trigger-mask ECO of release 1.2 also showed the limit of these clusters. The north strip's
+clusters stand 120 to 130 um from the register file and the trigger's loads, through the
+densest wiring of the top, and no spare output can drive that far within the slew limit, so
+that ECO added three cells in place of fill (``runs/release_1_2.rst``). A derivative's spare
+mix should put a strong buffer, an and2b and an o2bb2a within 30 um of the register file's
+read mux and of the fast-command station.
 
 Left to the chip
 ----------------

@@ -23,10 +23,12 @@ the words, their order on the L1 port and all timing at the ports stay as they w
 The die outline at the freeze is given under Floorplan.
 
 Release 1.2 adds one register field, ``CTRL.l1_mask``, which holds off L1 triggers while the
-run control rewrites ``L1_LATENCY`` or clears the counters. It is made as a metal-only ECO on
-the routed 1.1 top, so ``rtl/`` keeps the 1.1 design and the change stands as a patch in
-``eco/``, which the build applies to a copy. The mask register sits in the register file, and
-the trigger of the crossing logic becomes ``station_valid & station_code[0] & ~l1_mask``.
+run control rewrites ``L1_LATENCY`` or clears the counters. It is made as an ECO on the routed
+1.1 top, so ``rtl/`` keeps the 1.1 design and the change stands as a patch in ``eco/``, which
+the build applies to a copy. The mask register sits in the register file, and the trigger of
+the crossing logic becomes ``station_valid & station_code[0] & ~l1_mask``. The ECO uses two
+spare cells and adds three cells in place of fill, because no spare could drive the mask to
+the trigger's loads and the read mux within the slew limit (``runs/release_1_2.rst``).
 
 Levels
 ------

@@ -68,3 +68,8 @@ top_route_53,2026-12-23,top,detailed route,0.738,0.000,0.113,0,0,225732,78e7a6a+
 top_route_54,2026-12-23,top,detailed route,0.874,0.000,0.113,0,0,226619,78e7a6a+,15480,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.715/1.693,0.583/0.594/0.591/0.581
 top_route_55,2026-12-23,top,detailed route,0.874,0.000,0.113,0,0,226629,583b9e1,15480,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.714/1.693,0.583/0.594/0.591/0.581
 region_route_7,2026-12-23,region,detailed route,0.042,0.000,0.048,0,0,166208,1c0d9ea,16907,,,,
+eco_1,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,5bfb2b1+,15481,,,,
+eco_2,2026-12-23,top ECO,ECO route,,,,,0,,5bfb2b1+,15481,,,,
+eco_3,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,5bfb2b1+,15483,,,,
+eco_4,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,38bf879,15483,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.715/1.693,0.583/0.594/0.591/0.581
+eco_5,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,38bf879+,15482,,,,
