@@ -20,6 +20,33 @@ on the south edge, their SRAM stacks above them, and the concentrator, readout a
 file at north centre. The red band down the centre gap carries the buses and the clock trunk.
 The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png).
 
+## Release 1.2
+
+Release 1.2 adds one register field, `CTRL.l1_mask`, which holds off L1 triggers while the
+run control rewrites `L1_LATENCY` or clears the counters, without stopping stub finding. It is
+made as an ECO on the routed 1.1 top: the 1.1 RTL, bench, constraints and flow stay as they
+are, the RTL and bench changes are patches in [eco/](eco), and the ECO stage in
+[flow/eco/](flow/eco/README.rst) rewires the top's database. The spares could not carry the
+change within the slew limit, so it is **not metal-only**: two spare cells (the mask register
+and its hold mux) and three new cells in place of four fill cells (a buffer that drives the
+mask to the register file, the trigger gate and the read-back). The record, with the study and
+the five routed attempts, is [runs/release_1_2.rst](runs/release_1_2.rst).
+
+RELEASE12_RUN
+
+Closed: the function with its tests (twelve bench runs, ten mutants of the patch's own lines all
+caught), the patches applied to a copy with the 1.1 sources and layouts unchanged, the ECO's
+reference netlist, the feasibility study, the ECO stage with its nets routed apart from every
+other net (`nets_rerouted` 13, the ECO's own nets; trunk to each region pin unchanged to the
+ps), no diode, the ECO top's sign-off configuration with its `[frozen]` table, its own checks,
+hand-off views from the ECO top, and review rows E1 to E5 in
+[doc/design_review.rst](doc/design_review.rst).
+
+Open:
+- The ECO top fails `frozen`'s `base_layers` with three new cells, listed with their places in
+  [signoff/pending](signoff/pending). With it open, the ECO top cannot pass the release bars.
+- The 1.1 items below stay open: top cell count and flat setup.
+
 ## Release 1.1
 
 Release 1.1 is the design of commit 5bb26fa. It keeps the function, floorplan, pins and
@@ -58,7 +85,12 @@ Open, and weaknesses found:
 - The placed-region equivalence job in CI runs on a netlist copy without the spare cells, with
   the control rule off.
 - Sign-off's mutant check sets aside four top mutants by rule, without proof.
-- Metal density is not checked, and `frozen` is not used.
+- Metal density is not checked.
+
+To rebuild release 1.1 alone, check out 5bb26fa into a folder next to the lock and run `make
+signoff SIGNOFF_FLAGS=--release` there. On later commits, `make region top` still gives its final
+DEFs byte for byte, and `make signoff` signs the 1.1 top off with `signoff/weymouth.toml` beside
+the ECO top.
 
 ## Release 1.0
 
@@ -67,6 +99,23 @@ with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. To rebuild it, check 
 into a folder next to the lock and run the same command there. Its record is
 [runs/release_1_0.rst](runs/release_1_0.rst), and the closure of its outline is in
 [runs/outline_closure.rst](runs/outline_closure.rst).
+
+## Targets of release 1.2
+
+| target | 1.1 top | ECO top | run |
+|---|---|---|---|
+| base layers | routed 1.1 top | **missed**: three new cells in place of four fill cells (buf_4, and2b_4, o2bb2a_1); ports, pins, pin order, outline, placement and clock tree kept. **Pending** | sign-off `frozen` |
+| wiring | routed 1.1 top | `nets_rerouted` 13, the ECO's own 13 nets; no diode | sign-off `frozen`, `antenna` |
+| cells | 15,480 placed, 187 spares | 15,483 placed (three new), 185 spares; used and left by cluster in `build/eco/reports/spares.rpt` | `make eco-top` |
+| setup, slow, top sign-off | +1.068 ns | SETUP12 (at least +1.048) | sign-off `slack` |
+| hold, fast, top sign-off and flat | +0.083 / +0.097 ns | HOLD12 / +0.097 ns (at least +0.030) | sign-off, `make eco-checks` |
+| flat setup, slow | +0.093 ns | +0.093 ns (no worse) | `make eco-checks` |
+| trunk to each region pin | 1.586, 1.564, 1.569, 1.591 ns slow | the same at each pin to the ps, at both corners (within 10 ps) | `make eco-top` clock reports |
+| ECO nets' slew, slow | -- | worst 0.449 ns (the ECO's own limit 0.45 ns, the SDC's 0.5 ns) | `build/eco/reports/nets.rpt`, sign-off `electrical` |
+| region | signed off | final DEF identical to 1.1's, sign-off PASS | release run |
+| function | locked bench passes | twelve runs pass on the patched RTL; the patch's own mutants 10 of 10; coverage 608 of 608 lines, 230 of 230 branches; drawn mutants 30 of 30 and 20 of 20 | sign-off, `make check-eco-mutants`; in CI |
+| sign-off | PASS, PASS | SIGNOFF12 | release run |
+| every other target of 1.1 | met | met on the ECO top: scan shift of 20 chains with the used spare flip-flop, reset-X, netlist latency 14 cycles with spread 0, 69 buses, utilisation, clocks | `make eco-checks` |
 
 ## Targets
 
@@ -107,12 +156,13 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 
 | command | what it does |
 |---|---|
-| `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
-| `make signoff` | `make`, then the sign-off command on the region and then the top (one run at a time), then the own checks; fails unless all pass (`SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make ci` | the test command, which CI runs: bench, coverage and mutants through sign-off, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, utilization and channels, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
+| `make` | both levels from the RTL to GDS, with their views, the ECO top, and the hand-off views |
+| `make signoff` | `make`, then the sign-off command on the region, the 1.1 top and the ECO top (one run at a time), then the own checks on both tops; fails unless all pass (`SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco-src synth-eco eco-study eco-top eco-checks check-eco-mutants` | the trigger-mask ECO: the patches applied to a copy, its reference netlist, the study on the routed 1.1 top, the ECO top to GDS with its clock reports, the own checks on it, and the mutants of the patch's own lines |
+| `make ci` | the test command, which CI runs: the bench through sign-off on the 1.1 sources, the patches applied and the bench, coverage and mutants through sign-off on the patched sources, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts and the ECO top, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts and its `frozen` check on the ECO top, utilization and channels, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics; the top through its ECO stage |
-| `make handoff` | each level's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
+| `make handoff` | the region's and the ECO top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
 | `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x` | the own sign-off scripts |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
 | `make strap-ends check-strap-ends ir-feed-study` | the top's IR feed points at both ends of every met5 strap, from the final layout, their check against the committed list, and the study fed at one end |
