@@ -8,14 +8,96 @@ RTL and bench changes are the patches in ``eco/``, which make applies to a copy 
 reference netlist. The ECO stage (``flow/eco/``) works on the routed 1.1 top database.
 
 The change was planned as metal-only, on the spare cells that 1.1 put into the north strip. It
-is not: the study and three routed attempts showed that the spares cannot carry it within the
+is not: the study and five routed attempts showed that the spares cannot carry it within the
 slew limit, so the fallback was taken with three new cells in place of four fill cells. The
 region, the floorplan, the pins, the clock tree and every other cell are those of 1.1.
 
 Start
 -----
 
-==================.. list-table::
+=========================  ====================================================================
+start DEF                  ``build/weymouth/final.def``, the routed 1.1 top as make rebuilds it,
+                           sha256 25690e5c99e1585bb0d16c41180b18dbe03259321a2cce414c735a6a04cf4a33
+region final DEF           sha256 fbcc24da1fb7b0b7b45619c1ee4d2bca1f148f12d3fc050e9fdc85e899959d51,
+                           unchanged
+ECO final DEF              ``build/eco/final.def``, sha256
+                           b50a9873cb5d4cddbfd9b5b2837a16fd3f884b33b6bd8e337b8efa9d6bfa7bfa
+=========================  ====================================================================
+
+Feasibility study
+-----------------
+
+``make eco-study`` reads the routed 1.1 top at the slow corner with its extracted wires and finds
+the nets by structure: the write select of ``CTRL`` is the select of the o22a that holds
+``enable``, the read select is the and3 that feeds the same decode, the trigger flag is
+``u_ctrl.station_code[0]`` (which feeds only the trigger), and the read data bit 1 enters
+``core_rdata[1]`` through an a21oi whose A1 input is the term that is 1 for ``CTRL``. The cap
+columns give the load at which each driver reaches 0.5 ns and 0.45 ns (the SDC's limit, and the
+limit less the 10% that the 1.1 ECO keeps), read from the slow-corner Liberty tables at an input
+slew of 0.08 ns.
+
+=================  ========================  ========  =====  =======  =======  ======  =============  ==============
+role               net                       driver    loads  wire um  cap fF   slew    0.5/0.45 ns    um to clusters
+                                                                                ns      fF             14 / 15 / 16
+=================  ========================  ========  =====  =======  =======  ======  =============  ==============
+CTRL write select  ``_07330_``               inv_1     1      4.1      3.6      0.076   40 / 36        778 / 446 / 129
+its complement     ``_07329_``               nand2_1   2      14.7     8.3      0.160   31 / 28        778 / 446 / 129
+CTRL read select   ``_07328_``               and3_1    2      51.1     15.6     0.258   32 / 29        793 / 461 / 130
+trigger flag       ``station_code[0]``       sdfrtp_2  4      116.9    32.8     0.269   66 / 60        805 / 473 / 137
+write data bit 1   ``net3876``               clkbuf_4  5      193.7    49.3     0.246   --             716 / 384 / 128
+core reset leaf    ``tree_core_rst_n_2969``  buf_16    12     447.2    110.9    0.188   --             631 / 299 / 42
+read bit-1 term    ``net5353``               buf_1     1      51.5     12.9     0.254   26 / 24        777 / 445 / 136
+=================  ========================  ========  =====  =======  =======  ======  =============  ==============
+
+The select nets exist, so no decode has to be built, and only cluster 16 (x 1,939 um) is within
+reach. The other two lie 300 to 800 um away. A spare's output reaches 0.5 ns at 16 fF (nor2_1),
+26 fF (buf_1), 34 fF (nand2_1), 35 fF (mux2_1), 37 fF (sdfrtp_1) and 40 fF (inv_1). The routed
+1.1 wires measure 0.17 to 0.23 fF/um after extraction here, so the 120 to 140 um from the
+cluster to the register file cost 22 to 30 fF before any detour. The planned mapping onto
+cluster 16 was the mask register on ``spare_16_flop_0``, its hold mux on ``spare_16_mux2_0``
+(S on the write select, A1 on write data bit 1), the trigger gate as nand2 and inverter after an
+inverted mask, and the read-back as the one cell that the spares could not make: the read select
+(and3_1, 15.6 fF at 0.258 ns) would reach about 40 fF with the branch to the cluster, so its
+gate had to sit beside the read mux as a new cell. The decision was therefore the fallback from
+the start, with the fewest new cells that the routes allow.
+
+The planned nets, with lengths as Manhattan distances and loads at 0.19 fF/um:
+
+=============================  ==============================  ======  =======  ===================
+net                            from, to                        um      fF       driver's 0.5 ns
+=============================  ==============================  ======  =======  ===================
+write select, new branch       inv_1 to the spare mux's S      145     32       40 (inv_1)
+write data bit 1, new branch   ``net3876`` to the mux's A1     130     75       clkbuf_4, ample
+mask register D                spare mux to spare flip-flop    10      4        35 (mux2_1)
+mask register reset            reset leaf to the flip-flop     12      --       buf_16, ample
+trigger flag, new branch       ``station_code[0]`` to nand2    140     60       66 (sdfrtp_2)
+trigger, gated                 spare inverter to the slew      115     24       40 (inv_1)
+                               buffer ``load_slew3679``
+trigger, two further loads     slew buffer to the a31o and     30      17       26 (clkbuf_1)
+                               nand4 that took the flag
+read select, new branch        and3_1 to the cluster           130     41       32 (and3_1), over
+mask to a new read-back gate   spare flip-flop to the read     130     31       37 (sdfrtp_1)
+                               mux
+=============================  ==============================  ======  =======  ===================
+
+Routing held to its neighbours
+------------------------------
+
+The router moves neighbouring nets and the clock trunk even when they are fixed, so
+``flow/eco/route.tcl`` reads the changed DEF in a scratch session, turns every other net into
+special wiring shape by shape, routes the ECO nets alone and writes their statements, which
+``scripts/def_splice.py`` puts into the changed DEF. The global router sees none of the held
+wiring and guides the ECO nets along met1 and met2, which the register file's wiring fills,
+and the detailed router keeps them to their guides' layers, so ``scripts/eco_guides.py`` opens
+every guide box of an ECO net on all layers from li1 to met4. A net that only gains pins keeps
+its wiring, and the router adds the branches.
+
+Attempts
+--------
+
+Each attempt was routed to the end and measured on extracted wires at the slow corner.
+
+.. list-table::
    :header-rows: 1
    :widths: 8 50 42
 
@@ -49,8 +131,8 @@ Start
 
 The detours come from the held wiring. Around the register file the 1.1 route uses most of
 met1 and met2, and a new pin there is reached only around it: in eco_1 the mask's branch to the
-read-back at x = 1,972 um wandered between x = 1,870 and 2,015 um before it found a way down. Nets with strong
-drivers took the detours within the limit, which the spares' outputs could not.
+read-back at x = 1,972 um wandered between x = 1,870 and 2,015 um before it found a way down.
+Nets with strong drivers took the detours within the limit, which the spares' outputs could not.
 
 The ECO
 -------
