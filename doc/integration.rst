@@ -308,7 +308,11 @@ Figures of the last layout
 Unless a row says otherwise, every figure comes from the layouts that ``make signoff`` signed
 off with ``--record`` on commit 1c0d9ea (SIGNOFF PASS at both levels, runs region_route_7 and
 top_route_55), read from its own checks, its sign-off reports or the hand-off views written
-from the same layouts.
+from the same layouts. The ECO top of release 1.2, whose views are handed off, differs from
+that top only in the 13 nets and 5 cells of the trigger mask. The ``--record`` run of
+``make signoff`` on e7210e7 read the same outline, pins, clocks, flat timing and IR drop on it,
+sign-off slack of +1.068 ns setup and +0.083 ns hold, 160.07 mW, and 19,009 timed endpoints
+against 19,005.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,15 @@ and its hold mux) and three new cells in place of four fill cells (a buffer that
 mask to the register file, the trigger gate and the read-back). The record, with the study and
 the five routed attempts, is [runs/release_1_2.rst](runs/release_1_2.rst).
 
-RELEASE12_RUN
+From a clean checkout of e7210e7 with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` took 62 minutes at 8 threads, beside a CI run. It gave **SIGNOFF PASS
+for the region** (28 checks) **and the 1.1 top** (30 checks) and **SIGNOFF OPEN for the ECO
+top**: 30 checks pass and `frozen` is open on `base_layers` alone. Every own check passed on
+both tops, `check-eco-mutants` included. The region's and the 1.1 top's final DEFs are those of
+release 1.1, byte for byte, and excerpts of the three runs are in
+[runs/signoff_region.txt](runs/signoff_region.txt),
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) and
+[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt).
 
 Closed: the function with its tests (twelve bench runs, ten mutants of the patch's own lines all
 caught), the patches applied to a copy with the 1.1 sources and layouts unchanged, the ECO's
@@ -107,14 +115,14 @@ into a folder next to the lock and run the same command there. Its record is
 | base layers | routed 1.1 top | **missed**: three new cells in place of four fill cells (buf_4, and2b_4, o2bb2a_1); ports, pins, pin order, outline, placement and clock tree kept. **Pending** | sign-off `frozen` |
 | wiring | routed 1.1 top | `nets_rerouted` 13, the ECO's own 13 nets; no diode | sign-off `frozen`, `antenna` |
 | cells | 15,480 placed, 187 spares | 15,483 placed (three new), 185 spares; used and left by cluster in `build/eco/reports/spares.rpt` | `make eco-top` |
-| setup, slow, top sign-off | +1.068 ns | SETUP12 (at least +1.048) | sign-off `slack` |
-| hold, fast, top sign-off and flat | +0.083 / +0.097 ns | HOLD12 / +0.097 ns (at least +0.030) | sign-off, `make eco-checks` |
+| setup, slow, top sign-off | +1.068 ns | +1.068 ns, equal to the 1.1 top's in the same run (at least +1.048) | sign-off `slack` |
+| hold, fast, top sign-off and flat | +0.083 / +0.097 ns | +0.083 / +0.097 ns (at least +0.030) | sign-off, `make eco-checks` |
 | flat setup, slow | +0.093 ns | +0.093 ns (no worse) | `make eco-checks` |
 | trunk to each region pin | 1.586, 1.564, 1.569, 1.591 ns slow | the same at each pin to the ps, at both corners (within 10 ps) | `make eco-top` clock reports |
 | ECO nets' slew, slow | -- | worst 0.449 ns (the ECO's own limit 0.45 ns, the SDC's 0.5 ns) | `build/eco/reports/nets.rpt`, sign-off `electrical` |
 | region | signed off | final DEF identical to 1.1's, sign-off PASS | release run |
 | function | locked bench passes | twelve runs pass on the patched RTL; the patch's own mutants 10 of 10; coverage 608 of 608 lines, 230 of 230 branches; drawn mutants 30 of 30 and 20 of 20 | sign-off, `make check-eco-mutants`; in CI |
-| sign-off | PASS, PASS | SIGNOFF12 | release run |
+| sign-off | PASS, PASS | OPEN, with the region and the 1.1 top PASS: 30 checks pass and `frozen` is open on `base_layers`, so the ECO top cannot pass the release bars | `make signoff` on e7210e7 |
 | every other target of 1.1 | met | met on the ECO top: scan shift of 20 chains with the used spare flip-flop, reset-X, netlist latency 14 cycles with spread 0, 69 buses, utilisation, clocks | `make eco-checks` |
 
 ## Targets
