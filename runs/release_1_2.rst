@@ -199,6 +199,10 @@ Sign-off of the ECO top
       gone from 1978.46 1846.88 R0), eco_l1_mask_buffer (sky130_fd_sc_hd__buf_4 new at 1976.62 1846.88 R0)
       and 2 more
 
+The whole run of ``make signoff --record`` on e7210e7 gave SIGNOFF OPEN for the ECO top: 30
+checks pass, DRC and LVS among them, and ``frozen`` is open on ``base_layers`` alone. The
+region and the 1.1 top passed in the same run, and every own check passed on both tops.
+
 ``nets_rerouted`` equals the ECO's own 13 nets, so no clock or neighbouring wire moved.
 ``placement`` and ``clock_tree`` pass with no exception, since no start cell other than fill
 moved or went and no flip-flop was added. ``base_layers`` stays kept and fails, and the miss
@@ -210,8 +214,11 @@ Before and after
 =======================================  ====================  ====================
 figure                                   1.1 top               ECO top
 =======================================  ====================  ====================
-sign-off setup, slow                     +1.068 ns             +1.0675 ns
-sign-off hold, fast                      +0.083 ns             +0.0827 ns
+sign-off setup, slow                     +1.0675 ns            +1.0675 ns
+sign-off hold, fast                      +0.08275 ns           +0.08273 ns
+sign-off power, typical, workload        160.06 mW             160.07 mW
+static IR drop, VDD                      0.356%                0.356%
+port registers against the mean          0.1829 ns             0.1828 ns
 flat setup (slow) / hold (fast)          +0.093 / +0.097 ns    +0.093 / +0.097 ns
 trunk to the region pins, slow           1.586, 1.564, 1.569,  the same, to the ps
                                          1.591 ns

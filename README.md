@@ -50,9 +50,16 @@ ps), no diode, the ECO top's sign-off configuration with its `[frozen]` table, i
 hand-off views from the ECO top, and review rows E1 to E5 in
 [doc/design_review.rst](doc/design_review.rst).
 
-Open:
+Open, and weaknesses found:
 - The ECO top fails `frozen`'s `base_layers` with three new cells, listed with their places in
   [signoff/pending](signoff/pending). With it open, the ECO top cannot pass the release bars.
+  The next derivative's spare mix needs a buf_4-strength driver, an and2b and an o2bb2a within
+  30 um of the register file's read mux and of the trigger's loads.
+- The write select, a 1.1 inv_1 that now also drives the spare hold mux 150 um away, is at
+  0.449 ns, 1 ps inside the ECO's own limit of 0.45 ns (the SDC's is 0.5 ns).
+- The bench leaves triggers inside the window of a mask-changing write unchecked, which the
+  window rule allows either way.
+- `check-eco-mutants` (about 5 minutes) runs in `make signoff`, not in CI.
 - The 1.1 items below stay open: top cell count and flat setup.
 
 ## Release 1.1
@@ -178,8 +185,8 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
-CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 12 minutes
-for its 23 steps on commit 3ea0ac5, with the release run going on beside it.
+CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 14 minutes
+for its 27 steps on commit 2140df8, with the recorded sign-off run going on beside it.
 
 `build/` holds every result and is never committed. Layout runs are pinned at 8 threads,
 since results differ between thread counts.
