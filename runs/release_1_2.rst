@@ -201,7 +201,11 @@ Sign-off of the ECO top
 
 The whole run of ``make signoff --record`` on e7210e7 gave SIGNOFF OPEN for the ECO top: 30
 checks pass, DRC and LVS among them, and ``frozen`` is open on ``base_layers`` alone. The
-region and the 1.1 top passed in the same run, and every own check passed on both tops.
+region and the 1.1 top passed in the same run, and every own check passed on both tops. The
+release run from a clean checkout of f30c5f3 (58 minutes at 8 threads) gave the same with the
+release bars: region PASS (29 checks), 1.1 top PASS (31), ECO top FAIL with 31 checks passing,
+the record among them, and ``frozen`` failing on ``base_layers``. All three final DEFs matched
+the recorded run byte for byte.
 
 ``nets_rerouted`` equals the ECO's own 13 nets, so no clock or neighbouring wire moved.
 ``placement`` and ``clock_tree`` pass with no exception, since no start cell other than fill

@@ -40,7 +40,17 @@ both tops, `check-eco-mutants` included. The region's and the 1.1 top's final DE
 release 1.1, byte for byte, and excerpts of the three runs are in
 [runs/signoff_region.txt](runs/signoff_region.txt),
 [runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) and
-[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt).
+[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt), from the release run below.
+
+The release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+**f30c5f3** with an empty build folder, took 58 minutes. It gave SIGNOFF PASS for the region (29
+checks) and the 1.1 top (31 checks), and **SIGNOFF FAIL for the ECO top**: 31 checks pass, the
+record against [runs/signoff.csv](runs/signoff.csv) among them, and `frozen` fails on
+`base_layers`, since the release bars admit no open item. Every own check passed on both tops,
+and the final DEFs of all three layouts matched the recorded run byte for byte (ECO top
+b50a9873cb5d...). `check-eco-nets`, added after f30c5f3, passes on that run's report. Release 1.2
+is therefore the design of f30c5f3, not signed off at the ECO top. The commits after it change
+documents, excerpts and CI and add `check-eco-nets`, not the layouts.
 
 Closed: the function with its tests (twelve bench runs, ten mutants of the patch's own lines all
 caught), the patches applied to a copy with the 1.1 sources and layouts unchanged, the ECO's
@@ -129,7 +139,7 @@ into a folder next to the lock and run the same command there. Its record is
 | ECO nets' slew, slow | -- | worst 0.449 ns (the ECO's own limit 0.45 ns, the SDC's 0.5 ns) | `build/eco/reports/nets.rpt`, sign-off `electrical` |
 | region | signed off | final DEF identical to 1.1's, sign-off PASS | release run |
 | function | locked bench passes | twelve runs pass on the patched RTL; the patch's own mutants 10 of 10; coverage 608 of 608 lines, 230 of 230 branches; drawn mutants 30 of 30 and 20 of 20 | sign-off, `make check-eco-mutants`; in CI |
-| sign-off | PASS, PASS | OPEN, with the region and the 1.1 top PASS: 30 checks pass and `frozen` is open on `base_layers`, so the ECO top cannot pass the release bars | `make signoff` on e7210e7 |
+| sign-off | PASS, PASS | FAIL under the release bars (OPEN with `--record`), with the region and the 1.1 top PASS: 31 checks pass and `frozen` fails on `base_layers` | release run on f30c5f3 |
 | every other target of 1.1 | met | met on the ECO top: scan shift of 20 chains with the used spare flip-flop, reset-X, netlist latency 14 cycles with spread 0, 69 buses, utilisation, clocks | `make eco-checks` |
 
 ## Targets
