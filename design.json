@@ -57,7 +57,8 @@
       "+test=windows",
       "+test=duplicate",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mask"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,7 @@ module top_ctrl
   input  logic [TIME_W-1:0] time_win,
   input  logic [TOT_W-1:0]  tot_win,
   input  logic              enable,
+  input  logic              l1_mask,
 
   output logic [CTRL_W-1:0] ctrl,
 
@@ -118,7 +119,8 @@ module top_ctrl
   logic ec0;
   logic label_step;
 
-  assign trigger = station_valid & station_code[0];
+  // a masked trigger takes no event; BC0 and EC0 still act
+  assign trigger = station_valid & station_code[0] & ~l1_mask;
   assign bc0 = station_valid & station_code[1];
   assign ec0 = station_valid & station_code[2];
 

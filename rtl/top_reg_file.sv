@@ -27,6 +27,7 @@ module top_reg_file
 
   // settings
   output logic                  enable,
+  output logic                  l1_mask,
   output logic [BEND_W-1:0]     bend_lo,
   output logic [BEND_W-1:0]     bend_hi,
   output logic [TIME_W-1:0]     time_win,
@@ -97,13 +98,17 @@ module top_reg_file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b1;
+      l1_mask <= 1'b0;
       bend_lo <= 5'h1C;
       bend_hi <= 5'h04;
       time_win <= 4'h2;
       tot_win <= 4'h3;
     end else if (write_access) begin
       case (request_addr)
-        ADDR_CTRL: enable <= request_wdata[0];
+        ADDR_CTRL: begin
+          enable <= request_wdata[0];
+          l1_mask <= request_wdata[1];
+        end
         ADDR_BEND_LO: bend_lo <= request_wdata[BEND_W-1:0];
         ADDR_BEND_HI: bend_hi <= request_wdata[BEND_W-1:0];
         ADDR_TIME_WIN: time_win <= request_wdata[TIME_W-1:0];
@@ -154,7 +159,7 @@ module top_reg_file
   always_comb begin
     case (request_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CTRL: read_value = 16'(enable);
+      ADDR_CTRL: read_value = 16'({l1_mask, enable});
       ADDR_BEND_LO: read_value = 16'(bend_lo);
       ADDR_BEND_HI: read_value = 16'(bend_hi);
       ADDR_TIME_WIN: read_value = 16'(time_win);

@@ -126,6 +126,7 @@ module weymouth
   logic [7:0]        crossing_label;
   logic [7:0]        event_number;
   logic              enable;
+  logic              l1_mask;
   logic [BEND_W-1:0] bend_lo;
   logic [BEND_W-1:0] bend_hi;
   logic [TIME_W-1:0] time_win;
@@ -148,6 +149,7 @@ module weymouth
     .crossing_label (crossing_label),
     .event_number   (event_number),
     .enable         (enable),
+    .l1_mask        (l1_mask),
     .bend_lo        (bend_lo),
     .bend_hi        (bend_hi),
     .time_win       (time_win),
@@ -177,6 +179,7 @@ module weymouth
     .time_win       (time_win),
     .tot_win        (tot_win),
     .enable         (enable),
+    .l1_mask        (l1_mask),
     .ctrl           (ctrl),
     .cycle_known    (cycle_known),
     .cycle_phase0   (cycle_phase0),
