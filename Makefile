@@ -45,4 +45,5 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/eco_checks.mk
 -include scripts/signoff.mk
+-include scripts/spare_reach.mk
 include ci.mk

@@ -263,36 +263,72 @@ if {[llength $logic_insts] == 0} {
 set logic_gates [unit_gates $logic_insts $logic_levels]
 puts "place: top logic of [llength $logic_insts] registers and [llength $logic_gates] gates"
 lappend logic_insts {*}$logic_gates
+
+# The guide holds the logic and its spare clusters at logic_util.
+source $flow_dir/../common/spares.tcl
+source [file join [file dirname [info script]] spare_plan.tcl]
+set logic_area [cell_area $logic_insts]
+set cluster_area [logic_spare_area]
 set logic_width [expr {round($logic_width_um * $dbu)}]
-set logic_rows [expr {max(int(ceil([cell_area $logic_insts] / $logic_util / $logic_width / $row_h)), 20)}]
 set y_high [row_below [expr {[$core yMax] - $halo}]]
-set y_low [expr {$y_high - $logic_rows * $row_h}]
 set x_low [expr {$centre_x - $logic_width / 2}]
 set x_high [expr {$centre_x + $logic_width / 2}]
+set rows [expr {max(int(ceil($logic_area / $logic_util / $logic_width / $row_h)), 20)}]
+while {1} {
+  set logic_rows $rows
+  set y_low [expr {$y_high - $logic_rows * $row_h}]
+  set spare_points [logic_spare_points $x_low $y_low $x_high $y_high]
+  set rows [expr {int(ceil(($logic_area + [llength $spare_points] / 2 * $cluster_area) / $logic_util / $logic_width / $row_h))}]
+  if {$rows <= $logic_rows} {
+    break
+  }
+}
 set objects [add_guide top_logic $logic_insts $x_low $y_low $x_high $y_high]
 lappend guides [list top_logic logic $logic_insts $objects $x_low $y_low $x_high $y_high \
   [dict keys $logic_units]]
 
+# The spare reach check finds the guide and its cells by these properties.
+foreach inst $logic_insts {
+  odb::dbBoolProperty_create $inst top_logic 1
+}
+odb::dbStringProperty_create $block top_logic_guide [list $x_low $y_low $x_high $y_high]
+
 source [file join [file dirname [info script]] clock_trunk.tcl]
+
+set gap_blockages [lmap blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set blockage
+}]
+
+# spare clusters of the top logic, numbered after the stations' clusters
+set spare_index [expr {[llength $guides] - 1}]
+set logic_spares 0
+foreach {x y} $spare_points {
+  incr logic_spares [llength [logic_spare_cluster $spare_index $x $y \
+    [port_net $scan_core_clock] [port_net $scan_enable]]]
+  incr spare_index
+}
+set clusters [expr {[llength $spare_points] / 2}]
+puts "place: guide of the top logic [format %.1f [expr {($y_high - $y_low) / double($dbu)}]] um high,\
+  $clusters clusters of $logic_spares spare cells,\
+  [format %.1f%% [expr {100.0 * ($logic_area + $clusters * $cluster_area) / ($x_high - $x_low) / ($y_high - $y_low)}]] of it in cells"
 source [file join [file dirname [info script]] repeaters.tcl]
 
 # placement
 global_placement -density $::env(PLACE_DENSITY)
 release_repeaters
 
-# spare cells
-# One cluster at the middle of each station's guide and three along the top logic's strip.
-source $flow_dir/../common/spares.tcl
-set spare_points {}
+# spare cells at the middle of each station's guide
+set station_points {}
 foreach guide $guides {
   lassign $guide name kind insts objects x1 y1 x2 y2
-  set columns [expr {$kind eq "logic" ? 3 : 1}]
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend spare_points [expr {$x1 + (2 * $column + 1) * ($x2 - $x1) / (2 * $columns)}] \
-      [expr {($y1 + $y2) / 2}]
+  if {$kind ne "logic"} {
+    lappend station_points [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
   }
 }
-puts "place: [add_spare_clusters $spare_points $scan_core_clock $scan_enable] spare cells"
+puts "place: [add_spare_clusters $station_points $scan_core_clock $scan_enable] spare cells at the stations"
 
 # Scan chains by location. The clk_reg flip-flops form a chain of their own, and the clk_core
 # ones are split by x into the others, west to east. Every chain starts and ends near the
@@ -398,6 +434,19 @@ detailed_placement
 # Legal placement moves some drivers away from their loads, and a second repair mends most of that.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+
+# drive at the tap
+source [file join [file dirname [info script]] tap_nets.tcl]
+lassign [size_tap_drivers $tap_branch_load $tap_slew_target] tap_resized tap_area tap_misses
+set report [open $::env(REPORTS_DIR)/place_taps.rpt w]
+puts $report "tap drivers resized: $tap_resized, cell area added: [format %.1f [expr {$tap_area / $dbu / $dbu}]] um2"
+puts $report "cannot take [expr {$tap_branch_load * 1000}] fF within $tap_slew_target ns at their largest size: [llength $tap_misses]"
+foreach name $tap_misses {
+  puts $report "  $name"
+}
+close $report
+puts "place: $tap_resized tap drivers resized, [llength $tap_misses] short of the branch at their largest size"
+
 detailed_placement
 check_placement -verbose
 global_connect
@@ -454,10 +503,7 @@ close $report
 # Cells that ended in the gaps between SRAM stacks: repair's buffers on the buses that climb
 # there, and whatever legal placement pushed in.
 set gap_cells {}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
+foreach blockage $gap_blockages {
   set box [$blockage getBBox]
   set count 0
   foreach inst [$block getInsts] {

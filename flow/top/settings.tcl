@@ -23,6 +23,34 @@ set logic_levels 3
 set logic_width_um 1000
 set logic_util 0.20
 
+# placement: spare clusters of the top logic
+# Rows of a cluster by offset from its centre row. Its gates build logic in place, and buf_4
+# and the inv_2 pair drive the result out to about 50 um.
+set logic_spare_rows {
+  0 {sdfrtp_1 conb_1}
+  1 {mux2_2 buf_4 inv_2}
+  -1 {a21oi_2 o21ai_2 inv_2}
+  2 {nand2_2 nor2_2}
+  -2 {nor2_2 nand2_2}
+}
+set logic_spare_pitch_um 100
+# 17 rows, 46.24 um
+set logic_spare_row_pitch 17
+# Legal placement put top-logic cells up to 4 um outside the guide (run top_spares_1).
+set logic_spare_margin_um 5
+set logic_spare_gap 2
+
+# placement: drive of the nets that an ECO would tap
+set tap_register_file {u_reg_file.enable* u_reg_file.l1_mask* u_reg_file.bend_lo* u_reg_file.bend_hi*
+  u_reg_file.time_win* u_reg_file.tot_win* u_reg_file.latency* u_reg_file.core_rdata*
+  u_reg_file.u_latency_gate* u_reg_file.u_rdata_gate*}
+set tap_command_registers {u_ctrl.station_valid* u_ctrl.station_code* u_ctrl.station_live* u_ctrl.station_phase0*}
+set tap_decode_levels 2
+# A branch of 50 um at three times its length and 0.23 fF/um. The drivers are sized for it
+# to the slew limit less the placement's margin.
+set tap_branch_load 0.035
+set tap_slew_target 0.44
+
 # placement: port buffers of the hit links
 set hit_port_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 

@@ -1,0 +1,212 @@
+# Nets that an ECO of the top logic would tap: the register file's decode, selects and read mux,
+# and the crossing logic's command decode. Found by structure, since the netlist names only
+# registers. Shared by the placement's sizing and the spare reach check.
+
+proc tap_sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [$master getType] ne "CORE" || [$master findMTerm CLK] ne "NULL"
+        || [$master findMTerm GATE] ne "NULL"}
+}
+
+proc tap_signal_net {net} {
+  expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 32}
+}
+
+# Gates that feed the given pins, back to the registers, ports and blocks.
+proc tap_fanin {iterms} {
+  set found [dict create]
+  set front $iterms
+  while {[llength $front] > 0} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {![tap_signal_net $net]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          continue
+        }
+        set inst [$other getInst]
+        if {[dict exists $found $inst] || [tap_sequential $inst]} {
+          continue
+        }
+        dict set found $inst 1
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+# Gates within some levels of logic after the given registers.
+proc tap_fanout {insts levels} {
+  set found [dict create]
+  set front $insts
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || ![tap_signal_net [$iterm getNet]]} {
+          continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+          set load [$other getInst]
+          if {![$other isInputSignal] || [dict exists $found $load] || [tap_sequential $load]} {
+            continue
+          }
+          dict set found $load 1
+          lappend next $load
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+proc tap_registers {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [tap_sequential $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Output nets of the tap drivers, as a dict of net and the part it belongs to: the gates before
+# the register file's settings and read data (address decode, write and read selects, read mux)
+# and the gates within tap_decode_levels of the fast command's station registers. Spares and
+# tie cells are left out.
+proc tap_nets {} {
+  upvar #0 tap_register_file register_patterns tap_command_registers command_patterns \
+    tap_decode_levels levels
+  set register_file {}
+  foreach pattern $register_patterns {
+    lappend register_file {*}[tap_registers $pattern]
+  }
+  set stations {}
+  foreach pattern $command_patterns {
+    lappend stations {*}[tap_registers $pattern]
+  }
+  if {[llength $register_file] == 0 || [llength $stations] == 0} {
+    error "tap nets: found [llength $register_file] register file and [llength $stations] station registers"
+  }
+
+  set inputs {}
+  foreach inst $register_file {
+    foreach pin {D GATE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+  }
+  set nets [dict create]
+  foreach {part gates} [list register_file [tap_fanin $inputs] command_decode [tap_fanout $stations $levels]] {
+    foreach inst $gates {
+      if {[string match spare_* [$inst getName]] || [string match *__conb_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $nets [$iterm getNet]]} {
+          dict set nets [$iterm getNet] $part
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Output transition of a net's driver with an extra load on the net, at the slow corner. The
+# wire is taken as a lumped load, its estimate plus the branch, which reads a little slower
+# than the estimate's RC network. A net keeps its lumped wire afterwards, since a load set on
+# a net cannot be taken back.
+proc tap_slew {net load} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [$iterm getName]]
+    }
+  }
+  if {$driver eq ""} {
+    error "tap nets: [$net getName] has no driver"
+  }
+  set sta_net [get_nets [$net getName]]
+  set corner [sta::cmd_corner]
+  set wire [sta::capacitance_sta_ui [$sta_net wire_capacitance $corner max]]
+  set_load [expr {$wire + $load}] $sta_net
+  set slew [get_property $driver slew_max]
+  set_load $wire $sta_net
+  return $slew
+}
+
+# Drive strengths of a cell's function, weakest first, without the cells barred from use.
+proc tap_sizes {master_name} {
+  upvar #0 dont_use dont_use
+  if {![regexp {^(.*)_(\d+)$} $master_name -> function]} {
+    return [list $master_name]
+  }
+  set sizes {}
+  foreach cell [get_lib_cells ${function}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $function]_(\\d+)\$" $name -> drive]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend sizes [list $drive $name]
+    }
+  }
+  return [lmap size [lsort -integer -index 0 -unique $sizes] {lindex $size 1}]
+}
+
+# Sizes each tap driver up, without adding cells, until it takes the branch within the target.
+# Returns {resized area_added misses}.
+proc size_tap_drivers {load target} {
+  set resized 0
+  set area 0.0
+  set misses {}
+  dict for {net part} [tap_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set before [$driver getMaster]
+    if {[tap_slew $net $load] <= $target} {
+      continue
+    }
+    set sizes [tap_sizes [$before getName]]
+    set index [lsearch $sizes [$before getName]]
+    set met 0
+    foreach name [lrange $sizes [expr {$index + 1}] end] {
+      replace_cell [get_cells [$driver getName]] [get_lib_cells $name]
+      if {[tap_slew $net $load] <= $target} {
+        set met 1
+        break
+      }
+    }
+    set after [$driver getMaster]
+    if {$after ne $before} {
+      incr resized
+      set area [expr {$area + (double([$after getWidth]) - [$before getWidth]) * [$after getHeight]}]
+    }
+    if {!$met} {
+      lappend misses [$net getName]
+    }
+  }
+  return [list $resized $area $misses]
+}

@@ -1,0 +1,35 @@
+# Spare reach of the top, on the placed layout and on the routed one with its extracted wires
+
+SPARE_REACH_DIR := $(BUILD)/checks/spare_reach
+
+# $(call spare_reach,NAME,DATABASE,SPEF,EXTRA)
+define spare_reach
+	@mkdir -p $(SPARE_REACH_DIR)
+	@rm -f $(SPARE_REACH_DIR)/$(1).rpt
+	@$(TOP_ENV) SPARE_DB=$(2) SPARE_SPEF=$(3) SPARE_REPORT=$(SPARE_REACH_DIR)/$(1).rpt $(4) \
+	  $(PNR) -exit scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/$(1).log 2>&1; status=$$?; \
+	  if [ -s $(SPARE_REACH_DIR)/$(1).rpt ]; then cat $(SPARE_REACH_DIR)/$(1).rpt; else tail -n 20 $(SPARE_REACH_DIR)/$(1).log; fi; \
+	  exit $$status
+endef
+
+.PHONY: check-spare-reach check-spare-reach-routed check-spare-drive check-spare-reach-tests
+check-spare-reach: $(TOP_DIR)/place.odb check-spare-drive
+	$(call spare_reach,placed,$(TOP_DIR)/place.odb,,)
+
+check-spare-reach-routed: $(TOP_DIR)/final.odb check-spare-drive
+	$(call spare_reach,routed,$(TOP_DIR)/final.odb,$(TOP_DIR)/final_slow.spef,)
+
+check-spare-drive: $(REGION_DIR)/final.def
+	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --region-def $(REGION_DIR)/final.def
+
+# The check must fail on the placed top without its top-logic clusters.
+check-spare-reach-tests: $(TOP_DIR)/place.odb
+	@if $(MAKE) --no-print-directory spare-reach-without-clusters > /dev/null 2>&1; then \
+	  echo "spare reach test: passed a layout without the top logic's clusters"; exit 1; fi
+	@grep -q '^FAIL .* cells lie more than' $(SPARE_REACH_DIR)/without_clusters.rpt \
+	  || { echo "spare reach test: no distance failure reported"; exit 1; }
+	@echo "spare reach test: fails without the top logic's clusters, as it must"
+
+.PHONY: spare-reach-without-clusters
+spare-reach-without-clusters:
+	$(call spare_reach,without_clusters,$(TOP_DIR)/place.odb,,SPARE_DROP_CLUSTERS=1)
