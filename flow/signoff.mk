@@ -49,12 +49,12 @@ $(SIGNOFF_OUT)/weymouth_eco.verdict: $(SIGNOFF_OUT)/weymouth.verdict $(BUILD)/st
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth_eco: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
 OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-reset-x
+	check-netlist-latency check-reset-x check-mask-mutants
 
 # The same checks on the ECO top: its layout and netlist with the regions', and its patched RTL
 # and bench. Each runs in a make of its own with these settings.
 ECO_OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-reset-x check-eco-mutants check-eco-nets
+	check-netlist-latency check-reset-x check-eco-nets
 ECO_CHECK_VARS = OWN_DIR=$(BUILD)/checks_eco TOP_FINAL_DEF=$(ECO_DIR)/final.def \
 	TOP_FINAL_NETLIST=$(ECO_DIR)/final.v TOP_FINAL_SPEF_slow=$(ECO_DIR)/final_slow.spef \
 	TOP_FINAL_SPEF_fast=$(ECO_DIR)/final_fast.spef \

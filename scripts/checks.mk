@@ -1,4 +1,5 @@
-# The project's own checks: floorplan and scan targets of both levels, and the four-state reset check
+# The project's own checks: floorplan and scan targets of both levels, the four-state reset check
+# and the trigger mask's mutants
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
@@ -33,6 +34,19 @@ check-tests:
 	  tests/run_check_tests.sh
 
 include tb/reset_x.mk
+
+# trigger mask mutants
+# Four build jobs whatever THREADS is, so that the check takes the same time (about 4 minutes)
+# in CI and in make signoff.
+MASK_MUTANTS_JOBS ?= 4
+MASK_MUTANTS_DIR := $(CHECKS_DIR)/mask_mutants
+
+.PHONY: check-mask-mutants
+check-mask-mutants:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/mask_mutants.py --design design.json --work $(MASK_MUTANTS_DIR) \
+	  --verilator $(VERILATOR) --jobs $(MASK_MUTANTS_JOBS) | tee $(CHECKS_DIR)/mask_mutants.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # The top's IR feed: sign-off's [power] sources at both ends of every met5 strap, written
 # from the final layout. check-strap-ends fails when the committed list no longer matches it.

@@ -1,14 +1,5 @@
 # Checks of the trigger-mask ECO on the patched copy
 
-ECO_MUTANTS_JOBS ?= 4
-
-.PHONY: check-eco-mutants
-
-check-eco-mutants: $(ECO_SRC)/applied
-	@$(PYTHON) scripts/eco_mutants.py --src $(ECO_SRC) --patch eco/trigger_mask_rtl.patch --design design_eco.json \
-	  --work $(ECO_DIR)/mutants --verilator $(VERILATOR) --jobs $(ECO_MUTANTS_JOBS) | tee $(ECO_DIR)/mutants.txt; \
-	  exit $${PIPESTATUS[0]}
-
 # sign-off's count of rerouted nets against the ECO's own list
 ECO_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/weymouth_eco/report.json
 

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Mutants of the trigger-mask ECO's own logic, run against the patched bench.
+"""Mutants of the trigger mask's own lines in the RTL, run against the top's bench.
 
-Every added line of the RTL patch that holds logic must have a rule below. Each mutant of a
-rule is one edit of that line in a copy of the patched RTL, built with Verilator and run with
-every bench run of the ECO's design file. A mutant is caught when some run fails or hangs.
-The check fails when a mutant survives, a build fails, the unmutated design fails a run, an
-input is missing or a run's output cannot be read.
+Every line of the RTL that holds logic of CTRL.l1_mask must match exactly one rule below, and
+every rule exactly one line. Each mutant of a rule is one edit of that line in a copy of rtl/,
+built with Verilator and run with every bench run of the design file. A mutant is caught when
+some run fails or hangs. The check fails when a mutant survives, a build fails, the unmutated
+design fails a run, an input is missing or a run's output has no verdict.
 
-Seen to fail: with --run +test=workload alone, a bench without the mask test, seven of the ten
-mutants survived (trigger_mask_stuck_0, write_dropped, write_data_bit_0, write_data_bit_2,
-read_bit_2, read_dropped, read_swapped). With --src on a copy that has the RTL patch but not
-the bench patch, the unmutated design failed +test=mask ("unknown test mask"). Both exited 1.
+Seen to fail: with --run +test=workload alone, seven of the ten mutants survived
+(trigger_mask_stuck_0, write_dropped, write_data_bit_0, write_data_bit_2, read_bit_2,
+read_dropped, read_swapped). With --src on a copy that has the RTL of rtl/ and the bench of
+release 1.2, which has no mask test, the unmutated design failed +test=mask ("unknown test
+mask"). On a copy of the RTL of release 1.2 no rule found its line, and a copy with the mask
+added to the BC0 gate stopped at that line, which no rule matched. All four exited 1.
 """
 
 import argparse
@@ -23,7 +25,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-# rule: file, pattern of the added line, mutants as (name, text in the line, replacement)
+MASK = "l1_mask"
+
+# rule: file, pattern of the line, mutants as (name, text in the line, replacement)
 RULES = [
     ("rtl/top_ctrl.sv", r"^assign trigger = .*& ~l1_mask;$", [
         ("trigger_mask_inverted", "& ~l1_mask", "& l1_mask"),
@@ -53,84 +57,48 @@ class CheckError(Exception):
     pass
 
 
-def patch_lines(patch):
-    """Added lines as (file, line), and removed lines by file, paths without the a/ or b/ prefix."""
-    if not patch.is_file():
-        raise CheckError(f"no patch {patch}")
-    added = []
-    removed = {}
-    current = None
-    for line in patch.read_text().splitlines():
-        if line.startswith("--- "):
-            current = None
-        elif line.startswith("+++ "):
-            name = line[4:].split("\t")[0].strip()
-            current = name[2:] if name.startswith("b/") else name
-        elif current is None:
-            continue
-        elif line.startswith("+"):
-            added.append((current, line[1:]))
-        elif line.startswith("-"):
-            removed.setdefault(current, []).append(line[1:])
-    if not added:
-        raise CheckError(f"{patch} adds no line")
-    return added, removed
+def holds_mask_logic(text):
+    code = text.split("//")[0]
+    return re.search(rf"\b{MASK}\b", code) is not None and "=" in code
 
 
-def holds_logic(text):
-    code = text.split("//")[0].strip()
-    return "=" in code
-
-
-def plan_mutants(patch, src):
-    """Every logic line of the patch matched to exactly one rule, and each rule to one line."""
+def plan_mutants(src, rtl):
+    """Every mask logic line of the RTL matched to exactly one rule, and each rule to one line."""
     used = [0] * len(RULES)
     mutants = []
-    added, removed = patch_lines(patch)
-    for name, text in added:
-        if not holds_logic(text):
-            continue
-        line = text.strip()
-        # a statement that the patch only moves, such as into a begin-end block, is not new logic
-        if any(line in old for old in removed.get(name, [])):
-            print(f"NOTE {name}: '{line}' is moved, not added")
-            continue
-        hits = [i for i, (f, pattern, _) in enumerate(RULES) if f == name and re.search(pattern, line)]
-        if len(hits) != 1:
-            raise CheckError(f"{name}: added logic line '{line}' matches {len(hits)} rules")
-        used[hits[0]] += 1
-        target = src / name
-        if not target.is_file():
-            raise CheckError(f"no patched file {target}")
-        body = target.read_text().splitlines(keepends=True)
-        places = [n for n, b in enumerate(body) if b.strip() == line]
-        if len(places) != 1:
-            raise CheckError(f"{target}: '{line}' found {len(places)} times")
-        for mutant, old, new in RULES[hits[0]][2]:
-            edited = body[places[0]].replace(old, new, 1)
-            if edited == body[places[0]]:
-                raise CheckError(f"mutant {mutant}: '{old}' not in '{line}'")
-            mutants.append({"name": mutant, "file": name, "line": places[0] + 1,
-                            "text": edited.strip(), "body": body[:places[0]] + [edited] + body[places[0] + 1:]})
+    for path in rtl:
+        name = f"rtl/{Path(path).name}"
+        body = Path(path).read_text().splitlines(keepends=True)
+        for number, text in enumerate(body):
+            if not holds_mask_logic(text):
+                continue
+            line = text.strip()
+            hits = [i for i, (f, pattern, _) in enumerate(RULES) if f == name and re.search(pattern, line)]
+            if len(hits) != 1:
+                raise CheckError(f"{name}:{number + 1}: mask line '{line}' matches {len(hits)} rules")
+            used[hits[0]] += 1
+            for mutant, old, new in RULES[hits[0]][2]:
+                edited = text.replace(old, new, 1)
+                if edited == text:
+                    raise CheckError(f"mutant {mutant}: '{old}' not in '{line}'")
+                mutants.append({"name": mutant, "file": name, "line": number + 1,
+                                "text": edited.strip(), "body": body[:number] + [edited] + body[number + 1:]})
     for i, count in enumerate(used):
         if count != 1:
-            raise CheckError(f"rule {RULES[i][1]} of {RULES[i][0]} matches {count} added lines")
+            raise CheckError(f"rule {RULES[i][1]} of {RULES[i][0]} matches {count} lines in {src / 'rtl'}")
     return mutants
 
 
-def design_sources(design, design_src, src):
-    """RTL and bench files of the design file, with its source copy replaced by src."""
+def design_sources(design, src):
+    """RTL and bench files of the design file, taken from src."""
     if not design.is_file():
         raise CheckError(f"no design file {design}")
     config = json.loads(design.read_text())
-    prefix = design_src.rstrip("/") + "/"
 
     def resolve(pattern):
-        if pattern.startswith(prefix):
-            pattern = str(src / pattern[len(prefix):])
-        files = sorted(glob.glob(pattern))
+        files = sorted(glob.glob(str(src / pattern)))
         if not files:
-            raise CheckError(f"{design}: {pattern} matches no file")
+            raise CheckError(f"{design}: {pattern} matches no file in {src}")
         return files
 
     rtl = [f for p in config["files"] for f in resolve(p)]
@@ -140,10 +108,10 @@ def design_sources(design, design_src, src):
     return rtl, bench, config["bench"]["top"], runs, period
 
 
-def build(verilator, top, rtl, bench, obj, jobs):
+def build(verilator, top, rtl, models, bench, obj, jobs):
     obj.mkdir(parents=True, exist_ok=True)
     command = [verilator, "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-TIMESCALEMOD", "--top-module", top, "-Mdir", str(obj)] + rtl + KIT_MODELS + bench
+               "-Wno-TIMESCALEMOD", "--top-module", top, "-Mdir", str(obj)] + rtl + models + bench
     with open(obj / "build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     binary = obj / f"V{top}"
@@ -182,11 +150,9 @@ def run_all(binary, runs, period, logs, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--src", default="build/eco/src", help="patched copy with rtl/ and tb/")
-    parser.add_argument("--patch", default="eco/trigger_mask_rtl.patch")
-    parser.add_argument("--design", default="design_eco.json")
-    parser.add_argument("--design-src", default="build/eco/src", help="the copy that the design file names")
-    parser.add_argument("--work", default="build/eco/mutants")
+    parser.add_argument("--src", default=".", help="the checkout, or a copy with rtl/ and tb/")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--work", default="build/checks/mask_mutants")
     parser.add_argument("--run", action="append", help="plusargs of a run instead of the design file's")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--jobs", type=int, default=4)
@@ -199,21 +165,22 @@ def main():
     try:
         if shutil.which(args.verilator) is None:
             raise CheckError(f"no {args.verilator}")
-        for f in KIT_MODELS:
+        models = [str(src / f) for f in KIT_MODELS]
+        for f in models:
             if not Path(f).is_file():
                 raise CheckError(f"no kit model {f}")
-        mutants = plan_mutants(Path(args.patch), src)
-        rtl, bench, top, runs, period = design_sources(Path(args.design), args.design_src, src)
-        if args.run:
-            runs = args.run
+        rtl, bench, top, runs, period = design_sources(Path(args.design), src)
         for f in rtl:
             if Path(f).resolve().parent != (src / "rtl").resolve():
                 raise CheckError(f"{f} is not in {src / 'rtl'}")
+        mutants = plan_mutants(src, rtl)
+        if args.run:
+            runs = args.run
         if work.exists():
             shutil.rmtree(work)
 
         # unmutated design
-        binary = build(args.verilator, top, rtl, bench, work / "original" / "obj", args.jobs)
+        binary = build(args.verilator, top, rtl, models, bench, work / "original" / "obj", args.jobs)
         verdicts = run_all(binary, runs, period, work / "original", args.timeout)
         bad = [n for n, v in verdicts.items() if v != "pass"]
         if bad:
@@ -233,7 +200,7 @@ def main():
             mutated = [str(folder / "rtl" / Path(f).name) for f in rtl]
             where = f"{m['file']}:{m['line']} '{m['text']}'"
             try:
-                binary = build(args.verilator, top, mutated, bench, folder / "obj", args.jobs)
+                binary = build(args.verilator, top, mutated, models, bench, folder / "obj", args.jobs)
             except CheckError as error:
                 print(f"FAIL {m['name']} ({where}): {error}")
                 unbuilt += 1
