@@ -43,4 +43,5 @@ include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
+-include scripts/spare_reach.mk
 include ci.mk

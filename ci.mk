@@ -54,6 +54,7 @@ ci:
 	@printf '%-26s %8s   %s\n' step seconds result > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start
 	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
+	$(call ci_step,check_mask_mutants,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
 	$(call ci_step,so_region,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench))
 	$(call ci_step,bench_start,$(MAKE) --no-print-directory bench-start)
 	$(call ci_step,bench_region,$(MAKE) --no-print-directory bench-region bench-region-selftest)
@@ -69,6 +70,7 @@ ci:
 	$(call ci_step,so_region_routed,$(call ci_signoff,so_region_routed,signoff/region.toml,--only slack$(comma)electrical$(comma)clocks))
 	$(call ci_step,so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
 	$(call ci_step,check_floorplan_region,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
+	$(call ci_step,check_spare_reach,$(MAKE) --no-print-directory check-spare-reach-tests check-spare-reach)
 	$(call ci_step,check_utilisation,$(call ci_own_check,check_utilisation,check-utilisation))
 	$(call ci_step,bus_plan,$(MAKE) --no-print-directory flat-timing && $(call ci_own_check,bus_plan,check-bus-plan))
 	$(call ci_step,check_tests,$(call ci_own_check,check_tests,check-tests))
