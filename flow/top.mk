@@ -36,7 +36,7 @@ $(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/clock_procs.tcl fl
 	$(TOP_TIMING) $(TOP_SHIFT_SDC) $(TOP_SCAN_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))
-$(eval $(call content_stamp,top_eco,flow/top/eco.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,top_eco,flow/top/eco.tcl flow/top/tap_nets.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_clock_report,flow/top/clock_report.tcl flow/top/clock_procs.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_gds,flow/top/gds.py))
 $(eval $(call content_stamp,top_image,flow/top/image.tcl))

@@ -52,6 +52,11 @@ if {1} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
+  # Drivers that the repairs put into the tap nets are sized for the branch too.
+  source [file join [file dirname [info script]] tap_nets.tcl]
+  lassign [size_tap_drivers $tap_branch_load $tap_slew_target 0] tap_resized tap_moved tap_area tap_misses
+  puts "eco: $tap_resized tap drivers resized, [llength $tap_misses] short of the branch at their largest size"
+
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

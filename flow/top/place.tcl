@@ -437,15 +437,16 @@ repair_design -slew_margin $slew_margin
 
 # drive at the tap
 source [file join [file dirname [info script]] tap_nets.tcl]
-lassign [size_tap_drivers $tap_branch_load $tap_slew_target] tap_resized tap_area tap_misses
+lassign [size_tap_drivers $tap_branch_load $tap_slew_target] tap_resized tap_moved tap_area tap_misses
 set report [open $::env(REPORTS_DIR)/place_taps.rpt w]
 puts $report "tap drivers resized: $tap_resized, cell area added: [format %.1f [expr {$tap_area / $dbu / $dbu}]] um2"
+puts $report "tap drivers moved to the middle of their loads: $tap_moved"
 puts $report "cannot take [expr {$tap_branch_load * 1000}] fF within $tap_slew_target ns at their largest size: [llength $tap_misses]"
 foreach name $tap_misses {
   puts $report "  $name"
 }
 close $report
-puts "place: $tap_resized tap drivers resized, [llength $tap_misses] short of the branch at their largest size"
+puts "place: $tap_resized tap drivers resized, $tap_moved moved, [llength $tap_misses] short of the branch at their largest size"
 
 detailed_placement
 check_placement -verbose

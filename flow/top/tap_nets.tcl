@@ -172,41 +172,86 @@ proc tap_sizes {master_name} {
   return [lmap size [lsort -integer -index 0 -unique $sizes] {lindex $size 1}]
 }
 
-# Sizes each tap driver up, without adding cells, until it takes the branch within the target.
-# Returns {resized area_added misses}.
-proc size_tap_drivers {load target} {
-  set resized 0
-  set area 0.0
-  set misses {}
-  dict for {net part} [tap_nets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    set before [$driver getMaster]
+  }
+  error "tap nets: [$net getName] has no driver"
+}
+
+# Sizes a net's driver up to the first size that takes the branch within the target, and
+# returns whether one does.
+proc size_tap_driver {net load target} {
+  if {[tap_slew $net $load] <= $target} {
+    return 1
+  }
+  set driver [tap_driver $net]
+  set sizes [tap_sizes [[$driver getMaster] getName]]
+  foreach name [lrange $sizes [expr {[lsearch $sizes [[$driver getMaster] getName]] + 1}] end] {
+    replace_cell [get_cells [$driver getName]] [get_lib_cells $name]
     if {[tap_slew $net $load] <= $target} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sizes each tap driver up, without adding cells, until it takes the branch within the
+# target. Where moves are allowed, a driver that falls short at its largest size moves to the
+# middle of its loads, and a second round sizes again, also the drivers whose loads the first
+# round grew. Every tap driver is then dont_touch, since the later stages' timing repair sizes
+# all cells together and would take them down again. Returns {resized moved area_added misses}.
+proc size_tap_drivers {load target {allow_moves 1}} {
+  set nets [tap_nets]
+  set before [dict create]
+  dict for {net part} $nets {
+    set driver [tap_driver $net]
+    dict set before $driver [$driver getMaster]
+  }
+  unset_dont_touch [get_cells [lmap driver [dict keys $before] {$driver getName}]]
+
+  set moved 0
+  dict for {net part} $nets {
+    if {[size_tap_driver $net $load $target] || !$allow_moves} {
       continue
     }
-    set sizes [tap_sizes [$before getName]]
-    set index [lsearch $sizes [$before getName]]
-    set met 0
-    foreach name [lrange $sizes [expr {$index + 1}] end] {
-      replace_cell [get_cells [$driver getName]] [get_lib_cells $name]
-      if {[tap_slew $net $load] <= $target} {
-        set met 1
-        break
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [$box yMin]
       }
     }
-    set after [$driver getMaster]
-    if {$after ne $before} {
-      incr resized
-      set area [expr {$area + (double([$after getWidth]) - [$before getWidth]) * [$after getHeight]}]
-    }
-    if {!$met} {
+    set driver [tap_driver $net]
+    set middle [expr {[llength $xs] / 2}]
+    $driver setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr moved
+  }
+  if {$moved > 0} {
+    estimate_parasitics -placement
+  }
+
+  set misses {}
+  dict for {net part} $nets {
+    if {![size_tap_driver $net $load $target]} {
       lappend misses [$net getName]
     }
   }
-  return [list $resized $area $misses]
+
+  set_dont_touch [get_cells [lmap net [dict keys $nets] {[tap_driver $net] getName}]]
+
+  set resized 0
+  set area 0.0
+  dict for {driver master} $before {
+    set now [$driver getMaster]
+    if {$now ne $master} {
+      incr resized
+      set area [expr {$area + (double([$now getWidth]) - [$master getWidth]) * [$now getHeight]}]
+    }
+  }
+  return [list $resized $moved $area $misses]
 }
