@@ -154,11 +154,79 @@ def region_clusters(def_path):
             for index, cells in places.items()}
 
 
+# Logic cells whose largest drive strength cannot take a tap's branch and its own loads
+# (WEAK_LOAD_PF) within the limit, at an input slew of WEAK_INPUT_SLEW.
+WEAK_LOAD_PF = 0.050
+WEAK_INPUT_SLEW = 0.3
+NOT_LOGIC = re.compile(r"^(s?e?df|s?dl|lpflow|probe|tap|fill|decap|diode|conb|clk|dly|ebuf|einv|bufbuf|bufinv|ha|fa|buf|inv)")
+
+
+def weak_functions(path):
+    """Logic functions of the library whose largest size falls short of WEAK_LOAD_PF."""
+    text = Path(path).read_text()
+    sizes = {}
+    for name in re.findall(r'\bcell\s*\(\s*"?%s__(\w+?_\d+)"?\s*\)' % LIBRARY, text):
+        function, size = name.rsplit("_", 1)
+        if not NOT_LOGIC.match(function):
+            sizes[function] = max(sizes.get(function, 0), int(size))
+    cells = read_cells(path, [f"{function}_{size}" for function, size in sorted(sizes.items())])
+    weak = []
+    for name, cell in cells.items():
+        slews = [cell.slew(pin, WEAK_INPUT_SLEW, WEAK_LOAD_PF) for pin in cell.transitions]
+        if slews and max(slews) > LIMIT:
+            weak.append(name.rsplit("_", 1)[0])
+    return sorted(weak)
+
+
+def weak_list(path):
+    """Patterns and kept functions of a list: a line per pattern, and '# kept: f1 f2' lines."""
+    patterns, kept = [], []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line.startswith("# kept:"):
+            kept += line[len("# kept:"):].split()
+        elif line and not line.startswith("#"):
+            patterns.append(line)
+    return patterns, kept
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of the cells")
-    parser.add_argument("--region-def", required=True, help="the region's final DEF")
+    parser.add_argument("--region-def", help="the region's final DEF")
+    parser.add_argument("--weak-cells", metavar="LIST",
+                        help="write to LIST the patterns of the logic cells that cannot take a tap's branch, "
+                             "less the functions that its '# kept:' lines name, and stop")
+    parser.add_argument("--check-weak", metavar="LIST", help="compare such a list with the Liberty, and stop")
     args = parser.parse_args()
+
+    if args.weak_cells or args.check_weak:
+        path = args.weak_cells or args.check_weak
+        try:
+            listed, kept = weak_list(path)
+            weak = weak_functions(args.liberty)
+        except (OSError, LibertyError, ValueError, IndexError) as error:
+            print(f"FAIL weak cells: {error}")
+            return 1
+        unknown = sorted(set(kept) - set(weak))
+        if unknown:
+            print(f"FAIL weak cells: {path} keeps {unknown}, which are not short of the branch")
+            return 1
+        patterns = [f"{LIBRARY}__{function}_*" for function in weak if function not in kept]
+        if args.weak_cells:
+            lines = [line for line in Path(path).read_text().splitlines() if line.startswith("#")]
+            Path(path).write_text("\n".join(lines + patterns) + "\n")
+            print(f"{path}: {len(patterns)} functions, {len(kept)} kept")
+            return 0
+        if listed != patterns:
+            print(f"FAIL weak cells: {path} differs from the Liberty's "
+                  f"(missing {sorted(set(patterns) - set(listed))}, extra {sorted(set(listed) - set(patterns))})")
+            return 1
+        print(f"PASS weak cells: {path} lists the {len(patterns)} functions that the Liberty gives, "
+              f"{len(kept)} kept ({' '.join(kept)})")
+        return 0
+    if not args.region_def:
+        parser.error("--region-def is needed")
 
     try:
         cells = read_cells(args.liberty, sorted(set(GATES) | set(DRIVERS) | {"sdfrtp_1"}))

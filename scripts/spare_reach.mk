@@ -20,7 +20,13 @@ check-spare-reach-routed: $(TOP_DIR)/final.odb check-spare-drive
 	$(call spare_reach,routed,$(TOP_DIR)/final.odb,$(TOP_DIR)/final_slow.spef,)
 
 check-spare-drive: $(REGION_DIR)/final.def
+	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --check-weak flow/top/weak_cells.txt
 	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --region-def $(REGION_DIR)/final.def
+
+# the logic cells that the top's synthesis leaves out, written again from the Liberty
+.PHONY: weak-cells
+weak-cells:
+	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --weak-cells flow/top/weak_cells.txt
 
 # The check must fail on the placed top without its top-logic clusters.
 check-spare-reach-tests: $(TOP_DIR)/place.odb
