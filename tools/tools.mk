@@ -70,8 +70,11 @@ $(SYNTH_DIR)/region/synth.v: $(BUILD)/stamps/synth_region.sum
 
 # The region is a black box at the top. Its sources are read for its ports alone.
 TOP_SYNTH_FILES := $(TOP_RTL) $(filter-out $(TOP_RTL),$(REGION_RTL))
-$(eval $(call content_stamp,synth_top,$(TOP_SYNTH_FILES) constraints/weymouth_func.sdc $(SRAM_LIB) tools/synth.tcl tools/tools.mk))
+# The top also leaves out the logic cells of flow/top/weak_cells.txt.
+TOP_WEAK_CELLS := flow/top/weak_cells.txt
+$(eval $(call content_stamp,synth_top,$(TOP_SYNTH_FILES) constraints/weymouth_func.sdc $(SRAM_LIB) tools/synth.tcl tools/tools.mk $(TOP_WEAK_CELLS)))
 $(BUILD)/stamps/synth_top.sum: $(SRAM_LIB)
+$(SYNTH_DIR)/weymouth/synth.v: SYNTH_DONT_USE += $(shell grep -v '^\#' $(TOP_WEAK_CELLS))
 
 $(SYNTH_DIR)/weymouth/synth.v: $(BUILD)/stamps/synth_top.sum
 	$(call synthesize,weymouth,$(TOP_SYNTH_FILES),region,constraints/weymouth_func.sdc,rst_core_n rst_reg_n,$(SLOW_LIB) $(SRAM_LIB))
