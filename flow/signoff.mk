@@ -38,7 +38,7 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
 OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-reset-x check-mask-mutants check-spare-reach
+	check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed
 
 .PHONY: signoff
 signoff:
