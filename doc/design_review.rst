@@ -6,7 +6,10 @@ gives the failing case, its severity, the change that followed and the test or r
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S6 from a
 second one, rows T1 to T7 from the review of the Release 1.1 plan, and rows E1 to E5 from the
 review of the Release 1.2 plan. Every case in the table
-held for the plan as it then stood. Rows M1 to M4 are the
+held for the plan as it then stood. The ECO stage, its targets and its ``build/eco`` reports
+that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 keeps them.
+The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
+second review's rows S1 to S6 keep their names. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -299,3 +302,54 @@ control mutants of the region that the top bench left alive in the sign-off's mu
      - bench run ``mask`` on the patched RTL (core reset clears the mask and the next trigger
        is taken, a register-port reset alone keeps it, a ``CTRL`` write in the first cycle
        after each); sign-off ``equiv`` on the ECO top, its ``resets`` item included (pass)
+
+Release 1.3 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Clusters on a 100 x 80 um grid leave a cell 90 um from every cluster centre, which is
+       41 fF of branch at a detour of two.
+     - serious
+     - Cluster rows 17 site rows (46.24 um) apart at a 100 um pitch, every other row shifted
+       by 50 um, reaching 5 um beyond the guide: no point of the guide lies more than 48.1 um
+       from a centre. The guide holds 121 clusters and is sized with them at 20%.
+     - ``make check-spare-reach`` on the placed top and ``check-spare-reach-routed`` on the
+       routed one: farthest top-logic cell 48.1 um on both, cluster cells within 9.8 um of
+       their centre (run top_spares_3 and the release run)
+   * - S2
+     - A check on the spare outputs alone passes layouts where the 1.2 change fails again, at
+       the tapped net's driver and at the load's detour.
+     - serious
+     - The check loads every tap driver (register file and command decode) with 35 fF and
+       buf_4 and inv_2 with 35 fF and three inputs. The placement sizes the tap drivers, holds
+       them dont_touch, and the ECO stage sizes those that its repairs add. Sizing alone left
+       43 of 235 short, so the top is synthesized without the 32 functions that cannot take
+       the branch at any size.
+     - the spare reach check: buf_4 0.233 ns and inv_2 0.374 ns into 49.6 fF, 212 of 213 tap
+       drivers pass and the trigger gate (0.579 ns) is pending; cost 209 cells resized and
+       583 um2 (``build/weymouth/reports/place_taps.rpt``). The metal-only ECO of the next
+       release was not run here.
+   * - S3
+     - A new testbench lock fails ``lock`` on rebuilds of older releases.
+     - serious, in part
+     - Older releases are rebuilt from their commits in a folder without the lock beside it,
+       where sign-off reports ``lock`` as not applicable. Their run records show the lock
+       passing at their time.
+     - ``lock`` 3 of 3 at the head (release run); ``lock`` N/A on a checkout of f30c5f3 in a
+       folder of its own; the README's notes on rebuilding 1.0, 1.1 and 1.2
+   * - S4
+     - ECO scripts kept at the head with nothing to run them are dead code.
+     - minor
+     - The patches, the ECO stage, its scripts and its configuration left the head. The next
+       ECO takes them from f30c5f3.
+     - the head's files (no ``eco/``, ``flow/eco``, ``design_eco.json`` or ECO sign-off
+       configuration) and ``make ci`` and ``make signoff``, which name none of them
