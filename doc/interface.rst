@@ -94,7 +94,7 @@ addr     name             access  reset        field
 0x00     ``ID``           R       0x5346       block identifier
 0x01     ``CTRL``         RW      0x0001       [0] enable: 1 lets the regions keep stubs.
                                                [1] l1_mask: 1 ignores the trigger flag of
-                                               fast commands (release 1.2)
+                                               fast commands
 0x02     ``BEND_LO``      RW      0x001C       [4:0] lowest bend, two's complement (-4)
 0x03     ``BEND_HI``      RW      0x0004       [4:0] highest bend, two's complement (4)
 0x04     ``TIME_WIN``     RW      0x0002       [3:0] largest fine-time difference

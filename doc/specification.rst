@@ -14,21 +14,22 @@ document gives the function, the pipeline, the memories, the floorplan and the c
 RTL freeze is declared: the RTL in ``rtl/`` is frozen as it stood after the first full pass of
 both levels to GDS and sign-off (last RTL change in commit 58844c8). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
-One such change was made after the freeze: the read stations are wired into the read bus in a
-new order (outer1, inner1, inner0, outer0, outer3, inner3, inner2, outer2), so that the two
-stations of a stack are neighbours and the chain starts and ends beside the centre gap. The
-reason is the cell-growth report of release 1.0, which counted 1,653 repair buffers on the hops
-from the read stations to the L1 readout. A station places its words by its ``INDEX`` alone, so
-the words, their order on the L1 port and all timing at the ports stay as they were.
-The die outline at the freeze is given under Floorplan.
+Two such changes have been made since.
 
-Release 1.2 adds one register field, ``CTRL.l1_mask``, which holds off L1 triggers while the
-run control rewrites ``L1_LATENCY`` or clears the counters. It is made as an ECO on the routed
-1.1 top, so ``rtl/`` keeps the 1.1 design and the change stands as a patch in ``eco/``, which
-the build applies to a copy. The mask register sits in the register file, and the trigger of
-the crossing logic becomes ``station_valid & station_code[0] & ~l1_mask``. The ECO uses two
-spare cells and adds three cells in place of fill, because no spare could drive the mask to
-the trigger's loads and the read mux within the slew limit (``runs/release_1_2.rst``).
+* The read stations are wired into the read bus in a new order (outer1, inner1, inner0, outer0,
+  outer3, inner3, inner2, outer2), so that the two stations of a stack are neighbours and the
+  chain starts and ends beside the centre gap. The reason is the cell-growth report of release
+  1.0, which counted 1,653 repair buffers on the hops from the read stations to the L1
+  readout. A station places its words by its ``INDEX`` alone, so the words, their order on the
+  L1 port and all timing at the ports stay as they were.
+* The register field ``CTRL.l1_mask`` holds off L1 triggers while the run control rewrites
+  ``L1_LATENCY`` or clears the counters, without stopping stub finding. It entered the RTL in
+  release 1.3, because release 1.2 could not add it in metal alone (release 1.2 run record,
+  ``runs/release_1_2.rst``, section Attempts). The mask register sits in the register file,
+  and the crossing logic gates the trigger flag with it, while BC0 and EC0 pass ungated. Its
+  behaviour at the ports is given under Registers in :doc:`interface`.
+
+The die outline at the freeze is given under Floorplan.
 
 Levels
 ------
