@@ -5,18 +5,18 @@ Weymouth-SF reaches the chip as one hard block, ``weymouth``, with the four regi
 eight L1 SRAMs and the top logic inside it. The chip places it, brings its clocks, resets and
 supplies to it, and wires the hit links, the fast command, the stub and L1 outputs, the
 register port and the scan pins to the block's edge pins. This note gives what the chip
-needs for that, beyond the ports and registers in :doc:`interface`. Every measured figure
-is collected in the last section, Figures of the last layout, with the run and commit that
-made it, so that a new layout changes that table alone.
+needs for that, beyond the ports and registers in :doc:`interface`. The measured figures of
+the current layouts are collected in the last section, Figures of the last layout, with the
+run and commit that made them, so that a new layout changes that table alone.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/`` with a
-``MANIFEST.sha256`` of every file. The chip needs the ``weymouth`` views only, which from
-release 1.2 are those of the ECO top, the routed 1.1 top with the trigger mask
-(``CTRL.l1_mask``) added. The region's views are there for timing the whole block flat, with
-the region's netlist and parasitics read under each ``u_region<r>`` instance.
+``MANIFEST.sha256`` of every file. The chip needs the ``weymouth`` views only. They are
+written from the top's final database, ``build/weymouth/final.odb``, with the timing view of
+each corner in a session of its own. The region's views are there for timing the whole block
+flat, with the region's netlist and parasitics read under each ``u_region<r>`` instance.
 
 ================================  ===========================================================
 file in ``weymouth/``             contents
@@ -85,7 +85,7 @@ feeds one group of the top's registers or one SRAM write port through a tree of 
 region has its own tree, so its pin leads the top's registers by that region's insertion
 delay. The groups are delayed until the top's registers are clocked 0.1 ns after the regions'
 registers, and the SRAMs' write ports, which the regions write, with the regions' registers.
-The trunk's delay to the region pins is set by its fixed cells, about 1.6 ns at the slow
+The trunk's delay to the region pins is set by its fixed cells, about 1.55 ns at the slow
 corner and 0.6 ns at the fast one. The chip does not see these pins, but they explain why the
 region view's insertion delay must stay as it is in the hand-off.
 
@@ -180,12 +180,12 @@ strap.
 The specification allows 3% of static IR drop a rail, with 1% in the regions and 2% at the
 top, which leaves the chip's own grid out of the block's share. Sign-off feeds the top as the
 chip will, at both ends of every met5 strap and nowhere else (the points are in
-``signoff/weymouth_feed.toml``), so its figure includes the drop along the straps. That is
-0.35% at the top, against 0.04% when every strap was taken as a source along its whole
-length. Fed at one end only, the top drops 1.28% at the far end, and the via4 next to each
-feed point carries more than the technology's DC limit, so the chip must feed every strap
-at both ends. The figures and their runs are in the table below and in
-``runs/ir_feed_study.rst``.
+``signoff/weymouth_feed.toml``), so its figure includes the drop along the straps. On the
+release 1.1 top that was 0.35%, against 0.04% when every strap was taken as a source along
+its whole length. Fed at one end only, that top dropped 1.28% at the far end, and the via4
+next to each feed point carried more than the technology's DC limit. The chip must therefore
+feed every strap at both ends. The study and its runs are in ``runs/ir_feed_study.rst``, and
+the figure of the current top is in the README.
 
 Halos and keep-outs
 -------------------
@@ -217,30 +217,63 @@ Spare cells
 -----------
 
 Both levels carry spare cells in their base layers, so that a late logic fix can be made in
-metal and vias alone. The cells stand in clusters of eleven, and every cluster holds the same
-set:
+metal and vias alone. Such a fix works only if a spare stands near the logic that it changes,
+if the spare can drive the new wires within the 0.5 ns transition limit, and if the net that
+the fix taps can take one more branch. At the top, the spares of the top logic and the
+drivers of the nets that a fix there would tap are planned for this.
 
-=============  =====  ==========================================================================
-cell           count  connection
-=============  =====  ==========================================================================
-``nand2_1``    2      inputs on the cluster's tie-low net, output open
-``nor2_1``     2      inputs on the tie-low net, output open
-``inv_1``      2      input on the tie-low net, output open
-``mux2_1``     1      inputs on the tie-low net, output open
-``buf_1``      1      input on the tie-low net, output open
-``sdfrtp_1``   2      ``D`` tied low, ``RESET_B`` tied high, ``CLK`` on a leaf of the ``clk_core``
-                      tree, ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` in a scan chain
-``conb_1``     1      the cluster's tie cell, ``LO`` and ``HI``
-=============  =====  ==========================================================================
+The plan comes from release 1.2. Its trigger mask was meant to be made in metal on the routed
+1.1 top and needed three new cells (release 1.2 run record, ``runs/release_1_2.rst``, sections
+Feasibility study and Attempts). In 1.1 the three clusters along the north strip stood 330 um
+apart and 120 to 130 um from the register file and the trigger's loads. Every spare was size 1
+and reached 0.5 ns at 16 to 40 fF. The base drivers that the change had to tap, such as the
+``CTRL`` read select (an and3_1), had no load to spare, and the 1.1 wiring filled met1 and met2
+around the register file, so the new routes ran two to three times their length.
 
-Cells are named ``spare_<cluster>_<cell>_<n>`` (``spare_3_nand2_0``, ``spare_3_flop_1``), the
-tie cell ``spare_<cluster>_tie`` and its nets ``spare_<cluster>_low`` and
-``spare_<cluster>_high``. The gates and tie cells are dont_touch, so no later step sizes or
-removes them. The flip-flops are left free, because the clock tree builder stops at a
-dont_touch flip-flop. They are ordinary ``clk_core`` sinks and are stitched into the chains by
-location with the other flip-flops, so full scan holds. Placement puts the clusters down
-after global placement, and legal placement settles them. The region's chains hold 546 and
-547 flip-flops and the top's 1,042, 1,043, 1,043 and 44 (``clk_reg``).
+Top-logic clusters
+~~~~~~~~~~~~~~~~~~
+
+The top logic's guide, 1,000 um wide at north centre, holds the concentrator, the L1 readout,
+the register file and the crossing logic. It carries 121 clusters, which are placed and fixed
+before global placement at the points of a lattice. The rows of the lattice lie 17 site rows
+(46.24 um) apart, the points of a row 100 um apart, and every other row is shifted by 50 um.
+The lattice covers the guide and a margin of 5 um around it, because legal placement put
+top-logic cells up to 4 um outside the guide when the lattice ended on its edges. A point
+between two rows then lies at most (50 + 46.24)/2 = 48.1 um (Manhattan) from a cluster centre.
+
+We plan a spare's output for 50 um to its farthest load. At a detour of three and 0.23 fF/um
+(the highest figure read on the routed 1.1 wires) that is a branch of 35 fF. A cluster holds
+twelve cells in five site rows centred on its point, two sites apart:
+
+===============  =============================================================================
+row              cells
+===============  =============================================================================
+two above        ``nand2_2``, ``nor2_2``
+one above        ``mux2_2``, ``buf_4``, ``inv_2``
+centre           ``sdfrtp_1``, ``conb_1``
+one below        ``a21oi_2``, ``o21ai_2``, ``inv_2``
+two below        ``nor2_2``, ``nand2_2``
+===============  =============================================================================
+
+The gates build the logic of a fix in place, and ``buf_4`` and the ``inv_2`` pair drive it
+out to the loads. At the slow corner (ss_100C_1v60) ``buf_4`` drives the 35 fF branch and
+three inputs of 4.86 fF (49.6 fF) in 0.233 ns, and each ``inv_2`` in 0.374 ns. Their input
+slews, 0.279 and 0.308 ns, are the slowest that a gate of the cluster gives into them through
+10 um of wire at a detour of three, with 0.5 ns at its own inputs. These figures come from the
+Liberty tables alone (``make check-spare-drive``). Every cell centre lies within 10 um of the
+cluster's centre. A soft placement blockage covers the cluster and every cell has one site of
+placement padding, so that the router can still reach the pins. A cluster takes 104 um2, and
+the guide is sized with the clusters counted, at the 20% cell use of the plan.
+
+Other clusters
+~~~~~~~~~~~~~~
+
+Each of the 14 stations keeps the cluster of release 1.1 at the middle of its guide, placed
+after global placement and settled by legal placement. It holds eleven size-1 cells in about
+40 um of one or two rows: two each of ``nand2_1``, ``nor2_1`` and ``inv_1``, one ``mux2_1``,
+one ``buf_1``, two ``sdfrtp_1`` and a ``conb_1``. The three 1.1 clusters along the top
+logic's strip are replaced by the lattice above. The clusters of both levels stand as
+follows.
 
 =======  ========  =======================================================================
 level    clusters  place
@@ -248,41 +281,78 @@ level    clusters  place
 region   9         a 3 x 3 grid over the core, at x about 130, 383 and 634 um and y about
                    76, 229 and 379 um in the region's own frame
 top      8         the middle of each read station's rows along its SRAM's ``dout1`` pins,
-                   at y about 985 um (inner SRAMs) and 1,475 um (outer SRAMs)
+                   at y about 989 um (inner SRAMs) and 1,478 um (outer SRAMs)
 top      4         each control station in corridor 1, under its region's ``ctrl_in`` pins,
-                   at y about 512 um
-top      2         the two stub stations at the foot of the centre gap, at y about 556 um
-top      3         the top logic's strip at north centre, at x about 1,290, 1,620 and
-                   1,960 um and y about 1,845 um
+                   at y about 514 um
+top      2         the two stub stations at the foot of the centre gap, at y about 562 um
+top      121       the lattice over the top logic's guide
 =======  ========  =======================================================================
 
-Each cluster spans about 40 um of one or two rows. The block holds 583 spare cells, 106 of
-them flip-flops: 99 in each region (396 in all) and 187 at the top. In the region they take
-935 um2, 0.27% of the rows, and ``make check-utilisation`` counts them with the other cells.
-``make cell-growth`` lists them by cell in a class of their own, below the total of the placed
-design. These figures come from ``make cell-growth``, ``make check-utilisation`` and ``make
-check-scan-shift`` on the layouts of the 1.1 release run (commit 5bb26fa, 8 threads), which
-make rebuilds byte for byte on later commits. Release 1.2 used two of the top's spares for the
-trigger mask (``spare_16_flop_0`` and ``spare_16_mux2_0``, in the cluster at x about 1,960 um),
-so 185 are left at the top and all 396 in the regions.
+The region's nine clusters are those of release 1.1, with size-1 cells 149 to 154 um apart,
+because the region is not rebuilt in release 1.3. Their reach is not planned and stays open
+in ``signoff/pending``.
 
-A metal-only ECO takes the nearest cluster that has the cells it needs. A gate's inputs are
-cut from the tie net and wired to the nets of the fix, and its output to the loads. A spare
-flip-flop already has its clock, its scan enable and its place in a chain. For a functional
-use, ``D`` is cut from the tie-low net and wired to the new logic, ``RESET_B`` is moved to the
-reset where the register needs one, and ``Q`` is taken to its loads while it still drives the
-next ``SCD``, so the chain stays whole. Only metal and via shapes change, and the patched
-layout then goes through sign-off like any other. Note that the placed-region equivalence job
-takes the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as soon as
-a spare is wired to anything but its tie cell and its chain, so after an ECO that job must
+Connection and naming
+~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input is tied low by the cluster's ``conb_1``, and every gate output is open. A
+spare flip-flop has ``D`` tied low and ``RESET_B`` tied high, ``CLK`` on a leaf of the
+``clk_core`` tree and ``SCE`` on ``scan_en``, and sits in a scan chain through ``SCD`` and
+``Q``. The gates and tie cells are dont_touch, so no later step sizes or removes them. The
+flip-flops are left free, because the clock tree builder stops at a dont_touch flip-flop.
+They are ordinary ``clk_core`` sinks and are stitched into the chains by location with the
+other flip-flops, so full scan holds.
+
+Cells are named ``spare_<cluster>_<cell>_<n>`` (``spare_3_nand2_0``, ``spare_3_flop_1``), the
+tie cell ``spare_<cluster>_tie`` and its nets ``spare_<cluster>_low`` and
+``spare_<cluster>_high``. At the top the station clusters are numbered 0 to 13 and the
+top-logic clusters 14 to 134.
+
+Drive at the tap
+~~~~~~~~~~~~~~~~
+
+A spare helps only if the net that a fix taps can drive the branch to it. The placement
+therefore sizes the drivers of the nets that a fix of the top logic would most likely tap:
+
+* the gates before the register file's settings and read-data registers (address decode,
+  write and read selects, read mux)
+* the gates within two levels after the fast command's station registers (the crossing
+  logic's command decode)
+
+They are found by structure, since the netlist names only registers. Each driver is sized up,
+without new cells, until it drives a 35 fF branch within 0.44 ns, the 0.5 ns limit less the
+placement's 12% slew margin. A driver that falls short at its largest size is moved to the
+middle of its loads and sized again. Every tap driver is then dont_touch, so that the later
+timing repair keeps its size, and the layout's ECO stage sizes the drivers that its own
+repairs put into these nets.
+
+Sizing is not enough for single-stage inverting complex gates, which reach 0.5 ns at 36 to 40
+fF even at size 4. With sizing alone, 43 of 235 tap drivers fell short on the routed top of run
+top_spares_3. The top is therefore synthesized without the 32 logic functions whose largest
+size cannot drive 35 fF and 15 fF of its own loads within 0.5 ns (a21oi, a22oi, o21ai, a221oi,
+nor3, nor4, nand4 and others, listed in ``flow/top/weak_cells.txt``). mux2i, xor2 and xnor2
+fall short too but are kept, because without mux2i the read stations needed about 950 more
+repair buffers and global routing overflowed (run top_spares_2).
+
+``make check-spare-reach`` on the placed top and ``make check-spare-reach-routed`` on the
+routed top with its extracted wires hold the layout to this plan. Their items are given in
+Project checks, section Spare reach (``scripts/README.rst``), and their results in the figures
+below.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix takes the nearest cluster that has the cells it needs. A gate's inputs are
+cut from the tie net and wired to the nets of the fix, and the result goes out to its loads
+through the cluster's ``buf_4`` or an ``inv_2``. A spare flip-flop already has its clock, its
+scan enable and its place in a chain. For a functional use, ``D`` is cut from the tie-low net
+and wired to the new logic, ``RESET_B`` is moved to the reset where the register needs one,
+and ``Q`` is taken to its loads while it still drives the next ``SCD``, which keeps the chain
+whole. Only metal and via shapes change, and the changed layout
+then goes through sign-off like any other. Note that the placed-region equivalence job takes
+the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as soon as a
+spare is wired to anything but its tie cell and its chain, so after a fix that job must
 compare against the new RTL with the used spares kept.
-
-The trigger-mask ECO of release 1.2 also showed the limit of these clusters. The north strip's
-clusters stand 120 to 130 um from the register file and the trigger's loads, through the
-densest wiring of the top, and no spare output can drive that far within the slew limit, so
-that ECO added three cells in place of fill (``runs/release_1_2.rst``). A derivative's spare
-mix should put a strong buffer, an and2b and an o2bb2a within 30 um of the register file's
-read mux and of the fast-command station.
 
 Left to the chip
 ----------------
@@ -305,14 +375,12 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-Unless a row says otherwise, every figure comes from the layouts that ``make signoff`` signed
-off with ``--record`` on commit 1c0d9ea (SIGNOFF PASS at both levels, runs region_route_7 and
-top_route_55), read from its own checks, its sign-off reports or the hand-off views written
-from the same layouts. The ECO top of release 1.2, whose views are handed off, differs from
-that top only in the 13 nets and 5 cells of the trigger mask. The ``--record`` run of
-``make signoff`` on e7210e7 read the same outline, pins, clocks, flat timing and IR drop on it,
-sign-off slack of +1.068 ns setup and +0.083 ns hold, 160.07 mW, and 19,009 timed endpoints
-against 19,005.
+The top's figures below come from run top_spares_4 on commit 581a97b, the layout of release
+1.3, read from its final DEF, its stage and clock reports, ``make cell-growth`` and the spare
+reach checks. The region is not rebuilt in release 1.3, and its rows are those of run
+region_route_7, which ``make signoff`` signed off with ``--record`` on commit 1c0d9ea. The
+sign-off figures of the 1.3 top (slack, clock report, power, IR drop and flat timing) come from
+the release run and are given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -323,64 +391,70 @@ against 19,005.
      - source
    * - outline
      - 3,210.80 x 2,045.44 um (W:H 1.570), rows 2.76 um (x) and 2.72 um (y) inside it
-     - ``weymouth.lef``
+     - final DEF
    * - hit pins of ``u_region0`` to ``3``
      - x from 37.95 to 788.67, 832.83 to 1,583.55, 1,626.79 to 2,377.51 and 2,421.67 to
        3,172.39 um, at least 4.6 um apart
-     - ``weymouth.lef``
+     - final DEF
    * - north pins
      - x from 1,356.31 to 1,854.95 um, ``clk_core`` at 1,605.63 um (the centre)
-     - ``weymouth.lef``
+     - final DEF
    * - east pins
-     - y from 1,463.70 to 2,025.38 um, ``clk_reg`` at 1,477.30 um
-     - ``weymouth.lef``
+     - y from 1,463.70 to 2,025.38 um, ``clk_reg`` at 1,481.38 um
+     - final DEF
    * - pin shapes
-     - met2 0.14 x 0.485 um (north, south), met3 0.8 x 0.3 um (east)
-     - ``weymouth.lef``
+     - met2 0.14 x 0.485 um (north, south; ``clk_core`` 0.14 x 0.49 um), met3 0.8 x 0.3 um
+       (east)
+     - final DEF
    * - met5 straps
      - 76 of VDD and 75 of VSS across the whole width, 1.6 um wide at a pitch of 27.2 um
        each
-     - ``weymouth.lef``
-   * - ``clk_core`` insertion, top registers
-     - slow 3.116 to 3.439 ns (mean 3.284), fast 1.133 to 1.292 ns (mean 1.214)
-     - ``make clock-report``
-   * - ``clk_reg`` insertion
-     - slow 3.102 to 3.139 ns, fast 1.127 to 1.145 ns
-     - ``make clock-report``
-   * - region clock pin lead on the top's mean
-     - pins at slow 1.564 to 1.591 ns, fast 0.621 to 0.633 ns after the port. Region
-       registers then lie 0.088 to 0.115 ns (slow) and 0.001 to 0.014 ns (fast) before the
-       top's mean
-     - ``make clock-report``
+     - final DEF
+   * - trunk to the region clock pins
+     - slow 1.549, 1.528, 1.533 and 1.554 ns, fast 0.619, 0.608, 0.610 and 0.621 ns
+       (``u_region0`` to ``3``); release 1.1 read 1.586, 1.564, 1.569 and 1.591 ns slow
+     - clock reports of the layout (``clock_final_CORNER.rpt``)
+   * - ``clk_core`` registers of the top
+     - slow 3.082 to 3.361 ns (mean 3.228), fast 1.105 to 1.276 ns (mean 1.198)
+     - clock reports of the layout
    * - region insertion
      - slow 1.794 to 1.960 ns (mean 1.887), fast 0.656 to 0.706 ns
-     - ``make clock-report``
-   * - SRAM clock pins on the top's mean
-     - slow -0.201 to +0.072 ns; the write ports (clk0) are clocked with the regions'
-       registers
-     - ``make clock-report``
-   * - power, typical corner, bench workload
-     - 160.1 mW for the block, of which 15.9 mW in each region and 5 mW assumed for each SRAM
-     - sign-off ``power``
-   * - static IR drop, sign-off
-     - top 0.356% (6.41 mV at ``u_ram_inner1``), each met5 strap fed at both ends; region
-       0.006% (worst rail). The top of 1.0 read 0.043% with every strap fed along its whole
-       length
-     - whole sign-off; the whole-strap figure from the release run of 1.0
+     - ``make clock-report``, region_route_7
+   * - top timing on the layout's own report
+     - setup +0.980 ns, hold +0.095 ns
+     - ``build/weymouth/reports/final.rpt``
+   * - top cells, spares and taps aside
+     - 14,200 after the ECO stage (release 1.1: 15,480)
+     - ``make cell-growth``
+   * - spare cells
+     - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
+       the 14 station clusters); 99 in each region, 935 um2 or 0.27% of its rows
+     - ``make cell-growth``; ``make check-utilisation``, region_route_7
+   * - guide of the top logic
+     - 1,000 x 446.1 um (release 1.1: 372.6 um high), 19.9% of it in cells with the spares
+     - placement log
+   * - spare reach, top logic
+     - farthest top-logic cell 48.1 um from a cluster centre, cluster cells within 9.8 um of
+       their centre, on the placed and the routed top
+     - ``make check-spare-reach``, ``check-spare-reach-routed``
+   * - tap drivers
+     - 212 of 213 take the 35 fF branch within 0.5 ns on the routed top; the trigger gate
+       (and3b_4, seven loads over 150 um of wire) reaches 0.579 ns and is pending. 204
+       drivers resized at placement (+583 um2) and 5 in the ECO stage
+     - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
+   * - other nets of the top logic
+     - 35% of their drivers take the 35 fF branch on the routed top (reported, not
+       required)
+     - ``check-spare-reach-routed``
+   * - scan chains
+     - 16 region chains of 546 or 547 flip-flops, top chains of 1,081, 1,081, 1,082 and 44,
+       spare flip-flops included
+     - ``place_scan.rpt``; ``make check-scan-shift``, region_route_7
    * - static IR drop, top fed at one end of each strap
-     - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``)
+     - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
+       the release 1.1 top
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
-   * - scan chains
-     - 16 region chains of 546 or 547 flip-flops, top chains of 1,042, 1,043, 1,043 and 44,
-       spare flip-flops included
-     - ``make check-scan-shift``
-   * - flat timing of both levels
-     - setup +0.093 ns (slow), hold +0.097 ns (fast)
-     - ``make flat-timing``
    * - region sign-off slack
      - setup +0.070 ns, hold +0.037 ns
-     - whole sign-off
-   * - top sign-off slack
-     - setup +1.068 ns, hold +0.083 ns
-     - whole sign-off
+     - whole sign-off, region_route_7
