@@ -2,7 +2,8 @@
 # (the region first, one run at a time), then the own checks on the top.
 #
 # Every step runs even when an earlier one fails, and the target fails unless every step
-# passed. A sign-off run is repeated only when a committed file or a layout result changed:
+# passed. An own check that ends OPEN (its misses all on the pending list) passes CI but not
+# this target, as a sign-off run that ends OPEN is not signed off. A sign-off run is repeated only when a committed file or a layout result changed:
 # its stamp covers every file that git lists, documents and run records aside, and the runs
 # depend on the final layouts.
 
@@ -47,7 +48,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@fail=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=pass; \
-	  else result=FAIL; fail=1; fi; printf '%-24s %s\n' $$check $$result; done > $(SIGNOFF_OUT)/own_checks.txt; \
+	    if grep -qE '^[A-Z ]+ OPEN$$' $(SIGNOFF_OUT)/$$check.log; then result="open (pending items)"; fail=1; fi; \
+	  else result=FAIL; fail=1; fi; printf '%-26s %s\n' $$check "$$result"; done > $(SIGNOFF_OUT)/own_checks.txt; \
 	  echo; cat $(SIGNOFF_OUT)/region.verdict $(SIGNOFF_OUT)/weymouth.verdict $(SIGNOFF_OUT)/own_checks.txt; \
 	  for level in region weymouth; do grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/$$level.verdict || fail=1; done; \
 	  if [ $$fail -eq 0 ]; then echo "make signoff: both levels signed off, own checks pass"; \

@@ -258,8 +258,8 @@ def main():
     for index, (x, y) in clusters.items():
         others = [abs(x - ox) + abs(y - oy) for other, (ox, oy) in clusters.items() if other != index]
         gaps.append(min(others) if others else 0.0)
-    print(f"OPEN region: {len(clusters)} clusters {min(gaps):.0f} to {max(gaps):.0f} um from the nearest other "
-          f"(Manhattan); the region is not rebuilt, so its clusters keep the first plan")
+    print(f"NOTE region: {len(clusters)} clusters {min(gaps):.0f} to {max(gaps):.0f} um from the nearest other "
+          f"(Manhattan), reach not planned and open; the region is not rebuilt, so its clusters stay as they are")
     return 1 if failed else 0
 
 

@@ -28,14 +28,25 @@ check-spare-drive: $(REGION_DIR)/final.def
 weak-cells:
 	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --weak-cells flow/top/weak_cells.txt
 
-# The check must fail on the placed top without its top-logic clusters.
+# The check must fail on the placed top without its top-logic clusters, and where a tap
+# driver falls short, with a pending list that does not name it.
 check-spare-reach-tests: $(TOP_DIR)/place.odb
 	@if $(MAKE) --no-print-directory spare-reach-without-clusters > /dev/null 2>&1; then \
 	  echo "spare reach test: passed a layout without the top logic's clusters"; exit 1; fi
 	@grep -q '^FAIL .* cells lie more than' $(SPARE_REACH_DIR)/without_clusters.rpt \
 	  || { echo "spare reach test: no distance failure reported"; exit 1; }
 	@echo "spare reach test: fails without the top logic's clusters, as it must"
+	@$(MAKE) --no-print-directory spare-reach-without-pending > /dev/null 2>&1; status=$$?; \
+	  if grep -q '^OPEN .* tap drivers' $(SPARE_REACH_DIR)/without_pending.rpt; then \
+	    echo "spare reach test: open without a pending list"; exit 1; \
+	  elif grep -q '^FAIL .* tap drivers' $(SPARE_REACH_DIR)/without_pending.rpt; then \
+	    test $$status -ne 0 || { echo "spare reach test: a failure that exits 0"; exit 1; }; \
+	    echo "spare reach test: fails on a short tap driver that no pending row names, as it must"; \
+	  else echo "spare reach test: no tap driver is short, so the pending rule went untried"; fi
 
-.PHONY: spare-reach-without-clusters
+.PHONY: spare-reach-without-clusters spare-reach-without-pending
 spare-reach-without-clusters:
 	$(call spare_reach,without_clusters,$(TOP_DIR)/place.odb,,SPARE_DROP_CLUSTERS=1)
+
+spare-reach-without-pending:
+	$(call spare_reach,without_pending,$(TOP_DIR)/place.odb,,SPARE_PENDING=/dev/null)

@@ -1,6 +1,7 @@
 # Spare reach of the top: distance from every top-logic cell to a cluster, the place of each
 # cell inside its cluster, and the branch that each tap driver and the other drivers of the
-# guide can take at the slow corner. Writes SPARE_REPORT and fails on a miss.
+# guide can take at the slow corner. Writes SPARE_REPORT, ends OPEN where every miss is a tap
+# net that signoff/pending lists, and fails on any other miss.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow top]]
 source $flow_dir/libraries.tcl
 source $flow_dir/settings.tcl
@@ -183,8 +184,26 @@ foreach inst $logic_cells {
   }
 }
 
+# Tap nets that signoff/pending names in its spare-reach rows, which leave the check open
+# rather than failed, as sign-off treats its own pending items.
+set pending_nets {}
+set pending_file signoff/pending
+if {[info exists ::env(SPARE_PENDING)]} {
+  set pending_file $::env(SPARE_PENDING)
+}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[lindex $line 0] eq "spare-reach"} {
+      lappend pending_nets {*}[regexp -all -inline {[^\s,;()]+} $line]
+    }
+  }
+  close $handle
+}
+
 # report
 set failed 0
+set open 0
 set report [open $::env(SPARE_REPORT) w]
 puts $report "spare reach of [file tail $::env(SPARE_DB)] at [file rootname [file tail [lindex $::env(LIB_FILES) 0]]], $wires"
 puts $report [format "clusters: %d, %d of them in the top logic" [llength $clusters] $logic_clusters]
@@ -210,17 +229,29 @@ puts $report [format "tap drivers: %d (%s), worst %.3f ns with %.0f fF added (li
   [dict size $tap_nets] [join [lmap {part count} $tap_count {format "%s %d" $part $count}] {, }] \
   $tap_worst [expr {$tap_branch_load * 1000}] $slew_limit]
 if {[llength $tap_fails] > 0} {
-  set failed 1
-  puts $report "FAIL [llength $tap_fails] tap drivers cannot take the branch:"
+  set listed 0
+  foreach entry $tap_fails {
+    if {[lsearch -exact $pending_nets [lindex $entry 0]] >= 0} {
+      incr listed
+    }
+  }
+  if {$listed == [llength $tap_fails]} {
+    set open 1
+    puts $report "OPEN [llength $tap_fails] tap drivers cannot take the branch, each listed in signoff/pending:"
+  } else {
+    set failed 1
+    puts $report "FAIL [llength $tap_fails] tap drivers cannot take the branch, [expr {[llength $tap_fails] - $listed}] of them not listed in signoff/pending:"
+  }
   foreach entry [lsort -real -decreasing -index 3 $tap_fails] {
     puts $report [format "  %-14s %-15s %-28s %.3f ns" {*}$entry]
   }
 }
 puts $report [format "other nets of the top logic: %d of %d drivers (%.1f%%) take the branch" \
   $other_pass $other [expr {$other > 0 ? 100.0 * $other_pass / $other : 0.0}]]
-puts $report [expr {$failed ? "FAIL" : "PASS"}]
+set verdict [expr {$failed ? "FAIL" : ($open ? "OPEN" : "PASS")}]
+puts $report "SPARE REACH $verdict"
 close $report
-puts "spare reach: [expr {$failed ? "FAIL" : "PASS"}], see $::env(SPARE_REPORT)"
+puts "spare reach: $verdict, see $::env(SPARE_REPORT)"
 if {$failed} {
   exit 1
 }

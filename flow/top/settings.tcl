@@ -36,7 +36,8 @@ set logic_spare_rows {
 set logic_spare_pitch_um 100
 # 17 rows, 46.24 um
 set logic_spare_row_pitch 17
-# Legal placement put top-logic cells up to 4 um outside the guide (run top_spares_1).
+# Legal placement put top-logic cells up to 4 um outside the guide when the lattice ended on
+# its edges.
 set logic_spare_margin_um 5
 set logic_spare_gap 2
 
