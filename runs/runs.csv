@@ -73,3 +73,7 @@ eco_2,2026-12-23,top ECO,ECO route,,,,,0,,5bfb2b1+,15481,,,,
 eco_3,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,5bfb2b1+,15483,,,,
 eco_4,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,38bf879,15483,1.586/1.564/1.569/1.591,0.631/0.621/0.623/0.633,1.698/1.720/1.715/1.693,0.583/0.594/0.591/0.581
 eco_5,2026-12-23,top ECO,ECO route,0.874,0.000,0.113,,0,,38bf879+,15482,,,,
+top_spares_1,2026-12-23,top,detailed route,0.925,0.000,0.103,0,0,224670,769dffa,15234,1.546/1.525/1.527/1.547,0.617/0.607/0.608/0.618,1.667/1.688/1.687/1.666,0.575/0.585/0.584/0.574
+top_spares_2,2026-12-23,top,detailed route,0.996,0.000,0.113,0,0,220859,7cdb47e+,15905,1.598/1.576/1.583/1.605,0.635/0.624/0.627/0.637,1.717/1.739/1.732/1.710,0.593/0.603/0.600/0.590
+top_spares_3,2026-12-23,top,detailed route,0.952,0.000,0.103,0,0,224808,f4f0a15,15204,1.556/1.535/1.530/1.551,0.621/0.610/0.609/0.619,1.702/1.723/1.728/1.707,0.586/0.596/0.597/0.587
+top_spares_4,2026-12-23,top,detailed route,0.980,0.000,0.095,0,0,219966,581a97b,14200,1.549/1.528/1.533/1.554,0.619/0.608/0.610/0.621,1.679/1.700/1.695/1.674,0.579/0.589/0.588/0.577

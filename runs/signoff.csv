@@ -22,17 +22,17 @@ weymouth,bench_hit_to_stub_cycles,14
 weymouth,bench_hits_per_crossing,40
 weymouth,bench_latency_spread_cycles,0
 weymouth,bench_slots,5
-weymouth,cell_area_um2,228394
+weymouth,cell_area_um2,233986
 weymouth,core_area_um2,6.53877e+06
 weymouth,die_area_um2,6.5675e+06
-weymouth,excepted_endpoints,3532
+weymouth,excepted_endpoints,3540
 weymouth,exceptions,12
 weymouth,hits_per_slot_per_crossing,8
-weymouth,hold_slack_ns,0.082745
+weymouth,hold_slack_ns,0.079093
 weymouth,max_delays_ns,63.333
 weymouth,period_ns,13.333
-weymouth,power_mw,160.061
-weymouth,setup_slack_ns,1.06752
-weymouth,synth_cells,8869
-weymouth,timed_endpoints,19005
-weymouth,wire_length_um,2.22406e+06
+weymouth,power_mw,160.407
+weymouth,setup_slack_ns,1.06671
+weymouth,synth_cells,8254
+weymouth,timed_endpoints,19243
+weymouth,wire_length_um,2.16367e+06
