@@ -15,18 +15,75 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_route_55): four regions
-on the south edge, their SRAM stacks above them, and the concentrator, readout and register
-file at north centre. The red band down the centre gap carries the buses and the clock trunk.
+The routed top (`make doc-pictures` from the final layout of run top_spares_4, release 1.3): four
+regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
+register file at north centre among their 121 spare clusters. The red band down the centre gap carries the buses and the clock trunk.
 The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png).
+
+## Release 1.3
+
+Release 1.3 is a new base-layer revision of the top. The trigger mask `CTRL.l1_mask` of release
+1.2 is in the RTL and the bench now, with the same function, and `+test=mask` is the twelfth
+bench run. The top logic gets 121 spare clusters planned for reach, the nets that an ECO would
+tap get drivers sized for a branch, and the top is laid out again with the 1.1 flow. The region
+is not rebuilt. The ECO machinery of 1.2 (patches, ECO stage, its configuration) left the
+repository; f30c5f3 keeps it for the next ECO. The record is
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
+RELEASE_RUN_README
+
+Closed: the mask in `rtl/` and `tb/` (lock 3 of 3, twelve bench runs, coverage 608 of 608 lines
+and 230 of 230 branches, drawn mutants 30 of 30 and 20 of 20, the mask's own ten mutants all
+caught by `make check-mask-mutants`, now in CI); spare clusters in the top logic with every
+top-logic cell within 48.1 um of a cluster centre and every cluster cell within 9.8 um of its
+own on the placed and the routed top; `buf_4` and `inv_2` driving 35 fF and three inputs in
+0.233 and 0.374 ns; 212 of 213 tap drivers taking the 35 fF branch (204 resized at placement
+for 583 um2, 5 in the ECO stage, and the top synthesized without the 32 weak inverting
+functions of [flow/top/weak_cells.txt](flow/top/weak_cells.txt)); the spare reach check in CI
+and in `make signoff`; 14,200 cells placed, which also meets the 15,400 aim of 1.1; the head
+without ECO scripts; and review rows S1 to S4 of the Release 1.3 plan review in
+[doc/design_review.rst](doc/design_review.rst).
+
+Open, and weaknesses found:
+- The trigger gate `_01761_` (`and3b_4`, the largest `and3b`, seven loads over 150 um) reaches
+  0.579 ns with the 35 fF branch on the routed top, against 0.5 ns. Sizing alone left 43 tap
+  drivers short, sizing their own drivers gained nothing, and the weak-cell list left this
+  one. It is in [signoff/pending](signoff/pending), and the spare reach check ends OPEN on it:
+  CI takes that, `make signoff` does not count it as passed.
+- The region's nine spare clusters stand 149 to 154 um apart with size-1 cells, as in 1.1. The
+  region is not rebuilt, so their reach is open (pending row `region-spares`).
+- Flat setup stays at +0.093 ns on the region's own path (pending since 1.1).
+- `mux2i`, `xor2` and `xnor2` fall short of the branch too but stay in the top's library,
+  since without `mux2i` the read stations took about 950 more repair buffers and global
+  routing overflowed (run top_spares_2). No tap net is driven by one of them in this netlist.
+- The reach check judges distances, drive and lumped branch loads, not routes. The metal-only
+  ECO that proves the spares is the next release's and was not run.
+- The plan spoke of about 60 clusters. Rows within 50 um and a lattice that reaches past the
+  guide on every side take 121 for a guide that came out 446 um high.
+- The bench leaves triggers inside the window of a mask-changing write unchecked, which the
+  window rule allows either way.
+
+## Rebuilding older releases
+
+The testbench lock now holds the bench and model of release 1.2, which the older commits do
+not carry. Each older release is therefore rebuilt from its own commit in a folder of its own
+that has no lock beside it, where sign-off reports `lock` as not applicable (seen on a
+checkout of f30c5f3: "there is no ../shared/lock, so nothing was compared"). Each release
+record shows the lock passing at its time.
+
+| release | commit | command, in a clean checkout with an empty build folder | record |
+|---|---|---|---|
+| 1.0 | 877fc27 | `make signoff SIGNOFF_FLAGS=--release` | [runs/release_1_0.rst](runs/release_1_0.rst) |
+| 1.1 | 5bb26fa | `make signoff SIGNOFF_FLAGS=--release` | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| 1.2 | f30c5f3 | `make signoff SIGNOFF_FLAGS=--release` (the ECO top fails `frozen` on `base_layers`, as recorded) | [runs/release_1_2.rst](runs/release_1_2.rst) |
 
 ## Release 1.2
 
 Release 1.2 adds one register field, `CTRL.l1_mask`, which holds off L1 triggers while the
 run control rewrites `L1_LATENCY` or clears the counters, without stopping stub finding. It is
 made as an ECO on the routed 1.1 top: the 1.1 RTL, bench, constraints and flow stay as they
-are, the RTL and bench changes are patches in [eco/](eco), and the ECO stage in
-[flow/eco/](flow/eco/README.rst) rewires the top's database. The spares could not carry the
+are, the RTL and bench changes are patches in `eco/`, and the ECO stage in `flow/eco/`
+rewires the top's database (both in f30c5f3; release 1.3 took them out). The spares could not carry the
 change within the slew limit, so it is **not metal-only**: two spare cells (the mask register
 and its hold mux) and three new cells in place of four fill cells (a buffer that drives the
 mask to the register file, the trigger gate and the read-back). The record, with the study and
@@ -40,7 +97,8 @@ both tops, `check-eco-mutants` included. The region's and the 1.1 top's final DE
 release 1.1, byte for byte, and excerpts of the three runs are in
 [runs/signoff_region.txt](runs/signoff_region.txt),
 [runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) and
-[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt), from the release run below.
+[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt), from the release run below (the
+first two now hold release 1.3's excerpts, and f30c5f3 keeps 1.2's).
 
 The release run, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
 **f30c5f3** with an empty build folder, took 58 minutes. It gave SIGNOFF PASS for the region (29
@@ -72,6 +130,9 @@ Open, and weaknesses found:
 - `check-eco-mutants` (about 5 minutes) runs in `make signoff`, not in CI.
 - The 1.1 items below stay open: top cell count and flat setup.
 
+Release 1.3 puts the mask into the RTL, so these items of the ECO top no longer apply at the
+head.
+
 ## Release 1.1
 
 Release 1.1 is the design of commit 5bb26fa. It keeps the function, floorplan, pins and
@@ -85,7 +146,7 @@ gave **SIGNOFF PASS at both levels** (region 29 checks, top 31 checks) and every
 passed. The run took 29 minutes at 8 threads, beside a CI run, and gave the same final DEFs at both levels, byte for byte, as the recorded run. The record is [runs/release_1_1.rst](runs/release_1_1.rst), with the
 before-and-after table against 1.0, and excerpts of both sign-off runs are in
 [runs/signoff_region.txt](runs/signoff_region.txt) and
-[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The commits after 5bb26fa change
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) as of 5bb26fa. The commits after 5bb26fa change
 documents, excerpts, comments of the ECO script (its rebuilt DEF is the same) and the budget
 table's reader, not the layouts. The testbench, its model and the
 region's bench are locked; the only RTL change since the freeze is the read-bus order, named
@@ -112,20 +173,33 @@ Open, and weaknesses found:
 - Sign-off's mutant check sets aside four top mutants by rule, without proof.
 - Metal density is not checked.
 
-To rebuild release 1.1 alone, check out 5bb26fa into a folder next to the lock and run `make
-signoff SIGNOFF_FLAGS=--release` there. On later commits, `make region top` still gives its final
-DEFs byte for byte, and `make signoff` signs the 1.1 top off with `signoff/weymouth.toml` beside
-the ECO top.
-
 ## Release 1.0
 
 Release 1.0 is the design of commit 877fc27, signed off at both levels from a clean checkout
-with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. To rebuild it, check out 877fc27
-into a folder next to the lock and run the same command there. Its record is
+with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. Its record is
 [runs/release_1_0.rst](runs/release_1_0.rst), and the closure of its outline is in
 [runs/outline_closure.rst](runs/outline_closure.rst).
 
+## Targets of release 1.3
+
+| target | 1.1 top | 1.3 top | run |
+|---|---|---|---|
+| sign-off | PASS (region, top) | PASS for the region and the top under the release bars, from a clean checkout | release run |
+| region | signed off | not rebuilt: final DEF identical to 1.1's (fbcc24da1fb7...), sign-off PASS | recorded and release runs |
+| setup, slow, top sign-off | +1.068 ns | +1.067 ns (at least +1.0) | sign-off `slack` |
+| hold, fast, top sign-off and flat | +0.083 / +0.097 ns | +0.079 / +0.086 ns (at least +0.030) | sign-off, `make flat-timing` |
+| flat setup, slow | +0.093 ns | +0.093 ns (no worse) | `make flat-timing` |
+| trunk to each region pin, slow | 1.586, 1.564, 1.569, 1.591 ns | 1.549, 1.528, 1.533, 1.554 ns (within 50 ps; 37 ps at most) | `make clock-top`, run top_spares_4 |
+| cells placed (spares, taps, fill aside) | 15,480 | 14,200 (at most 15,480 plus the mask's cells; the 15,400 aim met too) | `make cell-growth`, run top_spares_4 |
+| top spares | 187 in 17 clusters, 120 to 330 um from the top logic | 1,606 in 135 clusters, 121 in the top logic; every top-logic cell within 48.1 um of a centre | `make check-spare-reach`, `check-spare-reach-routed` |
+| spare drive | size-1 cells | `buf_4` 0.233 ns, `inv_2` 0.374 ns into 35 fF and three inputs | `make check-spare-drive` |
+| tap drivers | read select `and3_1` short at 15.6 fF | 212 of 213 take 35 fF within 0.5 ns; the trigger gate 0.579 ns, **pending** | spare reach check |
+| function | locked 1.1 bench | locked 1.2 bench, twelve runs on RTL and netlists; coverage 608/608 lines, 230/230 branches; mask mutants 10 of 10 | sign-off, `make check-mask-mutants`; in CI |
+| every other target of 1.1 | met | met: IR 0.357%, power 160.4 mW, 20 scan chains flushed with the spare flip-flops, reset-X, netlist latency 14 cycles with spread 0, 69 buses, utilisation and channels | sign-off, own checks |
+
 ## Targets of release 1.2
+
+These are the figures of f30c5f3, whose ECO targets left the head in release 1.3.
 
 | target | 1.1 top | ECO top | run |
 |---|---|---|---|
@@ -144,24 +218,24 @@ into a folder next to the lock and run the same command there. Its record is
 
 ## Targets
 
-| target | limit | measured (Release 1.1) | run |
+| target | limit | measured (Release 1.3) | run |
 |---|---|---|---|
 | core clock, region | 13.333 ns at ss_100C_1v60 | setup +0.070 ns, hold +0.037 ns (1.0: +0.067, +0.023) | sign-off |
-| core clock, top | 13.333 ns | setup +1.068 ns, hold +0.083 ns (1.0: +1.064, +0.014) | sign-off, with the region's views |
-| flat timing, both levels | no negative slack, hold at least +0.030 ns, setup no worse than 1.0 | setup +0.093 ns (1.0: +0.189), hold +0.097 ns. **Setup below 1.0, pending** | `make flat-timing` |
-| top cells as placed | at most 15,400 (spares, taps, fill, macros aside) | 15,480 (1.0: 19,428). **Pending** | `make cell-growth` |
-| clock trunk to the region pins | about 1.5 ns slow, within 50 ps run to run | 1.564 to 1.591 ns slow, 0.621 to 0.633 ns fast; each pin within 38 ps over runs 44 to 55 | `make clock-top`, `runs/runs.csv` |
+| core clock, top | 13.333 ns | setup +1.067 ns, hold +0.079 ns (1.1: +1.068, +0.083) | sign-off, with the region's views |
+| flat timing, both levels | no negative slack, hold at least +0.030 ns, setup no worse than 1.0 | setup +0.093 ns (1.0: +0.189), hold +0.086 ns. **Setup below 1.0, pending** | `make flat-timing` |
+| top cells as placed | at most 15,400 (spares, taps, fill, macros aside) | 14,200 (1.1: 15,480, 1.0: 19,428) | `make cell-growth` |
+| clock trunk to the region pins | about 1.5 ns slow, within 50 ps run to run | 1.528 to 1.554 ns slow, 0.608 to 0.621 ns fast (1.1: 1.564 to 1.591, 0.621 to 0.633) | `make clock-top`, `runs/runs.csv` |
 | top registers against the mean | within 300 ps on port paths | worst 0.183 ns (slow); region registers 0.09 to 0.12 ns ahead of the top's mean | sign-off `clocks`, `make clock-report` |
-| static IR drop | region 1%, top 2% fed at the strap ends | region 0.006%; top 0.356% (one end only 1.27%, a study) | sign-off `ir`, `runs/ir_feed_study.rst` |
+| static IR drop | region 1%, top 2% fed at the strap ends | region 0.006%; top 0.357% (1.1 fed at one end only: 1.27%, a study) | sign-off `ir`, `runs/ir_feed_study.rst` |
 | hits per slot per crossing | at least 8 | 8 (40 hits a crossing at `SLOTS` = 5) | sign-off goals |
 | hit to stub | at most 16 cycles, equal in all regions | 14 cycles, spread 0 | sign-off goals; `make check-netlist-latency` |
-| coverage | 90% of lines and branches | top 605 of 605 lines, 230 of 230 branches; region 234 of 234 and 79 of 79 | sign-off; in CI |
+| coverage | 90% of lines and branches | top 608 of 608 lines, 230 of 230 branches; region 234 of 234 and 79 of 79 | sign-off; in CI |
 | mutants | 85% of all, 70% of control | top 30 of 30 and 20 of 20; region 30 of 30 and 19 of 20 (16 of 20 by the top's bench alone at a release) | sign-off; in CI |
 | DRC, LVS, antenna, routing | clean at both levels | clean at both levels | sign-off |
 | die area | region at most 360,000 um2, top at most 6,600,000 um2 | region 353,939 um2; top 6,567,499 um2 (unchanged) | sign-off goals |
 | region utilization | 50% | 50.3% with taps, 48.7% without, with 99 spare cells | `make check-utilisation` |
 | channels between partitions | at most 30 um | 29.44 um | `make check-utilisation` |
-| spare cells | clusters at both levels | 9 clusters (99 cells) a region, 17 clusters (187 cells) at the top, in the scan chains | `make cell-growth`, `doc/integration.rst` |
+| spare cells | clusters at both levels | 9 clusters (99 cells) a region; at the top 121 clusters in the top logic and 14 at the stations (1,606 cells), in the scan chains | `make cell-growth`, spare reach check, `doc/integration.rst` |
 | scan | full scan | 20 chains flushed, spare flip-flops included | `make check-scan-shift` |
 | reset | no control output unknown after reset | none | `make check-reset-x`; in CI |
 | bus plan | every bus as planned, positive segment slack | 69 buses pass, with their planned repeaters | `make check-bus-plan`, `doc/bus_plan_routed.rst` |
@@ -181,14 +255,14 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 
 | command | what it does |
 |---|---|
-| `make` | both levels from the RTL to GDS, with their views, the ECO top, and the hand-off views |
-| `make signoff` | `make`, then the sign-off command on the region, the 1.1 top and the ECO top (one run at a time), then the own checks on both tops; fails unless all pass (`SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make eco-src synth-eco eco-study eco-top eco-checks check-eco-mutants` | the trigger-mask ECO: the patches applied to a copy, its reference netlist, the study on the routed 1.1 top, the ECO top to GDS with its clock reports, the own checks on it, and the mutants of the patch's own lines |
-| `make ci` | the test command, which CI runs: the bench through sign-off on the 1.1 sources, the patches applied and the bench, coverage and mutants through sign-off on the patched sources, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts and the ECO top, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts and its `frozen` check on the ECO top, utilization and channels, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
+| `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
+| `make signoff` | `make`, then the sign-off command on the region and the top (one run at a time), then the own checks on the top; fails unless both levels are SIGNOFF PASS and every own check passes (an own check that ends OPEN does not pass; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make ci` | the test command, which CI runs: lock, design, bench, coverage and mutants through sign-off, the mask's own mutants, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, utilization and channels, the spare reach check on the placed top with its tests, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics; the top through its ECO stage |
-| `make handoff` | the region's and the ECO top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
-| `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x` | the own sign-off scripts |
+| `make handoff` | the region's and the top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
+| `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed` | the own sign-off scripts |
+| `make check-spare-drive check-spare-reach-tests weak-cells` | the spare output stage's drive, the weak-cell list against the Liberty and the region's clusters; the reach check's tests; the weak-cell list written again |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
 | `make strap-ends check-strap-ends ir-feed-study` | the top's IR feed points at both ends of every met5 strap, from the final layout, their check against the committed list, and the study fed at one end |
 | `make slew-gap slew-gap-groute run-row RUN=name` | estimated against extracted slew, which sets repair's slew margins, and the `runs/runs.csv` row of the last top run |
