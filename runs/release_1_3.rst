@@ -13,7 +13,13 @@ SIGNOFF PASS for the region (28 checks) and the top (30 checks), figures in
 ``runs/signoff.csv``. The region's final DEF is 1.1's, and the top's is the one of run
 top_spares_4 (sha256 b5399244610b...). Every own check passed but the spare reach check, which
 that commit still failed on the trigger gate; the next commit lets it end OPEN on the pending
-row instead. RELEASE_RUN
+row instead. The release run, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of 111d60f with an empty build folder, took 28
+minutes beside a CI run. It gave SIGNOFF PASS for the region (29 checks) and the top (31
+checks, the record against ``runs/signoff.csv`` among them), and the same final DEFs at both
+levels, byte for byte. Every own check passed but the spare reach check on the placed and the
+routed top, which ends OPEN on the trigger gate, so ``make signoff`` reports the run as not
+signed off. Excerpts are in ``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt``.
 
 Why
 ---

@@ -30,7 +30,17 @@ is not rebuilt. The ECO machinery of 1.2 (patches, ECO stage, its configuration)
 repository; f30c5f3 keeps it for the next ECO. The record is
 [runs/release_1_3.rst](runs/release_1_3.rst).
 
-RELEASE_RUN_README
+Release 1.3 is the design of **111d60f**. From a clean checkout of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` took 28 minutes beside a CI run and gave
+**SIGNOFF PASS for the region** (29 checks) **and the top** (31 checks, the record included).
+The region's final DEF is 1.1's byte for byte, and both final DEFs equal those of the recorded
+run on 2402539. Every own check passed but the spare reach check, which ends OPEN on the one
+pending tap driver below on the placed and the routed top, so `make signoff` reports the run
+as not signed off. Top setup is +1.067 ns and hold +0.079 ns at sign-off, flat timing +0.093
+/ +0.086 ns, IR drop 0.357% and power 160.4 mW. Excerpts of both runs are in
+[runs/signoff_region.txt](runs/signoff_region.txt) and
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The commits after 111d60f change
+documents and excerpts only.
 
 Closed: the mask in `rtl/` and `tb/` (lock 3 of 3, twelve bench runs, coverage 608 of 608 lines
 and 230 of 230 branches, drawn mutants 30 of 30 and 20 of 20, the mask's own ten mutants all
@@ -269,8 +279,8 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
-CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 11 minutes
-for its 28 steps on commit 226338f.
+CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 14 minutes
+for its 25 steps on commit 111d60f.
 
 `build/` holds every result and is never committed. Layout runs are pinned at 8 threads,
 since results differ between thread counts.
