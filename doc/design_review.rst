@@ -324,7 +324,7 @@ Release 1.3 plan review
        from a centre. The guide holds 121 clusters and is sized with them at 20%.
      - ``make check-spare-reach`` on the placed top and ``check-spare-reach-routed`` on the
        routed one: farthest top-logic cell 48.1 um on both, cluster cells within 9.8 um of
-       their centre (run top_spares_3 and the release run)
+       their centre (run top_spares_4 and the release run)
    * - S2
      - A check on the spare outputs alone passes layouts where the 1.2 change fails again, at
        the tapped net's driver and at the load's detour.
