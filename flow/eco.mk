@@ -44,21 +44,22 @@ define eco_run
 		|| { tail -n 20 $(ECO_DIR)/logs/$(3).log; exit 1; }
 endef
 
-$(eval $(call content_stamp,eco_connect,flow/eco/stub_mask.tcl flow/eco/find.tcl flow/top/libraries.tcl))
+$(eval $(call content_stamp,eco_connect,flow/eco/stub_mask.tcl flow/eco/find.tcl flow/eco/plan.tcl flow/top/libraries.tcl))
 
 $(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_rewired.txt &: $(TOP_DIR)/final.odb $(BUILD)/stamps/eco_connect.sum
 	@rm -f $(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt
 	$(call eco_run,$(PNR),stub_mask,stub_mask)
 
-$(eval $(call content_stamp,eco_route,flow/eco/route.tcl scripts/eco_guides.py flow/top/settings.tcl flow/top/libraries.tcl))
+$(eval $(call content_stamp,eco_route,flow/eco/route.tcl scripts/eco_guides.py flow/top/settings.tcl flow/top/libraries.tcl flow/top/corners.tcl $(TOP_TIMING)))
 
-$(ECO_DIR)/route_scratch.def: $(ECO_DIR)/connect.def $(BUILD)/stamps/eco_route.sum
-	@rm -f $@
+$(ECO_DIR)/route_scratch.def $(ECO_DIR)/route_nets.txt &: $(ECO_DIR)/connect.def $(TOP_REGION_VIEWS) $(BUILD)/stamps/eco_route.sum
+	@rm -f $(ECO_DIR)/route_scratch.def $(ECO_DIR)/route_nets.txt
 	$(call eco_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),route,route)
 
-$(ECO_DIR)/final.def: $(ECO_DIR)/connect.def $(ECO_DIR)/route_scratch.def scripts/def_splice.py
+# tie outputs that lost their last load stay unrouted, as the connect stage left them
+$(ECO_DIR)/final.def: $(ECO_DIR)/connect.def $(ECO_DIR)/route_scratch.def $(ECO_DIR)/route_nets.txt scripts/def_splice.py
 	$(PYTHON) scripts/def_splice.py --base $(ECO_DIR)/connect.def --routed $(ECO_DIR)/route_scratch.def \
-	  --nets $(ECO_DIR)/eco_nets.txt --out $@
+	  --nets $(ECO_DIR)/route_nets.txt --out $@
 
 $(eval $(call content_stamp,eco_finish,flow/eco/finish.tcl $(TOP_TIMING)))
 
@@ -86,13 +87,14 @@ $(ECO_DIR)/reports/clock_eco_%.rpt: $(ECO_DIR)/final.odb $(BUILD)/stamps/top_clo
 .PHONY: eco-top
 eco-top: $(ECO_DIR)/final.gds $(addprefix $(ECO_DIR)/reports/clock_eco_,$(addsuffix .rpt,$(TOP_CORNERS)))
 
-# feasibility study on the routed 1.3 top
-$(eval $(call content_stamp,eco_study,flow/eco/study.tcl flow/eco/find.tcl $(TOP_TIMING)))
+# study on the routed 1.3 top; its report stays when a net fails
+$(eval $(call content_stamp,eco_study,flow/eco/study.tcl flow/eco/find.tcl flow/eco/plan.tcl $(TOP_TIMING)))
 
-$(ECO_DIR)/reports/study.rpt: $(TOP_DIR)/final.odb $(BUILD)/stamps/eco_study.sum
-	@rm -f $@
+$(ECO_DIR)/reports/study.pass: $(TOP_DIR)/final.odb $(TOP_REGION_VIEWS) $(BUILD)/stamps/eco_study.sum
+	@rm -f $@ $(ECO_DIR)/reports/study.rpt
 	$(call eco_run,$(PNR),study,study)
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	@test -s $(ECO_DIR)/reports/study.rpt || { echo "$(ECO_DIR)/reports/study.rpt was not written"; exit 1; }
+	@touch $@
 
 .PHONY: eco-study
-eco-study: $(ECO_DIR)/reports/study.rpt
+eco-study: $(ECO_DIR)/reports/study.pass

@@ -3,8 +3,10 @@
 # touch, and its result is spliced into the changed DEF by scripts/def_splice.py.
 
 source flow/top/settings.tcl
-set top_corners {}
+set top_corners {slow}
 source flow/top/libraries.tcl
+source flow/top/corners.tcl
+read_corners {slow}
 if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
@@ -14,6 +16,12 @@ set eco_dir $::env(ECO_DIR)
 # starts from its DEF.
 read_def $eco_dir/connect.def
 set block [ord::get_db_block]
+
+# Without timing the router keeps the ECO nets low, on met1 and met2 under the held wiring, and
+# gave up with 1,600 shorts; with the slow corner's timing it takes met3 and met4 and closes.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set handle [open $eco_dir/eco_nets.txt]
 set eco_nets [split [string trim [read $handle]] \n]
@@ -30,6 +38,17 @@ foreach name $eco_nets {
     error "route: rewired net $name is still wired"
   }
 }
+
+# A tie output that lost its last load is left without wiring and is not routed.
+set routed_nets {}
+foreach name $eco_nets {
+  if {[llength [[$block findNet $name] getITerms]] > 1} {
+    lappend routed_nets $name
+  }
+}
+set handle [open $eco_dir/route_nets.txt w]
+puts $handle [join $routed_nets \n]
+close $handle
 
 # every other wired net becomes special, shape by shape
 set held_nets {}
@@ -86,11 +105,16 @@ foreach {net wire} $grown {
   $wire attach $net
 }
 exec $::env(PYTHON) scripts/eco_guides.py --guides $eco_dir/route_global.guide \
-  --nets $eco_dir/eco_nets.txt --out $eco_dir/route.guide
+  --nets $eco_dir/route_nets.txt --out $eco_dir/route.guide
 read_guides $eco_dir/route.guide
 set drc_report $eco_dir/reports/route_drc.rpt
+# Antennas are cured by metal bridges alone: the router would otherwise put a buffer in the fill.
+set cells_before [llength [$block getInsts]]
 detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-  -first_nets $eco_nets -verbose 1
+  -first_nets $routed_nets -bridge_antennas -verbose 1
+if {[llength [$block getInsts]] != $cells_before} {
+  error "route: the router changed the cells, [llength [$block getInsts]] against $cells_before"
+}
 
 set violations 0
 if {[file exists $drc_report]} {
