@@ -16,3 +16,32 @@ check-eco-mutants: $(ECO_SRC)/applied
 	@$(PYTHON) scripts/eco_mutants.py --src $(ECO_SRC) --patch eco/stub_mask_rtl.patch --design design_eco.json \
 	  --work $(ECO_DIR)/mutants --verilator $(VERILATOR) --jobs $(ECO_MUTANTS_JOBS) | tee $(ECO_DIR)/mutants.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# the runs of design_eco.json on the patched copy, in Verilator as sign-off builds the bench and
+# in the four-state simulator
+ECO_BENCH_DIR := $(ECO_DIR)/tb
+ECO_BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace("+", "").replace(" ", ",") for r in json.load(open("design_eco.json"))["bench"]["plusargs"]))')
+ECO_BENCH_RTL := $(addprefix $(ECO_SRC)/,$(ALL_RTL))
+ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
+
+.PHONY: bench-eco bench-eco-sim
+
+$(ECO_BENCH_DIR)/verilator/Vweymouth_tb: $(ECO_SRC)/applied $(KIT_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir $(@D) $(ECO_BENCH_RTL) $(KIT_MODELS) $(ECO_BENCH_SOURCES) \
+		> $(@D)/build.log 2>&1 || { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+bench-eco: $(ECO_BENCH_DIR)/verilator/Vweymouth_tb
+	@for run in $(ECO_BENCH_RUNS); do \
+	  $< $(call run_plusargs,$$run) $(BENCH_VERILATOR_ARGS) > $(ECO_BENCH_DIR)/verilator/$$run.log 2>&1 || true; done
+	$(call check_runs,$(foreach run,$(ECO_BENCH_RUNS),$(ECO_BENCH_DIR)/verilator/$(run).log))
+
+$(ECO_BENCH_DIR)/sim/files.f: $(ECO_SRC)/applied $(KIT_MODELS)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO_BENCH_RTL) $(KIT_MODELS) $(ECO_BENCH_SOURCES) > $@
+
+bench-eco-sim: $(ECO_BENCH_DIR)/sim/files.f
+	@for run in $(ECO_BENCH_RUNS); do \
+	  $(call SIM_RUN,$<,weymouth_tb) $(call run_plusargs,$$run) \
+	    > $(ECO_BENCH_DIR)/sim/$$run.log 2>&1 || true; done
+	$(call check_runs,$(foreach run,$(ECO_BENCH_RUNS),$(ECO_BENCH_DIR)/sim/$(run).log))
