@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""Mutants of the trigger-mask ECO's own logic, run against the patched bench.
+"""Mutants of the stub-mask ECO's own lines, run against the patched bench.
 
-Every added line of the RTL patch that holds logic must have a rule below. Each mutant of a
-rule is one edit of that line in a copy of the patched RTL, built with Verilator and run with
-every bench run of the ECO's design file. A mutant is caught when some run fails or hangs.
-The check fails when a mutant survives, a build fails, the unmutated design fails a run, an
-input is missing or a run's output cannot be read.
+Every line that the RTL patch adds, other than blank lines and comments, must match exactly one
+rule below, and every rule exactly one added line. Each mutant of a rule is one edit of that
+line in a copy of the patched RTL, built with Verilator and run with every bench run of the
+ECO's design file. A mutant is caught when some run fails or hangs. The check fails when a
+mutant survives, a build fails, the unmutated design fails a run, an input is missing or a
+run's output cannot be read.
 
-Seen to fail: with --run +test=workload alone, a bench without the mask test, seven of the ten
-mutants survived (trigger_mask_stuck_0, write_dropped, write_data_bit_0, write_data_bit_2,
-read_bit_2, read_dropped, read_swapped). With --src on a copy that has the RTL patch but not
-the bench patch, the unmutated design failed +test=mask ("unknown test mask"). Both exited 1.
+Seen to fail: with --src on a copy that has the RTL patch but not the bench patch, the
+unmutated design failed +test=mask and +test=stub_mask. With a patch that also adds
+'logic [3:0] spare_mask;' to top_concentrator.sv, that line matched no rule. Both exited 1.
 """
 
 import argparse
@@ -23,25 +23,62 @@ import subprocess
 import sys
 from pathlib import Path
 
-# rule: file, pattern of the added line, mutants as (name, text in the line, replacement)
+# The two port connections in weymouth.sv differ only in spacing, so a rule can name the
+# instance that holds its line.
+# rule: file, instance or None, pattern of the added line, mutants as (name, text, replacement)
+MASK_BITS = "{{2{stub_mask[3]}}, {2{stub_mask[2]}}, {2{stub_mask[1]}}, {2{stub_mask[0]}}}"
 RULES = [
-    ("rtl/top_ctrl.sv", r"^assign trigger = .*& ~l1_mask;$", [
-        ("trigger_mask_inverted", "& ~l1_mask", "& l1_mask"),
-        ("trigger_mask_stuck_0", "& ~l1_mask", "& ~1'b0"),
-        ("trigger_mask_stuck_1", "& ~l1_mask", "& ~1'b1"),
+    ("rtl/top_concentrator.sv", None, r"^input\s+logic \[3:0\]\s+stub_mask,$", [
+        ("concentrator_port_narrowed", "[3:0]", "[2:0]"),
     ]),
-    ("rtl/top_reg_file.sv", r"^l1_mask <= request_wdata\[1\];$", [
-        ("write_dropped", "request_wdata[1]", "l1_mask"),
-        ("write_data_bit_0", "request_wdata[1]", "request_wdata[0]"),
-        ("write_data_bit_2", "request_wdata[1]", "request_wdata[2]"),
+    ("rtl/top_concentrator.sv", None, r"^logic \[7:0\] kept_valid;$", [
+        ("kept_narrowed", "[7:0]", "[6:0]"),
     ]),
-    ("rtl/top_reg_file.sv", r"^ADDR_CTRL: read_value = 16'\(\{l1_mask, enable\}\);$", [
-        ("read_bit_2", "{l1_mask, enable}", "{l1_mask, 1'b0, enable}"),
-        ("read_dropped", "16'({l1_mask, enable})", "16'(enable)"),
-        ("read_swapped", "{l1_mask, enable}", "{enable, l1_mask}"),
+    ("rtl/top_concentrator.sv", None, r"^assign kept_valid = in_valid & ~\{.*\};$", [
+        ("mask_not_inverted", "& ~{", "& {"),
+        ("mask_or", "in_valid & ~", "in_valid | ~"),
+        ("mask_stuck_0", "~" + MASK_BITS, "~8'h00"),
+        ("regions_2_3_swapped", "{2{stub_mask[3]}}, {2{stub_mask[2]}}", "{2{stub_mask[2]}}, {2{stub_mask[3]}}"),
+        ("regions_reversed", MASK_BITS,
+         "{{2{stub_mask[0]}}, {2{stub_mask[1]}}, {2{stub_mask[2]}}, {2{stub_mask[3]}}}"),
+        ("region_0_first_entry_only", "{2{stub_mask[0]}}", "1'b0, stub_mask[0]"),
+        ("region_3_second_entry_only", "{2{stub_mask[3]}}", "stub_mask[3], 1'b0"),
+        ("region_2_takes_bit_1", "{2{stub_mask[2]}}", "{2{stub_mask[1]}}"),
     ]),
-    ("rtl/top_reg_file.sv", r"^l1_mask <= 1'b0;$", [
-        ("reset_value_1", "1'b0", "1'b1"),
+    ("rtl/top_concentrator.sv", "u_sort", r"^\.in_valid\s+\(kept_valid\),$", [
+        ("mask_bypassed", "(kept_valid)", "(in_valid)"),
+    ]),
+    ("rtl/top_reg_file.sv", None, r"^output logic \[3:0\]\s+stub_mask,$", [
+        ("reg_file_port_narrowed", "[3:0]", "[2:0]"),
+    ]),
+    ("rtl/top_reg_file.sv", None, r"^stub_mask <= '0;$", [
+        ("reset_ones", "'0", "'1"),
+        ("reset_region_0", "'0", "4'b0001"),
+        ("reset_region_3", "'0", "4'b1000"),
+    ]),
+    ("rtl/top_reg_file.sv", None, r"^stub_mask <= request_wdata\[5:2\];$", [
+        ("write_dropped", "request_wdata[5:2]", "stub_mask"),
+        ("write_bits_4_1", "[5:2]", "[4:1]"),
+        ("write_bits_6_3", "[5:2]", "[6:3]"),
+        ("write_bits_5_4_swapped", "request_wdata[5:2]", "{request_wdata[4], request_wdata[5], request_wdata[3:2]}"),
+        ("write_bit_5_stuck_0", "request_wdata[5:2]", "{1'b0, request_wdata[4:2]}"),
+    ]),
+    ("rtl/top_reg_file.sv", None, r"^ADDR_CTRL: read_value = 16'\(\{stub_mask, l1_mask, enable\}\);$", [
+        ("read_dropped", "16'({stub_mask, l1_mask, enable})", "16'({l1_mask, enable})"),
+        ("read_shifted", "{stub_mask, l1_mask", "{stub_mask, 1'b0, l1_mask"),
+        ("read_reversed", "{stub_mask,", "{{stub_mask[0], stub_mask[1], stub_mask[2], stub_mask[3]},"),
+        ("read_bit_2_stuck_0", "{stub_mask,", "{stub_mask[3:1], 1'b0,"),
+    ]),
+    ("rtl/weymouth.sv", None, r"^logic \[3:0\]\s+stub_mask;$", [
+        ("top_net_narrowed", "[3:0]", "[2:0]"),
+    ]),
+    ("rtl/weymouth.sv", "u_reg_file", r"^\.stub_mask\s+\(stub_mask\),$", [
+        ("reg_file_output_open", "(stub_mask)", "()"),
+    ]),
+    ("rtl/weymouth.sv", "u_concentrator", r"^\.stub_mask\s+\(stub_mask\),$", [
+        ("concentrator_tied_0", "(stub_mask)", "(4'b0000)"),
+        ("concentrator_reversed", "(stub_mask)", "({stub_mask[0], stub_mask[1], stub_mask[2], stub_mask[3]})"),
+        ("concentrator_rotated", "(stub_mask)", "({stub_mask[2:0], stub_mask[3]})"),
     ]),
 ]
 
@@ -54,12 +91,12 @@ class CheckError(Exception):
 
 
 def patch_lines(patch):
-    """Added lines as (file, line), and removed lines by file, paths without the a/ or b/ prefix."""
+    """Added lines as (file, line number in the patched file, text), paths without b/."""
     if not patch.is_file():
         raise CheckError(f"no patch {patch}")
     added = []
-    removed = {}
     current = None
+    number = 0
     for line in patch.read_text().splitlines():
         if line.startswith("--- "):
             current = None
@@ -68,53 +105,75 @@ def patch_lines(patch):
             current = name[2:] if name.startswith("b/") else name
         elif current is None:
             continue
+        elif line.startswith("@@"):
+            found = re.match(r"^@@ -\d+(?:,\d+)? \+(\d+)(?:,\d+)? @@", line)
+            if not found:
+                raise CheckError(f"{patch}: unreadable hunk header '{line}'")
+            number = int(found.group(1))
         elif line.startswith("+"):
-            added.append((current, line[1:]))
-        elif line.startswith("-"):
-            removed.setdefault(current, []).append(line[1:])
+            added.append((current, number, line[1:]))
+            number += 1
+        elif line.startswith(" ") or line == "":
+            number += 1
+        elif not line.startswith("-") and not line.startswith("\\"):
+            raise CheckError(f"{patch}: unreadable line '{line}'")
     if not added:
         raise CheckError(f"{patch} adds no line")
-    return added, removed
+    return added
 
 
-def holds_logic(text):
-    code = text.split("//")[0].strip()
-    return "=" in code
+def is_code(text):
+    return text.split("//")[0].strip() != ""
+
+
+def enclosing_instance(body, index):
+    """Name of the instance whose port list holds line index, or None."""
+    for n in range(index, -1, -1):
+        code = body[n].split("//")[0]
+        found = re.match(r"^\s*\w+\s+(?:#\(.*\)\s*)?(u_\w+)\s*\($", code.rstrip())
+        if found:
+            return found.group(1)
+        if n < index and re.search(r"\);\s*$", code):
+            return None
+    return None
 
 
 def plan_mutants(patch, src):
-    """Every logic line of the patch matched to exactly one rule, and each rule to one line."""
+    """Every added code line of the patch matched to exactly one rule, and each rule to one line."""
     used = [0] * len(RULES)
     mutants = []
-    added, removed = patch_lines(patch)
-    for name, text in added:
-        if not holds_logic(text):
+    bodies = {}
+    for name, number, text in patch_lines(patch):
+        if not is_code(text):
             continue
         line = text.strip()
-        # a statement that the patch only moves, such as into a begin-end block, is not new logic
-        if any(line in old for old in removed.get(name, [])):
-            print(f"NOTE {name}: '{line}' is moved, not added")
-            continue
-        hits = [i for i, (f, pattern, _) in enumerate(RULES) if f == name and re.search(pattern, line)]
+        if name not in bodies:
+            target = src / name
+            if not target.is_file():
+                raise CheckError(f"no patched file {target}")
+            bodies[name] = target.read_text().splitlines(keepends=True)
+        body = bodies[name]
+        index = number - 1
+        if index >= len(body) or body[index].rstrip("\n") != text:
+            raise CheckError(f"{src / name}:{number}: not the patch's line '{line}'")
+        instance = enclosing_instance(body, index)
+        hits = [i for i, (f, inst, pattern, _) in enumerate(RULES)
+                if f == name and inst in (None, instance) and re.search(pattern, line)]
         if len(hits) != 1:
-            raise CheckError(f"{name}: added logic line '{line}' matches {len(hits)} rules")
+            raise CheckError(f"{name}:{number}: added line '{line}' matches {len(hits)} rules")
         used[hits[0]] += 1
-        target = src / name
-        if not target.is_file():
-            raise CheckError(f"no patched file {target}")
-        body = target.read_text().splitlines(keepends=True)
-        places = [n for n, b in enumerate(body) if b.strip() == line]
-        if len(places) != 1:
-            raise CheckError(f"{target}: '{line}' found {len(places)} times")
-        for mutant, old, new in RULES[hits[0]][2]:
-            edited = body[places[0]].replace(old, new, 1)
-            if edited == body[places[0]]:
+        for mutant, old, new in RULES[hits[0]][3]:
+            edited = body[index].replace(old, new, 1)
+            if edited == body[index]:
                 raise CheckError(f"mutant {mutant}: '{old}' not in '{line}'")
-            mutants.append({"name": mutant, "file": name, "line": places[0] + 1,
-                            "text": edited.strip(), "body": body[:places[0]] + [edited] + body[places[0] + 1:]})
+            mutants.append({"name": mutant, "file": name, "line": number,
+                            "text": edited.strip(), "body": body[:index] + [edited] + body[index + 1:]})
     for i, count in enumerate(used):
         if count != 1:
-            raise CheckError(f"rule {RULES[i][1]} of {RULES[i][0]} matches {count} added lines")
+            raise CheckError(f"rule {RULES[i][2]} of {RULES[i][0]} matches {count} added lines")
+    names = [m["name"] for m in mutants]
+    if len(set(names)) != len(names):
+        raise CheckError("two mutants share a name")
     return mutants
 
 
@@ -183,7 +242,7 @@ def run_all(binary, runs, period, logs, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--src", default="build/eco/src", help="patched copy with rtl/ and tb/")
-    parser.add_argument("--patch", default="eco/trigger_mask_rtl.patch")
+    parser.add_argument("--patch", default="eco/stub_mask_rtl.patch")
     parser.add_argument("--design", default="design_eco.json")
     parser.add_argument("--design-src", default="build/eco/src", help="the copy that the design file names")
     parser.add_argument("--work", default="build/eco/mutants")
