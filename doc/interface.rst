@@ -94,7 +94,10 @@ addr     name             access  reset        field
 0x00     ``ID``           R       0x5346       block identifier
 0x01     ``CTRL``         RW      0x0001       [0] enable: 1 lets the regions keep stubs.
                                                [1] l1_mask: 1 ignores the trigger flag of
-                                               fast commands
+                                               fast commands.
+                                               [5:2] stub_mask (release 1.4, ECO top): bit r
+                                               at 1 keeps the stubs of ``u_region<r>`` out of
+                                               the output frames
 0x02     ``BEND_LO``      RW      0x001C       [4:0] lowest bend, two's complement (-4)
 0x03     ``BEND_HI``      RW      0x0004       [4:0] highest bend, two's complement (4)
 0x04     ``TIME_WIN``     RW      0x0002       [3:0] largest fine-time difference
@@ -147,6 +150,17 @@ and ``L1_DROPPED`` does not count. Events accepted before the mask was set are r
 normally, and BC0 and EC0 still act, also in the cycle of a masked trigger. For example, the
 run control sets ``l1_mask``, waits for ``l1_valid`` to stay 0, writes ``L1_LATENCY`` and
 clears ``L1_DROPPED``, and then clears ``l1_mask``, while stub finding goes on throughout.
+
+A write to ``CTRL.stub_mask`` applies to output frames. A region's stubs of a window enter the
+concentrator as two pairs in two cycles, and each pair is judged by the mask in the cycle in
+which it enters. Every frame that leaves before ``reg_req`` rises uses the old mask, and every
+frame of a window whose first cycle on the links comes after the host sees ``reg_ack`` uses the
+new one. A frame in between drops all, none or exactly one pair of each changed region. The one
+pair is the second when the bit is set (the first pair is kept) and the first when the bit is
+cleared. The same cycle decides for every changed region, and once a pair has used the new
+mask no later pair uses the old one. A masked region's hits are still stored and sent in L1
+events, and ``CTRL.enable`` still acts on every region. Like the other ``CTRL`` fields,
+``stub_mask`` is cleared by a core reset and kept by a register-port reset.
 
 A read of ``CROSSING``, ``EVENT_NUM`` or a counter returns the value at the cycle in which the
 core performs the access. A write that clears a counter in the same cycle as the counter would
@@ -209,6 +223,16 @@ masked trigger and EC0 in one cycle          ``EVENT_NUM`` restarts at 0, no eve
 ``l1_mask`` around a ``L1_LATENCY`` write    triggers after the mask clears use the new latency
 core reset with ``l1_mask`` at 1             the mask is 0 after the reset and the next trigger is taken
 register-port reset with ``l1_mask`` at 1    the mask stays 1
+``stub_mask`` bit set around frames          old mask in frames before ``reg_req`` rises, new in windows
+                                             after ``reg_ack``, in between all, none or the second pair
+                                             of the region dropped
+``stub_mask`` bit cleared around frames      as above, in between all, none or the first pair of the
+                                             region dropped
+several regions masked                       their stubs take no rank, the other regions' stubs move up
+all four regions masked                      every frame is empty, with ``stub_first`` at 1
+``stub_mask`` with ``CTRL.enable`` at 0      no region keeps stubs, whatever the mask
+core reset with ``stub_mask`` set            the mask is 0 after the reset and every region shows
+register-port reset with ``stub_mask`` set   the mask is kept
 ``CTRL`` write in the first cycle after a    performed, as any first access after a reset
 reset
 ===========================================  ===========================================================

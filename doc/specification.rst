@@ -29,6 +29,10 @@ Two such changes have been made since.
   and the crossing logic gates the trigger flag with it, while BC0 and EC0 pass ungated. Its
   behaviour at the ports is given under Registers in :doc:`interface`.
 
+Release 1.4 adds the register field ``CTRL.stub_mask`` as an ECO on the routed 1.3 top. The RTL
+in ``rtl/`` stays at release 1.3, and ``eco/stub_mask_rtl.patch`` adds the field to a copy that
+the ECO top is built from (see Stub mask below).
+
 The die outline at the freeze is given under Floorplan.
 
 Levels
@@ -196,6 +200,27 @@ first eight leave in one output frame of two cycles: ranks 0 to 3 on lanes 0 to 
 first cycle, which has ``stub_first`` at 1, and ranks 4 to 7 in the second. Lane ``k`` is
 ``stub_data[20k+19:20k]`` with ``stub_valid[k]``. A lane without a stub carries zero. A frame
 leaves every crossing, with ``stub_first`` at 1 even when it carries no stub.
+
+Stub mask
+~~~~~~~~~
+
+From release 1.4 the ECO top holds ``CTRL.stub_mask`` (bits [5:2]), one bit for each region.
+It lets the run control take a noisy region out of the output frames while its hits are still
+written to the L1 ring and read out by triggers. The regions themselves are not touched. A
+masked region still fills its slots, pairs hits, drops duplicates against its earlier window
+and keeps four stubs, and ``CTRL.enable`` still acts on all four regions.
+
+The mask acts at the concentrator's input. Stub bus ``r`` (entries ``2r`` and ``2r+1``)
+carries the stubs of ``u_region<r>``, kept stubs 0 and 1 in one cycle and 2 and 3 in the next.
+While bit ``r`` is 1, both entries of bus ``r`` are taken as empty, so they take no rank and the
+other regions' stubs move up in the frame. For example, with ``stub_mask`` at ``0101`` a frame
+carries only stubs of ``u_region1`` and ``u_region3``, sorted as before, and with ``1111`` every
+frame is empty but still has ``stub_first``.
+
+Each pair is judged by the mask in the cycle in which it enters the concentrator, which is
+``c0+10`` for the first pair and ``c0+11`` for the second. A write that changes the mask
+therefore drops all, none or exactly one pair of a changed region in the frames around it,
+as the register rule in :doc:`interface` states.
 
 Latency
 ~~~~~~~
