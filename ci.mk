@@ -76,6 +76,7 @@ ci:
 	$(call ci_step,so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
 	$(call ci_step,so_weymouth_eco_routed,$(call ci_signoff,so_weymouth_eco_routed,signoff/weymouth_eco.toml,--only frozen))
 	$(call ci_step,check_eco_nets,$(MAKE) --no-print-directory check-eco-nets ECO_SIGNOFF_REPORT=$(CI_DIR)/so_weymouth_eco_routed/report.json)
+	$(call ci_step,check_eco_trunk,$(call ci_own_check,check_eco_trunk,check-eco-trunk))
 	$(call ci_step,check_floorplan_region,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
 	$(call ci_step,check_spare_reach,$(MAKE) --no-print-directory check-spare-reach-tests check-spare-reach)
 	$(call ci_step,check_utilisation,$(call ci_own_check,check_utilisation,check-utilisation))

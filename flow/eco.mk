@@ -46,9 +46,15 @@ endef
 
 $(eval $(call content_stamp,eco_connect,flow/eco/stub_mask.tcl flow/eco/find.tcl flow/eco/plan.tcl flow/top/libraries.tcl))
 
-$(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_rewired.txt &: $(TOP_DIR)/final.odb $(BUILD)/stamps/eco_connect.sum
-	@rm -f $(ECO_DIR)/connect.def $(ECO_DIR)/eco_nets.txt
+# the ECO is made only once the study passes
+$(ECO_DIR)/connect_full.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_rewired.txt $(ECO_DIR)/eco_trim.txt &: $(TOP_DIR)/final.odb $(ECO_DIR)/reports/study.pass $(BUILD)/stamps/eco_connect.sum
+	@rm -f $(ECO_DIR)/connect_full.def $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_trim.txt
 	$(call eco_run,$(PNR),stub_mask,stub_mask)
+
+# cut nets lose only their ends at the moved loads
+$(ECO_DIR)/connect.def: $(ECO_DIR)/connect_full.def $(ECO_DIR)/eco_trim.txt scripts/def_trim.py
+	$(PYTHON) scripts/def_trim.py --def $(ECO_DIR)/connect_full.def --trim $(ECO_DIR)/eco_trim.txt --out $@ \
+	  > $(ECO_DIR)/logs/trim.log || { cat $(ECO_DIR)/logs/trim.log; exit 1; }
 
 $(eval $(call content_stamp,eco_route,flow/eco/route.tcl scripts/eco_guides.py flow/top/settings.tcl flow/top/libraries.tcl flow/top/corners.tcl $(TOP_TIMING)))
 

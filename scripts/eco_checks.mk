@@ -14,13 +14,17 @@ ECO_MUTANTS_JOBS ?= 4
 check-eco-mutants: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_DIR)
 	@$(PYTHON) scripts/eco_mutants.py --src $(ECO_SRC) --patch eco/stub_mask_rtl.patch --design design_eco.json \
-	  --work $(ECO_DIR)/mutants --verilator $(VERILATOR) --jobs $(ECO_MUTANTS_JOBS) | tee $(ECO_DIR)/mutants.txt; \
+	  --extra-run "$(ECO_EXTRA_RUN)" --work $(ECO_DIR)/mutants --verilator $(VERILATOR) --jobs $(ECO_MUTANTS_JOBS) | tee $(ECO_DIR)/mutants.txt; \
 	  exit $${PIPESTATUS[0]}
 
-# the runs of design_eco.json on the patched copy, in Verilator as sign-off builds the bench and
+# The stub mask's own run stands beside the design file's twelve, as an extra bench of the ECO
+# top's sign-off configuration.
+ECO_EXTRA_RUN := +test=stub_mask
+
+# the runs of design_eco.json and the extra run on the patched copy, in Verilator as sign-off builds the bench and
 # in the four-state simulator
 ECO_BENCH_DIR := $(ECO_DIR)/tb
-ECO_BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace("+", "").replace(" ", ",") for r in json.load(open("design_eco.json"))["bench"]["plusargs"]))')
+ECO_BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace("+", "").replace(" ", ",") for r in json.load(open("design_eco.json"))["bench"]["plusargs"]))') $(subst +,,$(ECO_EXTRA_RUN))
 ECO_BENCH_RTL := $(addprefix $(ECO_SRC)/,$(ALL_RTL))
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
 
@@ -45,3 +49,9 @@ bench-eco-sim: $(ECO_BENCH_DIR)/sim/files.f
 	  $(call SIM_RUN,$<,weymouth_tb) $(call run_plusargs,$$run) \
 	    > $(ECO_BENCH_DIR)/sim/$$run.log 2>&1 || true; done
 	$(call check_runs,$(foreach run,$(ECO_BENCH_RUNS),$(ECO_BENCH_DIR)/sim/$(run).log))
+
+# the clock trunk's arrival at each region pin, the ECO top against the 1.3 top
+.PHONY: check-eco-trunk
+check-eco-trunk: $(foreach corner,slow fast,$(TOP_DIR)/reports/clock_final_$(corner).rpt $(ECO_DIR)/reports/clock_eco_$(corner).rpt)
+	@$(PYTHON) scripts/eco_trunk_check.py \
+	  $(foreach corner,slow fast,--pair $(corner) $(TOP_DIR)/reports/clock_final_$(corner).rpt $(ECO_DIR)/reports/clock_eco_$(corner).rpt)

@@ -247,6 +247,8 @@ def main():
     parser.add_argument("--design-src", default="build/eco/src", help="the copy that the design file names")
     parser.add_argument("--work", default="build/eco/mutants")
     parser.add_argument("--run", action="append", help="plusargs of a run instead of the design file's")
+    parser.add_argument("--extra-run", action="append", default=[],
+                        help="plusargs of a run beside the design file's, as sign-off's extra bench")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds; a mutant's run that takes longer hangs")
@@ -265,6 +267,7 @@ def main():
         rtl, bench, top, runs, period = design_sources(Path(args.design), args.design_src, src)
         if args.run:
             runs = args.run
+        runs = runs + args.extra_run
         for f in rtl:
             if Path(f).resolve().parent != (src / "rtl").resolve():
                 raise CheckError(f"{f} is not in {src / 'rtl'}")

@@ -11,6 +11,13 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/weymouth/final.def"
 
+# The stub mask's own run. Sign-off holds a design file to twelve runs, which the other twelve
+# fill, so it stands as a bench of its own here; make bench-eco runs all thirteen.
+[[extra_bench]]
+top = "weymouth_tb"
+files = ["build/eco/src/tb/weymouth_model.sv", "build/eco/src/tb/weymouth_tb.sv"]
+plusargs = ["+test=stub_mask"]
+
 # modes
 [[mode]]
 name = "func"

@@ -353,6 +353,7 @@ foreach index [lsort -unique [lmap cut $eco_cuts {lindex $cut 2}]] {
 # router adds the branches; a net that loses a pin or changes its driver is routed anew.
 set eco_nets {}
 set rewired_nets {}
+set lost_pins [dict create]
 proc touch {net kind} {
   set name [$net getName]
   if {$name ni $::eco_nets} {
@@ -390,6 +391,10 @@ proc apply_moves {} {
     if {$old ne "NULL"} {
       $old setDoNotTouch 0
       touch $old rewired
+      if {[$iterm isInputSignal]} {
+        set box [$inst getBBox]
+        dict lappend ::lost_pins [$old getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
       $iterm disconnect
     }
     $iterm connect $net

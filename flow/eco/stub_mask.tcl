@@ -19,12 +19,27 @@ if {[llength [$block getInsts]] != $cells_before} {
   error "stub_mask: the cell count changed"
 }
 
+# A cut net keeps its wiring but for the ends at the loads that it lost, which
+# scripts/def_trim.py takes off, so that its long runs and their neighbours stay as routed.
+# Every other net that lost a pin or changed its driver loses its wiring.
+set trimmed {}
 foreach name $rewired_nets {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $lost_pins $name] && ![string match spare_* $name] && ![string match eco_* $name]} {
+    set driver [[net_driver $net] getBBox]
+    lappend trimmed [list $name [list [$driver xMin] [$driver yMin] [$driver xMax] [$driver yMax]] \
+      [dict get $lost_pins $name]]
+  } else {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set rewired_nets [lmap name $rewired_nets {
+  if {$name in [lmap row $trimmed {lindex $row 0}]} continue
+  set name
+}]
 
 # records
 file mkdir $eco_dir/reports
@@ -33,6 +48,12 @@ puts $handle [join [lsort $eco_nets] \n]
 close $handle
 set handle [open $eco_dir/eco_rewired.txt w]
 puts $handle [join [lsort $rewired_nets] \n]
+close $handle
+set handle [open $eco_dir/eco_trim.txt w]
+foreach row $trimmed {
+  lassign $row name driver boxes
+  puts $handle [join [list $name {*}$driver {*}[concat {*}$boxes]] " "]
+}
 close $handle
 
 set handle [open $eco_dir/reports/cells.rpt w]
@@ -97,5 +118,5 @@ puts $handle "farthest top-logic cell from one of them: $farthest_cell, [microns
 close $handle
 
 write_db $eco_dir/connect.odb
-write_def $eco_dir/connect.def
+write_def $eco_dir/connect_full.def
 puts "stub_mask: [llength $eco_cells] spares used, [llength $eco_nets] nets changed, [llength $rewired_nets] of them rewired"
