@@ -56,7 +56,7 @@ $(ECO_DIR)/connect.def: $(ECO_DIR)/connect_full.def $(ECO_DIR)/eco_trim.txt scri
 	$(PYTHON) scripts/def_trim.py --def $(ECO_DIR)/connect_full.def --trim $(ECO_DIR)/eco_trim.txt --out $@ \
 	  > $(ECO_DIR)/logs/trim.log || { cat $(ECO_DIR)/logs/trim.log; exit 1; }
 
-$(eval $(call content_stamp,eco_route,flow/eco/route.tcl scripts/eco_guides.py flow/top/settings.tcl flow/top/libraries.tcl flow/top/corners.tcl $(TOP_TIMING)))
+$(eval $(call content_stamp,eco_route,flow/eco/route.tcl scripts/eco_guides.py flow/top/settings.tcl flow/top/libraries.tcl $(TOP_TIMING) $(PNR_HOOK_FILES)))
 
 $(ECO_DIR)/route_scratch.def $(ECO_DIR)/route_nets.txt &: $(ECO_DIR)/connect.def $(TOP_REGION_VIEWS) $(BUILD)/stamps/eco_route.sum
 	@rm -f $(ECO_DIR)/route_scratch.def $(ECO_DIR)/route_nets.txt

@@ -108,10 +108,14 @@ exec $::env(PYTHON) scripts/eco_guides.py --guides $eco_dir/route_global.guide \
   --nets $eco_dir/route_nets.txt --out $eco_dir/route.guide
 read_guides $eco_dir/route.guide
 set drc_report $eco_dir/reports/route_drc.rpt
-# Antennas are cured by metal bridges alone: the router would otherwise put a buffer in the fill.
+# Antennas are cured in metal alone: a cure that adds a cell stops the stage below.
+set eco_route_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)/eco_route.tcl
+}
 set cells_before [llength [$block getInsts]]
 detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
-  -first_nets $routed_nets -bridge_antennas -verbose 1
+  -first_nets $routed_nets -verbose 1 {*}$eco_route_options
 if {[llength [$block getInsts]] != $cells_before} {
   error "route: the router changed the cells, [llength [$block getInsts]] against $cells_before"
 }
