@@ -9,7 +9,8 @@ review of the Release 1.2 plan. Every case in the table
 held for the plan as it then stood. The ECO stage, its targets and its ``build/eco`` reports
 that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 keeps them.
 The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
-second review's rows S1 to S6 keep their names. Rows M1 to M4 are the
+second review's rows S1 to S6 keep their names, and the review of the Release 1.4 plan rows P1
+to P6 in a third table. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -353,3 +354,65 @@ Release 1.3 plan review
        ECO takes them from f30c5f3.
      - the head's files (no ``eco/``, ``flow/eco``, ``design_eco.json`` or ECO sign-off
        configuration) and ``make ci`` and ``make signoff``, which name none of them
+
+Release 1.4 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - P1
+     - The mask bits must reach the sort some hundreds of microns from the register file, which
+       no spare output drives in one stage.
+     - serious
+     - Each bit travels as a relay chain of about 100 um stages through the clusters on its
+       way (four to seven relays a bit, 20 in all) and arrives inverted at its gate clusters.
+     - the study's net list with the relays (``build/eco/reports/study.rpt``, worst 0.438 ns
+       against 0.44) and the extracted transition of every ECO net (``nets.rpt``, relays 0.10
+       to 0.30 ns), run eco_stub_5
+   * - P2
+     - One tap of each ``CTRL`` select must reach four field clusters.
+     - serious
+     - Each select is tapped once, into the field cluster nearest its driver, and re-driven by
+       that cluster's ``buf_4`` to two clusters and by a second ``buf_4`` to the fourth; the
+       study judges the whole tree. With three clusters on one ``buf_4`` the study read 0.47 and
+       0.50 ns.
+     - the study (taps 0.399 ns and below, trees under 0.44) and the extracted transitions
+       (taps 0.185 and 0.259 ns, trees 0.111 to 0.223 ns), run eco_stub_5
+   * - P3
+     - No single spare gate makes ``in_valid & ~mask``.
+     - serious
+     - The relays end inverted, and each of the sixteen concentrator-side nets is gated by
+       ``nand2_2`` and ``inv_2``, by a ``mux2_2`` on the inverted mask with its other input low,
+       or by ``a21oi_2`` and ``nor2_2``.
+     - sign-off ``equiv`` on the ECO top (EQUIV_RESULT); the twelve runs of the design file on
+       the ECO netlist in ``gatesim`` and ``+test=stub_mask`` on the patched RTL. The
+       thirteenth run was not simulated on the netlist.
+   * - P4
+     - A limits file alone leaves the ECO top without its files, modes and macros.
+     - serious
+     - ``signoff/weymouth_eco.toml`` is the top's configuration with the ECO's DEF, GDS,
+       reference netlist and design file, the locked limits included, and of ``[frozen]`` only
+       the start.
+     - SIGNOFF_RESULT of the ECO top with ``frozen`` (0 cells added, removed, resized or moved),
+       ``equiv`` and ``rtl`` judging the ECO's own files
+   * - P5
+     - A study at exactly 0.5 ns, and only before routing, lets extracted transitions fail.
+     - serious
+     - The study holds every net to 0.44 ns with 1.5 times the unit wire, the connect stage
+       waits for it, and the finish stage measures every ECO net again on its extracted wires
+       against 0.5 ns.
+     - ``build/eco/reports/nets.rpt`` (125 nets, worst 0.350 ns) and sign-off ``electrical``
+   * - P6
+     - A field flop on the register port's reset would be cleared by a register-port reset.
+     - caution
+     - Each field flop takes its reset from the nearest leaf of the core reset tree
+       (``tree_core_rst_n_2960``, ``_2950``, ``_2882``).
+     - sign-off ``equiv`` (registers with their resets) and the register-port reset case of
+       ``+test=stub_mask`` with the field set

@@ -354,6 +354,39 @@ the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as
 spare is wired to anything but its tie cell and its chain, so after a fix that job must
 compare against the new RTL with the used spares kept.
 
+Spares used by release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stub mask of release 1.4 is made in 71 spare cells of 22 top-logic clusters, with no cell
+added or moved (``runs/release_1_4.rst``). The field bits are the flip-flops of clusters 99,
+110, 111 and 121 beside the register file, the concentrator's sixteen input nets are gated in
+clusters 116, 117, 118, 128 and 129, and the mask reaches them through relays in clusters 96
+to 98, 106 to 109, 119, 120 and 130 to 133. ``build/eco/reports/cells.rpt`` gives every cell
+used with its function, and ``spares.rpt`` what is left in each cluster.
+
+============  ================================================  =================================
+clusters      used                                              left
+============  ================================================  =================================
+99, 110,      the flip-flop, ``mux2_2``, ``a21oi_2`` and an     the ``o21ai_2`` and both
+111, 121      ``inv_2`` of the field bit, the ``buf_4`` of a    ``nand2_2`` and ``nor2_2``
+              select tree and the other ``inv_2`` as relay
+116, 117,     two or four gates of their bus, each with its     the flip-flop and some of
+118, 128,     driver, and in some a relay                       ``o21ai_2``, ``nor2_2``,
+129                                                             ``buf_4``
+96 to 98,     one or two relays each                            all else
+106 to 109,
+119, 120,
+130 to 133
+the other 99  nothing                                           everything
+and the 14
+at the
+stations
+============  ================================================  =================================
+
+104 clusters still hold a free flip-flop and ``buf_4``. The farthest top-logic cell from one
+of them is ``_08144_``, 136.9 um away, against 48.1 um from any cluster before the change, so
+the register file's corner is the first place that a further fix would find short of spares.
+
 Left to the chip
 ----------------
 

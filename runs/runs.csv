@@ -77,3 +77,9 @@ top_spares_1,2026-12-23,top,detailed route,0.925,0.000,0.103,0,0,224670,769dffa,
 top_spares_2,2026-12-23,top,detailed route,0.996,0.000,0.113,0,0,220859,7cdb47e+,15905,1.598/1.576/1.583/1.605,0.635/0.624/0.627/0.637,1.717/1.739/1.732/1.710,0.593/0.603/0.600/0.590
 top_spares_3,2026-12-23,top,detailed route,0.952,0.000,0.103,0,0,224808,f4f0a15,15204,1.556/1.535/1.530/1.551,0.621/0.610/0.609/0.619,1.702/1.723/1.728/1.707,0.586/0.596/0.597/0.587
 top_spares_4,2026-12-23,top,detailed route,0.980,0.000,0.095,0,0,219966,581a97b,14200,1.549/1.528/1.533/1.554,0.619/0.608/0.610/0.621,1.679/1.700/1.695/1.674,0.579/0.589/0.588/0.577
+eco_stub_1,2026-12-23,top ECO,detailed route,,,,0,1642,,f2861fe+,14200,,,,
+eco_stub_2,2026-12-23,top ECO,detailed route,,,,0,0,,f2861fe+,14201,,,,
+eco_stub_3,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,f2861fe+,14200,1.550/1.529/1.534/1.555,0.619/0.609/0.611/0.621,,
+eco_stub_4,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,bab0dfe,14200,,,,
+eco_stub_5,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,844101b,14200,1.549/1.529/1.534/1.554,0.619/0.609/0.610/0.621,1.679/1.700/1.695/1.674,0.579/0.589/0.588/0.577
+eco_stub_6,2026-12-23,top ECO,detailed route,,,,0,8468,,844101b+,14200,,,,

@@ -1,40 +1,45 @@
-Trigger-mask ECO
-================
+Stub-mask ECO
+=============
 
-Release 1.2 adds ``CTRL.l1_mask`` to the routed 1.1 top without rebuilding it. The 1.1
-sources and flow stay as they are, so ``make region top`` still gives the 1.1 databases, and
-everything here starts from ``build/weymouth/final.odb``. The RTL and bench changes are
-``eco/trigger_mask_rtl.patch`` and ``eco/trigger_mask_tb.patch``. ``make eco-src`` applies
-them to a copy in ``build/eco/src`` and stops if one does not apply, and ``make synth-eco``
-synthesises the patched RTL with the top's settings as the ECO's reference netlist.
+Release 1.4 adds ``CTRL.stub_mask`` to the routed 1.3 top in spare cells and metal alone. The
+1.3 sources and flow stay as they are, so ``make region top`` still gives the 1.3 databases,
+and everything here starts from ``build/weymouth/final.odb``. The RTL and bench changes are
+``eco/stub_mask_rtl.patch`` and ``eco/stub_mask_tb.patch``. ``make eco-src`` applies them to a
+copy in ``build/eco/src`` and stops if one does not apply, and ``make synth-eco`` synthesises
+the patched RTL with the top's settings as the ECO's reference netlist.
 
 The stages, each in a session of its own, write ``build/eco/``:
 
-====================  ========================================================================
-script                what it does
-====================  ========================================================================
-``study.tcl``         ``make eco-study``: the nets that the change taps or breaks, their drivers'
-                      slew and load at the slow corner and their distance to each north-strip
-                      spare cluster, in ``reports/study.rpt``
-``find.tcl``          the queries that find those objects by structure and location, shared by
-                      the study and the ECO stage
-``trigger_mask.tcl``  rewires the spare register and hold mux, puts the new cells in runs of
-                      fill of their width, and writes ``connect.def`` with the list of changed
-                      nets, the cells used and the spares left
-``route.tcl``         routes the changed nets alone, every other net held as special wiring, and
-                      checks the route and its antennas
-``finish.tcl``        reads the spliced DEF, writes the database, netlist and parasitics of each
-                      corner, and holds every changed net to 0.45 ns at the slow corner
-====================  ========================================================================
+==================  ==========================================================================
+script              what it does
+==================  ==========================================================================
+``find.tcl``        finds the objects that the change taps or cuts by structure: the ``CTRL``
+                    selects, the read-mux terms of ``core_rdata[5:2]``, the write-data nets,
+                    the core reset leaves and the concentrator-side nets of every ``in_valid``
+``plan.tcl``        lays the change onto the spare clusters and lists its pin moves; the field
+                    clusters, relay paths, gate clusters and select trees are set at its top
+``study.tcl``       ``make eco-study``: the plan applied in memory, every changed net estimated
+                    at 1.5 times the unit wire against 0.44 ns, and the slack of the touched
+                    paths before and after, in ``reports/study.rpt``
+``stub_mask.tcl``   makes the moves once the study passes and writes ``connect_full.def``, the
+                    lists of changed, rewired and trimmed nets, ``reports/cells.rpt`` and
+                    ``reports/spares.rpt``
+``route.tcl``       routes the changed nets alone, every other net held as special wiring, with
+                    the slow corner's timing loaded and antennas cured in metal
+``finish.tcl``      reads the spliced DEF, writes the database, netlist and parasitics of each
+                    corner, and holds every ECO net to 0.5 ns at the slow corner in
+                    ``reports/nets.rpt``
+==================  ==========================================================================
 
-``scripts/def_splice.py`` takes the changed nets' wiring from the route session into the
-changed DEF, and ``scripts/eco_guides.py`` opens their routing guides on every layer. ``make
-eco-top`` then writes the GDS and the clock reports, ``make eco-checks`` runs the own checks
-on the ECO top, and ``signoff/weymouth_eco.toml`` is its sign-off configuration, with a
-``[frozen]`` table against the 1.1 top.
+``scripts/def_trim.py`` takes the ends at lost loads off each cut net, so that its long runs
+keep their routes, ``scripts/eco_guides.py`` opens the ECO nets' guides on every layer, and
+``scripts/def_splice.py`` takes their wiring from the route session into the connected DEF.
+``make eco-top`` then writes the GDS and the clock reports, ``make eco-checks`` runs the own
+checks on the ECO top, and ``signoff/weymouth_eco.toml`` is its sign-off configuration, with a
+``[frozen]`` table against the 1.3 top.
 
 The router moves neighbouring nets and clock trunks even when they are fixed, so the route
 session starts from the DEF and makes every other net special wiring, which it cannot touch.
-The global router sees none of that wiring and guides the new nets along the full met1 and
-met2 of the register file, so the guides are opened on every layer before the detailed route.
-A net that only gains pins keeps its wiring, and the router adds the branches.
+New wires still couple to the nets beside them, which is why the cut nets keep their routes
+and why ``make check-eco-trunk`` compares the trunk's arrival at every region pin with the
+1.3 top.
