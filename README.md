@@ -18,7 +18,51 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 The routed top (`make doc-pictures` from the final layout of run top_spares_4, release 1.3): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
 register file at north centre among their 121 spare clusters. The red band down the centre gap carries the buses and the clock trunk.
-The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png).
+The routed region is in [doc/images/region_routed.png](doc/images/region_routed.png). The ECO of
+release 1.4 changes signal metal only, so the picture stands for the ECO top's cells too.
+
+## Release 1.4
+
+Release 1.4 adds the per-region stub mask `CTRL.stub_mask` (bits 5:2) to the routed 1.3 top as
+a metal-only ECO. While bit `r` is set, the stubs of `u_region<r>` count as invalid at the
+concentrator's input and take no rank, while every region goes on finding stubs and storing
+hits for the L1 readout. The 1.3 RTL, bench, constraints and flow stay as they are: the RTL and
+bench changes are the patches in `eco/`, applied to a copy in `build/eco/src`, and the ECO stage
+in `flow/eco/` rewires 71 spare cells of 22 top-logic clusters on the routed 1.3 database. No
+cell is added, removed, resized or moved. The record, with the study, the six routed attempts
+and the spares used and left, is [runs/release_1_4.rst](runs/release_1_4.rst).
+
+RELEASE_RUN_PARAGRAPH
+
+Closed: the function with its tests (the twelve 1.3 runs and `+test=stub_mask` pass on the
+patched RTL, coverage 610 of 610 lines and 230 of 230 branches, drawn mutants 30 of 30 and
+20 of 20, the patch's own 29 mutants all caught by `make check-eco-mutants`, now in CI); the
+ECO machinery of 1.2 brought back and adapted; the study before routing (every changed net
+within 0.44 ns at 1.5 times the unit wire, worst 0.438 ns, with the select trees and one
+read-back reworked in it); the ECO in spares alone, `frozen` with 0 cells added, removed,
+resized or moved and `nets_rerouted` equal to the ECO's own 125 nets, no diode; every ECO net
+within 0.5 ns on its extracted wires (worst 0.350 ns); the region's and the 1.3 top's final
+DEFs those of 1.3; the ECO top's own checks (scan shift through all 20 chains, reset-X,
+netlist latency, 69 buses, flat timing +0.093 / +0.086 ns, utilisation, clocks); hand-off
+views from the ECO top; the spares left reported per cluster; and review rows P1 to P6 in
+[doc/design_review.rst](doc/design_review.rst).
+
+Open, and weaknesses found:
+- The clock trunk reaches `u_region1/clk_core` 1 ps later at the slow and the fast corner and
+  `u_region2/clk_core` 1 ps later at the slow one, against unchanged to the picosecond. The
+  trunk's wiring is held; ECO wires crossing its met4 run add 0.24 fF. Three attempts are in
+  the record; the item is pending (`eco-trunk`) and `make check-eco-trunk` ends OPEN on it,
+  which CI takes and `make signoff` does not count as passed.
+- Sign-off holds a design file to twelve runs, so `+test=stub_mask` is an extra bench of the
+  ECO configuration, not the thirteenth run of `design_eco.json`. Sign-off's `bench` and
+  `gatesim`, and the release bars, judge the twelve; `make bench-eco` and the mutant check run
+  all thirteen. The thirteenth was not simulated on the ECO netlist.
+- The study is calibrated on this ECO's own routes: its first, lumped form read long nets 1.5
+  to 2 times slower than they routed.
+- After the change the farthest top-logic cell from a cluster with a free flip-flop and
+  `buf_4` is 136.9 um away (48.1 um before), at the register file's corner.
+- The trigger gate's tap drive, the region's spare reach and flat setup stay pending, since a
+  metal-only release cannot change base cells.
 
 ## Release 1.3
 
@@ -39,8 +83,8 @@ pending tap driver below on the placed and the routed top, so `make signoff` rep
 as not signed off. Top setup is +1.067 ns and hold +0.079 ns at sign-off, flat timing +0.093
 / +0.086 ns, IR drop 0.357% and power 160.4 mW. Excerpts of both runs are in
 [runs/signoff_region.txt](runs/signoff_region.txt) and
-[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt). The commits after 111d60f change
-documents and excerpts only.
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) (as of 111d60f). The commits after 111d60f
+up to release 1.4's work changed documents and excerpts only.
 
 Closed: the mask in `rtl/` and `tb/` (lock 3 of 3, twelve bench runs, coverage 608 of 608 lines
 and 230 of 230 branches, drawn mutants 30 of 30 and 20 of 20, the mask's own ten mutants all
@@ -86,6 +130,7 @@ record shows the lock passing at its time.
 | 1.0 | 877fc27 | `make signoff SIGNOFF_FLAGS=--release` | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1 | 5bb26fa | `make signoff SIGNOFF_FLAGS=--release` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | f30c5f3 | `make signoff SIGNOFF_FLAGS=--release` (the ECO top fails `frozen` on `base_layers`, as recorded) | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | 111d60f | `make signoff SIGNOFF_FLAGS=--release` (the spare reach check ends OPEN, as recorded) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 
 ## Release 1.2
 
@@ -265,12 +310,14 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 
 | command | what it does |
 |---|---|
-| `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
-| `make signoff` | `make`, then the sign-off command on the region and the top (one run at a time), then the own checks on the top; fails unless both levels are SIGNOFF PASS and every own check passes (an own check that ends OPEN does not pass; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make ci` | the test command, which CI runs: lock, design, bench, coverage and mutants through sign-off, the mask's own mutants, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, utilization and channels, the spare reach check on the placed top with its tests, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
+| `make` | both levels from the RTL to GDS, with their views, the ECO top, and the hand-off views |
+| `make signoff` | `make`, then the sign-off command on the region, the 1.3 top and the ECO top (one run at a time), then the own checks on both tops; fails unless all three are SIGNOFF PASS and every own check passes (an own check that ends OPEN does not pass; `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make ci` | the test command, which CI runs: lock, design, bench, coverage and mutants through sign-off for the 1.3 top and the ECO top, the trigger mask's and the stub mask's own mutants, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts and the ECO top, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, `frozen` on the ECO top with the ECO's net and trunk checks, utilization and channels, the spare reach check on the placed top with its tests, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
 | `make synth-region synth-top` | synthesis of both levels |
+| `make eco-src synth-eco eco-study eco-top eco-checks` | the patched copy, its reference synthesis, the study on the routed 1.3 top, the ECO top to GDS with its clock reports, and the own checks on it |
+| `make check-eco-mutants check-eco-nets check-eco-trunk bench-eco bench-eco-sim` | the patch's mutants, `nets_rerouted` against the ECO's list, the trunk against the 1.3 top, and the thirteen runs on the patched copy in Verilator and the simulator |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics; the top through its ECO stage |
-| `make handoff` | the region's and the top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
+| `make handoff` | the region's and the ECO top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
 | `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed` | the own sign-off scripts |
 | `make check-spare-drive check-spare-reach-tests weak-cells` | the spare output stage's drive, the weak-cell list against the Liberty and the region's clusters; the reach check's tests; the weak-cell list written again |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
