@@ -391,16 +391,16 @@ Release 1.4 plan review
      - The relays end inverted, and each of the sixteen concentrator-side nets is gated by
        ``nand2_2`` and ``inv_2``, by a ``mux2_2`` on the inverted mask with its other input low,
        or by ``a21oi_2`` and ``nor2_2``.
-     - sign-off ``equiv`` on the ECO top (EQUIV_RESULT); the twelve runs of the design file on
-       the ECO netlist in ``gatesim`` and ``+test=stub_mask`` on the patched RTL. The
-       thirteenth run was not simulated on the netlist.
+     - sign-off ``equiv`` on the ECO top (6 of 6, recorded run on 844101b); the twelve runs of the design file on
+       the ECO netlist in ``gatesim``, and ``+test=stub_mask`` on the patched RTL and on both
+       netlists of the ECO top (``make check-eco-netlist-runs``)
    * - P4
      - A limits file alone leaves the ECO top without its files, modes and macros.
      - serious
      - ``signoff/weymouth_eco.toml`` is the top's configuration with the ECO's DEF, GDS,
        reference netlist and design file, the locked limits included, and of ``[frozen]`` only
        the start.
-     - SIGNOFF_RESULT of the ECO top with ``frozen`` (0 cells added, removed, resized or moved),
+     - SIGNOFF PASS of the ECO top (31 checks, recorded run on 844101b) with ``frozen`` (0 cells added, removed, resized or moved),
        ``equiv`` and ``rtl`` judging the ECO's own files
    * - P5
      - A study at exactly 0.5 ns, and only before routing, lets extracted transitions fail.

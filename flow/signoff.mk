@@ -55,7 +55,7 @@ OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-sc
 # The same checks on the ECO top: its layout and netlist with the regions', and its patched RTL
 # and bench. Each runs in a make of its own with these settings.
 ECO_OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-reset-x check-eco-nets check-eco-trunk check-eco-mutants
+	check-netlist-latency check-eco-netlist-runs check-reset-x check-eco-nets check-eco-trunk check-eco-mutants
 ECO_CHECK_VARS = OWN_DIR=$(BUILD)/checks_eco TOP_FINAL_DEF=$(ECO_DIR)/final.def \
 	TOP_FINAL_NETLIST=$(ECO_DIR)/final.v TOP_FINAL_SPEF_slow=$(ECO_DIR)/final_slow.spef \
 	TOP_FINAL_SPEF_fast=$(ECO_DIR)/final_fast.spef \

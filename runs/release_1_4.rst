@@ -39,9 +39,9 @@ sign-off ``design``, ``bench``,            pass: twelve runs, coverage 610 of 61
 Sign-off holds a design file to twelve runs. The twelve of 1.3 fill ``design_eco.json``, so
 ``+test=stub_mask`` stands as an ``[[extra_bench]]`` of ``signoff/weymouth_eco.toml``: it counts
 for coverage and mutants there, but sign-off's ``bench`` and ``gatesim`` checks, and the release
-bars, judge the twelve. ``make bench-eco`` and the mutant check run all thirteen. The
-thirteenth run was not simulated on the ECO netlist; ``equiv`` proves that netlist equal to the
-patched RTL's synthesis.
+bars, judge the twelve. ``make bench-eco`` and the mutant check run all thirteen, and ``make
+check-eco-netlist-runs`` runs ``+test=stub_mask`` on the ECO top's synthesized and final
+netlists with the region's, where it passes with the same counts as on the RTL.
 
 The plan
 --------
@@ -170,7 +170,31 @@ found no violation.
 Before and after
 ----------------
 
-SIGNOFF_TABLE
+The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 844101b,
+gave SIGNOFF PASS for the region (28 checks), the 1.3 top (30) and the ECO top (31). The
+region's and the 1.3 top's final DEFs are those of 1.3 (fbcc24da..., b5399244...), and the ECO
+top's is de08dd23.... Sign-off's ``frozen`` on the ECO top reads 0 cells added, removed,
+resized or moved and ``nets_rerouted`` 125, the ECO's own list, with met5 and via4 unchanged.
+
+=======================================  ==========================  ==========================
+figure                                   1.3 top                     ECO top
+=======================================  ==========================  ==========================
+sign-off setup, slow                     +1.0667 ns                  +1.0666 ns
+sign-off hold, fast                      +0.0791 ns                  +0.0791 ns
+flat setup (slow) / hold (fast)          +0.093 / +0.086 ns          +0.093 / +0.086 ns
+trunk to the region pins, slow           1.549, 1.528, 1.533,        1.549, 1.529, 1.534,
+                                         1.554 ns                    1.554 ns
+trunk to the region pins, fast           0.619, 0.608, 0.610,        0.619, 0.609, 0.610,
+                                         0.621 ns                    0.621 ns
+cells placed (spares, taps, fill aside)  14,200                      14,200
+spare cells free                         1,606                       1,535 (71 used)
+farthest top-logic cell from a cluster   48.1 um (any cluster)       136.9 um
+with a free flip-flop and ``buf_4``
+worst ECO net, slow, extracted           --                          0.350 ns (125 nets)
+static IR drop, power                    0.357%, 160.41 mW           0.357%, 160.43 mW
+scan chains                              20, flushed                 20, unchanged in length and
+                                                                     order, flushed
+=======================================  ==========================  ==========================
 
 What failed or went unchecked
 -----------------------------
@@ -185,8 +209,9 @@ What failed or went unchecked
 - The study's first, lumped form read long nets 1.5 to 2 times slower than they routed. The
   distributed estimate at 1.5 times the unit wire was judged against the routed figures of
   eco_stub_3, so it is calibrated on this ECO's own routes.
-- ``+test=stub_mask`` is an extra bench of the ECO configuration, not a run of its design file,
-  and was not simulated on the ECO netlist.
+- ``+test=stub_mask`` is an extra bench of the ECO configuration, not a run of its design file.
+  Sign-off's ``gatesim`` does not run it; ``make check-eco-netlist-runs`` does, on both
+  netlists, from one start state (sign-off's runs use four).
 - The bench saw a frame with exactly one pair dropped only 6 times in 990 write windows.
 - The trigger gate's tap drive, the region's spare reach and flat setup stay pending, since a
   metal-only release cannot change base cells.

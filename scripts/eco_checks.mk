@@ -55,3 +55,18 @@ bench-eco-sim: $(ECO_BENCH_DIR)/sim/files.f
 check-eco-trunk: $(foreach corner,slow fast,$(TOP_DIR)/reports/clock_final_$(corner).rpt $(ECO_DIR)/reports/clock_eco_$(corner).rpt)
 	@$(PYTHON) scripts/eco_trunk_check.py \
 	  $(foreach corner,slow fast,--pair $(corner) $(TOP_DIR)/reports/clock_final_$(corner).rpt $(ECO_DIR)/reports/clock_eco_$(corner).rpt)
+
+# The extra run on both netlists of the ECO top, as sign-off's gatesim does for the design
+# file's twelve. Run inside eco-checks, whose settings point the netlist builds at the ECO top
+# and the patched bench.
+.PHONY: check-eco-netlist-runs
+check-eco-netlist-runs:
+	@fail=0; for stage in synth final; do \
+	  $(MAKE) --no-print-directory $(LATENCY_DIR)/$$stage/obj/Vweymouth_tb || { fail=1; continue; }; \
+	  $(LATENCY_DIR)/$$stage/obj/Vweymouth_tb $(ECO_EXTRA_RUN) +period_ns=$(BENCH_PERIOD) $(NETLIST_RUN_FLAGS) \
+	    > $(LATENCY_DIR)/$$stage/extra_run.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $(LATENCY_DIR)/$$stage/extra_run.log && \
+	     ! grep -q 'BENCH FAIL\|%Error' $(LATENCY_DIR)/$$stage/extra_run.log; then \
+	    echo "PASS $$stage netlists $(ECO_EXTRA_RUN)"; \
+	  else echo "FAIL $$stage netlists $(ECO_EXTRA_RUN), see $(LATENCY_DIR)/$$stage/extra_run.log"; fail=1; fi; \
+	done; exit $$fail

@@ -55,8 +55,9 @@ Open, and weaknesses found:
   which CI takes and `make signoff` does not count as passed.
 - Sign-off holds a design file to twelve runs, so `+test=stub_mask` is an extra bench of the
   ECO configuration, not the thirteenth run of `design_eco.json`. Sign-off's `bench` and
-  `gatesim`, and the release bars, judge the twelve; `make bench-eco` and the mutant check run
-  all thirteen. The thirteenth was not simulated on the ECO netlist.
+  `gatesim`, and the release bars, judge the twelve; `make bench-eco`, the mutant check and
+  `make check-eco-netlist-runs` (both netlists of the ECO top, one start state) run the
+  thirteenth.
 - The study is calibrated on this ECO's own routes: its first, lumped form read long nets 1.5
   to 2 times slower than they routed.
 - After the change the farthest top-logic cell from a cluster with a free flip-flop and
@@ -235,6 +236,26 @@ with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. Its record is
 [runs/release_1_0.rst](runs/release_1_0.rst), and the closure of its outline is in
 [runs/outline_closure.rst](runs/outline_closure.rst).
 
+## Targets of release 1.4
+
+Figures of the recorded run on 844101b (sign-off and own checks) and of run eco_stub_5 (layout).
+
+| target | 1.3 top | ECO top | run |
+|---|---|---|---|
+| sign-off | PASS (region, top) | PASS for the region, the 1.3 top and the ECO top under the release bars, from a clean checkout | release run |
+| base layers | routed 1.3 top | `frozen` passes: `cells_added`, `cells_removed`, `cells_resized`, `cells_moved` all 0; met5 and via4 unchanged | sign-off `frozen` |
+| wiring | routed 1.3 top | `nets_rerouted` 125, the ECO's own 125 nets; no diode | sign-off `frozen`, `antenna`; `make check-eco-nets` |
+| region and 1.3 top | signed off | final DEFs identical to 1.3's (fbcc24da..., b5399244...) | recorded and release runs |
+| setup, slow, top sign-off | +1.067 ns | +1.067 ns (at least +1.0) | sign-off `slack` |
+| hold, fast, top sign-off and flat | +0.079 / +0.086 ns | +0.079 / +0.086 ns (at least +0.030) | sign-off, `make eco-checks` |
+| flat setup, slow | +0.093 ns | +0.093 ns (no worse) | `make eco-checks` |
+| trunk to each region pin | 1.549, 1.528, 1.533, 1.554 ns slow; 0.619, 0.608, 0.610, 0.621 ns fast | **missed by 1 ps at three arrivals**: 1.549, 1.529, 1.534, 1.554 ns slow; 0.619, 0.609, 0.610, 0.621 ns fast. **Pending** | `make check-eco-trunk` |
+| nets tapped or made by the ECO | -- | all 125 within 0.5 ns at the slow corner on extracted wires, worst 0.350 ns (study 0.438 ns against 0.44) | `build/eco/reports/nets.rpt`, sign-off `electrical` |
+| function | twelve runs | twelve runs of `design_eco.json` on the patched RTL and both netlists, `+test=stub_mask` as an extra bench on the patched RTL and both netlists; coverage 610/610 lines, 230/230 branches; the patch's 29 mutants all caught | sign-off, `make check-eco-mutants`, `make bench-eco`; in CI |
+| scan | 20 chains | unchanged in length and order; scan shift passes on the ECO top | `make eco-checks` |
+| every other target of 1.3 | met | met: IR 0.357%, power 160.4 mW, reset-X, netlist latency 14 cycles with spread 0, 69 buses, utilisation, clocks | sign-off, `make eco-checks` |
+| spares left | 1,606 | 1,535; 104 clusters with a free flip-flop and `buf_4`, the farthest top-logic cell 136.9 um from one | `build/eco/reports/spares.rpt` |
+
 ## Targets of release 1.3
 
 | target | 1.1 top | 1.3 top | run |
@@ -273,28 +294,28 @@ These are the figures of f30c5f3, whose ECO targets left the head in release 1.3
 
 ## Targets
 
-| target | limit | measured (Release 1.3) | run |
+| target | limit | measured (Release 1.4, the ECO top) | run |
 |---|---|---|---|
 | core clock, region | 13.333 ns at ss_100C_1v60 | setup +0.070 ns, hold +0.037 ns (1.0: +0.067, +0.023) | sign-off |
 | core clock, top | 13.333 ns | setup +1.067 ns, hold +0.079 ns (1.1: +1.068, +0.083) | sign-off, with the region's views |
 | flat timing, both levels | no negative slack, hold at least +0.030 ns, setup no worse than 1.0 | setup +0.093 ns (1.0: +0.189), hold +0.086 ns. **Setup below 1.0, pending** | `make flat-timing` |
 | top cells as placed | at most 15,400 (spares, taps, fill, macros aside) | 14,200 (1.1: 15,480, 1.0: 19,428) | `make cell-growth` |
-| clock trunk to the region pins | about 1.5 ns slow, within 50 ps run to run | 1.528 to 1.554 ns slow, 0.608 to 0.621 ns fast (1.1: 1.564 to 1.591, 0.621 to 0.633) | `make clock-top`, `runs/runs.csv` |
+| clock trunk to the region pins | about 1.5 ns slow, within 50 ps run to run | 1.529 to 1.554 ns slow, 0.609 to 0.621 ns fast (1.3: 1.528 to 1.554, 0.608 to 0.621; 1.1: 1.564 to 1.591, 0.621 to 0.633) | `make eco-top` clock reports, `runs/runs.csv` |
 | top registers against the mean | within 300 ps on port paths | worst 0.183 ns (slow); region registers 0.09 to 0.12 ns ahead of the top's mean | sign-off `clocks`, `make clock-report` |
 | static IR drop | region 1%, top 2% fed at the strap ends | region 0.006%; top 0.357% (1.1 fed at one end only: 1.27%, a study) | sign-off `ir`, `runs/ir_feed_study.rst` |
 | hits per slot per crossing | at least 8 | 8 (40 hits a crossing at `SLOTS` = 5) | sign-off goals |
 | hit to stub | at most 16 cycles, equal in all regions | 14 cycles, spread 0 | sign-off goals; `make check-netlist-latency` |
-| coverage | 90% of lines and branches | top 608 of 608 lines, 230 of 230 branches; region 234 of 234 and 79 of 79 | sign-off; in CI |
+| coverage | 90% of lines and branches | ECO top 610 of 610 lines, 230 of 230 branches (1.3 top 608 and 230); region 234 of 234 and 79 of 79 | sign-off; in CI |
 | mutants | 85% of all, 70% of control | top 30 of 30 and 20 of 20; region 30 of 30 and 19 of 20 (16 of 20 by the top's bench alone at a release) | sign-off; in CI |
 | DRC, LVS, antenna, routing | clean at both levels | clean at both levels | sign-off |
 | die area | region at most 360,000 um2, top at most 6,600,000 um2 | region 353,939 um2; top 6,567,499 um2 (unchanged) | sign-off goals |
 | region utilization | 50% | 50.3% with taps, 48.7% without, with 99 spare cells | `make check-utilisation` |
 | channels between partitions | at most 30 um | 29.44 um | `make check-utilisation` |
-| spare cells | clusters at both levels | 9 clusters (99 cells) a region; at the top 121 clusters in the top logic and 14 at the stations (1,606 cells), in the scan chains | `make cell-growth`, spare reach check, `doc/integration.rst` |
+| spare cells | clusters at both levels | 9 clusters (99 cells) a region; at the top 121 clusters in the top logic and 14 at the stations (1,606 cells, 71 used by the stub mask), in the scan chains | `make cell-growth`, spare reach check, `doc/integration.rst` |
 | scan | full scan | 20 chains flushed, spare flip-flops included | `make check-scan-shift` |
 | reset | no control output unknown after reset | none | `make check-reset-x`; in CI |
 | bus plan | every bus as planned, positive segment slack | 69 buses pass, with their planned repeaters | `make check-bus-plan`, `doc/bus_plan_routed.rst` |
-| sign-off | SIGNOFF PASS at both levels | PASS, PASS, with the release bars | release run |
+| sign-off | SIGNOFF PASS at both levels | PASS for the region, the 1.3 top and the ECO top, with the release bars | release run |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
@@ -315,7 +336,7 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 | `make ci` | the test command, which CI runs: lock, design, bench, coverage and mutants through sign-off for the 1.3 top and the ECO top, the trigger mask's and the stub mask's own mutants, the bench from random start states, the region's bench, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, both layouts and the ECO top, the hand-off views with their read-back, sign-off's slack, electrical, clock, structure and crossing checks on the layouts, `frozen` on the ECO top with the ECO's net and trunk checks, utilization and channels, the spare reach check on the placed top with its tests, flat timing and the bus plan, the strap-end feed list, the budget table, and the tests of the own checks |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make eco-src synth-eco eco-study eco-top eco-checks` | the patched copy, its reference synthesis, the study on the routed 1.3 top, the ECO top to GDS with its clock reports, and the own checks on it |
-| `make check-eco-mutants check-eco-nets check-eco-trunk bench-eco bench-eco-sim` | the patch's mutants, `nets_rerouted` against the ECO's list, the trunk against the 1.3 top, and the thirteen runs on the patched copy in Verilator and the simulator |
+| `make check-eco-mutants check-eco-nets check-eco-trunk check-eco-netlist-runs bench-eco bench-eco-sim` | the patch's mutants, `nets_rerouted` against the ECO's list, the trunk against the 1.3 top, the stub mask's run on the ECO top's netlists (inside `eco-checks`), and the thirteen runs on the patched copy in Verilator and the simulator |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics; the top through its ECO stage |
 | `make handoff` | the region's and the ECO top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
 | `make flat-timing clock-report check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed` | the own sign-off scripts |
