@@ -347,8 +347,9 @@ sky130A PDK with its SRAM macros, and the `signoff` command, which is the projec
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
-CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 14 minutes
-for its 25 steps on commit 111d60f.
+CI (`.ci/run`, which runs `make ci` from a clean checkout with an empty HOME) took 38 minutes
+for its 32 steps on commit 659d7ab, beside two sign-off runs; the stub mask's mutants take 15
+of them.
 
 `build/` holds every result and is never committed. Layout runs are pinned at 8 threads,
 since results differ between thread counts.
