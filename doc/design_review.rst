@@ -400,7 +400,7 @@ Release 1.4 plan review
      - ``signoff/weymouth_eco.toml`` is the top's configuration with the ECO's DEF, GDS,
        reference netlist and design file, the locked limits included, and of ``[frozen]`` only
        the start.
-     - SIGNOFF PASS of the ECO top (31 checks, recorded run on 844101b) with ``frozen`` (0 cells added, removed, resized or moved),
+     - SIGNOFF PASS of the ECO top (31 checks in the recorded run on 844101b, 32 under the release bars on a126571) with ``frozen`` (0 cells added, removed, resized or moved),
        ``equiv`` and ``rtl`` judging the ECO's own files
    * - P5
      - A study at exactly 0.5 ns, and only before routing, lets extracted transitions fail.

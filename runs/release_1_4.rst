@@ -170,8 +170,13 @@ found no violation.
 Before and after
 ----------------
 
-The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 844101b,
-gave SIGNOFF PASS for the region (28 checks), the 1.3 top (30) and the ECO top (31). The
+The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 844101b
+(73 minutes), gave SIGNOFF PASS for the region (28 checks), the 1.3 top (30) and the ECO top
+(31). The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+checkout of a126571 (72 minutes), gave SIGNOFF PASS for the region (29), the 1.3 top (31) and
+the ECO top (32, the record included), with the same three final DEFs. In both, every own
+check passed but the spare reach checks on the 1.3 top and ``check-eco-trunk``, which end OPEN
+on their pending rows. The
 region's and the 1.3 top's final DEFs are those of 1.3 (fbcc24da..., b5399244...), and the ECO
 top's is de08dd23.... Sign-off's ``frozen`` on the ECO top reads 0 cells added, removed,
 resized or moved and ``nets_rerouted`` 125, the ECO's own list, with met5 and via4 unchanged.

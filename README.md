@@ -32,7 +32,21 @@ in `flow/eco/` rewires 71 spare cells of 22 top-logic clusters on the routed 1.3
 cell is added, removed, resized or moved. The record, with the study, the six routed attempts
 and the spares used and left, is [runs/release_1_4.rst](runs/release_1_4.rst).
 
-RELEASE_RUN_PARAGRAPH
+Release 1.4 is the design of **a126571**. From a clean checkout of it with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` took 72 minutes beside other runs and
+gave **SIGNOFF PASS for the region** (29 checks), **the 1.3 top** (31 checks) **and the ECO top**
+(32 checks, `frozen` and the record included). The region's and the 1.3 top's final DEFs are
+1.3's byte for byte (fbcc24da..., b5399244...), and the ECO top's equals the recorded run's on
+844101b (de08dd23...). On the ECO top, `frozen` reads 0 cells added, removed, resized or moved
+and 125 nets rerouted, the ECO's own list, and setup is +1.067 ns, hold +0.079 ns, IR drop
+0.357% and power 160.4 mW. Every own check passed on both tops but three, which end OPEN on
+pending rows: the spare reach check on the placed and the routed 1.3 top (the trigger gate, as
+in 1.3) and `check-eco-trunk` (below). `make signoff` therefore reports the run as not signed
+off. Excerpts of the three runs are in [runs/signoff_region.txt](runs/signoff_region.txt),
+[runs/signoff_weymouth.txt](runs/signoff_weymouth.txt) and
+[runs/signoff_weymouth_eco.txt](runs/signoff_weymouth_eco.txt). The commits after a126571 add
+`check-eco-netlist-runs` (which passes on the same netlists) and change documents, excerpts and
+the CI figures, not the layouts.
 
 Closed: the function with its tests (the twelve 1.3 runs and `+test=stub_mask` pass on the
 patched RTL, coverage 610 of 610 lines and 230 of 230 branches, drawn mutants 30 of 30 and
@@ -132,6 +146,7 @@ record shows the lock passing at its time.
 | 1.1 | 5bb26fa | `make signoff SIGNOFF_FLAGS=--release` | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | f30c5f3 | `make signoff SIGNOFF_FLAGS=--release` (the ECO top fails `frozen` on `base_layers`, as recorded) | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | 111d60f | `make signoff SIGNOFF_FLAGS=--release` (the spare reach check ends OPEN, as recorded) | [runs/release_1_3.rst](runs/release_1_3.rst) |
+| 1.4 | a126571 | `make signoff SIGNOFF_FLAGS=--release` at the head's folder, next to the lock | [runs/release_1_4.rst](runs/release_1_4.rst) |
 
 ## Release 1.2
 
@@ -238,7 +253,7 @@ with `make signoff SIGNOFF_FLAGS=--release` in 27 minutes. Its record is
 
 ## Targets of release 1.4
 
-Figures of the recorded run on 844101b (sign-off and own checks) and of run eco_stub_5 (layout).
+Figures of the recorded run on 844101b and the release run on a126571 (sign-off and own checks, equal in both) and of run eco_stub_5 (layout).
 
 | target | 1.3 top | ECO top | run |
 |---|---|---|---|
