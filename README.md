@@ -137,7 +137,7 @@ Open, and weaknesses found:
 The testbench lock now holds the bench and model of release 1.2, which the older commits do
 not carry. Each older release is therefore rebuilt from its own commit in a folder of its own
 that has no lock beside it, where sign-off reports `lock` as not applicable (seen on a
-checkout of f30c5f3: "there is no ../shared/lock, so nothing was compared"). Each release
+checkout of f30c5f3, where sign-off found no lock beside the folder and compared nothing). Each release
 record shows the lock passing at its time.
 
 | release | commit | command, in a clean checkout with an empty build folder | record |
