@@ -38,12 +38,10 @@ all: region top handoff
 include tools/tools.mk
 -include flow/region.mk
 -include flow/top.mk
--include flow/eco.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
--include scripts/eco_checks.mk
 -include scripts/signoff.mk
 -include scripts/spare_reach.mk
 include ci.mk

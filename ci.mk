@@ -6,8 +6,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# Coverage and mutants of the top's bench, which also covers the regions where they stand, run
-# on the ECO top's patched sources: the 1.1 sources are frozen, and the patch adds to them.
+# Coverage and mutants of the top's bench, which also covers the regions where they stand
 CI_MUTANTS ?= coverage mutants
 
 # A run with --only or --early can at best be PARTIAL, and OPEN means that all that failed is
@@ -56,9 +55,6 @@ ci:
 	@date +%s > $(CI_DIR)/start
 	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
 	$(call ci_step,check_mask_mutants,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
-	$(call ci_step,eco_src,$(MAKE) --no-print-directory eco-src)
-	$(call ci_step,so_weymouth_eco,$(call ci_signoff,so_weymouth_eco,signoff/weymouth_eco.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
-	$(call ci_step,check_eco_mutants,$(call ci_own_check,check_eco_mutants,check-eco-mutants))
 	$(call ci_step,so_region,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench))
 	$(call ci_step,bench_start,$(MAKE) --no-print-directory bench-start)
 	$(call ci_step,bench_region,$(MAKE) --no-print-directory bench-region bench-region-selftest)
@@ -70,13 +66,9 @@ ci:
 	$(call ci_step,so_weymouth_early,$(ci_top_early))
 	$(call ci_step,layout_region,$(MAKE) --no-print-directory region)
 	$(call ci_step,layout_top,$(MAKE) --no-print-directory top)
-	$(call ci_step,layout_eco,$(MAKE) --no-print-directory eco-top)
 	$(call ci_step,handoff,$(MAKE) --no-print-directory handoff)
 	$(call ci_step,so_region_routed,$(call ci_signoff,so_region_routed,signoff/region.toml,--only slack$(comma)electrical$(comma)clocks))
 	$(call ci_step,so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
-	$(call ci_step,so_weymouth_eco_routed,$(call ci_signoff,so_weymouth_eco_routed,signoff/weymouth_eco.toml,--only frozen))
-	$(call ci_step,check_eco_nets,$(MAKE) --no-print-directory check-eco-nets ECO_SIGNOFF_REPORT=$(CI_DIR)/so_weymouth_eco_routed/report.json)
-	$(call ci_step,check_eco_trunk,$(call ci_own_check,check_eco_trunk,check-eco-trunk))
 	$(call ci_step,check_floorplan_region,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
 	$(call ci_step,check_spare_reach,$(MAKE) --no-print-directory check-spare-reach-tests check-spare-reach)
 	$(call ci_step,check_utilisation,$(call ci_own_check,check_utilisation,check-utilisation))

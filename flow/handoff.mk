@@ -1,8 +1,7 @@
 # Hand-off views of each level for chip integration: GDS, LEF, Liberty of each corner,
 # netlist, parasitics of each corner and the constraints of each mode, gathered in
 # $(HANDOFF_DIR)/LEVEL. The constraints are written out by the layout tool from the final
-# database, with every figure that the project's SDC computes resolved. From release 1.4 the
-# top is the ECO top, whose views are made from its own database in the same way.
+# database, with every figure that the project's SDC computes resolved.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -26,25 +25,10 @@ $(TOP_DIR)/weymouth.lef: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_views.sum
 # constraints of each mode, written from the final database of each level
 # In the functional mode the scan controls are held at 0, as sign-off holds them.
 handoff_mode_vars = $(if $(filter func,$(1)),SCAN_CONTROLS=held)
-# the ECO top's views
-$(eval $(call content_stamp,eco_views,flow/top/views.tcl $(TOP_TIMING)))
-eco_view_run = $(ECO_ENV) RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports $(1) -exit flow/top/views.tcl \
-	> $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/$(2).log; exit 1; }
-
-$(ECO_DIR)/weymouth_%.lib: $(ECO_DIR)/final.odb $(BUILD)/stamps/eco_views.sum
-	@rm -f $@
-	$(call eco_view_run,TOP_VIEW=$* PORT_DRIVERS=none $(PNR),view_$*)
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
-
-$(ECO_DIR)/weymouth.lef: $(ECO_DIR)/final.odb $(BUILD)/stamps/eco_views.sum
-	@rm -f $@
-	$(call eco_view_run,TOP_VIEW=abstract $(PNR),view_abstract)
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
-
-$(HANDOFF_DIR)/weymouth/weymouth_%.sdc: $(ECO_DIR)/final.odb $(BUILD)/stamps/eco_views.sum
+$(HANDOFF_DIR)/weymouth/weymouth_%.sdc: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_views.sum
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(call eco_view_run,$(call handoff_mode_vars,$*) TOP_VIEW=sdc VIEW_SDC=constraints/weymouth_$*.sdc VIEW_SDC_OUT=$@ $(PNR),view_sdc_$*)
+	$(call top_view_run,$(call handoff_mode_vars,$*) TOP_VIEW=sdc VIEW_SDC=constraints/weymouth_$*.sdc VIEW_SDC_OUT=$@ $(PNR),view_sdc_$*)
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 $(eval $(call content_stamp,region_handoff_sdc,flow/region/handoff_sdc.tcl constraints/region_budgets.tcl \
@@ -78,12 +62,12 @@ $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(REGION_DIR)/region_$(corner).spef,$(HANDOFF_REGION)/region_$(corner).spef)))
 
 HANDOFF_TOP := $(HANDOFF_DIR)/weymouth
-$(eval $(call handoff_copy,$(ECO_DIR)/final.gds,$(HANDOFF_TOP)/weymouth.gds))
-$(eval $(call handoff_copy,$(ECO_DIR)/weymouth.lef,$(HANDOFF_TOP)/weymouth.lef))
-$(eval $(call handoff_copy,$(ECO_DIR)/final.v,$(HANDOFF_TOP)/weymouth.v))
+$(eval $(call handoff_copy,$(TOP_DIR)/final.gds,$(HANDOFF_TOP)/weymouth.gds))
+$(eval $(call handoff_copy,$(TOP_DIR)/weymouth.lef,$(HANDOFF_TOP)/weymouth.lef))
+$(eval $(call handoff_copy,$(TOP_DIR)/final.v,$(HANDOFF_TOP)/weymouth.v))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_copy,$(ECO_DIR)/weymouth_$(corner).lib,$(HANDOFF_TOP)/weymouth_$(corner).lib))\
-  $(eval $(call handoff_copy,$(ECO_DIR)/final_$(corner).spef,$(HANDOFF_TOP)/weymouth_$(corner).spef)))
+  $(eval $(call handoff_copy,$(TOP_DIR)/weymouth_$(corner).lib,$(HANDOFF_TOP)/weymouth_$(corner).lib))\
+  $(eval $(call handoff_copy,$(TOP_DIR)/final_$(corner).spef,$(HANDOFF_TOP)/weymouth_$(corner).spef)))
 
 HANDOFF_REGION_FILES := $(addprefix $(HANDOFF_REGION)/,region.gds region.lef region.v \
 	$(foreach corner,$(HANDOFF_CORNERS),region_$(corner).lib region_$(corner).spef) \
@@ -158,7 +142,7 @@ handoff-readback:
 .PHONY: handoff-manifest
 handoff-manifest:
 	@$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --readback $(HANDOFF_READ_DIR) \
-	  --database region=$(REGION_DIR)/final.odb --database weymouth=$(ECO_DIR)/final.odb \
+	  --database region=$(REGION_DIR)/final.odb --database weymouth=$(TOP_DIR)/final.odb \
 	  --out $(HANDOFF_DIR)/MANIFEST.csv --sums $(HANDOFF_DIR)/MANIFEST.sha256 \
 	  $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_REGION_FILES) $(HANDOFF_TOP_FILES))
 

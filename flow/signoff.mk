@@ -1,6 +1,5 @@
-# make signoff: both levels to GDS, the ECO top on the routed 1.3 top, the hand-off views, the
-# sign-off command on the region, the 1.3 top and the ECO top (one run at a time), then the own
-# checks on both tops.
+# make signoff: both levels to GDS and their hand-off views, the sign-off command at each level
+# (the region first, one run at a time), then the own checks on the top.
 #
 # Every step runs even when an earlier one fails, and the target fails unless every step
 # passed. An own check that ends OPEN (its misses all on the pending list) passes CI but not
@@ -39,61 +38,28 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth.log | tail -n 1 > $@.tmp; \
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
-# the ECO top after the 1.3 top
-$(SIGNOFF_OUT)/weymouth_eco.verdict: $(SIGNOFF_OUT)/weymouth.verdict $(BUILD)/stamps/signoff_inputs.sum \
-		$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/synth/synth.v $(ECO_SRC)/applied
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $@
-	@git describe --always --dirty > $(SIGNOFF_OUT)/weymouth_eco.commit 2>/dev/null || echo unknown > $(SIGNOFF_OUT)/weymouth_eco.commit
-	-$(SIGNOFF) run signoff/weymouth_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/weymouth_eco > $(SIGNOFF_OUT)/weymouth_eco.log 2>&1
-	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth_eco.log | tail -n 1 > $@.tmp; \
-	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth_eco: the run printed no verdict" > $@.tmp; mv $@.tmp $@
-
 OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
 	check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed
 
-# The same checks on the ECO top: its layout and netlist with the regions', and its patched RTL
-# and bench. Each runs in a make of its own with these settings.
-ECO_OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-eco-netlist-runs check-reset-x check-eco-nets check-eco-trunk check-eco-mutants
-ECO_CHECK_VARS = OWN_DIR=$(BUILD)/checks_eco TOP_FINAL_DEF=$(ECO_DIR)/final.def \
-	TOP_FINAL_NETLIST=$(ECO_DIR)/final.v TOP_FINAL_SPEF_slow=$(ECO_DIR)/final_slow.spef \
-	TOP_FINAL_SPEF_fast=$(ECO_DIR)/final_fast.spef \
-	LATENCY_NETLISTS_synth="$(ECO_DIR)/synth/synth.v $(SYNTH_DIR)/region/synth.v" \
-	LATENCY_BENCH="$(ECO_SRC)/tb/weymouth_model.sv $(ECO_SRC)/tb/weymouth_tb.sv" \
-	RESET_X_DIR=$(BUILD)/checks_eco/reset_x RESET_X_DESIGN=design_eco.json
-
-.PHONY: eco-checks
-eco-checks: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(ECO_SRC)/applied
-	@mkdir -p $(SIGNOFF_OUT)
-	@fail=0; for check in $(ECO_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) > $(SIGNOFF_OUT)/eco_$$check.log 2>&1; then result=pass; \
-	    if grep -qE '^[A-Z ]+ OPEN$$' $(SIGNOFF_OUT)/eco_$$check.log; then result="open (pending items)"; fail=1; fi; \
-	  else result=FAIL; fail=1; fi; printf '%-26s %s\n' $$check "$$result"; done > $(SIGNOFF_OUT)/eco_own_checks.txt; \
-	  cat $(SIGNOFF_OUT)/eco_own_checks.txt; exit $$fail
-
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory region top eco-top handoff
-	@$(MAKE) --no-print-directory $(SIGNOFF_OUT)/weymouth_eco.verdict
+	@$(MAKE) --no-print-directory region top handoff
+	@$(MAKE) --no-print-directory $(SIGNOFF_OUT)/weymouth.verdict
 	@mkdir -p $(SIGNOFF_OUT)
 	@fail=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then result=pass; \
 	    if grep -qE '^[A-Z ]+ OPEN$$' $(SIGNOFF_OUT)/$$check.log; then result="open (pending items)"; fail=1; fi; \
 	  else result=FAIL; fail=1; fi; printf '%-26s %s\n' $$check "$$result"; done > $(SIGNOFF_OUT)/own_checks.txt; \
-	  $(MAKE) --no-print-directory eco-checks > /dev/null 2>&1 || fail=1; \
-	  echo; cat $(SIGNOFF_OUT)/region.verdict $(SIGNOFF_OUT)/weymouth.verdict $(SIGNOFF_OUT)/weymouth_eco.verdict; \
-	  echo "own checks, 1.3 top:"; cat $(SIGNOFF_OUT)/own_checks.txt; \
-	  echo "own checks, ECO top:"; cat $(SIGNOFF_OUT)/eco_own_checks.txt; \
-	  for level in region weymouth weymouth_eco; do grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/$$level.verdict || fail=1; done; \
-	  if [ $$fail -eq 0 ]; then echo "make signoff: every level signed off, own checks pass"; \
+	  echo; cat $(SIGNOFF_OUT)/region.verdict $(SIGNOFF_OUT)/weymouth.verdict $(SIGNOFF_OUT)/own_checks.txt; \
+	  for level in region weymouth; do grep -q '^SIGNOFF PASS ' $(SIGNOFF_OUT)/$$level.verdict || fail=1; done; \
+	  if [ $$fail -eq 0 ]; then echo "make signoff: both levels signed off, own checks pass"; \
 	  else echo "make signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; fi
 
 # Short excerpts of the last whole runs for the repository: each check's verdict line, its
 # notes and failures, and the figures, with the commit that the run was made on.
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	@for level in region weymouth weymouth_eco; do \
+	@for level in region weymouth; do \
 	  test -s $(SIGNOFF_OUT)/$$level.log || { echo "$(SIGNOFF_OUT)/$$level.log: no run"; exit 1; }; \
 	  grep -qE '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$level.log || { echo "$(SIGNOFF_OUT)/$$level.log: no verdict"; exit 1; }; \
 	  { echo "# Excerpt of the whole sign-off run of $$level, written by 'make signoff-excerpts'"; \

@@ -11,6 +11,8 @@ module top_concentrator
   // bus r on entries 2r and 2r+1
   input  logic [7:0]                  in_valid,
   input  logic [8*RSTUB_W-1:0]        in_data,
+  // 1 keeps bus r's stubs out of the sort: they take no rank
+  input  logic [3:0]                  stub_mask,
 
   input  logic                        cycle_known,
   input  logic                        cycle_phase0,
@@ -20,6 +22,11 @@ module top_concentrator
   output logic [OUT_LANES*STUB_W-1:0] stub_data
 );
 
+  // a masked bus's entries count as invalid, judged in the cycle in which they enter
+  logic [7:0] kept_valid;
+
+  assign kept_valid = in_valid & ~{{2{stub_mask[3]}}, {2{stub_mask[2]}}, {2{stub_mask[1]}}, {2{stub_mask[0]}}};
+
   // input register and sort, one half a cycle
   logic [7:0]           sorted_valid;
   logic [8*2-1:0]       sorted_region;
@@ -28,7 +35,7 @@ module top_concentrator
   top_sort u_sort (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (in_valid),
+    .in_valid   (kept_valid),
     .in_data    (in_data),
     .out_valid  (sorted_valid),
     .out_region (sorted_region),

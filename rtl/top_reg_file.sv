@@ -28,6 +28,7 @@ module top_reg_file
   // settings
   output logic                  enable,
   output logic                  l1_mask,
+  output logic [3:0]            stub_mask,
   output logic [BEND_W-1:0]     bend_lo,
   output logic [BEND_W-1:0]     bend_hi,
   output logic [TIME_W-1:0]     time_win,
@@ -99,6 +100,7 @@ module top_reg_file
     if (!rst_n) begin
       enable <= 1'b1;
       l1_mask <= 1'b0;
+      stub_mask <= '0;
       bend_lo <= 5'h1C;
       bend_hi <= 5'h04;
       time_win <= 4'h2;
@@ -108,6 +110,7 @@ module top_reg_file
         ADDR_CTRL: begin
           enable <= request_wdata[0];
           l1_mask <= request_wdata[1];
+          stub_mask <= request_wdata[5:2];
         end
         ADDR_BEND_LO: bend_lo <= request_wdata[BEND_W-1:0];
         ADDR_BEND_HI: bend_hi <= request_wdata[BEND_W-1:0];
@@ -159,7 +162,7 @@ module top_reg_file
   always_comb begin
     case (request_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CTRL: read_value = 16'({l1_mask, enable});
+      ADDR_CTRL: read_value = 16'({stub_mask, l1_mask, enable});
       ADDR_BEND_LO: read_value = 16'(bend_lo);
       ADDR_BEND_HI: read_value = 16'(bend_hi);
       ADDR_TIME_WIN: read_value = 16'(time_win);

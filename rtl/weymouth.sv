@@ -127,6 +127,7 @@ module weymouth
   logic [7:0]        event_number;
   logic              enable;
   logic              l1_mask;
+  logic [3:0]        stub_mask;
   logic [BEND_W-1:0] bend_lo;
   logic [BEND_W-1:0] bend_hi;
   logic [TIME_W-1:0] time_win;
@@ -150,6 +151,7 @@ module weymouth
     .event_number   (event_number),
     .enable         (enable),
     .l1_mask        (l1_mask),
+    .stub_mask      (stub_mask),
     .bend_lo        (bend_lo),
     .bend_hi        (bend_hi),
     .time_win       (time_win),
@@ -434,6 +436,7 @@ module weymouth
     .rst_n        (core_rst_n),
     .in_valid     ({station_valid[3], station_valid[2], station_valid[1], station_valid[0]}),
     .in_data      ({station_data[3], station_data[2], station_data[1], station_data[0]}),
+    .stub_mask    (stub_mask),
     .cycle_known  (cycle_known),
     .cycle_phase0 (cycle_phase0),
     .stub_valid   (stub_valid),
