@@ -95,9 +95,8 @@ addr     name             access  reset        field
 0x01     ``CTRL``         RW      0x0001       [0] enable: 1 lets the regions keep stubs.
                                                [1] l1_mask: 1 ignores the trigger flag of
                                                fast commands.
-                                               [5:2] stub_mask (release 1.4, ECO top): bit r
-                                               at 1 keeps the stubs of ``u_region<r>`` out of
-                                               the output frames
+                                               [5:2] stub_mask: bit r at 1 keeps the stubs of
+                                               ``u_region<r>`` out of the output frames
 0x02     ``BEND_LO``      RW      0x001C       [4:0] lowest bend, two's complement (-4)
 0x03     ``BEND_HI``      RW      0x0004       [4:0] highest bend, two's complement (4)
 0x04     ``TIME_WIN``     RW      0x0002       [3:0] largest fine-time difference

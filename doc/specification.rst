@@ -14,7 +14,7 @@ document gives the function, the pipeline, the memories, the floorplan and the c
 RTL freeze is declared: the RTL in ``rtl/`` is frozen as it stood after the first full pass of
 both levels to GDS and sign-off (last RTL change in commit 58844c8). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
-Two such changes have been made since.
+Three such changes have been made since.
 
 * The read stations are wired into the read bus in a new order (outer1, inner1, inner0, outer0,
   outer3, inner3, inner2, outer2), so that the two stations of a stack are neighbours and the
@@ -28,10 +28,10 @@ Two such changes have been made since.
   ``runs/release_1_2.rst``, section Attempts). The mask register sits in the register file,
   and the crossing logic gates the trigger flag with it, while BC0 and EC0 pass ungated. Its
   behaviour at the ports is given under Registers in :doc:`interface`.
-
-Release 1.4 adds the register field ``CTRL.stub_mask`` as an ECO on the routed 1.3 top. The RTL
-in ``rtl/`` stays at release 1.3, and ``eco/stub_mask_rtl.patch`` adds the field to a copy that
-the ECO top is built from (see Stub mask below).
+* The register field ``CTRL.stub_mask`` takes the stubs of chosen regions out of the output
+  frames, while their hits are still stored for the L1 readout. The mask register sits in the
+  register file, and the concentrator takes a masked region's entries as empty at its input
+  (see Stub mask below).
 
 The die outline at the freeze is given under Floorplan.
 
@@ -204,11 +204,11 @@ leaves every crossing, with ``stub_first`` at 1 even when it carries no stub.
 Stub mask
 ~~~~~~~~~
 
-From release 1.4 the ECO top holds ``CTRL.stub_mask`` (bits [5:2]), one bit for each region.
-It lets the run control take a noisy region out of the output frames while its hits are still
-written to the L1 ring and read out by triggers. The regions themselves are not touched. A
-masked region still fills its slots, pairs hits, drops duplicates against its earlier window
-and keeps four stubs, and ``CTRL.enable`` still acts on all four regions.
+``CTRL.stub_mask`` (bits [5:2]) holds one bit for each region. It lets the run control take a
+noisy region out of the output frames while its hits are still written to the L1 ring and read
+out by triggers. The regions themselves are not touched. A masked region still fills its
+slots, pairs hits, drops duplicates against its earlier window and keeps four stubs, and
+``CTRL.enable`` still acts on all four regions.
 
 The mask acts at the concentrator's input. Stub bus ``r`` (entries ``2r`` and ``2r+1``)
 carries the stubs of ``u_region<r>``, kept stubs 0 and 1 in one cycle and 2 and 3 in the next.
