@@ -7,8 +7,8 @@ TOP_SDC ?= constraints/weymouth_func.sdc
 TOP_SHIFT_SDC ?= constraints/weymouth_shift.sdc
 TOP_SCAN_SDC ?= constraints/weymouth_scan.sdc
 TOP_REGION_LEF ?= $(REGION_LEF)
-TOP_REGION_LIBS ?= $(wildcard $(REGION_DIR)/region_slow.lib)
-TOP_REGION_VIEWS ?= $(wildcard $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib))
+TOP_REGION_LIBS ?= $(REGION_DIR)/region_slow.lib
+TOP_REGION_VIEWS ?= $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib)
 TOP_REGION_GDS ?= $(REGION_DIR)/final.gds
 TOP_PLACE_DENSITY ?= 0.30
 TOP_ROUTE_THREADS ?= $(THREADS)
@@ -30,7 +30,7 @@ TOP_SETTINGS := flow/top/libraries.tcl flow/top/settings.tcl flow/common/scan.tc
 TOP_TIMING := $(TOP_SETTINGS) flow/top/corners.tcl $(TOP_SDC)
 $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorplan.tcl \
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
-$(eval $(call content_stamp,top_place,flow/top/place.tcl flow/top/clock_trunk.tcl flow/top/repeaters.tcl \
+$(eval $(call content_stamp,top_place,flow/top/place.tcl flow/top/far_stage.tcl flow/top/clock_trunk.tcl flow/top/repeaters.tcl \
 	flow/top/bus_plan.csv flow/top/test_tree.tcl flow/top/spare_plan.tcl flow/top/tap_nets.tcl flow/common/spares.tcl $(TOP_SETTINGS) $(TOP_SDC)))
 $(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/scan_mode.tcl flow/top/scan_reach.tcl \
 	$(TOP_TIMING) $(TOP_SHIFT_SDC) $(TOP_SCAN_SDC)))

@@ -28,25 +28,44 @@ check-spare-drive: $(REGION_DIR)/final.def
 weak-cells:
 	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --weak-cells flow/top/weak_cells.txt
 
-# The check must fail on the placed top without its top-logic clusters, and where a tap
-# driver falls short, with a pending list that does not name it.
+# The check must fail on the placed top without its top-logic clusters, and with a second
+# stage's driver or a stub-mask hold mux at its smallest size. With a pending row written for
+# the forced net, it must end OPEN instead.
+SPARE_TEST_PENDING := $(SPARE_REACH_DIR)/pending_test
 check-spare-reach-tests: $(TOP_DIR)/place.odb
 	@if $(MAKE) --no-print-directory spare-reach-without-clusters > /dev/null 2>&1; then \
 	  echo "spare reach test: passed a layout without the top logic's clusters"; exit 1; fi
 	@grep -q '^FAIL .* cells lie more than' $(SPARE_REACH_DIR)/without_clusters.rpt \
 	  || { echo "spare reach test: no distance failure reported"; exit 1; }
 	@echo "spare reach test: fails without the top logic's clusters, as it must"
-	@$(MAKE) --no-print-directory spare-reach-without-pending > /dev/null 2>&1; status=$$?; \
-	  if grep -q '^OPEN .* tap drivers' $(SPARE_REACH_DIR)/without_pending.rpt; then \
-	    echo "spare reach test: open without a pending list"; exit 1; \
-	  elif grep -q '^FAIL .* tap drivers' $(SPARE_REACH_DIR)/without_pending.rpt; then \
-	    test $$status -ne 0 || { echo "spare reach test: a failure that exits 0"; exit 1; }; \
-	    echo "spare reach test: fails on a short tap driver that no pending row names, as it must"; \
-	  else echo "spare reach test: no tap driver is short, so the pending rule went untried"; fi
+	@for kind in far field; do \
+	  if $(MAKE) --no-print-directory spare-reach-forced-$$kind > /dev/null 2>&1; then \
+	    echo "spare reach test: passed with the $$kind driver at its smallest size"; exit 1; fi; \
+	  net=$$(sed -n 's/^spare reach: test case, the driver of \([^ ]*\) is .*/\1/p' $(SPARE_REACH_DIR)/forced_$$kind.log); \
+	  test -n "$$net" || { echo "spare reach test: the $$kind case forced no driver"; exit 1; }; \
+	  grep -q '^FAIL .* tap drivers cannot take the branch' $(SPARE_REACH_DIR)/forced_$$kind.rpt \
+	    && grep -qE "^  $$net +" $(SPARE_REACH_DIR)/forced_$$kind.rpt \
+	    || { echo "spare reach test: $$net at its smallest size is not reported short"; exit 1; }; \
+	  echo "spare reach test: fails with $$net at its smallest size, as it must"; \
+	done
+	@net=$$(sed -n 's/^spare reach: test case, the driver of \([^ ]*\) is .*/\1/p' $(SPARE_REACH_DIR)/forced_far.log); \
+	  printf 'spare-reach  %s  test row of check-spare-reach-tests: its driver forced to the smallest size\n' $$net > $(SPARE_TEST_PENDING); \
+	  $(MAKE) --no-print-directory spare-reach-forced-pending > /dev/null 2>&1 \
+	    || { echo "spare reach test: failed with the forced net listed as pending"; exit 1; }; \
+	  grep -q '^OPEN 1 tap drivers cannot take the branch' $(SPARE_REACH_DIR)/forced_pending.rpt \
+	    && grep -q '^SPARE REACH OPEN' $(SPARE_REACH_DIR)/forced_pending.rpt \
+	    || { echo "spare reach test: not OPEN with the forced net listed as pending"; exit 1; }; \
+	  echo "spare reach test: OPEN with a pending row for $$net, as it must"
 
-.PHONY: spare-reach-without-clusters spare-reach-without-pending
+.PHONY: spare-reach-without-clusters spare-reach-forced-far spare-reach-forced-field spare-reach-forced-pending
 spare-reach-without-clusters:
 	$(call spare_reach,without_clusters,$(TOP_DIR)/place.odb,,SPARE_DROP_CLUSTERS=1)
 
-spare-reach-without-pending:
-	$(call spare_reach,without_pending,$(TOP_DIR)/place.odb,,SPARE_PENDING=/dev/null)
+spare-reach-forced-far:
+	$(call spare_reach,forced_far,$(TOP_DIR)/place.odb,,SPARE_FORCE_SMALLEST=far SPARE_PENDING=/dev/null)
+
+spare-reach-forced-field:
+	$(call spare_reach,forced_field,$(TOP_DIR)/place.odb,,SPARE_FORCE_SMALLEST=field SPARE_PENDING=/dev/null)
+
+spare-reach-forced-pending:
+	$(call spare_reach,forced_pending,$(TOP_DIR)/place.odb,,SPARE_FORCE_SMALLEST=far SPARE_PENDING=$(SPARE_TEST_PENDING))

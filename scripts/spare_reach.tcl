@@ -1,7 +1,8 @@
 # Spare reach of the top: distance from every top-logic cell to a cluster, the place of each
 # cell inside its cluster, and the branch that each tap driver and the other drivers of the
-# guide can take at the slow corner. Writes SPARE_REPORT, ends OPEN where every miss is a tap
-# net that signoff/pending lists, and fails on any other miss.
+# guide can take at the slow corner, with the stub mask's hold muxes and the second stages
+# listed apiece. Writes SPARE_REPORT, ends OPEN where every miss is a tap net that
+# signoff/pending lists, and fails on any other miss.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow top]]
 source $flow_dir/libraries.tcl
 source $flow_dir/settings.tcl
@@ -10,11 +11,14 @@ source $flow_dir/tap_nets.tcl
 set reach_um 50.0
 set place_um 10.0
 set slew_limit 0.5
+# tap nets of the routed top of release 1.3 (run top_spares_4)
+set routed_before {register_file 182 command_decode 31}
 
 read_db $::env(SPARE_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
-if {[info exists ::env(SPARE_SPEF)] && $::env(SPARE_SPEF) ne ""} {
+set routed [expr {[info exists ::env(SPARE_SPEF)] && $::env(SPARE_SPEF) ne ""}]
+if {$routed} {
   read_spef $::env(SPARE_SPEF)
   set wires "extracted wires of [file tail $::env(SPARE_SPEF)]"
 } else {
@@ -144,14 +148,82 @@ foreach inst $logic_cells {
   }
 }
 
-# tap drivers of the register file and command decode, each with its branch alone
+# tap drivers of the register file and command decode
 set tap_nets [tap_nets]
+if {[dict size $tap_nets] == 0} {
+  error "spare reach: no tap nets"
+}
+
+# The stub mask's hold-mux nets and the nets that only its registers' inputs reach, and the
+# second stages' nets, which the report lists apiece
+set field_inputs {}
+set other_inputs {}
+foreach pattern $tap_register_file {
+  foreach inst [tap_registers $pattern] {
+    foreach pin {D GATE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      if {[string match u_reg_file.stub_mask* [string map {\\ {}} [$inst getName]]]} {
+        lappend field_inputs $iterm
+      } else {
+        lappend other_inputs $iterm
+      }
+    }
+  }
+}
+if {[llength $field_inputs] == 0} {
+  error "spare reach: no registers of the stub mask"
+}
+set hold_nets [lsort -unique [lmap iterm $field_inputs {[$iterm getNet] getName}]]
+set shared [dict create]
+foreach inst [tap_fanin $other_inputs] {
+  dict set shared $inst 1
+}
+set field_nets {}
+foreach inst [tap_fanin $field_inputs] {
+  if {[dict exists $shared $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $tap_nets [$iterm getNet]]} {
+      lappend field_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set far_nets {}
+dict for {net part} $tap_nets {
+  if {[string match far_stage_* [[tap_driver $net] getName]]} {
+    lappend far_nets [$net getName]
+  }
+}
+if {[llength $far_nets] == 0} {
+  error "spare reach: no second stage among the tap drivers"
+}
+
+# test case: one of the listed drivers at its smallest size
+if {[info exists ::env(SPARE_FORCE_SMALLEST)]} {
+  set forced [expr {$::env(SPARE_FORCE_SMALLEST) eq "far" ? "far_stage_trigger_net" : [lindex $hold_nets 0]}]
+  if {[$block findNet $forced] eq "NULL" || ![dict exists $tap_nets [$block findNet $forced]]} {
+    error "spare reach: $forced is not a tap net"
+  }
+  set driver [tap_driver [$block findNet $forced]]
+  set smallest [lindex [tap_sizes [[$driver getMaster] getName]] 0]
+  unset_dont_touch [get_cells [$driver getName]]
+  replace_cell [get_cells [$driver getName]] [get_lib_cells $smallest]
+  puts "spare reach: test case, the driver of $forced is $smallest"
+}
+
+# each tap driver with its branch alone
 set tap_fails {}
 set tap_worst 0.0
 set tap_count [dict create]
+set tap_slews [dict create]
 dict for {net part} $tap_nets {
   dict incr tap_count $part
   set slew [tap_slew $net $tap_branch_load]
+  dict set tap_slews [$net getName] $slew
   set tap_worst [expr {max($tap_worst, $slew)}]
   if {$slew > $slew_limit} {
     set driver ""
@@ -162,9 +234,6 @@ dict for {net part} $tap_nets {
     }
     lappend tap_fails [list [$net getName] $part [$driver getName] $slew]
   }
-}
-if {[dict size $tap_nets] == 0} {
-  error "spare reach: no tap nets"
 }
 
 # every other net that a top-logic cell drives
@@ -244,6 +313,36 @@ if {[llength $tap_fails] > 0} {
   }
   foreach entry [lsort -real -decreasing -index 3 $tap_fails] {
     puts $report [format "  %-14s %-15s %-28s %.3f ns" {*}$entry]
+  }
+}
+puts $report "hold muxes of the stub mask, with the branch:"
+foreach name $hold_nets {
+  if {![dict exists $tap_slews $name]} {
+    set failed 1
+    puts $report "FAIL $name, on a register's D pin, is not in the tap list"
+    continue
+  }
+  puts $report [format "  %-28s %.3f ns" $name [dict get $tap_slews $name]]
+}
+puts $report "second stages, with the branch:"
+foreach name [lsort $far_nets] {
+  puts $report [format "  %-28s %.3f ns" $name [dict get $tap_slews $name]]
+}
+
+# The routed top's tap list holds at least release 1.3's, with the stub mask's nets added to
+# the register file's part.
+if {$routed} {
+  set field_count [llength [lsort -unique $field_nets]]
+  foreach {part before} $routed_before {
+    set bar [expr {$before + ($part eq "register_file" ? $field_count : 0)}]
+    set count [expr {[dict exists $tap_count $part] ? [dict get $tap_count $part] : 0}]
+    if {$count < $bar} {
+      set failed 1
+      puts $report "FAIL tap list, $part: $count nets, below $before of release 1.3 plus the stub mask's $field_count"
+    } else {
+      puts $report [format "tap list, %s: %d nets, at least %d (release 1.3's %d%s)" $part $count $bar $before \
+        [expr {$part eq "register_file" ? " plus the stub mask's $field_count" : ""}]]
+    }
   }
 }
 puts $report [format "other nets of the top logic: %d of %d drivers (%.1f%%) take the branch" \

@@ -437,8 +437,49 @@ repair_design -slew_margin $slew_margin
 
 # drive at the tap
 source [file join [file dirname [info script]] tap_nets.tcl]
-lassign [size_tap_drivers $tap_branch_load $tap_slew_target] tap_resized tap_moved tap_area tap_misses
+source [file join [file dirname [info script]] far_stage.tcl]
 set report [open $::env(REPORTS_DIR)/place_taps.rpt w]
+
+proc report_far_stage {report gate clone} {
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  puts $report [format "far stage %s (%s) beside %s: %d loads moved, %.1f um2" [$clone getName] \
+    [[$clone getMaster] getName] [$gate getName] [expr {[llength [$net getITerms]] - 1}] \
+    [expr {double([[$clone getMaster] getWidth]) * [[$clone getMaster] getHeight] / $::dbu / $::dbu}]]
+}
+
+# The named gates get their second stage before sizing, so that both halves are sized and held.
+foreach {name patterns} $far_stage_gates {
+  set gate [gate_of_registers $patterns]
+  set clone [add_far_stage $gate far_stage_$name]
+  if {$clone eq "NULL"} {
+    error "place: the $name gate [$gate getName] has no far loads to give a second stage"
+  }
+  report_far_stage $report $gate $clone
+}
+estimate_parasitics -placement
+
+lassign [size_tap_drivers $tap_branch_load $tap_slew_target] tap_resized tap_moved tap_area tap_misses
+
+# A driver still short at its largest size gets a second stage too, and both are sized again.
+set far_index 0
+foreach name $tap_misses {
+  set gate [tap_driver [$block findNet $name]]
+  set clone [add_far_stage $gate far_stage_[incr far_index]]
+  if {$clone ne "NULL"} {
+    report_far_stage $report $gate $clone
+  }
+}
+if {$far_index > 0} {
+  estimate_parasitics -placement
+  lassign [size_tap_drivers $tap_branch_load $tap_slew_target 0] more_resized - more_area tap_misses
+  incr tap_resized $more_resized
+  set tap_area [expr {$tap_area + $more_area}]
+}
+
 puts $report "tap drivers resized: $tap_resized, cell area added: [format %.1f [expr {$tap_area / $dbu / $dbu}]] um2"
 puts $report "tap drivers moved to the middle of their loads: $tap_moved"
 puts $report "cannot take [expr {$tap_branch_load * 1000}] fF within $tap_slew_target ns at their largest size: [llength $tap_misses]"
@@ -446,7 +487,7 @@ foreach name $tap_misses {
   puts $report "  $name"
 }
 close $report
-puts "place: $tap_resized tap drivers resized, $tap_moved moved, [llength $tap_misses] short of the branch at their largest size"
+puts "place: $tap_resized tap drivers resized, $tap_moved moved, $far_index second stages for short drivers, [llength $tap_misses] short of the branch at their largest size"
 
 detailed_placement
 check_placement -verbose

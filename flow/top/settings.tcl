@@ -42,11 +42,14 @@ set logic_spare_margin_um 5
 set logic_spare_gap 2
 
 # placement: drive of the nets that an ECO would tap
-set tap_register_file {u_reg_file.enable* u_reg_file.l1_mask* u_reg_file.bend_lo* u_reg_file.bend_hi*
+set tap_register_file {u_reg_file.enable* u_reg_file.l1_mask* u_reg_file.stub_mask* u_reg_file.bend_lo* u_reg_file.bend_hi*
   u_reg_file.time_win* u_reg_file.tot_win* u_reg_file.latency* u_reg_file.core_rdata*
   u_reg_file.u_latency_gate* u_reg_file.u_rdata_gate*}
 set tap_command_registers {u_ctrl.station_valid* u_ctrl.station_code* u_ctrl.station_live* u_ctrl.station_phase0*}
 set tap_decode_levels 2
+# The trigger gate (station_valid & station_code[0] & ~l1_mask) spreads its loads over 150 um,
+# too far for its largest size to take the branch. A clone among its far loads drives them.
+set far_stage_gates {trigger {u_ctrl.station_valid$* {u_ctrl.station_code\[0\]$*} u_reg_file.l1_mask$*}}
 # A branch of 50 um at three times its length and 0.23 fF/um. The drivers are sized for it
 # to the slew limit less the placement's margin.
 set tap_branch_load 0.035

@@ -44,13 +44,19 @@ proc tap_fanin {iterms} {
   return [dict keys $found]
 }
 
-# Gates within some levels of logic after the given registers.
+proc tap_passes {inst} {
+  regexp {__(buf|inv|clkbuf|clkinv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} [[$inst getMaster] getName]
+}
+
+# Gates within some levels of logic after the given registers. Buffers and inverters take no
+# level of their own, so that a second stage behind one keeps its loads in the list.
 proc tap_fanout {insts levels} {
   set found [dict create]
   set front $insts
   for {set level 0} {$level < $levels} {incr level} {
     set next {}
-    foreach inst $front {
+    while {[llength $front] > 0} {
+      set front [lassign $front inst]
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || ![tap_signal_net [$iterm getNet]]} {
           continue
@@ -61,7 +67,11 @@ proc tap_fanout {insts levels} {
             continue
           }
           dict set found $load 1
-          lappend next $load
+          if {[tap_passes $load]} {
+            lappend front $load
+          } else {
+            lappend next $load
+          }
         }
       }
     }
