@@ -67,6 +67,11 @@ FLAT_DIR := $(OWN_DIR)/flat_timing
 FLAT_CLOCKS := $(if $(filter placed,$(FINAL_FROM)),ideal,propagated)
 FLAT_TOP_WIRES := $(if $(filter placed,$(FINAL_FROM)),estimated from placement,extracted)
 
+# Bars of the release: hold at the fast corner and setup at the slow one, beside the negative
+# slack that fails at either.
+FLAT_SETUP_BAR_slow ?= 0.093
+FLAT_HOLD_BAR_fast ?= 0.030
+
 # one session for each corner
 define flat_timing_rule
 .PHONY: flat-timing-$(1)
@@ -78,6 +83,7 @@ flat-timing-$(1): own-placed-top $$(SRAM_LIB)
 	  FLAT_TOP_SPEF=$$(call top_final_spef,$(1)) FLAT_REGION_NETLIST=$$(REGION_FINAL_NETLIST) \
 	  FLAT_REGION_SPEF=$$(call region_final_spef,$(1)) FLAT_SDC=constraints/weymouth_func.sdc \
 	  FLAT_LIBS="$$(CORNER_LIB_$(1)) $$(SRAM_LIB)" \
+	  FLAT_SETUP_BAR=$$(FLAT_SETUP_BAR_$(1)) FLAT_HOLD_BAR=$$(FLAT_HOLD_BAR_$(1)) \
 	  $$(PNR) -exit scripts/flat_timing.tcl > $$(FLAT_DIR)/$(1).log 2>&1; status=$$$$?; \
 	  if tail -n 1 $$(FLAT_DIR)/summary_$(1).rpt 2>/dev/null | grep -q '^FLAT TIMING'; then \
 	    grep '^FAIL' $$(FLAT_DIR)/summary_$(1).rpt; tail -n 1 $$(FLAT_DIR)/summary_$(1).rpt; \
@@ -91,6 +97,21 @@ $(foreach corner,$(OWN_CORNERS),$(eval $(call flat_timing_rule,$(corner))))
 flat-timing:
 	@fail=0; for corner in $(OWN_CORNERS); do $(MAKE) --no-print-directory flat-timing-$$corner || fail=1; done; \
 	  exit $$fail
+
+# The check must fail on each bar set above the figure that it measures, in a folder of its
+# own so that the bus plan keeps the real run's net slacks.
+FLAT_TEST_DIR := $(OWN_DIR)/flat_timing_tests
+.PHONY: check-flat-timing-tests
+check-flat-timing-tests:
+	@mkdir -p $(FLAT_TEST_DIR)
+	@for test in "slow FLAT_SETUP_BAR_slow setup" "fast FLAT_HOLD_BAR_fast hold"; do \
+	  set -- $$test; \
+	  if $(MAKE) --no-print-directory flat-timing-$$1 FLAT_DIR=$(FLAT_TEST_DIR) $$2=5.0 > $(FLAT_TEST_DIR).$$1.log 2>&1; then \
+	    echo "flat timing test: passed at $$1 with a $$3 bar of 5.0 ns"; exit 1; fi; \
+	  grep -q "^FAIL $$3 slack .* below 5.000 ns" $(FLAT_TEST_DIR)/summary_$$1.rpt \
+	    || { echo "flat timing test: no $$3 bar failure reported at $$1"; exit 1; }; \
+	  echo "flat timing test: fails at $$1 on a $$3 bar of 5.0 ns, as it must"; \
+	done
 
 # bus plan
 # The slack of each segment comes from the flat timing's net reports, which must be newer
