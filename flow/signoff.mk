@@ -38,8 +38,9 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth.log | tail -n 1 > $@.tmp; \
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
-OWN_CHECKS := flat-timing check-bus-plan clock-report check-utilisation check-scan-shift \
-	check-netlist-latency check-reset-x check-mask-mutants check-spare-reach check-spare-reach-routed
+OWN_CHECKS := flat-timing check-flat-timing-tests check-bus-plan clock-report check-trunk check-utilisation \
+	check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-spare-reach \
+	check-spare-reach-routed check-spare-reach-tests cell-growth
 
 .PHONY: signoff
 signoff:

@@ -75,8 +75,16 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/groute.odb $(BUILD)/stam
 	@rm -f $(TOP_DIR)/route.odb $(TOP_DIR)/route.def
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),droute,droute)
 
-# The ECO repairs the routed design with margins on its extracted wires.
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route.odb $(BUILD)/stamps/top_eco.sum
+# routed wires as sign-off extracts them
+$(eval $(call content_stamp,top_extract,flow/top/extract.tcl $(TOP_TIMING)))
+TOP_ROUTE_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/route_$(corner).spef)
+$(TOP_ROUTE_SPEFS) &: $(TOP_DIR)/route.def $(BUILD)/stamps/top_extract.sum
+	@rm -f $(TOP_ROUTE_SPEFS)
+	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/route $(OPENROAD),extract,extract_route)
+
+# The ECO repairs the routed design with margins on those wires.
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route.odb $(TOP_ROUTE_SPEFS) \
+		$(BUILD)/stamps/top_eco.sum
 	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)
 

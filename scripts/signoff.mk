@@ -166,6 +166,17 @@ clock-report:
 	@fail=0; for level in region weymouth; do for corner in $(OWN_CORNERS); do \
 	  $(MAKE) --no-print-directory clock-report-$$level-$$corner || fail=1; done; done; exit $$fail
 
+# The trunk reaches each region's clock pin within 50 ps of release 1.3 (run top_spares_4) at
+# the slow corner, by the layout's own clock report.
+TRUNK_REFERENCE := u_region0/clk_core=1.549 u_region1/clk_core=1.528 u_region2/clk_core=1.533 \
+	u_region3/clk_core=1.554
+TRUNK_TOLERANCE ?= 0.050
+.PHONY: check-trunk
+check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt
+	@mkdir -p $(OWN_DIR)
+	@$(PYTHON) scripts/trunk_check.py --report $< --reference $(TRUNK_REFERENCE) \
+	  --tolerance $(TRUNK_TOLERANCE) | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
+
 # utilization of the region and channels between the regions
 .PHONY: check-utilisation
 check-utilisation: own-placed-top
@@ -254,6 +265,8 @@ check-signoff-tests: $(CELL_VIEWS) $(SRAM_LIB)
 
 # cells of each layout stage by class, for the run records
 CELL_GROWTH_DIR := $(OWN_DIR)/cell_growth
+# placed cells of the routed top of release 1.3 (run top_spares_4), spares, taps and fill aside
+CELL_BAR_BEFORE := 14200
 CELL_GROWTH_TOP := place:$(TOP_DIR)/place.odb cts:$(TOP_DIR)/cts.odb groute:$(TOP_DIR)/groute.odb final:$(TOP_DIR)/final.odb
 CELL_GROWTH_REGION := place:$(REGION_DIR)/3_place.odb cts:$(REGION_DIR)/4_cts.odb route:$(REGION_DIR)/5_route.odb final:$(REGION_DIR)/final.odb
 .PHONY: cell-growth
@@ -268,7 +281,12 @@ cell-growth:
 	    files="$$files $$out"; done; \
 	  echo "$$level:"; $(PYTHON) scripts/cell_growth_table.py $$files > $(CELL_GROWTH_DIR)/$$level.rst \
 	    && cat $(CELL_GROWTH_DIR)/$$level.rst || fail=1; \
-	done; exit $$fail
+	done; \
+	CELL_BAR_DB=$(TOP_DIR)/final.odb CELL_BAR_BEFORE=$(CELL_BAR_BEFORE) CELL_BAR_REPORT=$(CELL_GROWTH_DIR)/bar.rpt \
+	  $(PNR) -exit scripts/cell_bar.tcl > $(CELL_GROWTH_DIR)/bar.log 2>&1 || fail=1; \
+	if tail -n 1 $(CELL_GROWTH_DIR)/bar.rpt 2>/dev/null | grep -q '^CELL BAR'; then cat $(CELL_GROWTH_DIR)/bar.rpt; \
+	else tail -n 5 $(CELL_GROWTH_DIR)/bar.log; echo "cell bar: no verdict"; fail=1; fi; \
+	exit $$fail
 
 # port budgets of both levels, written to doc/budgets.rst from the SDCs, the RTL port lists and
 # sign-off's port entries; check-budgets fails when the committed page no longer matches

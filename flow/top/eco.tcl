@@ -17,7 +17,9 @@ source $::env(SET_RC_TCL)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-extract_corners $final_corners $::env(RESULTS_DIR)/route
+foreach corner $final_corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/route_$corner.spef
+}
 
 proc failures {} {
   return [list \
@@ -35,8 +37,8 @@ set eco_cells 0
 set violations 0
 set antennas 0
 
-# Repair runs on every routed top, since sign-off's own extraction reads slews up to 4% and hold
-# a few ps worse than the routed design shows here, and the margins below cover that.
+# Repair runs on every routed top, since sign-off reads hold a few ps worse than the routed
+# design shows here, and the margins below cover that.
 if {1} {
   # Cells as they stand, so that only new and resized ones move and get new wires.
   set masters [dict create]

@@ -150,6 +150,10 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 set final_corners {slow typical fast}
 
 # ECO on the routed database
+# The ECO repairs on the routed wires as sign-off extracts them. The layout tool's own
+# extraction read net5493, a buf_2 on 256 um of the centre gap, at 52 fF against sign-off's
+# 65 fF, so its slew at 0.427 against 0.517 ns. Cut resistances are the kit's, as the region's.
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # Hold is repaired there with 40 ps in hand, on extracted wires, so that sign-off's 30 ps target
 # holds; sign-off read 5 ps under the flow in top_route_28.
 set eco_hold_margin 0.04
