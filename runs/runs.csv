@@ -83,3 +83,8 @@ eco_stub_3,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,f2861f
 eco_stub_4,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,bab0dfe,14200,,,,
 eco_stub_5,2026-12-23,top ECO,detailed route,0.980,0.000,0.095,0,0,219966,844101b,14200,1.549/1.529/1.534/1.554,0.619/0.609/0.610/0.621,1.679/1.700/1.695/1.674,0.579/0.589/0.588/0.577
 eco_stub_6,2026-12-23,top ECO,detailed route,,,,0,8468,,844101b+,14200,,,,
+top_base_1,2026-12-23,top,detailed route,0.879,0.000,0.089,0,0,214190,f491237,15072,1.574/1.553/1.560/1.582,0.626/0.616/0.619/0.630,1.697/1.719/1.711/1.690,0.584/0.594/0.591/0.580
+top_base_13flow,2026-12-23,top,detailed route,0.533,0.000,0.090,0,0,213072,ae12857,15177,1.562/1.540/1.542/1.563,0.623/0.612/0.613/0.623,1.737/1.759/1.757/1.736,0.598/0.609/0.608/0.598
+top_base_13levels,2026-12-23,top,detailed route,0.537,0.000,0.091,0,0,213011,f491237+,15124,1.562/1.540/1.541/1.562,0.622/0.611/0.613/0.623,1.736/1.758/1.757/1.736,0.598/0.609/0.608/0.597
+top_base_13rtl,2026-12-23,top,detailed route,0.982,0.000,0.096,0,0,220271,5199ea8+,14203,1.543/1.523/1.526/1.547,0.617/0.607/0.608/0.618,1.681/1.702/1.699/1.678,0.580/0.590/0.589/0.578
+top_base_2,2026-12-23,top,detailed route,0.879,0.000,0.089,0,0,214203,5199ea8,15074,1.574/1.553/1.560/1.582,0.626/0.616/0.619/0.630,1.697/1.719/1.711/1.690,0.584/0.594/0.591/0.580

@@ -193,9 +193,13 @@ foreach inst [tap_fanin $field_inputs] {
   }
 }
 set far_nets {}
-dict for {net part} $tap_nets {
-  if {[string match far_stage_* [[tap_driver $net] getName]]} {
-    lappend far_nets [$net getName]
+foreach inst [$block getInsts] {
+  if {[string match far_stage_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend far_nets [[$iterm getNet] getName]
+      }
+    }
   }
 }
 if {[llength $far_nets] == 0} {
@@ -326,7 +330,15 @@ foreach name $hold_nets {
 }
 puts $report "second stages, with the branch:"
 foreach name [lsort $far_nets] {
-  puts $report [format "  %-28s %.3f ns" $name [dict get $tap_slews $name]]
+  if {[dict exists $tap_slews $name]} {
+    puts $report [format "  %-28s %.3f ns" $name [dict get $tap_slews $name]]
+  } else {
+    set slew [tap_slew [$block findNet $name] $tap_branch_load]
+    if {$slew > $slew_limit} {
+      set failed 1
+    }
+    puts $report [format "  %-28s %.3f ns, beside the tap list: its load leads to no tap register" $name $slew]
+  }
 }
 
 # The routed top's tap list holds at least release 1.3's, with the stub mask's nets added to
