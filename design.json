@@ -58,7 +58,7 @@
       "+test=duplicate",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=mask"
+      "+test=masks"
     ]
   },
   "spec": "doc/specification.rst",
