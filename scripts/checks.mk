@@ -1,5 +1,5 @@
 # The project's own checks: floorplan and scan targets of both levels, the four-state reset check
-# and the trigger mask's mutants
+# and the mutants of both CTRL masks
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
@@ -35,18 +35,18 @@ check-tests:
 
 include tb/reset_x.mk
 
-# trigger mask mutants
-# Four build jobs whatever THREADS is, so that the check takes the same time (about 4 minutes)
-# in CI and in make signoff.
-MASK_MUTANTS_JOBS ?= 4
+# mutants of both CTRL masks
+# Eight jobs whatever THREADS is, as CI gives. Verilator, the compiler and the bench runs of all
+# mutants share them through make's jobserver. The check took about 4 minutes at eight jobs and
+# 8 at four.
+MASK_MUTANTS_JOBS ?= 8
 MASK_MUTANTS_DIR := $(CHECKS_DIR)/mask_mutants
 
 .PHONY: check-mask-mutants
 check-mask-mutants:
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/mask_mutants.py --design design.json --work $(MASK_MUTANTS_DIR) \
-	  --verilator $(VERILATOR) --jobs $(MASK_MUTANTS_JOBS) | tee $(CHECKS_DIR)/mask_mutants.txt; \
-	  exit $${PIPESTATUS[0]}
+	  --report $(CHECKS_DIR)/mask_mutants.txt --verilator $(VERILATOR) --jobs $(MASK_MUTANTS_JOBS)
 
 # The top's IR feed: sign-off's [power] sources at both ends of every met5 strap, written
 # from the final layout. check-strap-ends fails when the committed list no longer matches it.
