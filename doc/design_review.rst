@@ -9,8 +9,8 @@ review of the Release 1.2 plan. Every case in the table
 held for the plan as it then stood. The ECO stage, its targets and its ``build/eco`` reports
 that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 keeps them.
 The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
-second review's rows S1 to S6 keep their names, and the review of the Release 1.4 plan rows P1
-to P6 in a third table. Rows M1 to M4 are the
+second review's rows S1 to S6 keep their names, the review of the Release 1.4 plan rows P1
+to P6 in a third table, and the review of the Release 1.5 plan rows B1 to B4 in a fourth. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -416,3 +416,56 @@ Release 1.4 plan review
        (``tree_core_rst_n_2960``, ``_2950``, ``_2882``).
      - sign-off ``equiv`` (registers with their resets) and the register-port reset case of
        ``+test=stub_mask`` with the field set
+
+Release 1.5 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - B1
+     - Two tests cannot follow each other in one run of this bench without a false pass: the
+       trigger-mask part sets ``stub_mask`` to 1111 and the stub-mask floors read counters
+       that run for the whole run.
+     - serious
+     - ``+test=masks`` runs both parts with a core reset between them through the bench's
+       reset task, the generator reseeded from ``+seed``, ``clk_reg`` back in its time-zero
+       phase and the stub-mask counts and events cleared, and each part prints its own lines.
+     - the combined run printing the counts of the two runs alone (165/34; 2,106, 145, 1,808,
+       166, 46 and 1,081/990 in Verilator); the run failing on a bench copy whose stub-mask
+       part never masks all four regions, and passing there without the clearing; the eight
+       mutants that only ``+test=stub_mask`` caught in 1.4 failing ``+test=masks``
+       (``tb/README.rst``). Removing the all-regions step alone is not caught, as in 1.4.
+   * - B2
+     - The cell bar as a difference of synthesized totals lies below 1.3's own figure and
+       leaves out the cells that the release must add.
+     - serious
+     - The bar is 1.3's 14,200 plus the cells that the change adds, counted by structure.
+     - ``make cell-growth`` (``scripts/cell_bar.tcl``): 27 cells by name and net group
+       (field registers, hold muxes, read-back terms, gating cells, second stages, repair on
+       their nets), bar 14,227 against 15,074 placed. The bar is missed and pending as
+       ``cell-bar``, with the cause in ``runs/release_1_5.rst``.
+   * - B3
+     - The tap list would not see the new field's nets or the far loads behind a buffered
+       trigger gate, so the reach check could pass on fewer nets.
+     - serious
+     - ``stub_mask`` joins the named registers, levels are counted through buffers and
+       inverters, the trigger gate gets a clone as its second stage, and the routed list must
+       hold 1.3's 182 and 31 nets plus the field's own.
+     - the reach report on the placed and routed top listing the four hold-mux nets and the
+       second stages (routed: 194 and 208 nets, worst 0.494 ns), and
+       ``make check-spare-reach-tests`` failing with ``far_stage_trigger`` or a hold mux at its
+       smallest size and ending OPEN with a pending row written for the test
+   * - B4
+     - With the stub mask's mutant check as it was, CI would take about 30 minutes.
+     - serious
+     - Both masks' mutants are ruled on the lines of ``rtl/``, run in parallel with the
+       combined run first, and each stops at its first failing run.
+     - ``make check-mask-mutants``: 44 mutants, all caught by ``+test=masks``, 255 s at eight
+       jobs; CI's step times on the release commit (README)
