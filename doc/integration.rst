@@ -314,17 +314,22 @@ Drive at the tap
 A spare helps only if the net that a fix taps can drive the branch to it. The placement
 therefore sizes the drivers of the nets that a fix of the top logic would most likely tap:
 
-* the gates before the register file's settings and read-data registers (address decode,
-  write and read selects, read mux)
+* the gates before the register file's settings (``stub_mask`` among them) and read-data
+  registers (address decode, write and read selects, hold muxes, read mux)
 * the gates within two levels after the fast command's station registers (the crossing
-  logic's command decode)
+  logic's command decode), where buffers and inverters take no level of their own
 
-They are found by structure, since the netlist names only registers. Each driver is sized up,
-without new cells, until it drives a 35 fF branch within 0.44 ns, the 0.5 ns limit less the
-placement's 12% slew margin. A driver that falls short at its largest size is moved to the
-middle of its loads and sized again. Every tap driver is then dont_touch, so that the later
-timing repair keeps its size, and the layout's ECO stage sizes the drivers that its own
-repairs put into these nets.
+They are found by structure, since the netlist names only registers. Before sizing, the
+trigger gate (``station_valid & station_code[0] & ~l1_mask``, found by its three register
+inputs) keeps its near loads and gives its far ones to a clone placed among them,
+``far_stage_trigger``, because its loads spread over 150 um and its largest size could not take
+the branch (0.579 ns in release 1.3). Each driver is then sized up, without new cells, until it
+drives a 35 fF branch within 0.44 ns, the 0.5 ns limit less the placement's 12% slew margin. A
+driver that falls short at its largest size is moved to the middle of its loads and sized
+again, and one that is still short gets a second stage like the trigger gate's
+(``far_stage_1`` to ``far_stage_3`` in this layout). Every tap driver is then dont_touch, so
+that the later timing repair keeps its size, and the layout's ECO stage sizes the drivers that
+its own repairs put into these nets.
 
 Sizing is not enough for single-stage inverting complex gates, which reach 0.5 ns at 36 to 40
 fF even at size 4. With sizing alone, 43 of 235 tap drivers fell short on the routed top of run
@@ -354,38 +359,13 @@ the spares off its copy of the netlist (``scripts/drop_spares.py``) and stops as
 spare is wired to anything but its tie cell and its chain, so after a fix that job must
 compare against the new RTL with the used spares kept.
 
-Spares used by release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spares in this layout
+~~~~~~~~~~~~~~~~~~~~~
 
-The stub mask of release 1.4 is made in 71 spare cells of 22 top-logic clusters, with no cell
-added or moved (``runs/release_1_4.rst``). The field bits are the flip-flops of clusters 99,
-110, 111 and 121 beside the register file, the concentrator's sixteen input nets are gated in
-clusters 116, 117, 118, 128 and 129, and the mask reaches them through relays in clusters 96
-to 98, 106 to 109, 119, 120 and 130 to 133. ``build/eco/reports/cells.rpt`` gives every cell
-used with its function, and ``spares.rpt`` what is left in each cluster.
-
-============  ================================================  =================================
-clusters      used                                              left
-============  ================================================  =================================
-99, 110,      the flip-flop, ``mux2_2``, ``a21oi_2`` and an     the ``o21ai_2`` and both
-111, 121      ``inv_2`` of the field bit, the ``buf_4`` of a    ``nand2_2`` and ``nor2_2``
-              select tree and the other ``inv_2`` as relay
-116, 117,     two or four gates of their bus, each with its     the flip-flop and some of
-118, 128,     driver, and in some a relay                       ``o21ai_2``, ``nor2_2``,
-129                                                             ``buf_4``
-96 to 98,     one or two relays each                            all else
-106 to 109,
-119, 120,
-130 to 133
-the other 99  nothing                                           everything
-and the 14
-at the
-stations
-============  ================================================  =================================
-
-104 clusters still hold a free flip-flop and ``buf_4``. The farthest top-logic cell from one
-of them is ``_08144_``, 136.9 um away, against 48.1 um from any cluster before the change, so
-the register file's corner is the first place that a further fix would find short of spares.
+Release 1.4 made the stub mask in 71 spares of the 1.3 top (``doc/release_notes.rst``). Release
+1.5 takes the mask into the base layers and lays the top out again, so every one of the 1,606
+spares of the top is free, and every top-logic cell lies within 48.1 um of a cluster centre
+with a free flip-flop and ``buf_4``.
 
 Left to the chip
 ----------------
@@ -408,12 +388,13 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The top's figures below come from run top_spares_4 on commit 581a97b, the layout of release
-1.3, read from its final DEF, its stage and clock reports, ``make cell-growth`` and the spare
-reach checks. The region is not rebuilt in release 1.3, and its rows are those of run
+The top's figures below come from run top_base_2 on commit 5199ea8, the layout of release
+1.5, which the recorded and release runs rebuilt with the same final DEF (793ec3e8...), read
+from its final DEF, its stage and clock reports, ``make cell-growth`` and the spare reach
+checks. The region is not rebuilt in release 1.5, and its rows are those of run
 region_route_7, which ``make signoff`` signed off with ``--record`` on commit 1c0d9ea. The
-sign-off figures of the 1.3 top (slack, clock report, power, IR drop and flat timing) come from
-the release run and are given in the README.
+sign-off figures of the top (slack, clock report, power, IR drop and flat timing) come from the
+release run and are given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -444,39 +425,42 @@ the release run and are given in the README.
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.549, 1.528, 1.533 and 1.554 ns, fast 0.619, 0.608, 0.610 and 0.621 ns
-       (``u_region0`` to ``3``); release 1.1 read 1.586, 1.564, 1.569 and 1.591 ns slow
+     - slow 1.574, 1.553, 1.560 and 1.582 ns, fast 0.626, 0.616, 0.619 and 0.630 ns
+       (``u_region0`` to ``3``); release 1.3 read 1.549, 1.528, 1.533 and 1.554 ns slow
      - clock reports of the layout (``clock_final_CORNER.rpt``)
    * - ``clk_core`` registers of the top
-     - slow 3.082 to 3.361 ns (mean 3.228), fast 1.105 to 1.276 ns (mean 1.198)
+     - slow 3.113 to 3.412 ns (mean 3.271), fast 1.134 to 1.289 ns (mean 1.210)
      - clock reports of the layout
    * - region insertion
      - slow 1.794 to 1.960 ns (mean 1.887), fast 0.656 to 0.706 ns
      - ``make clock-report``, region_route_7
    * - top timing on the layout's own report
-     - setup +0.980 ns, hold +0.095 ns
+     - setup +0.879 ns, hold +0.089 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 14,200 after the ECO stage (release 1.1: 15,480)
+     - 15,074 after the ECO stage, against a bar of 14,227 (release 1.3: 14,200; pending as
+       ``cell-bar``)
      - ``make cell-growth``
    * - spare cells
      - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
        the 14 station clusters); 99 in each region, 935 um2 or 0.27% of its rows
      - ``make cell-growth``; ``make check-utilisation``, region_route_7
    * - guide of the top logic
-     - 1,000 x 446.1 um (release 1.1: 372.6 um high), 19.9% of it in cells with the spares
+     - 1,000 x 446.1 um (release 1.1: 372.6 um high), 20.0% of it in cells with the spares
      - placement log
    * - spare reach, top logic
      - farthest top-logic cell 48.1 um from a cluster centre, cluster cells within 9.8 um of
        their centre, on the placed and the routed top
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
-     - 212 of 213 take the 35 fF branch within 0.5 ns on the routed top; the trigger gate
-       (and3b_4, seven loads over 150 um of wire) reaches 0.579 ns and is pending. 204
-       drivers resized at placement (+583 um2) and 5 in the ECO stage
+     - all 402 take the 35 fF branch within 0.5 ns on the routed top (194 register-file and
+       208 command-decode nets, worst 0.494 ns; placed 391, worst 0.492 ns), the stub mask's
+       hold muxes at 0.340 to 0.345 ns and the second stages at 0.307 to 0.369 ns. 379
+       drivers resized at placement (+991 um2) and 12 in the ECO stage, and four second
+       stages (41.3 um2)
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
-     - 35% of their drivers take the 35 fF branch on the routed top (reported, not
+     - 13.5% of their drivers take the 35 fF branch on the routed top (reported, not
        required)
      - ``check-spare-reach-routed``
    * - scan chains
