@@ -22,36 +22,17 @@ weymouth,bench_hit_to_stub_cycles,14
 weymouth,bench_hits_per_crossing,40
 weymouth,bench_latency_spread_cycles,0
 weymouth,bench_slots,5
-weymouth,cell_area_um2,233986
+weymouth,cell_area_um2,228223
 weymouth,core_area_um2,6.53877e+06
 weymouth,die_area_um2,6.5675e+06
-weymouth,excepted_endpoints,3540
+weymouth,excepted_endpoints,3550
 weymouth,exceptions,12
 weymouth,hits_per_slot_per_crossing,8
-weymouth,hold_slack_ns,0.079093
+weymouth,hold_slack_ns,0.085845
 weymouth,max_delays_ns,63.333
 weymouth,period_ns,13.333
-weymouth,power_mw,160.407
-weymouth,setup_slack_ns,1.06671
-weymouth,synth_cells,8254
-weymouth,timed_endpoints,19243
-weymouth,wire_length_um,2.16367e+06
-weymouth_eco,bench_cycles,2711
-weymouth_eco,bench_hit_to_stub_cycles,14
-weymouth_eco,bench_hits_per_crossing,40
-weymouth_eco,bench_latency_spread_cycles,0
-weymouth_eco,bench_slots,5
-weymouth_eco,cell_area_um2,233986
-weymouth_eco,core_area_um2,6.53877e+06
-weymouth_eco,die_area_um2,6.5675e+06
-weymouth_eco,excepted_endpoints,3556
-weymouth_eco,exceptions,12
-weymouth_eco,hits_per_slot_per_crossing,8
-weymouth_eco,hold_slack_ns,0.079093
-weymouth_eco,max_delays_ns,63.333
-weymouth_eco,period_ns,13.333
-weymouth_eco,power_mw,160.434
-weymouth_eco,setup_slack_ns,1.06662
-weymouth_eco,synth_cells,8249
-weymouth_eco,timed_endpoints,19259
-weymouth_eco,wire_length_um,2.16837e+06
+weymouth,power_mw,160.044
+weymouth,setup_slack_ns,1.05451
+weymouth,synth_cells,8249
+weymouth,timed_endpoints,19264
+weymouth,wire_length_um,2.31534e+06
