@@ -30,17 +30,21 @@ weak-cells:
 
 # The check must fail on the placed top without its top-logic clusters, and with a second
 # stage's driver or a stub-mask hold mux at its smallest size. With a pending row written for
-# the forced net, it must end OPEN instead.
+# the forced net, it must end OPEN instead. The three failing cases run side by side.
 SPARE_TEST_PENDING := $(SPARE_REACH_DIR)/pending_test
 check-spare-reach-tests: $(TOP_DIR)/place.odb
-	@if $(MAKE) --no-print-directory spare-reach-without-clusters > /dev/null 2>&1; then \
-	  echo "spare reach test: passed a layout without the top logic's clusters"; exit 1; fi
+	@mkdir -p $(SPARE_REACH_DIR)
+	@for case in without-clusters forced-far forced-field; do \
+	  { $(MAKE) --no-print-directory spare-reach-$$case > /dev/null 2>&1; echo $$? > $(SPARE_REACH_DIR)/$$case.status; } & \
+	done; wait
+	@test "$$(cat $(SPARE_REACH_DIR)/without-clusters.status)" != 0 \
+	  || { echo "spare reach test: passed a layout without the top logic's clusters"; exit 1; }
 	@grep -q '^FAIL .* cells lie more than' $(SPARE_REACH_DIR)/without_clusters.rpt \
 	  || { echo "spare reach test: no distance failure reported"; exit 1; }
 	@echo "spare reach test: fails without the top logic's clusters, as it must"
 	@for kind in far field; do \
-	  if $(MAKE) --no-print-directory spare-reach-forced-$$kind > /dev/null 2>&1; then \
-	    echo "spare reach test: passed with the $$kind driver at its smallest size"; exit 1; fi; \
+	  test "$$(cat $(SPARE_REACH_DIR)/forced-$$kind.status)" != 0 \
+	    || { echo "spare reach test: passed with the $$kind driver at its smallest size"; exit 1; }; \
 	  net=$$(sed -n 's/^spare reach: test case, the driver of \([^ ]*\) is .*/\1/p' $(SPARE_REACH_DIR)/forced_$$kind.log); \
 	  test -n "$$net" || { echo "spare reach test: the $$kind case forced no driver"; exit 1; }; \
 	  grep -q '^FAIL .* tap drivers cannot take the branch' $(SPARE_REACH_DIR)/forced_$$kind.rpt \
