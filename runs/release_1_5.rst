@@ -134,4 +134,63 @@ the change adds by name and net group: four field registers, four hold muxes, fo
 terms, six gating cells, four second stages, and five repair buffers on the field's and the
 gating nets.
 
-SIGNOFF_SECTION
+Before and after
+----------------
+
+The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 6bc43a6,
+gave SIGNOFF PASS for the region (28 checks) and the top (30). The release run, ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of 0f55bc7 with an empty
+build folder (60 minutes), gave SIGNOFF PASS for the region (29) and the top (31, the record
+included), with the same final DEFs: the region's is 1.3's (fbcc24da...) and the top's
+793ec3e8.... In the release run every own check passed but ``cell-growth``, which ends OPEN on
+its pending row, so ``make signoff`` exits 1. The hand-off views come from this top, and their
+read-back and manifest passed (18 reads, 22 views).
+
+=======================================  ==========================  ==========================  ==========================
+figure                                   1.3 top                     1.4 ECO top                 1.5 top
+=======================================  ==========================  ==========================  ==========================
+sign-off setup, slow                     +1.067 ns                   +1.067 ns                   +1.055 ns
+sign-off hold, fast                      +0.079 ns                   +0.079 ns                   +0.086 ns
+flat setup (slow) / hold (fast)          +0.093 / +0.086 ns          +0.093 / +0.086 ns          +0.093 / +0.089 ns
+trunk to the region pins, slow           1.549, 1.528, 1.533,        1.549, 1.529, 1.534,        1.574, 1.553, 1.560,
+                                         1.554 ns                    1.554 ns                    1.582 ns
+cells placed (spares, taps, fill aside)  14,200                      14,200                      15,074 (bar 14,227)
+spare cells free                         1,606                       1,535                       1,606
+farthest top-logic cell from a cluster   48.1 um                     136.9 um                    48.1 um
+with a free flip-flop and ``buf_4``
+tap drivers taking the branch, routed    212 of 213                  212 of 213                  402 of 402
+static IR drop, power                    0.357%, 160.41 mW           0.357%, 160.43 mW           0.356%, 160.04 mW
+coverage, lines and branches             608/608, 230/230             610/610, 230/230             610/610, 230/230
+scan chains                              20, flushed                 20, flushed                 20, flushed
+=======================================  ==========================  ==========================  ==========================
+
+The own checks of the release run: flat timing passes both bars and fails both when set to
+5.0 ns, the bus plan passes its 69 buses, the clock report and the trunk check pass (+25 to
++28 ps on 1.3), scan shift flushes 20 chains in 2,294 cycles, both netlists give 14 cycles
+from hit to stub with a spread of 0, reset-X checks 314 cycles with no control output unknown,
+the mask mutants are 44 of 44 caught in 263 s at eight jobs, and the spare reach checks and
+their tests pass. Sign-off's bench check took 60.6 s in the recorded run against its 40 s note.
+
+What failed or went unchecked
+-----------------------------
+
+- The placed cells are 847 over their bar (above), pending as ``cell-bar``. No change within
+  this release (the second stage's form, the tap list, the flow of 1.3) brought the count
+  down; keeping the new field's logic apart in synthesis, so that the rest maps as in 1.3, was
+  not tried.
+- The trunk is 25 to 28 ps later than in 1.3 at every region pin, within its 50 ps.
+- Flat setup is 0.0928 ns, which the check takes as +0.093 ns in whole ps, the same region
+  path as in 1.0 to 1.4. It and the region's spare reach stay pending, since the region is not
+  rebuilt.
+- Removing only the all-regions step of the stub-mask test is caught by no run, as in 1.4,
+  since other steps still mask every region; the combined run fails when the stub-mask part
+  never masks all four regions.
+- ``make bench-selftest`` fails on the mask runs, because its behavioural top models neither
+  mask, as before this release.
+- The flow's setup on the routed top varied from +0.533 to +0.879 ns over the layouts of this
+  release's sources (runs.csv), with sign-off at +1.055 ns on the release layout; the cause of
+  that spread was not studied.
+- The flow's own extraction now serves only its final report and the hand-off SPEF, which read
+  some nets lighter than sign-off's; the hand-off SPEF was not switched to the sign-off
+  extraction.
+
