@@ -30,22 +30,34 @@ ci_top_early = top=$(SYNTH_DIR)/weymouth/synth.v; \
 
 # $(call ci_step,NAME,COMMAND)
 # The step's output goes to $(CI_DIR)/logs/NAME.log, and its last lines to the console.
+ci_step_body = start=$$(date +%s); \
+	    { $(2); } > $(CI_DIR)/logs/$(1).log 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    result=pass; \
+	    if [ $$status -ne 0 ]; then result="FAIL (exit $$status)"; \
+	    elif grep -q '^ci: skipped' $(CI_DIR)/logs/$(1).log; then result=skipped; fi; \
+	    verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(CI_DIR)/logs/$(1).log | tail -n 1); \
+	    printf '%-26s %8d   %s\n' $(1) $$seconds "$$result$${verdict:+, $$verdict}" >> $(CI_SUMMARY); \
+	    if [ $$status -ne 0 ]; then \
+	      tail -n 40 $(CI_DIR)/logs/$(1).log; echo; cat $(CI_SUMMARY); \
+	      echo "CI FAIL at $(1), see $(CI_DIR)/logs/$(1).log"; \
+	      echo "ci: $$(awk '$$3 ~ /^pass/' $(CI_SUMMARY) | wc -l) passed, 1 failed"; exit 1; \
+	    fi; \
+	    tail -n 3 $(CI_DIR)/logs/$(1).log | cut -c1-200
+
 define ci_step
 	@echo "ci: $(1)"
-	@start=$$(date +%s); \
-	  { $(2); } > $(CI_DIR)/logs/$(1).log 2>&1; status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  result=pass; \
-	  if [ $$status -ne 0 ]; then result="FAIL (exit $$status)"; \
-	  elif grep -q '^ci: skipped' $(CI_DIR)/logs/$(1).log; then result=skipped; fi; \
-	  verdict=$$(grep -oE '^SIGNOFF [A-Z]+' $(CI_DIR)/logs/$(1).log | tail -n 1); \
-	  printf '%-26s %8d   %s\n' $(1) $$seconds "$$result$${verdict:+, $$verdict}" >> $(CI_SUMMARY); \
-	  if [ $$status -ne 0 ]; then \
-	    tail -n 40 $(CI_DIR)/logs/$(1).log; echo; cat $(CI_SUMMARY); \
-	    echo "CI FAIL at $(1), see $(CI_DIR)/logs/$(1).log"; \
-	    echo "ci: $$(awk '$$3 ~ /^pass/' $(CI_SUMMARY) | wc -l) passed, 1 failed"; exit 1; \
-	  fi; \
-	  tail -n 3 $(CI_DIR)/logs/$(1).log | cut -c1-200
+	@$(call ci_step_body,$(1),$(2))
+endef
+
+# $(call ci_pair,NAME1,COMMAND1,NAME2,COMMAND2)
+# Two steps that share no files run side by side, and both must pass.
+define ci_pair
+	@echo "ci: $(1) and $(3), side by side"
+	@( $(call ci_step_body,$(1),$(2)) ) & first=$$!; \
+	  ( $(call ci_step_body,$(3),$(4)) ) & second=$$!; \
+	  wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	  test $$first_status -eq 0 -a $$second_status -eq 0
 endef
 
 .PHONY: ci
@@ -53,11 +65,9 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	@printf '%-26s %8s   %s\n' step seconds result > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start
-	$(call ci_step,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))))
-	$(call ci_step,check_mask_mutants,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
+	$(call ci_pair,so_weymouth,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))),check_mask_mutants,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
 	$(call ci_step,so_region,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench))
-	$(call ci_step,bench_start,$(MAKE) --no-print-directory bench-start)
-	$(call ci_step,bench_region,$(MAKE) --no-print-directory bench-region bench-region-selftest)
+	$(call ci_pair,bench_start,$(MAKE) --no-print-directory bench-start,bench_region,$(MAKE) --no-print-directory bench-region bench-region-selftest)
 	$(call ci_step,synth_region,$(MAKE) --no-print-directory synth-region)
 	$(call ci_step,synth_top,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,place_region,$(MAKE) --no-print-directory place-region)
@@ -67,8 +77,7 @@ ci:
 	$(call ci_step,layout_region,$(MAKE) --no-print-directory region)
 	$(call ci_step,layout_top,$(MAKE) --no-print-directory top)
 	$(call ci_step,handoff,$(MAKE) --no-print-directory handoff)
-	$(call ci_step,so_region_routed,$(call ci_signoff,so_region_routed,signoff/region.toml,--only slack$(comma)electrical$(comma)clocks))
-	$(call ci_step,so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
+	$(call ci_pair,so_region_routed,$(call ci_signoff,so_region_routed,signoff/region.toml,--only slack$(comma)electrical$(comma)clocks),so_weymouth_routed,$(call ci_signoff,so_weymouth_routed,signoff/weymouth.toml,--only slack$(comma)electrical$(comma)clocks$(comma)structure$(comma)crossings))
 	$(call ci_step,check_floorplan_region,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
 	$(call ci_step,check_spare_reach,$(MAKE) --no-print-directory check-spare-reach-tests check-spare-reach)
 	$(call ci_step,check_trunk,$(call ci_own_check,check_trunk,check-trunk))
