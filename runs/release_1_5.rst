@@ -187,6 +187,13 @@ What failed or went unchecked
   never masks all four regions.
 - ``make bench-selftest`` fails on the mask runs, because its behavioural top models neither
   mask, as before this release.
+- CI passed its 27 steps in 1,269 s (21.2 minutes) on c181635, against its 20-minute aim. With
+  every step in turn it took 1,640 s on 91d4135; the top's sign-off bench run and the mask
+  mutants, the two benches, and the two routed sign-off runs now run side by side. Step times
+  on c181635: sign-off bench, coverage and mutants of the top 319 s, mask mutants 289 s,
+  region bench 149 s, bench from random states 103 s, top layout 168 s, routed top sign-off
+  200 s, routed region sign-off 96 s, spare reach with its tests 95 s, the other 19 steps 348 s
+  together.
 - The flow's setup on the routed top varied from +0.533 to +0.879 ns over the layouts of this
   release's sources (runs.csv), with sign-off at +1.055 ns on the release layout; the cause of
   that spread was not studied.

@@ -40,6 +40,7 @@ cell bar, which ends OPEN on its pending row, so `make signoff` exits 1. The rec
 (`make signoff SIGNOFF_FLAGS=--record` on 6bc43a6) gave SIGNOFF PASS for the region (28 checks)
 and the top (30), with the same final DEFs (region fbcc24da..., top 793ec3e8...). Later commits
 change only documents, run records, CI and the order in which the spare reach tests run.
+CI (`.ci/run`, `make ci`) passed its 27 steps in 21.2 minutes on c181635.
 
 | target | 1.4 (ECO top on 1.3) | 1.5 top |
 |---|---|---|
@@ -55,7 +56,7 @@ change only documents, run records, CI and the order in which the spare reach te
 | tap drivers | 212 of 213 (trigger gate 0.579 ns) | all 402 on the routed top (194 register file, 208 command decode), worst 0.494 ns; placed 391, worst 0.492 ns |
 | function | twelve runs plus an extra bench | thirteen tests in twelve runs, on the RTL and in `gatesim` on both netlists; coverage 610 of 610 lines, 230 of 230 branches; 44 mask mutants caught, all by `+test=masks` |
 | bench time | -- | 60.6 s in sign-off's bench check against its 40 s note (3.0 s of simulation, the rest the build) |
-| CI | 38 min | CI_CELL |
+| CI | 38 min | 21.2 min (1,269 s) for 27 steps on c181635, all passing; the longest are sign-off's bench, coverage and mutants run (319 s) beside the mask mutants (289 s), the routed top's sign-off (200 s) and its layout (168 s). **Over the 20-minute aim** |
 | scan | 20 chains | 20 chains flushed |
 | IR, power | 0.357%, 160.4 mW | 0.356%, 160.0 mW |
 
@@ -69,6 +70,9 @@ Open:
 - The region's spare reach and flat setup stay pending, since the region is not rebuilt.
 - Removing only the all-regions step of the stub-mask test is not caught by any run, as in 1.4;
   the run fails when the stub-mask part never masks all four regions (`tb/README.rst`).
+- CI takes 21.2 minutes against its 20-minute aim. It took 27 minutes with every step in turn,
+  and 21.2 with three pairs of steps side by side; sign-off's own coverage and mutants of the
+  top take 319 s of it.
 - `make bench-selftest` fails on the mask runs, because its behavioural top models neither
   mask, as before this release.
 
