@@ -1,8 +1,8 @@
 // Slot assignment and the slot buffers of the two crossings of a window. Once the phase-1
 // cycle of a crossing is in the input register, each group of three hits is packed and the
 // groups are laid end to end, own hits first, so the first SLOTS hits of each layer take the
-// slots. The result is written into the bank that holds the older crossing, and the banks are
-// then read as the earlier (E) and later (L) crossing of the window.
+// slots. The result is written into the bank of the later (L) crossing, whose former contents
+// move into the bank of the earlier (E) crossing.
 module region_slots
   import weymouth_pkg::*;
 (
@@ -118,72 +118,70 @@ module region_slots
     end
   end
 
-  // banks: the one written last holds the later crossing
-  logic             later_bank;
-  logic [1:0]       bank_enable;
-  logic [1:0]       inner_clock;
-  logic [1:0]       outer_clock;
+  // banks: the later crossing's bank takes each new crossing, and the earlier crossing's bank
+  // takes what the later one held, so each bank always holds the same crossing of the window
+  // and no select stands between the banks and the pair array
+  logic [1:0]                       bank_clock_inner;
+  logic [1:0]                       bank_clock_outer;
   logic [1:0][SLOTS-1:0][HIT_W-1:0] inner_bank;
   logic [1:0][SLOTS-1:0][HIT_W-1:0] outer_bank;
   logic [1:0][SLOTS-1:0]            edge_bank;
   logic [1:0]                       ok_bank;
   logic [1:0][RING_W-1:0]           ring_bank;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) later_bank <= 1'b0;
-    else if (write) later_bank <= ~later_bank;
-  end
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic                        ok_q;
-    logic [RING_W-1:0]           ring_q;
-    logic [SLOTS-1:0][HIT_W-1:0] inner_q;
-    logic [SLOTS-1:0][HIT_W-1:0] outer_q;
-    logic [SLOTS-1:0]            edge_q;
-
-    assign bank_enable[b] = write && later_bank != 1'(b);
-
     clock_gate u_inner_gate (
       .clk     (clk_core),
-      .enable  (bank_enable[b]),
+      .enable  (write),
       .scan_en (scan_en),
-      .gclk    (inner_clock[b])
+      .gclk    (bank_clock_inner[b])
     );
 
     clock_gate u_outer_gate (
       .clk     (clk_core),
-      .enable  (bank_enable[b]),
+      .enable  (write),
       .scan_en (scan_en),
-      .gclk    (outer_clock[b])
+      .gclk    (bank_clock_outer[b])
     );
+  end
 
-    always_ff @(posedge inner_clock[b] or negedge rst_n) begin
-      if (!rst_n) ok_q <= 1'b0;
-      else ok_q <= crossing_ok;
-    end
+  // index 1: the later crossing, written from the input register
+  always_ff @(posedge bank_clock_inner[1] or negedge rst_n) begin
+    if (!rst_n) ok_bank[1] <= 1'b0;
+    else ok_bank[1] <= crossing_ok;
+  end
 
-    always_ff @(posedge inner_clock[b]) begin
-      inner_q <= inner_new;
-      ring_q <= ring;
-    end
+  always_ff @(posedge bank_clock_inner[1]) begin
+    inner_bank[1] <= inner_new;
+    ring_bank[1] <= ring;
+  end
 
-    always_ff @(posedge outer_clock[b]) begin
-      outer_q <= outer_new;
-      edge_q <= edge_new;
-    end
+  always_ff @(posedge bank_clock_outer[1]) begin
+    outer_bank[1] <= outer_new;
+    edge_bank[1] <= edge_new;
+  end
 
-    assign ok_bank[b] = ok_q;
-    assign ring_bank[b] = ring_q;
-    assign inner_bank[b] = inner_q;
-    assign outer_bank[b] = outer_q;
-    assign edge_bank[b] = edge_q;
+  // index 0: the earlier crossing, the later bank's former contents
+  always_ff @(posedge bank_clock_inner[0] or negedge rst_n) begin
+    if (!rst_n) ok_bank[0] <= 1'b0;
+    else ok_bank[0] <= ok_bank[1];
+  end
+
+  always_ff @(posedge bank_clock_inner[0]) begin
+    inner_bank[0] <= inner_bank[1];
+    ring_bank[0] <= ring_bank[1];
+  end
+
+  always_ff @(posedge bank_clock_outer[0]) begin
+    outer_bank[0] <= outer_bank[1];
+    edge_bank[0] <= edge_bank[1];
   end
 
   // earlier and later crossing
-  assign inner_slot = later_bank ? {inner_bank[1], inner_bank[0]} : {inner_bank[0], inner_bank[1]};
-  assign outer_slot = later_bank ? {outer_bank[1], outer_bank[0]} : {outer_bank[0], outer_bank[1]};
-  assign outer_edge = later_bank ? {edge_bank[1], edge_bank[0]} : {edge_bank[0], edge_bank[1]};
-  assign slots_ok = later_bank ? {ok_bank[1], ok_bank[0]} : {ok_bank[0], ok_bank[1]};
-  assign earlier_ring = later_bank ? ring_bank[0] : ring_bank[1];
+  assign inner_slot = inner_bank;
+  assign outer_slot = outer_bank;
+  assign outer_edge = edge_bank;
+  assign slots_ok = ok_bank;
+  assign earlier_ring = ring_bank[0];
 
 endmodule
