@@ -9,7 +9,7 @@ read_liberty $slow_lib
 read_verilog $netlist
 link_design $design
 
-# die from the measured cell area
+# rows needed by the measured cell area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -38,13 +38,18 @@ set tap_share [expr {double([$tap_master getWidth]) / $dbu / (2.0 * $tap_distanc
 
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_area [expr {($cell_area + $scan_area) * (1 + $repair_allowance) / ($target_utilization - $tap_share)}]
-set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set needed_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+if {$needed_rows > $core_rows} {
+  error "the netlist needs $needed_rows rows at [expr {100 * $target_utilization}]% and the core holds $core_rows"
+}
 
 # The core is at least as tall as the band of boundary bus pins.
 set nbr_pairs [llength [port_bits nbr_a_in]]
 set nbr_track [expr {double([[[$block getTech] findLayer $horizontal_pin_layer] getPitch]) / $dbu}]
 set pin_rows [expr {int(ceil(($nbr_bottom + $nbr_pairs * $nbr_pair_tracks * $nbr_track) / $row_height))}]
-set core_rows [expr {max($core_rows, $pin_rows)}]
+if {$pin_rows > $core_rows} {
+  error "the boundary bus pins need $pin_rows rows and the core holds $core_rows"
+}
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
@@ -63,6 +68,8 @@ foreach {label value} [list \
     "repair allowance" $repair_allowance \
     "tap share" [format %.4f $tap_share] \
     "target utilization" $target_utilization \
+    "rows needed" $needed_rows \
+    "rows" $core_rows \
     "core (um)" [format "%.2f x %.2f" $core_width $core_height] \
     "die (um)" [format "%.2f x %.2f" $die_width $die_height]] {
   puts $figures [format "%-20s %s" $label $value]

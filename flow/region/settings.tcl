@@ -29,10 +29,13 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set die_width 765.44
 set core_margin_x 4.6
 set core_margin_y 5.44
+# The core holds 166 rows, as in release 1.1, because one row more or less moves every north
+# pin by 2.72 um and the top's bus plan and trunk stand on those pins. The floorplan stops when
+# the netlist, grown by the repair allowance, would need more rows at the target utilization.
+set core_rows 166
 set target_utilization 0.50
 # Cell area grew 10.7% from the scan netlist to the routed region (148,588 to 164,530 um2 in
-# run region_route_5), mostly hold padding, port buffers and the clock tree. The core is sized
-# for that growth, so that the routed region lands at the target.
+# run region_route_5), mostly hold padding, port buffers and the clock tree.
 set repair_allowance 0.107
 set signal_layers met1-met4
 set clock_layers met3-met4
