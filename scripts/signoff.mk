@@ -177,6 +177,27 @@ check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt
 	@$(PYTHON) scripts/trunk_check.py --report $< --reference $(TRUNK_REFERENCE) \
 	  --tolerance $(TRUNK_TOLERANCE) | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
 
+# The region's abstract keeps release 1.5's outline, pin shapes in their order and blockages.
+# Antenna figures may change and are counted.
+REGION_OUTLINE := flow/region/outline.txt
+.PHONY: check-lef-outline check-lef-outline-tests
+check-lef-outline: $(REGION_LEF)
+	@mkdir -p $(OWN_DIR)
+	@$(PYTHON) scripts/lef_outline.py --check $(REGION_LEF) --list $(REGION_OUTLINE) \
+	  | tee $(OWN_DIR)/lef_outline.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail with clk_core's pin one met2 pitch east.
+check-lef-outline-tests: $(REGION_LEF)
+	@mkdir -p $(OWN_DIR)/lef_outline_test
+	@awk '/^ *PIN clk_core/ { pin = 1 } pin && /^ *RECT/ && !moved { $$2 += 0.46; $$4 += 0.46; moved = 1 } { print }' \
+	  $(REGION_LEF) > $(OWN_DIR)/lef_outline_test/moved.lef
+	@! cmp -s $(REGION_LEF) $(OWN_DIR)/lef_outline_test/moved.lef || { echo "LEF outline test: the pin was not moved"; exit 1; }
+	@if $(PYTHON) scripts/lef_outline.py --check $(OWN_DIR)/lef_outline_test/moved.lef --list $(REGION_OUTLINE) \
+	    > $(OWN_DIR)/lef_outline_test/moved.txt; then echo "LEF outline test: passed a moved clk_core pin"; exit 1; fi
+	@grep -q '^FAIL pin clk_core: shapes differ' $(OWN_DIR)/lef_outline_test/moved.txt \
+	  || { echo "LEF outline test: the moved pin was not named"; exit 1; }
+	@echo "LEF outline test: fails on clk_core one pitch east, as it must"
+
 # utilization of the region and channels between the regions
 .PHONY: check-utilisation
 check-utilisation: own-placed-top
