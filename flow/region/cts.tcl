@@ -20,7 +20,8 @@ set clock_tree_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)/clock_tree.tcl
 }
-clock_tree_synthesis {*}$clock_tree_options
+clock_tree_synthesis {*}$clock_tree_options -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which exists only now.

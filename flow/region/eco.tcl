@@ -160,7 +160,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   global_route -start_incremental
   set trimmed_nets [trim_hold_padding $eco_trim_setup $eco_trim_hold]
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
+  # No cell is made smaller here: on extracted wires, 61 cells taken down a size brought two
+  # register paths from +0.50 ns to -0.016 and +0.064 ns once their nets were routed again.
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down
   resize_hold_buffers $eco_hold_margin $eco_hold_setup
   repair_hold $eco_hold_margin $eco_insert_setup
   resize_hold_buffers $eco_hold_margin $eco_hold_setup

@@ -20,7 +20,15 @@ set repair_corners {slow fast}
 # clock tree
 set max_skew 0.15
 set clone_clock_gates 1
-set cts_setup_margin 0.1
+# Sink clusters of up to 40 registers within 60 um hold the insertion delay at release 1.1's
+# (mean arrival 1.78 ns at the slow corner after the tree), which the top's clock groups and
+# trunk are balanced to. With the builder's own clusters, the slot banks' new placement gave
+# 98 gate copies and 2.21 ns.
+set cts_cluster_size 40
+set cts_cluster_diameter 60
+# Flat timing is bounded by the region's own register paths, so repair leaves them above the
+# flat target of +0.189 ns with room for routing.
+set cts_setup_margin 0.3
 set cts_hold_margin 0.03
 set scan_enable_fanout 100
 
@@ -40,7 +48,7 @@ set hold_sizes [lmap cell {buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4} {
 
 # global route
 set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
-set grt_setup_margin 0.05
+set grt_setup_margin 0.25
 set grt_hold_margin 0.03
 
 # antennas, detailed route and fill
