@@ -77,7 +77,7 @@ bench-model: $(TB_DIR)/model/Vmodel_tb
 
 # The bench against a behavioural top made from the model: clean, it must pass every run,
 # and with each planted fault some run must fail.
-SELFTEST_FAULTS := 0 1 2 3 4 5 6
+SELFTEST_FAULTS := 0 1 2 3 4 5 6 7 8
 SELFTEST_SOURCES := rtl/weymouth_pkg.sv rtl/reset_sync.sv tb/weymouth_model.sv tb/selftest/weymouth_behav.sv tb/weymouth_tb.sv
 
 $(TB_DIR)/selftest/fault%/Vweymouth_tb: $(SELFTEST_SOURCES)

@@ -1,6 +1,7 @@
 // Behavioural stand-in for the top, built on weymouth_model, used to try the bench itself.
 // It keeps the port timing of the interface (frame at c0+14, trigger read at t+4, two event
-// slots, handshake through two-stage synchronisers). FAULT=n plants one known error.
+// slots, handshake through two-stage synchronisers) and applies both masks of CTRL.
+// FAULT=n plants one known error.
 `ifndef BEHAV_FAULT
 `define BEHAV_FAULT 0
 `endif
@@ -144,6 +145,9 @@ module weymouth
     logic [EVENT_WORDS-1:0][31:0] words;
     bit complete;
     int zt;
+    logic [3:0] first_mask;
+    logic [3:0] second_mask;
+    logic [3:0] code;
 
     phase_pipe <= {phase_pipe[0], fcmd_phase0};
     if (n >= 3 && phase0) run <= 1;
@@ -169,7 +173,16 @@ module weymouth
       if (FAULT == 2 && c0 % 8 == 0) wr.bend_hi = wr.bend_hi - 5'd1;
       res = hist.window(c0, wr, la, ok);
       la <= next_state(res);
-      frame = concentrate(res);
+
+      // The concentrator takes a region's kept stubs 0 and 1 in cycle c0+10 and 2 and 3 in
+      // c0+11, and each pair meets stub_mask as it stands in its own cycle.
+      first_mask = window_regs[(c0 + 10) % HISTORY].stub_mask;
+      second_mask = window_regs[(c0 + 11) % HISTORY].stub_mask;
+      if (FAULT == 7) begin
+        first_mask[3] = 1'b0;
+        second_mask[3] = 1'b0;
+      end
+      frame = concentrate(res, first_mask, second_mask);
       if (FAULT == 3 && frame.valid[1]) frame.data[1][19:18] = frame.data[1][19:18] + 2'd1;
       stub_first <= 1;
       stub_valid <= frame.valid[3:0];
@@ -188,7 +201,9 @@ module weymouth
     state.label = label;
     state.next_number = next_number;
     if (run_hist[n % HISTORY]) begin
-      state = apply_commands(state, phase0, fcmd_valid, fcmd_code, trig);
+      code = masked_code(fcmd_code, regs.l1_mask);
+      if (FAULT == 8 && regs.l1_mask) code[CMD_BC0] = 1'b0;
+      state = apply_commands(state, phase0, fcmd_valid, code, trig);
       label <= state.label;
       next_number <= state.next_number;
       if (trig.trigger) begin
