@@ -12,7 +12,7 @@ $(eval $(call content_stamp,top_views,flow/top/views.tcl $(TOP_TIMING) $(TOP_SHI
 top_view_run = $(TOP_ENV) $(1) -exit flow/top/views.tcl \
 	> $(TOP_DIR)/logs/$(2).log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/$(2).log; exit 1; }
 
-$(TOP_DIR)/weymouth_%.lib: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_views.sum
+$(TOP_DIR)/weymouth_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final_%.spef $(BUILD)/stamps/top_views.sum
 	@rm -f $@
 	$(call top_view_run,TOP_VIEW=$* PORT_DRIVERS=none $(PNR),view_$*)
 	@test -s $@ || { echo "$@ was not written"; exit 1; }

@@ -88,8 +88,14 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route
 	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)
 
-# Clock arrivals at each corner on the extracted wires that the route stage left.
-$(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(BUILD)/stamps/top_clock_report.sum
+# The final wires as sign-off extracts them, for the views, the clock reports and the hand-off
+TOP_FINAL_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/final_$(corner).spef)
+$(TOP_FINAL_SPEFS) &: $(TOP_DIR)/final.def $(BUILD)/stamps/top_extract.sum
+	@rm -f $(TOP_FINAL_SPEFS)
+	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/final $(OPENROAD),extract,extract_final)
+
+# clock arrivals at each corner on those wires
+$(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final_%.spef $(BUILD)/stamps/top_clock_report.sum
 	@rm -f $@
 	$(call top_run,CORNER=$* STAGE_NAME=final STAGE_DB=$< STAGE_SPEF=$(TOP_DIR)/final_$*.spef $(PNR),clock_report,clock_final_$*)
 
@@ -114,7 +120,7 @@ cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/groute.odb $(TOP_DIR)/route.odb $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png
 clock-top: $(addprefix $(TOP_DIR)/reports/clock_final_,$(addsuffix .rpt,$(TOP_CORNERS)))
-top: gds-top clock-top
+top: gds-top clock-top $(TOP_FINAL_SPEFS)
 
 # any script in the layout tool with the top's settings, for tests and inspection
 .PHONY: top-script

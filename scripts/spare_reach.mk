@@ -16,7 +16,7 @@ endef
 check-spare-reach: $(TOP_DIR)/place.odb check-spare-drive
 	$(call spare_reach,placed,$(TOP_DIR)/place.odb,,)
 
-check-spare-reach-routed: $(TOP_DIR)/final.odb check-spare-drive
+check-spare-reach-routed: $(TOP_DIR)/final.odb $(TOP_DIR)/final_slow.spef check-spare-drive
 	$(call spare_reach,routed,$(TOP_DIR)/final.odb,$(TOP_DIR)/final_slow.spef,)
 
 check-spare-drive: $(REGION_DIR)/final.def

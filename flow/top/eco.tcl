@@ -122,8 +122,9 @@ write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $::env(RESULTS_DIR)/final.v
 
-# final timing on extracted wires
-extract_corners $final_corners $::env(RESULTS_DIR)/final
+# Final timing on the router's own extraction. The SPEF files that the views, the clock reports
+# and the hand-off read are extracted again from final.def as sign-off extracts them.
+extract_corners $final_corners $::env(RESULTS_DIR)/final_router
 set wire_length 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -131,7 +132,7 @@ foreach net [$block getNets] {
   }
 }
 sta::redirect_file_begin $::env(REPORTS_DIR)/final.rpt
-puts "final timing at [join $final_corners {, }], wires extracted with each corner's rules"
+puts "final timing at [join $final_corners {, }], wires extracted by the router with each corner's rules"
 if {[dict size $region_views] == 0} {
   puts "The regions have no timing view here, so paths into and out of them are not timed."
 }
