@@ -69,7 +69,7 @@ FLAT_TOP_WIRES := $(if $(filter placed,$(FINAL_FROM)),estimated from placement,e
 
 # Bars of the release: hold at the fast corner and setup at the slow one, beside the negative
 # slack that fails at either.
-FLAT_SETUP_BAR_slow ?= 0.093
+FLAT_SETUP_BAR_slow ?= 0.189
 FLAT_HOLD_BAR_fast ?= 0.030
 
 # one session for each corner
