@@ -83,7 +83,8 @@ $(TOP_ROUTE_SPEFS) &: $(TOP_DIR)/route.def $(BUILD)/stamps/top_extract.sum
 	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/route $(OPENROAD),extract,extract_route)
 
 # The ECO repairs the routed design with margins on those wires.
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/route.odb $(TOP_ROUTE_SPEFS) \
+TOP_ROUTER_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/final_router_$(corner).spef)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_ROUTER_SPEFS) &: $(TOP_DIR)/route.odb $(TOP_ROUTE_SPEFS) \
 		$(BUILD)/stamps/top_eco.sum
 	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)
@@ -98,6 +99,11 @@ $(TOP_FINAL_SPEFS) &: $(TOP_DIR)/final.def $(BUILD)/stamps/top_extract.sum
 $(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final_%.spef $(BUILD)/stamps/top_clock_report.sum
 	@rm -f $@
 	$(call top_run,CORNER=$* STAGE_NAME=final STAGE_DB=$< STAGE_SPEF=$(TOP_DIR)/final_$*.spef $(PNR),clock_report,clock_final_$*)
+
+# the same on the router's own extraction, for comparison
+$(TOP_DIR)/reports/clock_final_router_%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final_router_%.spef $(BUILD)/stamps/top_clock_report.sum
+	@rm -f $@
+	$(call top_run,CORNER=$* STAGE_NAME=final_router STAGE_DB=$< STAGE_SPEF=$(TOP_DIR)/final_router_$*.spef $(PNR),clock_report,clock_final_router_$*)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_REGION_GDS) $(TOP_REGION_LEF) $(SRAM_LEF) \
 		$(BUILD)/stamps/top_gds.sum

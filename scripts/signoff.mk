@@ -167,15 +167,17 @@ clock-report:
 	  $(MAKE) --no-print-directory clock-report-$$level-$$corner || fail=1; done; done; exit $$fail
 
 # The trunk reaches each region's clock pin within 50 ps of release 1.3 (run top_spares_4) at
-# the slow corner, by the layout's own clock report.
+# the slow corner, by the clock report on the final SPEF. The 1.3 figures were read on the
+# router's own extraction, so the report on that extraction is printed beside.
 TRUNK_REFERENCE := u_region0/clk_core=1.549 u_region1/clk_core=1.528 u_region2/clk_core=1.533 \
 	u_region3/clk_core=1.554
 TRUNK_TOLERANCE ?= 0.050
 .PHONY: check-trunk
-check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt
+check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt $(TOP_DIR)/reports/clock_final_router_slow.rpt
 	@mkdir -p $(OWN_DIR)
-	@$(PYTHON) scripts/trunk_check.py --report $< --reference $(TRUNK_REFERENCE) \
-	  --tolerance $(TRUNK_TOLERANCE) | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
+	@$(PYTHON) scripts/trunk_check.py --report $< --beside $(TOP_DIR)/reports/clock_final_router_slow.rpt \
+	  --reference $(TRUNK_REFERENCE) --tolerance $(TRUNK_TOLERANCE) --pending signoff/pending \
+	  | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
 
 # The region's abstract keeps release 1.5's outline, pin shapes in their order and blockages.
 # Antenna figures may change and are counted.
