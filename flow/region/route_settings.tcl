@@ -59,13 +59,14 @@ set top_route_layer met4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO
-# Sign-off reads hold at the nbr_*_in registers about 10 ps under the ECO's own figure and
-# setup about 35 ps over it, since its extraction clocks those registers about 12 ps later at
-# the fast corner (runs so_spares_region_timing_c to _j). The ECO therefore runs whenever
-# hold is under 0.05 ns and pads to that. Hold buffers then go in wherever setup stays
-# positive, and the resizing after them takes back setup down to 0.06 ns where it can.
+# Sign-off reads hold at the nbr_*_in registers under the ECO's own figure and setup above it,
+# since it times one corner at a time and the ECO both. The gap was about 10 ps in release 1.1
+# and 27 ps on the rebuilt region of release 1.6 (ECO 0.050, sign-off 0.023 ns), so the ECO
+# pads to 0.07 ns, which sign-off read as +0.032 ns with setup at +0.090 ns. Hold buffers
+# go in wherever setup stays positive, and the resizing after them takes back setup down
+# to 0.06 ns where it can.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.05
+set eco_hold_margin 0.07
 set eco_hold_setup 0.06
 set eco_insert_setup 0.0
 # hold buffers come out of paths under this setup slack, where this much hold slack stays
