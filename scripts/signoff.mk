@@ -200,6 +200,26 @@ check-lef-outline-tests: $(REGION_LEF)
 	  || { echo "LEF outline test: the moved pin was not named"; exit 1; }
 	@echo "LEF outline test: fails on clk_core one pitch east, as it must"
 
+# The region views' insertion delay, which the top's clock groups are delayed to, within 20 ps
+# of release 1.5's at each corner
+REGION_INSERTION := flow/region/insertion.txt
+REGION_VIEW_ARGS = $(foreach corner,slow typical fast,$(corner)=$(REGION_DIR)/region_$(corner).lib)
+.PHONY: check-region-insertion check-region-insertion-tests
+check-region-insertion: $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib)
+	@mkdir -p $(OWN_DIR)
+	@$(PYTHON) scripts/view_insertion.py --view $(REGION_VIEW_ARGS) --list $(REGION_INSERTION) \
+	  | tee $(OWN_DIR)/region_insertion.txt; exit $${PIPESTATUS[0]}
+
+check-region-insertion-tests: $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib)
+	@mkdir -p $(OWN_DIR)/insertion_test
+	@if $(PYTHON) scripts/view_insertion.py --view $(REGION_VIEW_ARGS) --list $(REGION_INSERTION) --tolerance 0.005 \
+	    > $(OWN_DIR)/insertion_test/tight.txt; then echo "insertion test: passed at a 5 ps tolerance"; exit 1; fi
+	@grep -v '^fast ' $(REGION_INSERTION) > $(OWN_DIR)/insertion_test/cut.txt
+	@if $(PYTHON) scripts/view_insertion.py --view $(REGION_VIEW_ARGS) --list $(OWN_DIR)/insertion_test/cut.txt \
+	    > $(OWN_DIR)/insertion_test/cut_result.txt; then echo "insertion test: passed without the fast corner's lines"; exit 1; fi
+	@grep -q 'not in the list' $(OWN_DIR)/insertion_test/cut_result.txt || { echo "insertion test: no missing line reported"; exit 1; }
+	@echo "insertion test: fails at a 5 ps tolerance and without the fast corner's lines, as it must"
+
 # utilization of the region and channels between the regions
 .PHONY: check-utilisation
 check-utilisation: own-placed-top
