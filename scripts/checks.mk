@@ -48,6 +48,18 @@ check-mask-mutants:
 	@$(PYTHON) scripts/mask_mutants.py --design design.json --work $(MASK_MUTANTS_DIR) \
 	  --report $(CHECKS_DIR)/mask_mutants.txt --verilator $(VERILATOR) --jobs $(MASK_MUTANTS_JOBS)
 
+# mutants of the region's changed lines, on the region bench's own files, seeds and starts
+REGION_MUTANTS_JOBS ?= 4
+REGION_MUTANTS_DIR := $(CHECKS_DIR)/region_mutants
+
+.PHONY: check-region-mutants
+check-region-mutants:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/region_mutants.py --design design.json --work $(REGION_MUTANTS_DIR) \
+	  --report $(CHECKS_DIR)/region_mutants.txt --verilator $(VERILATOR) --jobs $(REGION_MUTANTS_JOBS) \
+	  --region-rtl "$(REGION_RTL)" --region-bench "tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(REGION_BENCH_SOURCES)" \
+	  --seeds "$(REGION_BENCH_SEEDS)" --starts "$(REGION_STARTS)"
+
 # The top's IR feed: sign-off's [power] sources at both ends of every met5 strap, written
 # from the final layout. check-strap-ends fails when the committed list no longer matches it.
 STRAP_ENDS := $(PYTHON) scripts/strap_ends.py
