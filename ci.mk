@@ -6,8 +6,8 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# The aim for the whole run, in seconds. The steps' budgets below sum to 1,145 s, and the
-# steps that run side by side count once, at the longer budget.
+# The aim for the whole run, in seconds. The steps' budgets below sum to 1,045 s, steps that
+# run side by side counted once at the longer budget.
 CI_AIM := 1200
 
 # Coverage and mutants of the top's bench, which also covers the regions where they stand
@@ -69,18 +69,18 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	@printf '%-26s %8s %8s   %s\n' step seconds budget result > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start
-	$(call ci_pair,so_weymouth,360,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))),check_mask_mutants,330,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
+	$(call ci_pair,so_weymouth,330,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))),check_mask_mutants,320,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
 	$(call ci_pair,so_region,60,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench),check_region_mutants,150,$(call ci_own_check,check_region_mutants,check-region-mutants))
-	$(call ci_pair,bench_start,130,$(MAKE) --no-print-directory bench-start,bench_region,170,$(MAKE) --no-print-directory bench-region bench-region-selftest)
-	$(call ci_step,synth_region,30,$(MAKE) --no-print-directory synth-region)
-	$(call ci_step,synth_top,30,$(MAKE) --no-print-directory synth-top)
-	$(call ci_step,place_region,120,$(MAKE) --no-print-directory place-region)
-	$(call ci_step,equiv_place_region,30,$(MAKE) --no-print-directory equiv-place-region)
+	$(call ci_pair,bench_start,130,$(MAKE) --no-print-directory bench-start,bench_region,160,$(MAKE) --no-print-directory bench-region bench-region-selftest)
+	$(call ci_step,synth_region,15,$(MAKE) --no-print-directory synth-region)
+	$(call ci_step,synth_top,15,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,place_region,30,$(MAKE) --no-print-directory place-region)
+	$(call ci_step,equiv_place_region,20,$(MAKE) --no-print-directory equiv-place-region)
 	$(call ci_step,so_region_early,30,$(call ci_signoff,so_region_early,signoff/region.toml,--early $(BUILD)/region/3_place.def))
 	$(call ci_step,so_weymouth_early,30,$(ci_top_early))
 	$(call ci_step,check_floorplan_region,10,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
 	$(call ci_step,check_lef_outline,10,$(MAKE) --no-print-directory check-lef-outline-tests check-lef-outline)
-	$(call ci_step,check_region_reach,90,$(MAKE) --no-print-directory check-region-reach-tests check-region-reach)
+	$(call ci_step,check_region_reach,120,$(MAKE) --no-print-directory check-region-reach-tests check-region-reach)
 	$(call ci_step,check_tests,60,$(call ci_own_check,check_tests,check-tests))
 	$(call ci_step,check_budgets,10,$(call ci_own_check,check_budgets,check-budgets))
 	$(call ci_step,check_signoff_tests,45,$(call ci_own_check,check_signoff_tests,check-signoff-tests))

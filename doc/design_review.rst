@@ -10,7 +10,8 @@ held for the plan as it then stood. The ECO stage, its targets and its ``build/e
 that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 keeps them.
 The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
 second review's rows S1 to S6 keep their names, the review of the Release 1.4 plan rows P1
-to P6 in a third table, and the review of the Release 1.5 plan rows B1 to B4 in a fourth. Rows M1 to M4 are the
+to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, and
+the review of the Release 1.6 plan rows G1 to G5 in a fifth. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -469,3 +470,56 @@ Release 1.5 plan review
        combined run first, and each stops at its first failing run.
      - ``make check-mask-mutants``: 44 mutants, all caught by ``+test=masks``, 255 s at eight
        jobs; CI's step times on the release commit (README)
+
+Release 1.6 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - change
+     - covered by
+   * - G1
+     - A clean checkout lays the top out again on the new region's views, so its final DEF
+       cannot be held byte for byte.
+     - serious
+     - The top is laid out again by the 1.5 flow on the new views, with its netlist,
+       floorplan, pins, trunk, spare plan, tap list and budgets unchanged, and every 1.5
+       target of the top is judged again.
+     - the top's sign-off and own checks in the release run against the 1.5 targets
+       (``runs/release_1_6.rst``, README)
+   * - G2
+     - The held top depended on view contents that the plan did not hold, the region's
+       insertion delay above all, which the top's clock groups are delayed to.
+     - serious
+     - The region's tree is built with sink clusters of 40 registers within 60 um, which
+       hold the views' insertion at 1.5's, and the final SPEF of the top comes from the
+       extraction that sign-off uses.
+     - ``make check-region-insertion`` (every corner within 20 ps, with its failing tests),
+       the insertion table in the release record, and ``make check-trunk`` on the new top
+   * - G3
+     - The region's floorplan sized the core from the netlist's area, so the outline and the
+       north pins moved with the change (161 rows for the new netlist).
+     - serious
+     - The core holds 166 rows from the settings, and the floorplan stops when the netlist
+       would need more.
+     - ``make check-lef-outline`` against the list written from 1.5's abstract, seen failing
+       on clk_core one pitch east (``check-lef-outline-tests``), and the release's die area
+       (765.44 x 462.40 um)
+   * - G4
+     - A 75 um reach needs about 50 clusters on this core and breaks the utilization band.
+     - serious
+     - Clusters stand on a staggered lattice for a reach of 80 um to a cluster's flip-flop
+       and ``buf_4``, with 65 um2 clusters.
+     - the region reach check on the placed region (CI) and the routed one
+       (``make signoff``), and ``make check-utilisation`` with the spares counted
+   * - G5
+     - CI was already over its 20-minute aim, and the release adds steps.
+     - serious
+     - The routed layouts, their sign-off and routed checks and the hand-off run in
+       ``make signoff`` only, and every CI step has a time budget, 1,045 s in all.
+     - CI's step times against their budgets on the release commit (README, release record)

@@ -39,8 +39,10 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
 OWN_CHECKS := flat-timing check-flat-timing-tests check-bus-plan clock-report check-trunk check-utilisation \
-	check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-spare-reach \
-	check-spare-reach-routed check-spare-reach-tests cell-growth
+	check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants \
+	check-floorplan-region check-lef-outline check-lef-outline-tests check-region-insertion \
+	check-region-insertion-tests check-strap-ends check-spare-reach check-spare-reach-routed \
+	check-spare-reach-tests cell-growth
 
 .PHONY: signoff
 signoff:
