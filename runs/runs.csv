@@ -88,3 +88,8 @@ top_base_13flow,2026-12-23,top,detailed route,0.533,0.000,0.090,0,0,213072,ae128
 top_base_13levels,2026-12-23,top,detailed route,0.537,0.000,0.091,0,0,213011,f491237+,15124,1.562/1.540/1.541/1.562,0.622/0.611/0.613/0.623,1.736/1.758/1.757/1.736,0.598/0.609/0.608/0.597
 top_base_13rtl,2026-12-23,top,detailed route,0.982,0.000,0.096,0,0,220271,5199ea8+,14203,1.543/1.523/1.526/1.547,0.617/0.607/0.608/0.618,1.681/1.702/1.699/1.678,0.580/0.590/0.589/0.578
 top_base_2,2026-12-23,top,detailed route,0.879,0.000,0.089,0,0,214203,5199ea8,15074,1.574/1.553/1.560/1.582,0.626/0.616/0.619/0.630,1.697/1.719/1.711/1.690,0.584/0.594/0.591/0.580
+region_16_1,2026-12-24,region,detailed route,-0.036,-0.253,0.051,0,0,,1c144c4,,,,,
+region_16_2,2026-12-24,region,detailed route,-0.016,-0.016,0.047,0,0,,1c144c4+,,,,,
+region_16_3,2026-12-24,region,detailed route,0.002,0.000,0.050,0,0,,1c144c4+,,,,,
+region_16_4,2026-12-24,region,detailed route,0.001,0.000,0.056,0,0,162359,98c7950+,16659,,,,
+top_16_1,2026-12-24,top,detailed route,1.195,0.000,0.090,0,0,214361,fbdabab+,15155,1.721/1.692/1.695/1.723,0.691/0.675/0.666/0.680,1.620/1.649/1.646/1.618,0.554/0.571/0.580/0.565
