@@ -13,7 +13,7 @@ $(eval $(call content_stamp,region_settings,flow/region/settings.tcl flow/common
 $(eval $(call content_stamp,region_floorplan,flow/region/floorplan.tcl))
 $(eval $(call content_stamp,region_pdn,flow/region/pdn.tcl))
 $(eval $(call content_stamp,region_abstract,flow/region/abstract.tcl))
-$(eval $(call content_stamp,region_place,flow/region/place.tcl flow/region/check.tcl flow/common/spares.tcl $(REGION_SDC) $(wildcard constraints/region_budgets.tcl)))
+$(eval $(call content_stamp,region_place,flow/region/place.tcl flow/region/check.tcl flow/region/spares.tcl flow/top/tap_nets.tcl $(REGION_SDC) $(wildcard constraints/region_budgets.tcl)))
 $(eval $(call content_stamp,region_picture,flow/region/picture.tcl))
 
 # $(call region_run,TOOL,SCRIPT,LOG)

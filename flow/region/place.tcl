@@ -27,13 +27,17 @@ puts "port registers: [llength $port_registers]"
 # global placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density
+
+# Spare cells take free sites beside the taps and the port registers, which are still held.
+source $flow_dir/../top/tap_nets.tcl
+source $flow_dir/spares.tcl
+set spare_plan [add_region_spares clk_core $scan_enable]
+puts [format "spare cells: %d in %d clusters, %d rows of points %.2f um apart, rows up to %.2f um apart,\
+  every cell centre within %.1f um of a point" [dict get $spare_plan cells] [dict get $spare_plan count] \
+  [dict get $spare_plan rows] [expr {2 * [dict get $spare_plan a]}] [dict get $spare_plan b] [dict get $spare_plan worst]]
 foreach inst $port_registers {
   $inst setPlacementStatus PLACED
 }
-
-# spare cells
-source $flow_dir/../common/spares.tcl
-puts "spare cells: [add_spare_clusters [spare_grid 3 3] clk_core $scan_enable]"
 
 # scan chains by location, west to east
 set band [expr {round($scan_band_height * $dbu)}]
@@ -60,6 +64,29 @@ detailed_placement
 foreach name $output_buffers {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# drive at the tap
+estimate_parasitics -placement
+set duplicate_before [duplicate_check_slack]
+lassign [size_region_taps $tap_branch_load $tap_wire_factor $tap_slew_target] tap_nets tap_resized tap_area tap_misses
+estimate_parasitics -placement
+set duplicate_after [duplicate_check_slack]
+set tap_parts [dict create]
+dict for {net part} $tap_nets {
+  dict incr tap_parts $part
+}
+set report [open $reports_dir/3_place_taps.rpt w]
+puts $report "tap nets: [dict size $tap_nets] ([join [lmap {part count} $tap_parts {string cat $part " " $count}] {, }])"
+puts $report [format "tap drivers resized: %d, cell area added: %.1f um2" $tap_resized [expr {$tap_area / $dbu / $dbu}]]
+puts $report "short of [expr {$tap_branch_load * 1000}] fF and $tap_wire_factor times their wire within $tap_slew_target ns\
+  at their largest size: [llength $tap_misses]"
+foreach name $tap_misses {
+  puts $report "  $name"
+}
+puts $report [format "duplicate check setup slack: %.3f ns before sizing, %.3f ns after" $duplicate_before $duplicate_after]
+close $report
+puts "tap nets: [dict size $tap_nets], $tap_resized drivers resized, [llength $tap_misses] short of the branch"
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -83,6 +110,8 @@ foreach inst [$block getInsts] {
 sta::redirect_file_begin $reports_dir/3_place.rpt
 puts [format "cells %d, cell area %.1f um2, core %.1f um2, utilization %.1f%%" \
   [llength [$block getInsts]] $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
+puts [format "spare cells %d in %d clusters, %.1f um2 (%.2f%% of the core)" [dict get $spare_plan cells] \
+  [dict get $spare_plan count] [dict get $spare_plan area] [expr {100 * [dict get $spare_plan area] / $core_area}]]
 puts "scan chains: $traced"
 report_design_area
 report_worst_slack -max -digits 3
