@@ -44,4 +44,5 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
 -include scripts/spare_reach.mk
+-include scripts/region_reach.mk
 include ci.mk

@@ -6,7 +6,8 @@ The output stage (buf_4 and each inv_2) must drive a 35 fF branch and three inpu
 it over 10 um of wire at a detour of three, with a 0.5 ns slew at that gate's inputs. Tables
 are looked up as the timer does, bilinear inside and linear beyond their edges.
 
-The region is not rebuilt, so its clusters are reported from its final DEF and left open.
+The region's clusters are counted from its final DEF. Their reach and drive are judged by the
+region reach check (scripts/region_reach.tcl), at the region's own branch.
 """
 
 import argparse
@@ -259,7 +260,7 @@ def main():
         others = [abs(x - ox) + abs(y - oy) for other, (ox, oy) in clusters.items() if other != index]
         gaps.append(min(others) if others else 0.0)
     print(f"NOTE region: {len(clusters)} clusters {min(gaps):.0f} to {max(gaps):.0f} um from the nearest other "
-          f"(Manhattan), reach not planned and open; the region is not rebuilt, so its clusters stay as they are")
+          f"(Manhattan); their reach and drive are judged by make check-region-reach-routed")
     return 1 if failed else 0
 
 
