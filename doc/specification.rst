@@ -370,3 +370,33 @@ lead the top's registers by that region's insertion delay.
 Every enable of eight or more bits uses a ``clock_gate`` (sky130 ``sdlclkp``) whose test
 enable is ``scan_en``. Every flip-flop is a scan flip-flop. Each region has four chains and
 the top four, one of which holds the ``clk_reg`` domain.
+
+Tap nets of the region
+----------------------
+
+A fix in metal inside a region takes a spare cell and wires it to the nets that the fix
+changes. The nets that such a fix would most likely tap are named here by their registers, and
+the region's placement sizes their drivers so that each can drive a branch to a spare cell. A
+net belongs to the list when it is the output of a named register or lies within the given
+levels of logic after it. Buffers and inverters take no level, so level 0 is the register's
+output together with the buffers and inverters that carry it. For the L1 writer the list also
+takes the gates before its control registers and clock gates.
+
+==========  ================================================  ================================
+part        registers (RTL names)                             nets
+==========  ================================================  ================================
+window      ``u_pairs``: ``bend_lo``, ``bend_hi``,            level 0
+            ``time_win``, ``tot_win``
+input       ``u_input``: ``phase``, ``run_now``, ``run_q``    level 0
+record      ``u_select``: ``kept_valid``, ``kept_slot``       level 0
+keep        ``u_select.enable_q`` and ``keep_load``, whose    level 0
+            AND is the keep term
+l1_write    ``u_l1_write``: ``second``, ``inner_word``,       level 0
+            ``outer_word``
+l1_write    ``u_l1_write``: ``second``, ``ram_*_csb``,        two levels before their data
+            ``ram_*_web``, the enables of ``u_aside_gate``    and enable pins (``first`` and
+            and ``u_port_gate``                               ``write``)
+==========  ================================================  ================================
+
+Nets of over 32 pins (the resets, ``scan_en`` and wide enables), nets that leave the region
+and the spare cells' own nets are not in the list.
