@@ -148,6 +148,10 @@ foreach inst $cells {
 }
 set worst [um $worst]
 
+# The duplicate check's slack is read before the tap item, which leaves its nets with lumped
+# loads in place of their wires.
+set duplicate [duplicate_check_slack]
+
 # tap drivers
 set tap_nets [region_tap_nets]
 if {[dict size $tap_nets] == 0} {
@@ -189,7 +193,6 @@ dict for {net part} $tap_nets {
   }
 }
 
-set duplicate [duplicate_check_slack]
 
 # Drive of each cluster's buf_4 and inv_2, measured in place: a probe port with the gates'
 # input slew drives one of the cluster's other gates, whose output reaches the stage over the
