@@ -204,9 +204,9 @@ proc region_spare_cluster {index x y clock_net enable_net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set prefix spare_$index
-  set height [[lindex $rows 0] getBBox]
-  set row_base [$height yMin]
-  set height [$height dy]
+  set first_row [[lindex $rows 0] getBBox]
+  set row_base [$first_row yMin]
+  set height [$first_row dy]
   set site [[[lindex $rows 0] getSite] getWidth]
 
   # each cell's place in its row, west to east, the rows centred on x
