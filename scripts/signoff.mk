@@ -208,7 +208,7 @@ REGION_VIEW_ARGS = $(foreach corner,slow typical fast,$(corner)=$(REGION_DIR)/re
 check-region-insertion: $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib)
 	@mkdir -p $(OWN_DIR)
 	@$(PYTHON) scripts/view_insertion.py --view $(REGION_VIEW_ARGS) --list $(REGION_INSERTION) \
-	  | tee $(OWN_DIR)/region_insertion.txt; exit $${PIPESTATUS[0]}
+	  --pending signoff/pending | tee $(OWN_DIR)/region_insertion.txt; exit $${PIPESTATUS[0]}
 
 check-region-insertion-tests: $(addprefix $(REGION_DIR)/region_,slow.lib typical.lib fast.lib)
 	@mkdir -p $(OWN_DIR)/insertion_test

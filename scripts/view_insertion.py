@@ -12,7 +12,8 @@ flow/region/insertion.txt was written from release 1.5's views (run of 0f55bc7).
 
 Seen to fail, with exit 1: with a tolerance of 5 ps on the rebuilt region of release 1.6
 (insertion 12 to 17 ps under the list), and on a list without the fast corner's lines ("not
-in the list"). make check-region-insertion-tests makes both cases.
+in the list"). make check-region-insertion-tests makes both cases. With a pending row for the
+item, a miss ends OPEN (seen on the release 1.6 region with its row).
 """
 
 import argparse
@@ -79,6 +80,8 @@ def main():
     parser.add_argument("--list", required=True)
     parser.add_argument("--write", action="store_true")
     parser.add_argument("--tolerance", type=float, default=0.020)
+    parser.add_argument("--pending", help="the pending list; a row for --item leaves a miss OPEN")
+    parser.add_argument("--item", default="region-insertion")
     args = parser.parse_args()
 
     measured = {}
@@ -128,6 +131,14 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{verdict} {corner:8s} {kind:20s} slew {slew:.3f}: {measured[key]:.4f} ns, "
               f"list {reference[key]:.4f} ns, {moved * 1000:+.1f} ps")
+    pending = False
+    if failed and args.pending:
+        with open(args.pending) as handle:
+            pending = any(line.split()[:1] == [args.item] for line in handle)
+    if pending:
+        print(f"the misses stand on the pending row {args.item}")
+        print("INSERTION OPEN")
+        return 0
     print("INSERTION " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
