@@ -85,8 +85,8 @@ feeds one group of the top's registers or one SRAM write port through a tree of 
 region has its own tree, so its pin leads the top's registers by that region's insertion
 delay. The groups are delayed until the top's registers are clocked 0.1 ns after the regions'
 registers, and the SRAMs' write ports, which the regions write, with the regions' registers.
-The trunk's delay to the region pins is set by its fixed cells, about 1.55 ns at the slow
-corner and 0.6 ns at the fast one. The chip does not see these pins, but they explain why the
+The trunk's delay to the region pins is set by its fixed cells, about 1.65 ns at the slow
+corner and 0.66 ns at the fast one on sign-off's extraction. The chip does not see these pins, but they explain why the
 region view's insertion delay must stay as it is in the hand-off.
 
 Port budgets
@@ -278,8 +278,9 @@ follows.
 =======  ========  =======================================================================
 level    clusters  place
 =======  ========  =======================================================================
-region   9         a 3 x 3 grid over the core, at x about 130, 383 and 634 um and y about
-                   76, 229 and 379 um in the region's own frame
+region   41        a staggered lattice over the core: 9 rows 54.40 or 57.12 um apart, points
+                   180.06 um apart in a row and every other row shifted by half of that, the
+                   outer points 18 um in from the sides
 top      8         the middle of each read station's rows along its SRAM's ``dout1`` pins,
                    at y about 989 um (inner SRAMs) and 1,478 um (outer SRAMs)
 top      4         each control station in corridor 1, under its region's ``ctrl_in`` pins,
@@ -288,9 +289,14 @@ top      2         the two stub stations at the foot of the centre gap, at y abo
 top      121       the lattice over the top logic's guide
 =======  ========  =======================================================================
 
-The region's nine clusters are those of release 1.1, with size-1 cells 149 to 154 um apart,
-because the region is not rebuilt in release 1.3. Their reach is not planned and stays open
-in ``signoff/pending``.
+A region cluster holds one ``sdfrtp_1``, one ``buf_4``, two ``nand2_2``, one ``nor2_2``, one
+``inv_2`` and the tie cell, 65 um2, for the fixes that a region is likely to need (a control
+term of the duplicate check or the keep rule, a window register's decode, an L1 writer
+control). Its flip-flop stands alone under the point and the gates on the row above, with the
+``buf_4`` over the flip-flop, so that both lie within about a row of the point. The lattice puts
+every cell centre within 75.1 um of a point, and the region reach check finds every region
+cell within 77.4 um (Manhattan) of one cluster's flip-flop and ``buf_4`` on the routed region,
+under the 80 um reach. The 41 clusters take 287 cells and 2,668 um2, 0.78% of the core.
 
 Connection and naming
 ~~~~~~~~~~~~~~~~~~~~~
@@ -344,6 +350,15 @@ routed top with its extracted wires hold the layout to this plan. Their items ar
 Project checks, section Spare reach (``scripts/README.rst``), and their results in the figures
 below.
 
+In the region the same holds at a branch of 37 fF (80 um at a detour of two). The
+specification names the region's tap list by register and level: the pair array's window
+registers, the input stage's phase and run, the duplicate check's record and keep terms, and
+the L1 writer's controls, 256 nets on the routed region. Placement sizes their drivers without
+adding cells (254 resized, +1,451 um2). Four stay short of the branch at their largest size on
+the routed region, ``u_input.phase`` (0.891 ns), ``u_pairs.bend_hi[4]`` (0.546 ns),
+``u_pairs.bend_lo[3]`` (0.504 ns) and the L1 writer's first gate (0.544 ns), and are listed in
+``signoff/pending``. A fix that taps one of them needs a buffer of its own.
+
 Using a spare
 ~~~~~~~~~~~~~
 
@@ -388,13 +403,11 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The top's figures below come from run top_base_2 on commit 5199ea8, the layout of release
-1.5, which the recorded and release runs rebuilt with the same final DEF (793ec3e8...), read
-from its final DEF, its stage and clock reports, ``make cell-growth`` and the spare reach
-checks. The region is not rebuilt in release 1.5, and its rows are those of run
-region_route_7, which ``make signoff`` signed off with ``--record`` on commit 1c0d9ea. The
-sign-off figures of the top (slack, clock report, power, IR drop and flat timing) come from the
-release run and are given in the README.
+The figures below come from runs region_16_5 and top_16_2 on commit 6ebbc4f, the layouts of
+release 1.6, which its recorded and release runs rebuilt, read from the final DEFs, the stage
+and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
+clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
+The sign-off figures (slack, power, IR drop and flat timing) are given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -425,26 +438,30 @@ release run and are given in the README.
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.574, 1.553, 1.560 and 1.582 ns, fast 0.626, 0.616, 0.619 and 0.630 ns
-       (``u_region0`` to ``3``); release 1.3 read 1.549, 1.528, 1.533 and 1.554 ns slow
+     - slow 1.664, 1.632, 1.630 and 1.660 ns, fast 0.665, 0.648, 0.649 and 0.665 ns
+       (``u_region0`` to ``3``) on sign-off's extraction; on the router's own extraction of
+       the same layout 1.566, 1.542, 1.535 and 1.557 ns slow, against release 1.3's 1.549,
+       1.528, 1.533 and 1.554 ns, read on that extraction
      - clock reports of the layout (``clock_final_CORNER.rpt``)
    * - ``clk_core`` registers of the top
-     - slow 3.113 to 3.412 ns (mean 3.271), fast 1.134 to 1.289 ns (mean 1.210)
+     - slow 3.147 to 3.545 ns (mean 3.349), fast 1.158 to 1.334 ns (mean 1.247)
      - clock reports of the layout
    * - region insertion
-     - slow 1.794 to 1.960 ns (mean 1.887), fast 0.656 to 0.706 ns
-     - ``make clock-report``, region_route_7
+     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.631 ns, typical
+       0.871 ns, fast 0.582 ns (release 1.5: 1.560, 0.852 and 0.575 ns); over 20 ps at the
+       slow corner, pending as ``region-insertion``
+     - ``make check-region-insertion``, region_16_5
    * - top timing on the layout's own report
-     - setup +0.879 ns, hold +0.089 ns
+     - setup +0.739 ns, hold +0.091 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 15,074 after the ECO stage, against a bar of 14,227 (release 1.3: 14,200; pending as
-       ``cell-bar``)
+     - 15,084 after the ECO stage, against a bar of 14,227 (release 1.5: 15,074, release 1.3:
+       14,200; pending as ``cell-bar``)
      - ``make cell-growth``
    * - spare cells
      - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
-       the 14 station clusters); 99 in each region, 935 um2 or 0.27% of its rows
-     - ``make cell-growth``; ``make check-utilisation``, region_route_7
+       the 14 station clusters); 287 in each region's 41 clusters, 2,668 um2 or 0.78% of its rows
+     - ``make cell-growth``; ``make check-utilisation``, region_16_5
    * - guide of the top logic
      - 1,000 x 446.1 um (release 1.1: 372.6 um high), 20.0% of it in cells with the spares
      - placement log
@@ -453,20 +470,19 @@ release run and are given in the README.
        their centre, on the placed and the routed top
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
-     - all 402 take the 35 fF branch within 0.5 ns on the routed top (194 register-file and
-       208 command-decode nets, worst 0.494 ns; placed 391, worst 0.492 ns), the stub mask's
-       hold muxes at 0.340 to 0.345 ns and the second stages at 0.307 to 0.369 ns. 379
-       drivers resized at placement (+991 um2) and 12 in the ECO stage, and four second
-       stages (41.3 um2)
+     - all 400 take the 35 fF branch within 0.5 ns on the routed top (192 register-file and
+       208 command-decode nets, worst 0.488 ns; placed 391, worst 0.492 ns). In the region
+       252 of 256 take the 37 fF branch on the routed region, and four are pending as
+       ``region-reach``
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
-     - 13.5% of their drivers take the 35 fF branch on the routed top (reported, not
+     - 18.6% of their drivers take the 35 fF branch on the routed top (reported, not
        required)
      - ``check-spare-reach-routed``
    * - scan chains
-     - 16 region chains of 546 or 547 flip-flops, top chains of 1,081, 1,081, 1,082 and 44,
-       spare flip-flops included
-     - ``place_scan.rpt``; ``make check-scan-shift``, region_route_7
+     - 16 region chains of 552 flip-flops, top chains of 1,082, 1,083, 1,083 and 44, spare
+       flip-flops included
+     - ``make check-scan-shift``, region_16_5 and top_16_2
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top
