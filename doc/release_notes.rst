@@ -1,9 +1,74 @@
 Release notes
 =============
 
-Releases 1.0 to 1.4 of Weymouth-SF, newest first. Each release is the design of one commit,
+Releases 1.0 to 1.5 of Weymouth-SF, newest first. Each release is the design of one commit,
 and its run record under ``runs/`` gives the runs behind its figures. The current release is
 in the README, with the way each older one is rebuilt.
+
+Release 1.5
+-----------
+
+:Release commit: 0f55bc7
+:Run record: ``runs/release_1_5.rst``
+
+Release 1.5 puts the stub mask ``CTRL.stub_mask`` (bits 5:2) into the base layers. It is
+written in the RTL with exactly the function of release 1.4, and the bench runs its thirteen
+tests in the twelve runs of ``design.json``: ``+test=masks`` runs the trigger-mask and then the
+stub-mask steps, with a core reset between them, and each part prints the counts of its own
+run. The trigger gate gets a second stage, a clone among its far loads, so that every tap
+driver takes a spare's 35 fF branch. The top is laid out again with the 1.3 flow and spare
+plan, and its ECO stage repairs on the wires as sign-off extracts them. The region is not
+rebuilt.
+
+From a clean checkout of 0f55bc7 with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took 60 minutes. It gave SIGNOFF PASS for
+the region (29 checks) and the top (31), and every own check passed but the cell bar, which
+ends OPEN on its pending row, so ``make signoff`` exits 1. The recorded run on 6bc43a6 gave
+PASS for the region (28 checks) and the top (30) with the same final DEFs (region
+fbcc24da..., top 793ec3e8...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - 1.4 (ECO top on 1.3)
+     - 1.5
+   * - top sign-off setup / hold
+     - +1.067 / +0.079 ns
+     - +1.055 / +0.086 ns
+   * - flat setup / hold
+     - +0.093 / +0.086 ns
+     - +0.093 / +0.089 ns
+   * - trunk to the region pins, slow
+     - 1.529 to 1.554 ns
+     - 1.553 to 1.582 ns (router's extraction)
+   * - top cells placed
+     - 14,200
+     - 15,074 against a bar of 14,227, pending as ``cell-bar``
+   * - top spare reach, tap drivers
+     - 136.9 um, 212 of 213
+     - 48.1 um, all 402 tap drivers (worst 0.494 ns)
+   * - function
+     - twelve runs plus an extra bench
+     - thirteen tests in twelve runs; 610 of 610 lines, 230 of 230 branches; 44 mask
+       mutants caught
+   * - IR, power
+     - 0.357%, 160.4 mW
+     - 0.356%, 160.0 mW
+   * - CI
+     - 38 min
+     - 21.2 min for 27 steps on c181635
+
+What stayed open at 1.5:
+
+* The placed cells missed their bar by 847. The 1.3 sources through the 1.5 flow place 14,203
+  cells and the 1.5 sources through the 1.3 flow 15,177, so the growth comes with the new
+  sources' synthesized netlist.
+* The region's spare reach and flat setup stayed pending, since the region was not rebuilt.
+* Removing only the all-regions step of the stub-mask test is caught by no run.
+* CI took 21.2 minutes against its 20-minute aim.
+* ``make bench-selftest`` failed on the mask runs.
 
 Release 1.4
 -----------
