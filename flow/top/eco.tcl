@@ -48,6 +48,19 @@ if {1} {
 
   remove_fillers
   global_route -start_incremental
+
+  # test-tree nets that the router took round, routed again below
+  set dbu [$block getDbUnitsPerMicron]
+  set long_tree_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[string match tree_* [$net getName]] && $wire ne "NULL"
+        && [$wire getLength] > $eco_tree_wire_um * $dbu} {
+      lappend long_tree_nets $net
+    }
+  }
+  puts "eco: [llength $long_tree_nets] test-tree nets over $eco_tree_wire_um um routed again"
+
   repair_design -slew_margin $eco_slew_margin
   if {[dict get $before setup]} {
     repair_timing -setup -setup_margin 0
@@ -81,7 +94,12 @@ if {1} {
   set eco_cells [llength $changed]
   puts "ECO cells: $eco_cells new or resized"
 
-  # Every net on a new or resized cell is routed afresh.
+  # Every net on a new or resized cell is routed afresh, and so are the long test-tree nets.
+  foreach net $long_tree_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -160,3 +160,8 @@ set eco_hold_margin 0.04
 # Sign-off reads slews up to 8% above the ECO's own extraction (0.503 against 0.465 ns on one
 # pin in top_route_54), so the ECO keeps 10% in hand.
 set eco_slew_margin 10
+# The test trees are planned at 600 um a stage, and the router took some of their nets round to
+# over 1.2 mm. Sign-off read 0.509 ns at the far end of one such net (tree_scan_en_2692, 1,211
+# um, buf_16 to buf_16 483 um apart), where the ECO's own timer reads 0.288 ns, so the ECO
+# routes every test-tree net longer than this again.
+set eco_tree_wire_um 1200
