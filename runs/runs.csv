@@ -95,3 +95,4 @@ region_16_4,2026-12-24,region,detailed route,0.001,0.000,0.056,0,0,162359,98c795
 top_16_1,2026-12-24,top,detailed route,1.195,0.000,0.090,0,0,214361,fbdabab+,15155,1.721/1.692/1.695/1.723,0.691/0.675/0.666/0.680,1.620/1.649/1.646/1.618,0.554/0.571/0.580/0.565
 region_16_5,2026-12-24,region,detailed route,-0.011,-0.011,0.051,0,0,165357,6ebbc4f,16757,,,,
 top_16_2,2026-12-24,top,detailed route,0.739,0.000,0.091,0,0,215294,6ebbc4f,15084,1.664/1.632/1.630/1.660,0.665/0.648/0.649/0.665,1.685/1.718/1.719/1.689,0.582/0.599/0.598/0.582
+top_16_3,2026-12-24,top,detailed route,0.739,0.000,0.091,0,0,215294,54f5e0a,15084,1.664/1.632/1.630/1.660,0.665/0.648/0.649/0.665,1.685/1.718/1.719/1.689,0.582/0.599/0.598/0.582
