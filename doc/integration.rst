@@ -403,7 +403,7 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The figures below come from runs region_16_5 and top_16_2 on commit 6ebbc4f, the layouts of
+The figures below come from runs region_16_5 and top_16_3 on commit 54f5e0a, the layouts of
 release 1.6, which its recorded and release runs rebuilt, read from the final DEFs, the stage
 and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
 clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
@@ -482,7 +482,7 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
    * - scan chains
      - 16 region chains of 552 flip-flops, top chains of 1,082, 1,083, 1,083 and 44, spare
        flip-flops included
-     - ``make check-scan-shift``, region_16_5 and top_16_2
+     - ``make check-scan-shift``, region_16_5 and top_16_3
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top

@@ -6,8 +6,8 @@ again on its new views with the 1.5 flow. The region keeps its outline, pins and
 Its slot banks no longer need a select in front of the pair array, its spares stand on a
 lattice planned for an 80 um reach, and the drivers of the nets that a region fix would tap are
 sized for the branch. The top's final SPEF now comes from the extraction that sign-off uses.
-Layouts are from commit 6ebbc4f (runs region_16_5 and top_16_2); later commits change
-documents, run records and the review table only.
+Layouts are from commit 54f5e0a (runs region_16_5 and top_16_3); later commits change
+documents, run records, the pending list and the review table only.
 
 Setup at its cause
 ------------------
@@ -156,6 +156,19 @@ which the new top stays within 17 ps of them. 1.5's own top reads 1.657 to 1.688
 extraction. The change of extractor accounts for the miss, and the trunk's cells are held by
 the plan, so ``make check-trunk`` ends OPEN on its ``trunk`` row.
 
+On the first recorded run (commit 6ebbc4f) the top failed sign-off's ``electrical`` check on
+one pin: ``tree_scan_en_2683/A`` at 0.5086 ns, where the ECO's own timer read 0.288 ns. Its
+net, ``tree_scan_en_2692``, runs 1,211 um between two ``buf_16`` that stand 483 um apart, since
+the router took it round. A first fix split such nets with a ``buf_8`` at the farthest load,
+and sign-off then found two new pins over the limit (0.592 and 0.574 ns), so that was taken
+back. The ECO stage now routes the test-tree nets longer than 1.2 mm again (nine nets) with
+no new cell, and ``electrical`` passes (commit 54f5e0a, run top_16_3).
+
+The top's sign-off setup is +0.859 ns against the target of +1.0 ns (1.5: +1.055 ns), on
+``hit_outer_data`` into the regions' ``nbr_b_in`` pins, whose setup arcs come from the rebuilt
+region's views. The top on region_16_4, before the spares and taps, read +1.309 ns. The top's
+netlist, flow and budgets are held, so the miss is pending as ``top-setup``.
+
 Layout runs
 -----------
 
@@ -172,7 +185,8 @@ region_16_3    +0.002      +0.050    --       ECO without sizing down
 region_16_4    +0.001      +0.056    16,659   ECO hold pad 0.07 ns
 region_16_5    -0.011      +0.051    16,757   spare lattice and tap sizing (release)
 top_16_1       +1.195      +0.090    15,155   top on region_16_4
-top_16_2       +0.739      +0.091    15,084   top on region_16_5 (release)
+top_16_2       +0.739      +0.091    15,084   top on region_16_5
+top_16_3       +0.739      +0.091    15,084   long test-tree nets routed again (release)
 =============  ==========  ========  =======  =======================================================
 
 On region_16_4, sign-off's slack read setup +0.0908 and hold +0.0227 ns with the ECO's hold
@@ -201,6 +215,7 @@ What failed or went unchecked
 * The region's sign-off setup and hold are 3 ps under their targets (pending
   ``region-slack``), and the duplicate check's slack is under 1.5's (pending
   ``duplicate-slack``).
+* The top's sign-off setup is +0.859 ns against +1.0 ns (pending ``top-setup``).
 * The top's placed cells stay over their bar (15,084 against 14,227, pending ``cell-bar``),
   with the top's netlist and flow held.
 * Verilator warns of several drivers on the five bank arrays of ``region_slots.sv``, whose two

@@ -16,7 +16,7 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_16_2, release 1.6): four
+The routed top (`make doc-pictures` from the final layout of run top_16_3, release 1.6): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
 register file at north centre among their 121 spare clusters. The red band down the centre gap
 carries the buses and the clock trunk. The routed region (run region_16_5) is in
@@ -47,6 +47,8 @@ Open (each with its row in `signoff/pending`):
   (`region-reach`).
 - The region's sign-off setup and hold are 3 ps under their targets (`region-slack`), and the
   duplicate check's slack is under 1.5's, though 9.46 ns positive (`duplicate-slack`).
+- The top's sign-off setup is +0.859 ns against +1.0 ns, on the hit ports into the regions'
+  `nbr_b_in` pins, whose arcs come from the rebuilt region (`top-setup`).
 - The top's placed cells stay over their bar, 15,084 against 14,227 (`cell-bar`); the top's
   netlist and flow are held in this release.
 - Removing only the all-regions step of the stub-mask test is caught by no run, as in 1.4 and
@@ -71,7 +73,7 @@ time.
 
 ## Targets
 
-The figures are release 1.6's, from its recorded run on 6ebbc4f (RECORD_NOTE), with release 1.5's
+The figures are release 1.6's, from its recorded run on 54f5e0a, with release 1.5's
 beside them. Where a figure misses its target, the miss is in bold and pending.
 
 | target | limit | release 1.5 | release 1.6 | run |
