@@ -94,7 +94,7 @@ beside them. Where a figure misses its target, the miss is in bold and pending.
 | scan | every chain flushed | 20 chains | 20 chains flushed; region chains 552 each (1.5: 546 or 547) | `make check-scan-shift` |
 | static IR drop, power | region 1%, top 2% | region 0.006%, top 0.356%, 160.0 mW | IR_POWER | sign-off `ir`, `power` |
 | bench self-test | passes | fails on the mask runs | passes (eight planted faults, each caught) | `make bench-selftest` |
-| CI | within 20 minutes | 21.2 min | CI_FIGURE | `.ci/run` |
+| CI | within 20 minutes, step times against budgets | 21.2 min | 13.0 min (777 s) for 19 steps on f162a98, run beside a sign-off run; budgets 1,015 s in all | `.ci/run`, `make ci` |
 | channels between partitions | at most 30 um | 29.44 um | 29.44 um | `make check-utilisation` |
 | DRC, LVS, antenna, routing | clean at both levels | clean | clean at both levels | sign-off |
 | sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | SIGNOFF_ROW | release run |
