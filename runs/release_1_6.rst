@@ -196,7 +196,35 @@ since the spares and taps narrowed the window between setup at the slow corner a
 the fast one from 0.122 to 0.095 ns. Both are 3 ps under their targets and pending as
 ``region-slack``.
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 54f5e0a
+with an empty build folder, gave SIGNOFF PASS for the region (28 checks) and the top (30), and
+renewed ``runs/signoff.csv``. Its final DEFs are region a54f6ec6... and top a7390724....
+A first recorded run on 6ebbc4f had failed the top's ``electrical`` check, as above.
+RELEASE_PARAGRAPH
+
+=================================  =====================  =====================
+figure                             release 1.5            release 1.6
+=================================  =====================  =====================
+region setup / hold, sign-off      +0.070 / +0.037 ns     +0.067 / +0.027 ns
+top setup / hold, sign-off         +1.055 / +0.086 ns     +0.859 / +0.087 ns
+flat setup (slow) / hold (fast)    +0.093 / +0.089 ns     +0.239 / +0.087 ns
+region IR drop, power              0.006%, 15.92 mW       0.005%, 15.91 mW
+top IR drop, power                 0.356%, 160.0 mW       0.356%, 160.1 mW
+region cells synthesized           14,412                 13,774
+region cell area, sign-off         166,210 um2            165,360 um2
+region utilization with taps       50.3%                  50.1%
+top cells placed (bar 14,227)      15,074                 15,084
+coverage, lines and branches       100% at both levels    100% at both levels
+region mutants, all / control      100% / 95%             100% / 95% (80% by the top's bench
+                                                          alone, as in 1.5)
+hit to stub                        14 cycles, spread 0    14 cycles, spread 0
+scan chains, region                546 or 547             552
+=================================  =====================  =====================
+
+OWN_CHECKS_PARAGRAPH
 
 CI
 --

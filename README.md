@@ -33,7 +33,12 @@ final SPEF now comes from the extraction that sign-off uses. CI keeps the checks
 the bench and the placed region, and the routed work runs in `make signoff`. The record is
 [runs/release_1_6.rst](runs/release_1_6.rst).
 
-RELEASE_RUN_PARAGRAPH
+Release 1.6 is commit 15403bd. Its recorded run (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of 54f5e0a, whose layouts later commits do not change) gave SIGNOFF PASS for the
+region (28 checks) and the top (30). RELEASE_RESULT Every own check passes but six, which end OPEN
+on their pending rows (trunk, region insertion, region reach routed, cell bar, and the two
+tests that force them), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
+in 13.0 minutes on f162a98.
 
 Open (each with its row in `signoff/pending`):
 
@@ -79,7 +84,7 @@ beside them. Where a figure misses its target, the miss is in bold and pending.
 | target | limit | release 1.5 | release 1.6 | run |
 |---|---|---|---|---|
 | core clock, region | 13.333 ns at ss_100C_1v60; setup no worse than +0.070 ns, hold at least +0.030 ns | setup +0.070, hold +0.037 ns | setup +0.067, hold +0.027 ns. **3 ps under both, pending `region-slack`** | sign-off |
-| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | setup +1.055, hold +0.086 ns | TOP_SLACK | sign-off, with the region's views |
+| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | setup +1.055, hold +0.086 ns | setup +0.859, hold +0.087 ns. **Setup under +1.0 ns, pending `top-setup`** | sign-off, with the region's views |
 | flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.093 / +0.089 ns | +0.239 / +0.087 ns | `make flat-timing` |
 | region outline and pins | 1.1's, die 765.44 x 462.40 um | 1.1's | 1.1's: 166 rows, 605 pins as listed, antenna figures of 455 pins changed | `make check-lef-outline` |
 | region insertion | within 20 ps of 1.5's at each corner | -- | slow +71 to +78 ps, typical +19 to +26 ps, fast +8 to +19 ps. **Slow and typical over, pending `region-insertion`** | `make check-region-insertion` |
@@ -89,15 +94,15 @@ beside them. Where a figure misses its target, the miss is in bold and pending.
 | region utilization | 50% within one point, spares counted | 50.3% with taps | 50.1% with taps (48.4% without), 287 spare cells | `make check-utilisation` |
 | top spare reach and taps | within 50 um; every tap driver takes 35 fF | 48.1 um, 402 of 402 | 48.1 um, 400 of 400 (worst 0.488 ns) | `make check-spare-reach-routed` |
 | top cells as placed | bar 14,227 (spares, taps, fill aside) | 15,074 | 15,084. **Over, pending `cell-bar`** | `make cell-growth` |
-| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; every mutant of the changed lines caught | twelve runs, 610/610 lines, 230/230 branches | FUNCTION_ROW; 48 of 48 mutants of the changed region lines (nine equivalent, listed) | sign-off; `make check-region-mutants` |
+| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; every mutant of the changed lines caught | twelve runs, 610/610 lines, 230/230 branches | twelve runs on the RTL and in `gatesim` on both netlists; lines and branches 100% at both levels; sign-off mutants 100% (region control 95%, 80% by its own bench alone); 48 of 48 mutants of the changed region lines (nine equivalent, listed) | sign-off; `make check-region-mutants` |
 | hit to stub | 14 cycles, spread 0 on both netlists | 14, spread 0 | 14, spread 0 | `make check-netlist-latency` |
 | scan | every chain flushed | 20 chains | 20 chains flushed; region chains 552 each (1.5: 546 or 547) | `make check-scan-shift` |
-| static IR drop, power | region 1%, top 2% | region 0.006%, top 0.356%, 160.0 mW | IR_POWER | sign-off `ir`, `power` |
+| static IR drop, power | region 1%, top 2% | region 0.006%, top 0.356%, 160.0 mW | region 0.005%, 15.91 mW (1.5: 15.92 mW); top 0.356%, 160.1 mW | sign-off `ir`, `power` |
 | bench self-test | passes | fails on the mask runs | passes (eight planted faults, each caught) | `make bench-selftest` |
 | CI | within 20 minutes, step times against budgets | 21.2 min | 13.0 min (777 s) for 19 steps on f162a98, run beside a sign-off run; budgets 1,015 s in all | `.ci/run`, `make ci` |
 | channels between partitions | at most 30 um | 29.44 um | 29.44 um | `make check-utilisation` |
 | DRC, LVS, antenna, routing | clean at both levels | clean | clean at both levels | sign-off |
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | SIGNOFF_ROW | release run |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | SIGNOFF_RELEASE_ROW | release run |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
