@@ -521,5 +521,5 @@ Release 1.6 plan review
      - CI was already over its 20-minute aim, and the release adds steps.
      - serious
      - The routed layouts, their sign-off and routed checks and the hand-off run in
-       ``make signoff`` only, and every CI step has a time budget, 1,045 s in all.
+       ``make signoff`` only, and every CI step has a time budget, 1,015 s in all.
      - CI's step times against their budgets on the release commit (README, release record)
