@@ -224,7 +224,13 @@ hit to stub                        14 cycles, spread 0    14 cycles, spread 0
 scan chains, region                546 or 547             552
 =================================  =====================  =====================
 
-OWN_CHECKS_PARAGRAPH
+The recorded run's 24 own checks: 20 pass, among them flat timing and its bar tests, the bus
+plan (69 buses), the clock report, utilization, scan shift (20 chains), netlist latency,
+reset-X, the mask and region mutants, the region floorplan, the LEF outline and its test, the
+insertion check's tests, the placed region reach and its tests, the strap ends and the top's
+spare reach placed and routed with its tests. Four end OPEN on their pending rows:
+``check-trunk``, ``check-region-insertion``, ``check-region-reach-routed`` and
+``cell-growth``. ``make signoff`` therefore exits 1.
 
 CI
 --

@@ -35,9 +35,9 @@ the bench and the placed region, and the routed work runs in `make signoff`. The
 
 Release 1.6 is commit 15403bd. Its recorded run (`make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of 54f5e0a, whose layouts later commits do not change) gave SIGNOFF PASS for the
-region (28 checks) and the top (30). RELEASE_RESULT Every own check passes but six, which end OPEN
-on their pending rows (trunk, region insertion, region reach routed, cell bar, and the two
-tests that force them), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
+region (28 checks) and the top (30). RELEASE_RESULT Of its 24 own checks, 20 pass and four end
+OPEN on their pending rows (the trunk, the region insertion, the routed region reach and the
+cell bar), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
 in 13.0 minutes on f162a98.
 
 Open (each with its row in `signoff/pending`):
