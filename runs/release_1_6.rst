@@ -203,7 +203,10 @@ The recorded run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout 
 with an empty build folder, gave SIGNOFF PASS for the region (28 checks) and the top (30), and
 renewed ``runs/signoff.csv``. Its final DEFs are region a54f6ec6... and top a7390724....
 A first recorded run on 6ebbc4f had failed the top's ``electrical`` check, as above.
-RELEASE_PARAGRAPH
+The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+15403bd with an empty build folder, gave SIGNOFF PASS for the region (29 checks) and the top
+(31, the record included), with the same final DEFs and the same figures. The excerpts in
+``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from it.
 
 =================================  =====================  =====================
 figure                             release 1.5            release 1.6

@@ -35,7 +35,10 @@ the bench and the placed region, and the routed work runs in `make signoff`. The
 
 Release 1.6 is commit 15403bd. Its recorded run (`make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout of 54f5e0a, whose layouts later commits do not change) gave SIGNOFF PASS for the
-region (28 checks) and the top (30). RELEASE_RESULT Of its 24 own checks, 20 pass and four end
+region (28 checks) and the top (30). Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a
+clean checkout of 15403bd with an empty build folder, about 45 minutes) gave SIGNOFF PASS for
+the region (29 checks) and the top (31, the record included), with final DEFs equal to the
+recorded run's (region a54f6ec6..., top a7390724...). Of its 24 own checks, 20 pass and four end
 OPEN on their pending rows (the trunk, the region insertion, the routed region reach and the
 cell bar), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
 in 13.0 minutes on f162a98.
@@ -102,7 +105,7 @@ beside them. Where a figure misses its target, the miss is in bold and pending.
 | CI | within 20 minutes, step times against budgets | 21.2 min | 13.0 min (777 s) for 19 steps on f162a98, run beside a sign-off run; budgets 1,015 s in all | `.ci/run`, `make ci` |
 | channels between partitions | at most 30 um | 29.44 um | 29.44 um | `make check-utilisation` |
 | DRC, LVS, antenna, routing | clean at both levels | clean | clean at both levels | sign-off |
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | SIGNOFF_RELEASE_ROW | release run |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS for the region (29) and the top (31) under the release bars | release run |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
