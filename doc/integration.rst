@@ -489,5 +489,6 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
    * - region sign-off slack
-     - setup +0.070 ns, hold +0.037 ns
-     - whole sign-off, region_route_7
+     - setup +0.067 ns, hold +0.027 ns (release 1.5: +0.070, +0.037), pending as
+       ``region-slack``
+     - whole sign-off, region_16_5
