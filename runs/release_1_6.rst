@@ -206,7 +206,9 @@ A first recorded run on 6ebbc4f had failed the top's ``electrical`` check, as ab
 The release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
 15403bd with an empty build folder, gave SIGNOFF PASS for the region (29 checks) and the top
 (31, the record included), with the same final DEFs and the same figures. The excerpts in
-``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from it.
+``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from it. Its 24 own checks ended as
+the recorded run's: 20 pass and the same four end OPEN, so ``make signoff`` exits 1 (58
+minutes in all).
 
 =================================  =====================  =====================
 figure                             release 1.5            release 1.6

@@ -38,7 +38,7 @@ clean checkout of 54f5e0a, whose layouts later commits do not change) gave SIGNO
 region (28 checks) and the top (30). Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a
 clean checkout of 15403bd with an empty build folder, about 45 minutes) gave SIGNOFF PASS for
 the region (29 checks) and the top (31, the record included), with final DEFs equal to the
-recorded run's (region a54f6ec6..., top a7390724...). Of its 24 own checks, 20 pass and four end
+recorded run's (region a54f6ec6..., top a7390724...). Its own checks ended as the recorded run's. Of its 24 own checks, 20 pass and four end
 OPEN on their pending rows (the trunk, the region insertion, the routed region reach and the
 cell bar), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
 in 13.0 minutes on f162a98.
