@@ -45,4 +45,5 @@ include tools/tools.mk
 -include scripts/signoff.mk
 -include scripts/spare_reach.mk
 -include scripts/region_reach.mk
+-include scripts/trunk_reference.mk
 include ci.mk

@@ -38,7 +38,7 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/weymouth.log | tail -n 1 > $@.tmp; \
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
-OWN_CHECKS := flat-timing check-flat-timing-tests check-bus-plan clock-report check-trunk check-utilisation \
+OWN_CHECKS := flat-timing check-flat-timing-tests check-bus-plan clock-report check-trunk check-trunk-tests check-utilisation \
 	check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants \
 	check-floorplan-region check-lef-outline check-lef-outline-tests check-region-insertion \
 	check-region-insertion-tests check-region-reach check-region-reach-routed check-region-reach-tests \

@@ -167,17 +167,32 @@ clock-report:
 	  $(MAKE) --no-print-directory clock-report-$$level-$$corner || fail=1; done; done; exit $$fail
 
 # The trunk reaches each region's clock pin within 50 ps of release 1.3 (run top_spares_4) at
-# the slow corner, by the clock report on the final SPEF. The 1.3 figures were read on the
-# router's own extraction, so the report on that extraction is printed beside.
-TRUNK_REFERENCE := u_region0/clk_core=1.549 u_region1/clk_core=1.528 u_region2/clk_core=1.533 \
-	u_region3/clk_core=1.554
+# the slow corner, both read on sign-off's extraction (make trunk-reference writes the list).
+# The report on the router's own extraction is printed beside, against 1.3's on that one.
+TRUNK_REFERENCE_LIST := flow/top/trunk_reference.txt
 TRUNK_TOLERANCE ?= 0.050
-.PHONY: check-trunk
-check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt $(TOP_DIR)/reports/clock_final_router_slow.rpt
+TRUNK_ARGS = --beside $(TOP_DIR)/reports/clock_final_router_slow.rpt --tolerance $(TRUNK_TOLERANCE)
+.PHONY: check-trunk check-trunk-tests
+check-trunk: $(TOP_DIR)/reports/clock_final_slow.rpt $(TOP_DIR)/reports/clock_final_router_slow.rpt $(TRUNK_REFERENCE_LIST)
 	@mkdir -p $(OWN_DIR)
-	@$(PYTHON) scripts/trunk_check.py --report $< --beside $(TOP_DIR)/reports/clock_final_router_slow.rpt \
-	  --reference $(TRUNK_REFERENCE) --tolerance $(TRUNK_TOLERANCE) --pending signoff/pending \
-	  | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
+	@$(PYTHON) scripts/trunk_check.py --report $< $(TRUNK_ARGS) --reference-file $(TRUNK_REFERENCE_LIST) \
+	  --pending signoff/pending | tee $(OWN_DIR)/trunk.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail with every reference 60 ps earlier, and on a report without region 2's pin.
+check-trunk-tests: $(TOP_DIR)/reports/clock_final_slow.rpt $(TOP_DIR)/reports/clock_final_router_slow.rpt $(TRUNK_REFERENCE_LIST)
+	@mkdir -p $(OWN_DIR)/trunk_test
+	@awk '/^u_region/ { $$2 = sprintf("%.3f", $$2 - 0.060) } { print }' $(TRUNK_REFERENCE_LIST) \
+	  > $(OWN_DIR)/trunk_test/early.txt
+	@if $(PYTHON) scripts/trunk_check.py --report $< $(TRUNK_ARGS) --reference-file $(OWN_DIR)/trunk_test/early.txt \
+	    --pending /dev/null > $(OWN_DIR)/trunk_test/early.rpt; then echo "trunk test: passed 60 ps off"; exit 1; fi
+	@grep -q '^FAIL u_region' $(OWN_DIR)/trunk_test/early.rpt || { echo "trunk test: no pin failed 60 ps off"; exit 1; }
+	@grep -v '^u_region2/clk_core ' $< > $(OWN_DIR)/trunk_test/cut.rpt
+	@if $(PYTHON) scripts/trunk_check.py --report $(OWN_DIR)/trunk_test/cut.rpt $(TRUNK_ARGS) \
+	    --reference-file $(TRUNK_REFERENCE_LIST) --pending /dev/null > $(OWN_DIR)/trunk_test/cut.txt; then \
+	  echo "trunk test: passed without region 2's pin"; exit 1; fi
+	@grep -q '^FAIL u_region2/clk_core: not in the report' $(OWN_DIR)/trunk_test/cut.txt \
+	  || { echo "trunk test: the missing pin was not named"; exit 1; }
+	@echo "trunk test: fails 60 ps off and without a region pin, as it must"
 
 # The region's abstract keeps release 1.5's outline, pin shapes in their order and blockages.
 # Antenna figures may change and are counted.

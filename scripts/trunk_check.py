@@ -5,7 +5,7 @@ Fails when a pin is missing from the report or from the reference, when a line c
 read, or when an arrival lies further from its reference than the tolerance. Where the
 pending list has a row for the item, a miss ends OPEN instead. A second report (--beside),
 for example one on the router's own extraction of the same layout, is printed beside the
-first and not judged.
+first and not judged, against the reference list's second figure where it has one.
 
 Seen to fail: with a tolerance of 0.010 ns on the first layout of this top (pins 25 to 28 ps
 later than in release 1.3), and on a report with the region pins' lines cut out. Seen OPEN
@@ -20,7 +20,9 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
-    parser.add_argument("--reference", nargs="+", required=True, help="PIN=NS, one a region pin")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--reference", nargs="+", help="PIN=NS, one a region pin")
+    source.add_argument("--reference-file", help="lines of PIN NS [NS beside], '#' for comments")
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--beside", help="a clock report of the same layout, printed and not judged")
     parser.add_argument("--pending", help="the pending list")
@@ -28,9 +30,27 @@ def main():
     args = parser.parse_args()
 
     reference = {}
-    for item in args.reference:
-        pin, _, value = item.partition("=")
-        reference[pin] = float(value)
+    reference_beside = {}
+    if args.reference_file:
+        with open(args.reference_file) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                try:
+                    reference[fields[0]] = float(fields[1])
+                    if len(fields) > 2:
+                        reference_beside[fields[0]] = float(fields[2])
+                except (IndexError, ValueError):
+                    print(f"FAIL unreadable line in {args.reference_file}: {line.rstrip()}")
+                    return 1
+        if not reference:
+            print(f"FAIL no pin in {args.reference_file}")
+            return 1
+    else:
+        for item in args.reference:
+            pin, _, value = item.partition("=")
+            reference[pin] = float(value)
 
     arrivals = read_arrivals(args.report)
     beside = read_arrivals(args.beside) if args.beside else {}
@@ -53,7 +73,10 @@ def main():
         failed |= verdict != "PASS"
         text = f"{verdict} {pin:18s} {arrivals[pin]:.3f} ns, reference {reference[pin]:.3f} ns, {moved * 1000:+.0f} ps"
         if pin in beside:
-            text += f"; beside {beside[pin]:.3f} ns, {(beside[pin] - reference[pin]) * 1000:+.0f} ps"
+            base = reference_beside.get(pin, reference[pin])
+            text += f"; beside {beside[pin]:.3f} ns, {(beside[pin] - base) * 1000:+.0f} ps"
+            if pin in reference_beside:
+                text += f" on {base:.3f} ns"
         print(text)
     if args.beside:
         print(f"beside: {args.beside}, not judged")
