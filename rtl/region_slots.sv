@@ -120,14 +120,21 @@ module region_slots
 
   // banks: the later crossing's bank takes each new crossing, and the earlier crossing's bank
   // takes what the later one held, so each bank always holds the same crossing of the window
-  // and no select stands between the banks and the pair array
-  logic [1:0]                       bank_clock_inner;
-  logic [1:0]                       bank_clock_outer;
-  logic [1:0][SLOTS-1:0][HIT_W-1:0] inner_bank;
-  logic [1:0][SLOTS-1:0][HIT_W-1:0] outer_bank;
-  logic [1:0][SLOTS-1:0]            edge_bank;
-  logic [1:0]                       ok_bank;
-  logic [1:0][RING_W-1:0]           ring_bank;
+  // and no select stands between the banks and the pair array. Each bank has variables of its
+  // own because the two banks are written on different gated clocks, and one always block
+  // should write each variable.
+  logic [1:0]                    bank_clock_inner;
+  logic [1:0]                    bank_clock_outer;
+  logic [SLOTS-1:0][HIT_W-1:0]   inner_bank_later;
+  logic [SLOTS-1:0][HIT_W-1:0]   inner_bank_earlier;
+  logic [SLOTS-1:0][HIT_W-1:0]   outer_bank_later;
+  logic [SLOTS-1:0][HIT_W-1:0]   outer_bank_earlier;
+  logic [SLOTS-1:0]              edge_bank_later;
+  logic [SLOTS-1:0]              edge_bank_earlier;
+  logic                          ok_bank_later;
+  logic                          ok_bank_earlier;
+  logic [RING_W-1:0]             ring_bank_later;
+  logic [RING_W-1:0]             ring_bank_earlier;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     clock_gate u_inner_gate (
@@ -145,43 +152,43 @@ module region_slots
     );
   end
 
-  // index 1: the later crossing, written from the input register
+  // later crossing, written from the input register
   always_ff @(posedge bank_clock_inner[1] or negedge rst_n) begin
-    if (!rst_n) ok_bank[1] <= 1'b0;
-    else ok_bank[1] <= crossing_ok;
+    if (!rst_n) ok_bank_later <= 1'b0;
+    else ok_bank_later <= crossing_ok;
   end
 
   always_ff @(posedge bank_clock_inner[1]) begin
-    inner_bank[1] <= inner_new;
-    ring_bank[1] <= ring;
+    inner_bank_later <= inner_new;
+    ring_bank_later <= ring;
   end
 
   always_ff @(posedge bank_clock_outer[1]) begin
-    outer_bank[1] <= outer_new;
-    edge_bank[1] <= edge_new;
+    outer_bank_later <= outer_new;
+    edge_bank_later <= edge_new;
   end
 
-  // index 0: the earlier crossing, the later bank's former contents
+  // earlier crossing, the later bank's former contents
   always_ff @(posedge bank_clock_inner[0] or negedge rst_n) begin
-    if (!rst_n) ok_bank[0] <= 1'b0;
-    else ok_bank[0] <= ok_bank[1];
+    if (!rst_n) ok_bank_earlier <= 1'b0;
+    else ok_bank_earlier <= ok_bank_later;
   end
 
   always_ff @(posedge bank_clock_inner[0]) begin
-    inner_bank[0] <= inner_bank[1];
-    ring_bank[0] <= ring_bank[1];
+    inner_bank_earlier <= inner_bank_later;
+    ring_bank_earlier <= ring_bank_later;
   end
 
   always_ff @(posedge bank_clock_outer[0]) begin
-    outer_bank[0] <= outer_bank[1];
-    edge_bank[0] <= edge_bank[1];
+    outer_bank_earlier <= outer_bank_later;
+    edge_bank_earlier <= edge_bank_later;
   end
 
-  // earlier and later crossing
-  assign inner_slot = inner_bank;
-  assign outer_slot = outer_bank;
-  assign outer_edge = edge_bank;
-  assign slots_ok = ok_bank;
-  assign earlier_ring = ring_bank[0];
+  // index 1 is the later crossing
+  assign inner_slot = {inner_bank_later, inner_bank_earlier};
+  assign outer_slot = {outer_bank_later, outer_bank_earlier};
+  assign outer_edge = {edge_bank_later, edge_bank_earlier};
+  assign slots_ok = {ok_bank_later, ok_bank_earlier};
+  assign earlier_ring = ring_bank_earlier;
 
 endmodule
