@@ -46,4 +46,5 @@ include tools/tools.mk
 -include scripts/spare_reach.mk
 -include scripts/region_reach.mk
 -include scripts/trunk_reference.mk
+-include scripts/region_lint.mk
 include ci.mk

@@ -74,9 +74,9 @@ region-script:
 # after placement
 
 $(eval $(call content_stamp,region_route_settings,flow/region/settings.tcl flow/region/route_settings.tcl))
-$(eval $(call content_stamp,region_cts,flow/region/cts.tcl))
-$(eval $(call content_stamp,region_route,flow/region/route.tcl))
-$(eval $(call content_stamp,region_eco,flow/region/eco.tcl))
+$(eval $(call content_stamp,region_cts,flow/region/cts.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
+$(eval $(call content_stamp,region_route,flow/region/route.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
+$(eval $(call content_stamp,region_eco,flow/region/eco.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
 $(eval $(call content_stamp,region_views,flow/region/views.tcl))
 $(eval $(call content_stamp,region_gds,flow/region/gds.py))
 $(eval $(call content_stamp,region_final_picture,flow/region/final_picture.tcl))

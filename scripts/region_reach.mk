@@ -13,21 +13,23 @@ define region_reach
 endef
 
 .PHONY: check-region-reach check-region-reach-routed check-region-reach-tests
-check-region-reach: $(REGION_DIR)/3_place.odb
-	$(call region_reach,placed,$(REGION_DIR)/3_place.odb,,)
+check-region-reach: $(REGION_DIR)/4_cts.odb
+	$(call region_reach,placed,$(REGION_DIR)/4_cts.odb,,)
 
 check-region-reach-routed: $(REGION_DIR)/final.odb $(REGION_DIR)/region_slow.lib
 	$(call region_reach,routed,$(REGION_DIR)/final.odb,$(REGION_DIR)/region_slow.spef,)
 
-# The check must fail on the placed region with the middle lattice row of clusters left out,
-# on the distance item alone, with the driver of the widest tap net at its smallest size, on
-# the tap item naming that net, and with a cluster's inv_2 made an inv_1, on the output-stage
-# item naming it. With a pending row written for the forced net, it must end OPEN instead.
-# The three failing cases run side by side.
+# The placed region is judged with its clock tree, since the tap nets into clock gates are
+# sized once the tree stands. The check must fail there with the middle lattice row of
+# clusters left out, on the distance item alone, with the driver of the widest tap net at its
+# smallest size, on the tap item naming that net, with a cluster's inv_2 made an inv_1, on the
+# output-stage item naming it, and with the duplicate check's bar 5 ps under the sizing's cost,
+# on that item alone. With a pending row written for the forced net, it must end OPEN instead.
+# The four failing cases run side by side.
 REGION_REACH_TEST_PENDING := $(REGION_REACH_DIR)/pending_test
-check-region-reach-tests: $(REGION_DIR)/3_place.odb
+check-region-reach-tests: $(REGION_DIR)/4_cts.odb
 	@mkdir -p $(REGION_REACH_DIR)
-	@for case in without-row forced-tap weak-stage; do \
+	@for case in without-row forced-tap weak-stage duplicate-under; do \
 	  { $(MAKE) --no-print-directory region-reach-$$case > /dev/null 2>&1; echo $$? > $(REGION_REACH_DIR)/$$case.status; } & \
 	done; wait
 	@test "$$(cat $(REGION_REACH_DIR)/without-row.status)" != 0 \
@@ -53,6 +55,12 @@ check-region-reach-tests: $(REGION_DIR)/3_place.odb
 	    && grep -q '^REGION REACH OPEN' $(REGION_REACH_DIR)/forced_pending.rpt \
 	    || { echo "region reach test: not OPEN with the forced net listed as pending"; exit 1; }; \
 	  echo "region reach test: OPEN with a pending row for $$net, as it must"
+	@test "$$(cat $(REGION_REACH_DIR)/duplicate-under.status)" != 0 \
+	  || { echo "region reach test: passed with the duplicate check's bar under the sizing's cost"; exit 1; }
+	@grep -q '^FAIL the tap sizing costs the duplicate check' $(REGION_REACH_DIR)/duplicate_under.rpt \
+	  && test "$$(grep -c '^FAIL' $(REGION_REACH_DIR)/duplicate_under.rpt)" = 1 \
+	  || { echo "region reach test: the duplicate item alone did not fail under its bar"; exit 1; }
+	@echo "region reach test: fails on the duplicate item with its bar 5 ps under the sizing's cost, as it must"
 	@test "$$(cat $(REGION_REACH_DIR)/weak-stage.status)" != 0 \
 	  || { echo "region reach test: passed with an inv_1 as a cluster's output stage"; exit 1; }
 	@stage=$$(sed -n 's/^region reach: test case, \([^ ]*\) is .*/\1/p' $(REGION_REACH_DIR)/weak_stage.log); \
@@ -62,15 +70,19 @@ check-region-reach-tests: $(REGION_DIR)/3_place.odb
 	    || { echo "region reach test: $$stage as an inv_1 is not reported short"; exit 1; }; \
 	  echo "region reach test: fails with $$stage as an inv_1, as it must"
 
-.PHONY: region-reach-without-row region-reach-forced-tap region-reach-weak-stage region-reach-forced-pending
+.PHONY: region-reach-without-row region-reach-forced-tap region-reach-weak-stage region-reach-forced-pending \
+	region-reach-duplicate-under
 region-reach-without-row:
-	$(call region_reach,without_row,$(REGION_DIR)/3_place.odb,,REACH_DROP_ROW= REACH_PENDING=/dev/null)
+	$(call region_reach,without_row,$(REGION_DIR)/4_cts.odb,,REACH_DROP_ROW= REACH_PENDING=/dev/null)
 
 region-reach-forced-tap:
-	$(call region_reach,forced_tap,$(REGION_DIR)/3_place.odb,,REACH_FORCE_SMALLEST=1 REACH_PENDING=/dev/null)
+	$(call region_reach,forced_tap,$(REGION_DIR)/4_cts.odb,,REACH_FORCE_SMALLEST=1 REACH_PENDING=/dev/null)
 
 region-reach-weak-stage:
-	$(call region_reach,weak_stage,$(REGION_DIR)/3_place.odb,,REACH_WEAK_STAGE=1 REACH_PENDING=/dev/null)
+	$(call region_reach,weak_stage,$(REGION_DIR)/4_cts.odb,,REACH_WEAK_STAGE=1 REACH_PENDING=/dev/null)
 
 region-reach-forced-pending:
-	$(call region_reach,forced_pending,$(REGION_DIR)/3_place.odb,,REACH_FORCE_SMALLEST=1 REACH_PENDING=$(REGION_REACH_TEST_PENDING))
+	$(call region_reach,forced_pending,$(REGION_DIR)/4_cts.odb,,REACH_FORCE_SMALLEST=1 REACH_PENDING=$(REGION_REACH_TEST_PENDING))
+
+region-reach-duplicate-under:
+	$(call region_reach,duplicate_under,$(REGION_DIR)/4_cts.odb,,REACH_DUPLICATE_UNDER=1 REACH_PENDING=/dev/null)

@@ -152,6 +152,42 @@ set worst [um $worst]
 # loads in place of their wires.
 set duplicate [duplicate_check_slack]
 
+# The same check with every sized tap driver back at its cell from before the sizing, on the
+# same wires, gives the sizing's own cost.
+set duplicate_bar [expr {[info exists ::env(REACH_DUPLICATE_BAR)] ? $::env(REACH_DUPLICATE_BAR) : 0.1}]
+set sized {}
+foreach inst [$block getInsts] {
+  set unsized [odb::dbStringProperty_find $inst tap_unsized]
+  if {$unsized ne "NULL"} {
+    lappend sized $inst [$unsized getValue] [[$inst getMaster] getName]
+  }
+}
+if {[llength $sized] == 0} {
+  error "region reach: no tap driver carries its unsized cell"
+}
+set swapped 0
+foreach {inst before after} $sized {
+  if {$before ne $after} {
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $before]
+    incr swapped
+  }
+}
+set duplicate_unsized [duplicate_check_slack]
+foreach {inst before after} $sized {
+  if {$before ne $after} {
+    replace_cell [get_cells [$inst getName]] [get_lib_cells $after]
+    $inst setDoNotTouch 1
+  }
+}
+set duplicate_cost [expr {$duplicate_unsized - $duplicate}]
+
+# test case: a bar 5 ps under the cost that this layout shows
+if {[info exists ::env(REACH_DUPLICATE_UNDER)]} {
+  set duplicate_bar [expr {$duplicate_cost - 0.005}]
+  puts "region reach: test case, the duplicate check's bar is [format %.3f $duplicate_bar] ns"
+}
+
 # tap drivers
 set tap_nets [region_tap_nets]
 if {[dict size $tap_nets] == 0} {
@@ -349,7 +385,12 @@ if {[llength $tap_fails] > 0} {
     puts $report [format "  %-28s %-9s %-28s %.3f ns" {*}$entry]
   }
 }
-puts $report [format "duplicate check setup slack: %.3f ns" $duplicate]
+puts $report [format "duplicate check setup slack: %.3f ns as built, %.3f ns with %d sized tap drivers at their\
+  unsized cells, cost %.3f ns (limit %.3f ns)" $duplicate $duplicate_unsized $swapped $duplicate_cost $duplicate_bar]
+if {$duplicate_cost > $duplicate_bar + 1e-6} {
+  set failed 1
+  puts $report "FAIL the tap sizing costs the duplicate check [format %.3f $duplicate_cost] ns of setup slack"
+}
 set verdict [expr {$failed ? "FAIL" : ($open ? "OPEN" : "PASS")}]
 puts $report "REGION REACH $verdict"
 close $report

@@ -3,6 +3,8 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
+source $flow_dir/../top/tap_nets.tcl
+source $flow_dir/spares.tcl
 
 read_corners $repair_corners
 read_db $results_dir/5_route.odb
@@ -166,6 +168,11 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   resize_hold_buffers $eco_hold_margin $eco_hold_setup
   repair_hold $eco_hold_margin $eco_insert_setup
   resize_hold_buffers $eco_hold_margin $eco_hold_setup
+
+  # Tap nets are sized on their extracted wires, repair's buffers on them too.
+  lassign [size_region_taps $tap_branch_load 1.0 $tap_slew_target 1 {}] \
+    tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
+  write_tap_report $reports_dir/6_eco_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
 
   set changed {}
   foreach inst [$block getInsts] {

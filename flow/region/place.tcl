@@ -68,24 +68,14 @@ foreach name $output_buffers {
 # drive at the tap
 estimate_parasitics -placement
 set duplicate_before [duplicate_check_slack]
-lassign [size_region_taps $tap_branch_load $tap_wire_factor $tap_slew_target] tap_nets tap_resized tap_area tap_misses
+lassign [size_region_taps $tap_branch_load $tap_wire_factor $tap_slew_target 0] \
+  tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
 estimate_parasitics -placement
 set duplicate_after [duplicate_check_slack]
-set tap_parts [dict create]
-dict for {net part} $tap_nets {
-  dict incr tap_parts $part
-}
-set report [open $reports_dir/3_place_taps.rpt w]
-puts $report "tap nets: [dict size $tap_nets] ([join [lmap {part count} $tap_parts {string cat $part " " $count}] {, }])"
-puts $report [format "tap drivers resized: %d, cell area added: %.1f um2" $tap_resized [expr {$tap_area / $dbu / $dbu}]]
-puts $report "short of [expr {$tap_branch_load * 1000}] fF and $tap_wire_factor times their wire within $tap_slew_target ns\
-  at their largest size: [llength $tap_misses]"
-foreach name $tap_misses {
-  puts $report "  $name"
-}
-puts $report [format "duplicate check setup slack: %.3f ns before sizing, %.3f ns after" $duplicate_before $duplicate_after]
-close $report
-puts "tap nets: [dict size $tap_nets], $tap_resized drivers resized, [llength $tap_misses] short of the branch"
+write_tap_report $reports_dir/3_place_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting \
+  [format "duplicate check setup slack: %.3f ns before sizing, %.3f ns after" $duplicate_before $duplicate_after]
+puts "tap nets: [dict size $tap_nets], $tap_resized drivers resized, [llength $tap_stages] second stages,\
+  [llength $tap_misses] short of the branch, [llength $tap_waiting] waiting for the tree"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

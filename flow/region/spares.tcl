@@ -33,12 +33,16 @@ set region_tap_list {
   l1_write before 2 {u_l1_write.second* u_l1_write.ram_*_csb* u_l1_write.ram_*_web*
                      u_l1_write.u_aside_gate.* u_l1_write.u_port_gate.*}
 }
+set region_tap_held {u_pairs.bend_lo* u_pairs.bend_hi* u_pairs.time_win* u_pairs.tot_win*}
 # A branch of 80 um at twice its length and 0.23 fF/um. The tap nets' routed wires read 1.4
 # times the placement's estimate at the median and 1.7 times for nine nets in ten (extraction
 # at the slow corner), so placement sizes for the branch with 1.7 times its estimate, to the
 # 0.5 ns limit less 8%.
 set tap_branch_load 0.037
 set tap_wire_factor 1.7
+# On global routes the estimate reads about 1.1 times lighter than the router's extraction, and
+# sign-off's extraction is 5 to 8% heavier again.
+set tap_route_wire_factor 1.2
 set tap_slew_target 0.46
 set tap_slew_limit 0.5
 
@@ -401,6 +405,12 @@ proc region_tap_fanout {insts levels} {
   return [dict keys $found]
 }
 
+# A driver whose net feeds its second stage alone is tapped after that stage.
+proc tap_feeds_stage_only {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  expr {[llength $loads] == 1 && [string match tap_stage_* [[lindex $loads 0] getName]]}
+}
+
 # Nets of the tap list, as a dict of net and part. Spares, tie cells, nets that leave the region
 # and nets of over 32 pins are left out, and a part that finds no register stops the search.
 proc region_tap_nets {} {
@@ -435,7 +445,7 @@ proc region_tap_nets {} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && [tap_signal_net $net] && [llength [$net getBTerms]] == 0
-            && ![dict exists $nets $net]} {
+            && ![dict exists $nets $net] && ![tap_feeds_stage_only $net]} {
           dict set nets $net $part
         }
       }
@@ -444,53 +454,251 @@ proc region_tap_nets {} {
   return $nets
 }
 
-# Sizes each tap driver up, without adding cells, until it takes the branch and the wire's
-# expected growth within the target. Every driver is then dont_touch, registers too, since the clock tree stage's repair
-# took the sized registers back to size 1 (sdfxtp_4 to sdfxtp_1). The clock tree builder still
-# reaches a dont_touch register. Returns {nets resized area_added misses}, the area in
-# database units.
-proc size_region_taps {load wire_factor target} {
-  set nets [region_tap_nets]
-  set corner [sta::cmd_corner]
-  set loads [dict create]
-  dict for {net part} $nets {
-    set wire [sta::capacitance_sta_ui [[get_nets [$net getName]] wire_capacitance $corner max]]
-    dict set loads $net [expr {$load + ($wire_factor - 1) * $wire}]
+# Drivers of the tap nets keep their cell before any sizing in a property, so that the reach
+# check can time the layout with every driver back at that cell.
+proc tap_record_unsized {drivers} {
+  foreach driver $drivers {
+    if {[odb::dbStringProperty_find $driver tap_unsized] eq "NULL"} {
+      odb::dbStringProperty_create $driver tap_unsized [[$driver getMaster] getName]
+    }
   }
-  set before [dict create]
-  dict for {net part} $nets {
-    set driver [tap_driver $net]
-    dict set before $driver [$driver getMaster]
-  }
-  set drivers [lmap driver [dict keys $before] {$driver getName}]
-  unset_dont_touch [get_cells $drivers]
+}
 
-  # A driver sized up loads the tap nets before it more, so the rounds go on until no size
-  # changes, four at most.
-  for {set round 0} {$round < 4} {incr round} {
-    set sizes [lmap driver [dict keys $before] {$driver getMaster}]
-    set misses {}
-    dict for {net part} $nets {
-      if {![size_tap_driver $net [dict get $loads $net] $target]} {
-        lappend misses [$net getName]
+# The window registers are held beside their pins and keep the size that timing repair gives
+# them. Sized up for the branch, they became the tree's latest sinks.
+proc tap_held {inst} {
+  upvar #0 region_tap_held held
+  foreach pattern $held {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The clock tree stage copies and moves clock gates, so a net into a gate's enable is sized for
+# the branch only once the tree stands.
+proc tap_feeds_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "GATE"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc tap_move_loads {iterms net} {
+  foreach iterm $iterms {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $held
+  }
+}
+
+# The second stage among a net's loads, or NULL.
+proc tap_stage_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match tap_stage_* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A buffer as second stage among the net's far loads. The loads are split between the driver
+# and the far loads' centre, seeded by the farthest load, and the buffer goes to that centre.
+# Returns the buffer, or NULL where every load lies near the driver.
+proc add_tap_stage {net index all_loads} {
+  upvar #0 spare_library library
+  set block [ord::get_db_block]
+  lassign [tap_centre [tap_driver $net]] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[tap_centre [$iterm getInst]]]
+    }
+  }
+  set farthest -1
+  foreach load $loads {
+    lassign $load iterm x y
+    set gap [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$gap > $farthest} {
+      set farthest $gap
+      set fx $x
+      set fy $y
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {$all_loads || abs($x - $fx) + abs($y - $fy) < abs($x - $dx) + abs($y - $dy)} {
+        lappend far $iterm
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
       }
     }
-    if {[lmap driver [dict keys $before] {$driver getMaster}] eq $sizes} {
+    if {[llength $far] == 0} {
+      return NULL
+    }
+    set fx [expr {round($sx / [llength $far])}]
+    set fy [expr {round($sy / [llength $far])}]
+  }
+
+  while {[$block findInst tap_stage_$index] ne "NULL"} {
+    incr index
+  }
+  set master [[ord::get_db] findMaster ${library}__buf_2]
+  set buffer [odb::dbInst_create $block $master tap_stage_$index]
+  set far_net [odb::dbNet_create $block tap_stage_${index}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  tap_move_loads $far $far_net
+  $buffer setLocation $fx $fy
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Sizes each tap driver up until it takes the branch and the wire's expected growth within the
+# target, the held registers aside. A net that its driver cannot take, even at its largest size,
+# gets a buffer as second stage among its far loads, and then both are sized. Before the clock
+# tree, nets into clock gates wait for the tree. Every driver but the held registers is then
+# dont_touch, since the clock tree stage's repair took sized registers back to size 1.
+# The wires of new stages are estimated by the given command. Returns {nets resized area_added misses stages waiting}, the area in database units.
+proc size_region_taps {load wire_factor target tree_built {parasitics {estimate_parasitics -placement}}} {
+  set corner [sta::cmd_corner]
+  set stages {}
+  set waiting {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set nets [region_tap_nets]
+    set loads [dict create]
+    dict for {net part} $nets {
+      set wire [sta::capacitance_sta_ui [[get_nets [$net getName]] wire_capacitance $corner max]]
+      dict set loads $net [expr {$load + ($wire_factor - 1) * $wire}]
+    }
+    set drivers [dict create]
+    dict for {net part} $nets {
+      set driver [tap_driver $net]
+      if {![tap_held $driver]} {
+        dict set drivers $driver 1
+      }
+    }
+    set drivers [dict keys $drivers]
+    tap_record_unsized $drivers
+    unset_dont_touch [get_cells [lmap driver $drivers {$driver getName}]]
+
+    # A driver sized up loads the tap nets before it more, so the rounds go on until no size
+    # changes, four at most.
+    for {set round 0} {$round < 4} {incr round} {
+      set sizes [lmap driver $drivers {$driver getMaster}]
+      set misses {}
+      dict for {net part} $nets {
+        if {[tap_held [tap_driver $net]]} {
+          set passed [expr {[tap_slew $net [dict get $loads $net]] <= $target}]
+        } else {
+          set passed [size_tap_driver $net [dict get $loads $net] $target]
+        }
+        if {!$passed} {
+          lappend misses $net
+        }
+      }
+      if {[lmap driver $drivers {$driver getMaster}] eq $sizes} {
+        break
+      }
+    }
+    set_dont_touch [get_cells [lmap driver $drivers {$driver getName}]]
+    if {$pass == 2} {
       break
     }
+
+    # A held register's stage takes all its loads, and so does a stage whose driver still
+    # falls short with the near loads.
+    set added 0
+    foreach net $misses {
+      if {!$tree_built && [tap_feeds_gate $net]} {
+        if {[lsearch -exact $waiting [$net getName]] < 0} {
+          lappend waiting [$net getName]
+        }
+        continue
+      }
+      set stage [tap_stage_of $net]
+      if {$stage ne "NULL"} {
+        set others [lmap iterm [$net getITerms] {
+          expr {[$iterm isInputSignal] && [$iterm getInst] ne $stage ? $iterm : [continue]}}]
+        if {[llength $others] > 0} {
+          tap_move_loads $others [[$stage findITerm X] getNet]
+          incr added
+        }
+        continue
+      }
+      set buffer [add_tap_stage $net [llength $stages] [tap_held [tap_driver $net]]]
+      if {$buffer ne "NULL"} {
+        lappend stages [$buffer getName]
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    {*}$parasitics
   }
-  set_dont_touch [get_cells $drivers]
 
   set resized 0
   set area 0.0
-  dict for {driver master} $before {
+  dict for {net part} $nets {
+    set driver [tap_driver $net]
+    set unsized [odb::dbStringProperty_find $driver tap_unsized]
+    if {$unsized eq "NULL"} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [$unsized getValue]]
     set now [$driver getMaster]
     if {$now ne $master} {
       incr resized
       set area [expr {$area + (double([$now getWidth]) - [$master getWidth]) * [$now getHeight]}]
     }
   }
-  return [list $nets $resized $area $misses]
+  set misses [lmap net $misses {expr {[lsearch -exact $waiting [$net getName]] >= 0 ? [continue] : [$net getName]}}]
+  return [list $nets $resized $area $misses $stages $waiting]
+}
+
+proc write_tap_report {file nets resized area misses stages waiting {note {}}} {
+  upvar #0 tap_branch_load load tap_wire_factor wire_factor tap_slew_target target
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set parts [dict create]
+  dict for {net part} $nets {
+    dict incr parts $part
+  }
+  set report [open $file w]
+  puts $report "tap nets: [dict size $nets] ([join [lmap {part count} $parts {string cat $part " " $count}] {, }])"
+  puts $report [format "tap drivers resized: %d, cell area added: %.1f um2" $resized [expr {$area / $dbu / $dbu}]]
+  puts $report "second stages: [llength $stages]"
+  foreach name $stages {
+    set net [[[[ord::get_db_block] findInst $name] findITerm A] getNet]
+    puts $report "  $name after [[tap_driver $net] getName]"
+  }
+  puts $report "waiting for the clock tree: [llength $waiting]"
+  foreach name $waiting {
+    puts $report "  $name"
+  }
+  puts $report "short of [expr {$load * 1000}] fF and $wire_factor times their wire within $target ns: [llength $misses]"
+  foreach name $misses {
+    puts $report "  $name"
+  }
+  if {$note ne ""} {
+    puts $report $note
+  }
+  close $report
 }
 
 # Setup slack of the one-cycle duplicate check, from the kept record to the checked candidates.
