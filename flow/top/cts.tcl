@@ -56,8 +56,8 @@ foreach iterm [$port_net getITerms] {
       set near $spine
     }
   }
-  # An SRAM's write port takes its data from a region, so it is clocked with the regions'
-  # registers, apart from its column's group.
+  # An SRAM's write port takes its data from a region, so it is clocked just ahead of the
+  # regions' registers, apart from its column's group.
   if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk0"} {
     dict lappend groups ${near}_write_$column $iterm
   } else {
@@ -195,7 +195,7 @@ estimate_parasitics -placement
 set region_mean [region_register_mean]
 set delay_cells 0
 dict for {group net} $group_nets {
-  set target [expr {[string match *_write_* $group] ? $region_mean : $region_mean + $region_lead}]
+  set target [expr {[string match *_write_* $group] ? $region_mean - $write_port_lead : $region_mean + $region_lead}]
   set first 1
   while {1} {
     set registers [net_registers $net]

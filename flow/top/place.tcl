@@ -103,6 +103,54 @@ proc unit_gates {registers levels} {
   return [dict keys $found]
 }
 
+# Gates of a station's own input cones, walked back from its registers. A gate joins once every
+# load of its output is a register of the station or a gate already taken, so no gate goes to a
+# neighbouring station's guide or is taken from the readout.
+proc station_gates {registers} {
+  set member [dict create]
+  foreach inst $registers {
+    dict set member $inst 1
+  }
+  set taken {}
+  set front $registers
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set gate [$driver getInst]
+          set master [$gate getMaster]
+          if {[dict exists $member $gate] || [$master isBlock] || [$master getType] ne "CORE"
+              || [$master findMTerm CLK] ne "NULL" || [string match *conb* [$master getName]]} {
+            continue
+          }
+          set private 1
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $member [$load getInst]]} {
+              set private 0
+              break
+            }
+          }
+          if {$private && [llength [$net getBTerms]] == 0} {
+            dict set member $gate 1
+            lappend taken $gate
+            lappend next $gate
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $taken
+}
+
 proc cell_area {insts} {
   set area 0.0
   foreach inst $insts {
@@ -183,6 +231,7 @@ set guide_util 0.4
 # (runs top_route_20 and top_route_22).
 set read_guide_util 0.3
 set guides {}
+set station_taken [dict create]
 set stub_top 0
 foreach kind {ctrl stub read} {
   set guided($kind) 0
@@ -191,6 +240,16 @@ dict for {name unit} [unit_cells {top_ctrl_station top_stub_station top_read_sta
     {u_ctrl_station.*|u_stub_station.*|u_read_station.*}] {
   lassign $unit label insts
   regexp {(ctrl|stub|read)_station} $label -> kind
+  # Read stations take the gates of their own cones too. Left free, the decode and select gates
+  # of the inner stations settled up to 600 um away in run top_16_3, and global routing
+  # buffered their nets.
+  if {$kind eq "read"} {
+    set gates [station_gates $insts]
+    lappend insts {*}$gates
+    foreach gate $gates {
+      dict set station_taken $gate 1
+    }
+  }
   set area [expr {[cell_area $insts] / [expr {$kind eq "read" ? $read_guide_util : $guide_util}]}]
   switch $kind {
     ctrl {
@@ -260,7 +319,10 @@ dict for {name unit} $logic_units {
 if {[llength $logic_insts] == 0} {
   error "place: the netlist shows none of the top logic"
 }
-set logic_gates [unit_gates $logic_insts $logic_levels]
+set logic_gates [lmap gate [unit_gates $logic_insts $logic_levels] {
+  if {[dict exists $station_taken $gate]} continue
+  set gate
+}]
 puts "place: top logic of [llength $logic_insts] registers and [llength $logic_gates] gates"
 lappend logic_insts {*}$logic_gates
 
@@ -479,6 +541,10 @@ if {$far_index > 0} {
   incr tap_resized $more_resized
   set tap_area [expr {$tap_area + $more_area}]
 }
+
+# A second stage whose loads reach no tap register is no tap driver and would be sized down by
+# later repair, as far_stage_1 was (and2b_4 to and2b_1, 0.671 ns with the branch when routed).
+set_dont_touch [get_cells far_stage_*]
 
 puts $report "tap drivers resized: $tap_resized, cell area added: [format %.1f [expr {$tap_area / $dbu / $dbu}]] um2"
 puts $report "tap drivers moved to the middle of their loads: $tap_moved"

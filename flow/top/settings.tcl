@@ -116,6 +116,11 @@ set balance_tolerance 0.3
 # of setup (top_route_25), and at 0.1 global routing padded them with 890 hold buffers
 # (top_route_27).
 set region_lead 0.1
+# The SRAMs' write ports take their data from the regions' registers and are clocked this much
+# ahead of them. At the regions' own mean every inner SRAM's write data took hold buffers at
+# global routing, 146 in all (run top_16_3), where release 1.3 had two write ports 95 ps early
+# and took 67.
+set write_port_lead 0.1
 # The clk_reg root is delayed this much beyond the clk_core mean, since its short tree came out
 # 0.2 ns earlier on extracted wires than on the estimates (top_route_28).
 set reg_clock_bias 0.15
