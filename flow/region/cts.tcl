@@ -29,78 +29,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# latest branch
-# The builder left weak cells on some branches (a clkbuf_1 on the second level and a buf_4 at
-# 0.37 ns of slew in front of the window's gate), and the latest sink sets the views' insertion.
-# The slowest cell with a larger size on the latest sink's clock path is sized up one step at a
-# time, until the latest arrival stops falling.
-source $flow_dir/../top/tap_nets.tcl
-estimate_parasitics -placement
-set sinks [get_pins -of_objects [all_registers -clock clk_core] -filter "direction == input && is_clock"]
-proc latest_sink {sinks} {
-  set latest ""
-  set arrival -1.0
-  foreach pin $sinks {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne "INF" && $value ne "" && $value > $arrival} {
-      set arrival $value
-      set latest $pin
-    }
-  }
-  list $latest $arrival
-}
-proc clock_path_cells {pin} {
-  set cells {}
-  while 1 {
-    set driver ""
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set driver $other
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    set input [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-    if {$input eq ""} {
-      set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
-    }
-    set delay [expr {[get_property $driver arrival_max_rise] - [get_property $input arrival_max_rise]}]
-    lappend cells [list $cell $delay]
-    set pin $input
-  }
-  return $cells
-}
-lassign [latest_sink $sinks] latest start
-set best $start
-set stalled 0
-set sized 0
-for {set step 0} {$step < 60 && $stalled < 6} {incr step} {
-  set choice ""
-  foreach entry [lsort -real -decreasing -index 1 [clock_path_cells $latest]] {
-    lassign $entry cell delay
-    set master [get_property $cell ref_name]
-    set sizes [tap_sizes $master]
-    set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
-    if {$next ne "" && [regexp {__(clkbuf|clkinv|buf|inv|sdlclkp)_} $master]} {
-      set choice [list $cell $next]
-      break
-    }
-  }
-  if {$choice eq ""} {
-    break
-  }
-  replace_cell {*}$choice
-  incr sized
-  lassign [latest_sink $sinks] latest arrival
-  if {$arrival < $best - 0.001} {
-    set best $arrival
-    set stalled 0
-  } else {
-    incr stalled
-  }
-}
-puts [format "latest branch: %d clock cells sized up, latest arrival %.3f ns to %.3f ns" $sized $start $best]
-
 # scan enable tree
 # The scan enable reaches every flip-flop and clock gate through the buffers and inverters
 # that placement put in. Repair holds their slew and load, and this check catches a tree
@@ -148,7 +76,7 @@ source $flow_dir/spares.tcl
 estimate_parasitics -placement
 lassign [size_region_taps $tap_branch_load $tap_wire_factor $tap_slew_target 1] \
   tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
-write_tap_report $reports_dir/4_cts_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
+write_tap_report $reports_dir/4_cts_taps.rpt $tap_wire_factor $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
 puts "tap nets: [dict size $tap_nets], $tap_resized drivers resized, [llength $tap_stages] second stages,\
   [llength $tap_misses] short of the branch"
 detailed_placement

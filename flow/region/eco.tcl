@@ -8,15 +8,18 @@ source $flow_dir/spares.tcl
 
 read_corners $repair_corners
 read_db $results_dir/5_route.odb
+# The wires are read before the constraints, because the port budgets count from the register
+# nearest the mean clock arrival. Chosen without them, that register stood 49 ps late at the
+# slow corner, so the ECO read setup at the nbr_*_in registers that much under sign-off.
+foreach corner $repair_corners {
+  read_spef -corner $corner $results_dir/5_route_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $repair_corners {
-  read_spef -corner $corner $results_dir/5_route_$corner.spef
-}
 
 # Hold buffers that the earlier stages added, with padding for coupling and variation, on
 # paths that now miss setup or come within setup_below of it. One is taken out where the hold
@@ -75,29 +78,44 @@ proc cell_choices {places} {
   return $result
 }
 
-# The hold and input buffers on each path that ends under hold_margin are tried in every
-# combination of hold_sizes, and the path keeps the combination that reaches the margin with
-# the most setup slack, or else the most hold, while its setup stays at setup_floor (or where
-# it stood). On the nbr_*_in ports one buffer more costs 0.15 to 0.2 ns of setup at the slow
-# corner for 0.05 ns of hold at the fast one, and only another size of the buffers already
-# there moves hold by the few ps that are missing. Buffers that drive more than one pin are
-# left as they are.
+# The hold and input buffers on each path that ends under hold_margin or under setup_floor
+# are tried in every combination of hold_sizes, and the path keeps the combination that reaches
+# the margin with the most setup slack, or else the most hold, while its setup stays at
+# setup_floor (or where it stood). On the nbr_*_in ports one buffer more costs 0.15 to 0.2 ns
+# of setup at the slow corner for 0.05 ns of hold at the fast one, and only another size of the
+# buffers already there moves hold by the few ps that are missing. A path under the setup floor
+# with hold to spare gives that back by the same sizes, where taking a whole buffer out would
+# leave it short. Buffers that drive more than one pin are left as they are.
 proc resize_hold_buffers {hold_margin setup_floor} {
   set block [ord::get_db_block]
   set resized 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-    set end_pin [$path_end pin]
-    set names {}
-    foreach pin [[$path_end path] pins] {
-      if {![regexp {^((hold|input)[0-9]+)/X$} [get_full_name $pin] -> inst_name]} {
+
+  # buffers of each path, read before any change, which frees the path ends
+  set paths [dict create]
+  foreach {side bound} [list min $hold_margin max $setup_floor] {
+    foreach path_end [find_timing_paths -path_delay $side -slack_max $bound -group_path_count 1000 -endpoint_path_count 1] {
+      set end_pin [$path_end pin]
+      set end_name [get_full_name $end_pin]
+      if {[dict exists $paths $end_name]} {
         continue
       }
-      set inst [$block findInst $inst_name]
-      set output [[$inst findITerm X] getNet]
-      if {![$inst isDoNotTouch] && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
-        lappend names $inst_name
+      set names {}
+      foreach pin [[$path_end path] pins] {
+        if {![regexp {^((hold|input)[0-9]+)/X$} [get_full_name $pin] -> inst_name]} {
+          continue
+        }
+        set inst [$block findInst $inst_name]
+        set output [[$inst findITerm X] getNet]
+        if {![$inst isDoNotTouch] && [llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
+          lappend names $inst_name
+        }
       }
+      dict set paths $end_name [list $end_pin $names]
     }
+  }
+
+  dict for {end_name entry} $paths {
+    lassign $entry end_pin names
     if {$names eq {} || [llength $names] > 3} {
       continue
     }
@@ -135,7 +153,7 @@ proc resize_hold_buffers {hold_margin setup_floor} {
 
 proc failures {} {
   return [list \
-    setup [expr {[worst_slack -max] < 0}] \
+    setup [expr {[worst_slack -max] < $::eco_setup_margin}] \
     hold [expr {[worst_slack -min] < $::eco_hold_margin}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
@@ -172,7 +190,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   # Tap nets are sized on their extracted wires, repair's buffers on them too.
   lassign [size_region_taps $tap_branch_load 1.0 $tap_slew_target 1 {}] \
     tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
-  write_tap_report $reports_dir/6_eco_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
+  write_tap_report $reports_dir/6_eco_taps.rpt 1.0 $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
 
   set changed {}
   foreach inst [$block getInsts] {

@@ -72,7 +72,7 @@ lassign [size_region_taps $tap_branch_load $tap_wire_factor $tap_slew_target 0] 
   tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
 estimate_parasitics -placement
 set duplicate_after [duplicate_check_slack]
-write_tap_report $reports_dir/3_place_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting \
+write_tap_report $reports_dir/3_place_taps.rpt $tap_wire_factor $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting \
   [format "duplicate check setup slack: %.3f ns before sizing, %.3f ns after" $duplicate_before $duplicate_after]
 puts "tap nets: [dict size $tap_nets], $tap_resized drivers resized, [llength $tap_stages] second stages,\
   [llength $tap_misses] short of the branch, [llength $tap_waiting] waiting for the tree"

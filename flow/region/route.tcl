@@ -42,7 +42,9 @@ global_route -congestion_report_file $reports_dir/5_congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $grt_setup_margin
+set_dont_use $delay_cells
+repair_timing -setup -setup_margin $grt_setup_margin {*}$grt_setup_options
+unset_dont_use $delay_cells
 repair_hold $grt_hold_margin
 
 # drive at the tap, with the buffers that repair put on the tap nets
@@ -50,7 +52,7 @@ source $flow_dir/../top/tap_nets.tcl
 source $flow_dir/spares.tcl
 lassign [size_region_taps $tap_branch_load $tap_route_wire_factor $tap_slew_target 1 {estimate_parasitics -global_routing}] \
   tap_nets tap_resized tap_area tap_misses tap_stages tap_waiting
-write_tap_report $reports_dir/5_route_taps.rpt $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
+write_tap_report $reports_dir/5_route_taps.rpt $tap_route_wire_factor $tap_nets $tap_resized $tap_area $tap_misses $tap_stages $tap_waiting
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_congestion_repair.rpt

@@ -50,6 +50,14 @@ set hold_sizes [lmap cell {buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4} {
 set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 set grt_setup_margin 0.25
 set grt_hold_margin 0.03
+# Setup repair on global routes keeps the buffers in place, sizes no cell down and uses no delay
+# cell. On the release 1.6 placement it took the hold buffers off the nbr_*_in paths, which can
+# never reach its margin, and the hold check inside it then made three of their input buffers
+# dlygate4sd1_1 (4.3 times slower at the slow corner than at the fast one). It also sized an
+# or4_4 on the hit_outer_data paths down to or4_1, 0.25 ns more at the slow corner on the
+# top's worst path into nbr_b_in.
+set grt_setup_options {-skip_buffer_removal -skip_size_down}
+set delay_cells {sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdly*}
 
 # antennas, detailed route and fill
 set diode_cell sky130_fd_sc_hd__diode_2
@@ -59,18 +67,19 @@ set top_route_layer met4
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # ECO
-# Sign-off reads hold at the nbr_*_in registers under the ECO's own figure and setup above it,
-# since it times one corner at a time and the ECO both. The gap was about 10 ps in release 1.1
-# and 27 ps on the rebuilt region of release 1.6 (ECO 0.050, sign-off 0.023 ns), so the ECO
-# pads to 0.07 ns, which sign-off read as +0.032 ns with setup at +0.090 ns. Hold buffers
-# go in wherever setup stays positive, and the resizing after them takes back setup down
-# to 0.06 ns where it can.
+# The ECO reads the routed wires before the constraints, as sign-off does, and then reads hold
+# at the nbr_*_in registers about 16 ps over sign-off. It pads hold to 0.045 ns and inserts hold
+# buffers only where its own setup stays at 0.06 ns. At 0.055 ns sign-off read hold +0.039 ns
+# and setup -0.009 ns on the release 1.7 tree, at 0.045 ns +0.029 and +0.009 ns.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.07
+set eco_hold_margin 0.045
 set eco_hold_setup 0.06
-set eco_insert_setup 0.0
-# hold buffers come out of paths under this setup slack, where this much hold slack stays
-set eco_trim_setup 0.05
+set eco_insert_setup 0.06
+# Hold buffers come out of paths under this setup slack, where this much hold slack stays. On
+# these ports a path holds either two cells, with hold near the margin, or three, with setup
+# near 0.065 ns at sign-off, and the third comes out wherever the resizing can then bring
+# hold back to the margin.
+set eco_trim_setup 0.07
 set eco_trim_hold 0.045
 
 proc read_corners {names} {

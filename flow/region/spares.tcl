@@ -672,8 +672,8 @@ proc size_region_taps {load wire_factor target tree_built {parasitics {estimate_
   return [list $nets $resized $area $misses $stages $waiting]
 }
 
-proc write_tap_report {file nets resized area misses stages waiting {note {}}} {
-  upvar #0 tap_branch_load load tap_wire_factor wire_factor tap_slew_target target
+proc write_tap_report {file wire_factor nets resized area misses stages waiting {note {}}} {
+  upvar #0 tap_branch_load load tap_slew_target target
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set parts [dict create]
   dict for {net part} $nets {
