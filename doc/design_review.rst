@@ -10,8 +10,9 @@ held for the plan as it then stood. The ECO stage, its targets and its ``build/e
 that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 keeps them.
 The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
 second review's rows S1 to S6 keep their names, the review of the Release 1.4 plan rows P1
-to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, and
-the review of the Release 1.6 plan rows G1 to G5 in a fifth. Rows M1 to M4 are the
+to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, the
+review of the Release 1.6 plan rows G1 to G5 in a fifth, and the review of the Release 1.7
+plan rows K1 to K4 in a sixth. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -523,3 +524,51 @@ Release 1.6 plan review
      - The routed layouts, their sign-off and routed checks and the hand-off run in
        ``make signoff`` only, and every CI step has a time budget, 1,015 s in all.
      - CI's step times against their budgets on the release commit (README, release record)
+
+Release 1.7 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A second stage sized at placement, or an RTL replica, cannot mend the short tap
+       drivers of ``phase`` and the window bits: the tree copies and moves the gates that
+       ``phase`` enables, and the window registers are port registers held at their pins.
+     - serious
+     - The window registers keep their repair size. A short tap net gets one buffer among
+       its far loads, inserted by the flow, after the tree for nets into clock gates, and
+       every tap driver is sized again after the tree, on global routes and in the ECO. No
+       RTL replica.
+     - the region reach check on the placed region with its tree and on the routed one,
+       every tap driver passing; its test with a driver at its smallest size
+       (``check-region-reach-tests``); ``make check-region-insertion``
+   * - K2
+     - Two of the three cell-bar attempts could not lower the count, so the bar would end
+       OPEN by default.
+     - serious
+     - The attempts come from a comparison of 1.3's and 1.6's tops at global route by net
+       group, and only attempts that can lower the count are made.
+     - the net-group comparison and each attempt's global-route figures in
+       ``runs/release_1_7.rst``, and ``make cell-growth`` on the release top
+   * - K3
+     - The duplicate check's guard could not fail in one half and measured layout noise in
+       the other.
+     - serious
+     - The region is timed as built and again with the sized tap drivers at their unsized
+       cells on the same wires, placed and routed, against 0.1 ns.
+     - the duplicate item of the region reach check, placed and routed, and its test with
+       the bar 5 ps under the measured cost (``check-region-reach-tests``)
+   * - K4
+     - Moving the trunk's reference to 1.5 would let the trunk drift about 78 ps from 1.3.
+     - minor
+     - The reference stays release 1.3, read on sign-off's extraction from 1.3's final
+       layout (run top_spares_4) rebuilt from its commit, with 50 ps around it.
+     - ``make check-trunk`` against ``flow/top/trunk_reference.txt`` (``make
+       trunk-reference``), and ``check-trunk-tests``

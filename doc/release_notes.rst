@@ -1,9 +1,72 @@
 Release notes
 =============
 
-Releases 1.0 to 1.5 of Weymouth-SF, newest first. Each release is the design of one commit,
+Releases 1.0 to 1.6 of Weymouth-SF, newest first. Each release is the design of one commit,
 and its run record under ``runs/`` gives the runs behind its figures. The current release is
 in the README, with the way each older one is rebuilt.
+
+Release 1.6
+-----------
+
+:Release commit: 15403bd
+:Run record: ``runs/release_1_6.rst``
+
+Release 1.6 rebuilds the region on its 1.1 outline and pins and lays the top out again on the
+new region's views with the 1.5 flow. The region's slot banks became a shift pair, so no select
+stands between them and the pair array, and flat setup went from +0.093 to +0.239 ns. The core
+is held at 166 rows, the region's spares stand on a lattice of 41 clusters planned for an 80 um
+reach, and the drivers of its tap nets were sized for a 37 fF branch. The top's final SPEF
+comes from the extraction that sign-off uses. CI keeps the checks of the RTL, the bench and
+the placed region, and the routed work runs in ``make signoff``.
+
+From a clean checkout of 15403bd with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took about 45 minutes. It gave SIGNOFF PASS
+for the region (29 checks) and the top (31), with the final DEFs of the recorded run on
+54f5e0a (region a54f6ec6..., top a7390724...). Of its 24 own checks, 20 passed and four ended
+OPEN on their pending rows, so ``make signoff`` exits 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - 1.5
+     - 1.6
+   * - region sign-off setup / hold
+     - +0.070 / +0.037 ns
+     - +0.067 / +0.027 ns, pending as ``region-slack``
+   * - top sign-off setup / hold
+     - +1.055 / +0.086 ns
+     - +0.859 / +0.087 ns, pending as ``top-setup``
+   * - flat setup / hold
+     - +0.093 / +0.089 ns
+     - +0.239 / +0.087 ns
+   * - region insertion against 1.5, slow
+     - --
+     - +71 to +78 ps, pending as ``region-insertion``
+   * - trunk to the region pins, slow
+     - 1.553 to 1.582 ns (router's extraction)
+     - 1.630 to 1.664 ns on sign-off's extraction, pending as ``trunk``
+   * - region spare reach, tap drivers
+     - 9 clusters
+     - 77.4 um; 252 of 256 tap drivers routed, pending as ``region-reach``
+   * - top cells placed
+     - 15,074
+     - 15,084 against 14,227, pending as ``cell-bar``
+   * - IR, power
+     - region 0.006%, top 0.356%, 160.0 mW
+     - region 0.005%, 15.91 mW; top 0.356%, 160.1 mW
+   * - CI
+     - 21.2 min
+     - 13.0 min for 19 steps on f162a98
+
+What stayed open at 1.6:
+
+* The views' insertion, the trunk on sign-off's extraction, four tap drivers, the region's
+  sign-off slack by 3 ps, the duplicate check's slack and the top's sign-off setup, each on its
+  pending row, and the top's cell bar.
+* Verilator reported several drivers on five slot-bank arrays.
+* Removing only the all-regions step of the stub-mask test is caught by no run.
 
 Release 1.5
 -----------

@@ -400,3 +400,12 @@ l1_write    ``u_l1_write``: ``second``, ``ram_*_csb``,        two levels before 
 
 Nets of over 32 pins (the resets, ``scan_en`` and wide enables), nets that leave the region
 and the spare cells' own nets are not in the list.
+
+Each driver is sized for the branch at placement, again once the clock tree stands, on the
+global routes and in the ECO. A driver that cannot take the branch at its largest size gets one
+buffer as a second stage (``tap_stage_*``) among its far loads, and then both nets are tap
+points. Nets into clock gates (``phase`` and the L1 writer's gate) get their second stage only
+after the tree, because the tree copies and moves the gates. The window registers stand beside
+their ``ctrl_in`` pins and keep the size that timing repair gives them, so each of their second
+stages takes all the register's loads, and an ECO taps the second stage's output, never the
+register's own net.
