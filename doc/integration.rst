@@ -85,8 +85,8 @@ feeds one group of the top's registers or one SRAM write port through a tree of 
 region has its own tree, so its pin leads the top's registers by that region's insertion
 delay. The groups are delayed until the top's registers are clocked 0.1 ns after the regions'
 registers, and the SRAMs' write ports, which the regions write, with the regions' registers.
-The trunk's delay to the region pins is set by its fixed cells, about 1.65 ns at the slow
-corner and 0.66 ns at the fast one on sign-off's extraction. The chip does not see these pins, but they explain why the
+The trunk's delay to the region pins is set by its fixed cells and the region's clock pin
+load (0.078 pF in release 1.7), about 1.70 ns at the slow corner on sign-off's extraction. The chip does not see these pins, but they explain why the
 region view's insertion delay must stay as it is in the hand-off.
 
 Port budgets
@@ -353,11 +353,12 @@ below.
 In the region the same holds at a branch of 37 fF (80 um at a detour of two). The
 specification names the region's tap list by register and level: the pair array's window
 registers, the input stage's phase and run, the duplicate check's record and keep terms, and
-the L1 writer's controls, 256 nets on the routed region. Placement sizes their drivers without
-adding cells (254 resized, +1,451 um2). Four stay short of the branch at their largest size on
-the routed region, ``u_input.phase`` (0.891 ns), ``u_pairs.bend_hi[4]`` (0.546 ns),
-``u_pairs.bend_lo[3]`` (0.504 ns) and the L1 writer's first gate (0.544 ns), and are listed in
-``signoff/pending``. A fix that taps one of them needs a buffer of its own.
+the L1 writer's controls, 254 nets on the routed region. The flow sizes their drivers at
+placement, after the clock tree, on global routes and in the ECO (250 resized, +1,393 um2), and
+a driver that cannot take the branch gets a ``buf_2`` second stage among its far loads
+(``tap_stage_*``, 29 in this layout). The window registers keep their repair size beside their
+pins, so a fix taps their second stage's output. Every tap net takes the branch within
+0.446 ns on the routed region.
 
 Using a spare
 ~~~~~~~~~~~~~
