@@ -404,8 +404,8 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The figures below come from runs region_16_5 and top_16_3 on commit 54f5e0a, the layouts of
-release 1.6, which its recorded and release runs rebuilt, read from the final DEFs, the stage
+The figures below come from runs region_17_7 and top_17_6 on commit 873653f, the layouts of
+release 1.7, which its recorded run rebuilt, read from the final DEFs, the stage
 and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
 clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
 The sign-off figures (slack, power, IR drop and flat timing) are given in the README.
@@ -439,30 +439,31 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.664, 1.632, 1.630 and 1.660 ns, fast 0.665, 0.648, 0.649 and 0.665 ns
-       (``u_region0`` to ``3``) on sign-off's extraction; on the router's own extraction of
-       the same layout 1.566, 1.542, 1.535 and 1.557 ns slow, against release 1.3's 1.549,
-       1.528, 1.533 and 1.554 ns, read on that extraction
+     - slow 1.725, 1.695, 1.670 and 1.699 ns, fast 0.704, 0.689, 0.679 and 0.695 ns
+       (``u_region0`` to ``3``) on sign-off's extraction, against release 1.3's layout on the
+       same extraction 1.642, 1.614, 1.632 and 1.662 ns (regions 0 and 1 over 50 ps, pending
+       as ``trunk``); on the router's own extraction 1.579, 1.557, 1.548 and 1.569 ns slow
      - clock reports of the layout (``clock_final_CORNER.rpt``)
    * - ``clk_core`` registers of the top
-     - slow 3.147 to 3.545 ns (mean 3.349), fast 1.158 to 1.334 ns (mean 1.247)
+     - slow 3.319 to 3.738 ns (mean 3.523; skew 0.419 ns over the 0.40 ns limit, pending as
+       ``clock-skew``), fast 1.241 to 1.427 ns (mean 1.333)
      - clock reports of the layout
    * - region insertion
-     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.631 ns, typical
-       0.871 ns, fast 0.582 ns (release 1.5: 1.560, 0.852 and 0.575 ns); over 20 ps at the
-       slow corner, pending as ``region-insertion``
-     - ``make check-region-insertion``, region_16_5
+     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.759 ns, typical
+       0.930 ns, fast 0.619 ns (release 1.5: 1.560, 0.852 and 0.575 ns); over 20 ps at every
+       corner, pending as ``region-insertion``
+     - ``make check-region-insertion``, region_17_7
    * - top timing on the layout's own report
-     - setup +0.739 ns, hold +0.091 ns
+     - setup +0.878 ns, hold +0.090 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 15,084 after the ECO stage, against a bar of 14,227 (release 1.5: 15,074, release 1.3:
-       14,200; pending as ``cell-bar``)
+     - 13,642 after the ECO stage, against a bar of 14,226 (release 1.6: 15,084, release 1.3:
+       14,200)
      - ``make cell-growth``
    * - spare cells
      - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
        the 14 station clusters); 287 in each region's 41 clusters, 2,668 um2 or 0.78% of its rows
-     - ``make cell-growth``; ``make check-utilisation``, region_16_5
+     - ``make cell-growth``; ``make check-utilisation``, region_17_7
    * - guide of the top logic
      - 1,000 x 446.1 um (release 1.1: 372.6 um high), 20.0% of it in cells with the spares
      - placement log
@@ -471,10 +472,10 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        their centre, on the placed and the routed top
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
-     - all 400 take the 35 fF branch within 0.5 ns on the routed top (192 register-file and
-       208 command-decode nets, worst 0.488 ns; placed 391, worst 0.492 ns). In the region
-       252 of 256 take the 37 fF branch on the routed region, and four are pending as
-       ``region-reach``
+     - all 398 take the 35 fF branch within 0.5 ns on the routed top (189 register-file and
+       209 command-decode nets, worst 0.486 ns; placed 395, worst 0.492 ns). In the region
+       all 254 take the 37 fF branch on the routed region (worst 0.446 ns), 29 of them second
+       stages
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
      - 18.6% of their drivers take the 35 fF branch on the routed top (reported, not
@@ -483,13 +484,13 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
    * - scan chains
      - 16 region chains of 552 flip-flops, top chains of 1,082, 1,083, 1,083 and 44, spare
        flip-flops included
-     - ``make check-scan-shift``, region_16_5 and top_16_3
+     - ``make check-scan-shift``, region_17_7 and top_17_6
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
    * - region sign-off slack
-     - setup +0.067 ns, hold +0.027 ns (release 1.5: +0.070, +0.037), pending as
+     - setup +0.009 ns, hold +0.029 ns (release 1.6: +0.067, +0.027), pending as
        ``region-slack``
-     - whole sign-off, region_16_5
+     - whole sign-off, region_17_7

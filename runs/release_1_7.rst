@@ -7,8 +7,8 @@ spare plan, and the port budgets. It changes the trunk's reference and the dupli
 guard to the right basis, gives the region's short tap nets a second stage, splits the slot
 bank arrays so that one block writes each, moves the region's repair at the ``nbr_*_in``
 registers, and places the top's read stations with their own gates. Layouts are from commit
-873653f (runs region_17_7 and top_17_6); later commits change documents, run records and the
-pictures only.
+873653f (runs region_17_7 and top_17_6); later commits change documents, run records, the
+pending list and the pictures only.
 
 Trunk reference
 ---------------
@@ -263,7 +263,7 @@ The routed b and c layout showed one more fault: ``far_stage_1`` feeds no tap re
 the tree stage's repair sized it from ``and2b_4`` to ``and2b_1`` (0.671 ns with the branch).
 The top's second stages are now held after sizing. On the 1.6 region that top (run
 top_cell_bc2) placed 13,698 cells, read sign-off setup +0.877 and hold +0.087 ns, and passed the
-spare reach check placed and routed. On the release region it places 13,527 cells against the
+spare reach check placed and routed. On the release region it places 13,642 cells against the
 bar of 14,226, so ``make cell-growth`` passes and the ``cell-bar`` row is gone.
 
 The top on the new region
@@ -294,21 +294,110 @@ Layout runs
 
 ``runs/runs.csv`` has a row for each layout run. Release 1.6 against release 1.7:
 
-RELEASE_TABLE
+==================================  =================================  =================================
+figure                              release 1.6 (16_5, 16_3)           release 1.7 (17_7, 17_6)
+==================================  =================================  =================================
+region sign-off setup / hold        +0.067 / +0.027 ns                 +0.009 / +0.029 ns
+top sign-off setup / hold           +0.859 / +0.087 ns                 +1.083 / +0.078 ns
+flat setup (slow) / hold (fast)     +0.239 / +0.087 ns                 +0.550 / +0.069 ns
+region insertion, slow, on 1.5      +71 to +78 ps                      +194 to +199 ps
+trunk on 1.3, sign-off extraction   -2 to +22 ps                       +37 to +83 ps
+region tap drivers, routed          252 of 256                         254 of 254, worst 0.446 ns
+duplicate check, sizing cost        0.065 ns (two layouts)             -0.649 ns (one database)
+region spare reach                  77.4 um                            77.8 um
+region cells, utilization           17,044, 50.1% with taps            17,021, 50.1% with taps
+top cells as placed                 15,084                             13,642 (bar 14,226)
+top spare reach, taps               48.1 um, 400 of 400                48.1 um, 398 of 398 (0.486 ns)
+top register skew, slow             within 0.40 ns                     0.419 ns
+IR drop, power                      region 0.005%, 15.91 mW;           region 0.007%, 16.08 mW;
+                                    top 0.356%, 160.1 mW               top 0.356%, 160.6 mW
+==================================  =================================  =================================
+
+The rows of the other runs are in ``runs/runs.csv`` (region_17_1 to region_17_7, top_17_1 to
+top_17_6). The region's cells by the prefix that each layout step gives them, taps, fill, decaps and
+diodes aside, from the final DEFs of region_16_5 and region_17_7: hold buffers 474 to 547,
+tap second stages 0 to 29, ``remap`` cells of the ECO 0 to 40, ``rebuffer`` cells 1,478 to
+1,353, clock buffers 473 to 461, gate copies 13 to 2, synthesized cells 11,545 to 11,519, the
+rest within five; 17,035 to 17,011 in all. Utilization stays at 50.1% with taps.
 
 Sign-off
 --------
 
-SIGNOFF_TEXT
+The recorded run (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+873653f with an empty build folder) gave SIGNOFF PASS for the region (28 checks) and the top
+(30), and renewed ``runs/signoff.csv`` (commit 260c42f). Its region's final DEF equals that of
+the layout run region_17_7 (sha256 4f9fb89ae001...). Of the 27 own checks, 24 passed,
+``check-trunk`` and ``check-region-insertion`` ended OPEN on their pending rows, and
+``clock-report`` failed on the top's register skew at the slow corner::
+
+   registers: arrival 3.319 to 3.738 ns, insertion (mean) 3.523 ns, 7 to 12 stages
+   FAIL register skew 0.419 ns, at most 0.40
+
+The latest registers are read station inner0's slot words (196 registers over 3.70 ns), the
+earliest the fast-command and control registers. The read stations' guides now take their own
+gates and stand 20 rows high, and the top's clock groups are balanced to their targets within
+0.3 ns. The miss was found only in this run, since the layout runs before it judged the flow's
+and sign-off's timing, the trunk, flat timing and the cells, so no fix was laid out. It stands
+in ``signoff/pending`` as ``clock-skew``, which ``make clock-report`` does not read, so the
+check stays failed.
+
+The release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+260c42f with an empty build folder) gave SIGNOFF PASS for the region (29 checks) and the top
+(31, the record included), with the recorded run's final DEFs (region 4f9fb89ae001..., top
+57a730e5b030...). Its own checks ended as the recorded run's. The excerpts in
+``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from this run.
+
+=================================  ===============  ===============
+figure                             release 1.6      release 1.7
+=================================  ===============  ===============
+region setup / hold (sign-off)     +0.067 / +0.027  +0.009 / +0.029
+top setup / hold (sign-off)        +0.859 / +0.087  +1.083 / +0.078
+region IR drop, power              0.005%, 15.91    0.007%, 16.08
+                                   mW               mW
+top IR drop, power                 0.356%, 160.1    0.356%, 160.6
+                                   mW               mW
+=================================  ===============  ===============
 
 CI
 --
 
-CI_TEXT
+``.ci/run`` on 873653f from a clean checkout with an empty HOME passed its 20 steps in 726 s
+(12.1 minutes), beside the recorded run, every step within its budget (1,105 s in all):
+
+==========================  =======  ======
+step                        seconds  budget
+==========================  =======  ======
+check_mask_mutants          279      380
+so_weymouth                 288      390
+so_region                   41       60
+check_region_mutants        137      200
+bench_start                 85       130
+bench_region                120      160
+synth_region                4        15
+synth_top                   3        15
+place_region                13       30
+equiv_place_region          12       20
+so_region_early             20       30
+so_weymouth_early           15       30
+check_floorplan_region      2        10
+check_lef_outline           1        10
+check_region_reach          28       60
+check_region_lint           6        10
+check_tests                 46       60
+check_budgets               2        10
+check_signoff_tests         28       45
+check_reset_x               1        10
+==========================  =======  ======
+
+The region reach step now builds the region's clock tree, and its budget went from 30 to
+60 s; the region mutant step's went from 150 to 200 s after it measured 159 s on a loaded
+machine.
 
 What failed or went unchecked
 -----------------------------
 
+- The top's register skew is 0.419 ns against 0.40 ns, so ``make clock-report`` fails and
+  ``make signoff`` exits 1 (``clock-skew``).
 - The views' insertion stays 194 to 199 ps over 1.5's at the slow corner (``region-insertion``),
   after the attempts listed above.
 - The trunk misses its 50 ps on regions 0 and 1 (``trunk``), and its figure moved by about

@@ -96,3 +96,15 @@ top_16_1,2026-12-24,top,detailed route,1.195,0.000,0.090,0,0,214361,fbdabab+,151
 region_16_5,2026-12-24,region,detailed route,-0.011,-0.011,0.051,0,0,165357,6ebbc4f,16757,,,,
 top_16_2,2026-12-24,top,detailed route,0.739,0.000,0.091,0,0,215294,6ebbc4f,15084,1.664/1.632/1.630/1.660,0.665/0.648/0.649/0.665,1.685/1.718/1.719/1.689,0.582/0.599/0.598/0.582
 top_16_3,2026-12-24,top,detailed route,0.739,0.000,0.091,0,0,215294,54f5e0a,15084,1.664/1.632/1.630/1.660,0.665/0.648/0.649/0.665,1.685/1.718/1.719/1.689,0.582/0.599/0.598/0.582
+region_17_1,2026-12-24,region,detailed route,-0.029,,0.040,0,0,,4ce4100+,,,,,
+region_17_2,2026-12-24,region,detailed route,-0.011,,0.042,0,0,,4ce4100+,,,,,
+region_17_3,2026-12-24,region,detailed route,0.009,,0.033,0,0,,70c85b6,,,,,
+top_17_1,2026-12-24,top,detailed route,,,,0,0,,70c85b6,,1.709/1.676/1.684/1.713,,,
+top_17_2,2026-12-24,top,detailed route,,,,0,0,,6b56030,13509,1.694/1.666/1.675/1.707,,,
+region_17_4,2026-12-24,region,detailed route,-0.027,,0.052,0,0,,6b56030+,,,,,
+region_17_5,2026-12-24,region,detailed route,-0.036,,0.052,0,0,,6b56030+,,,,,
+top_17_4,2026-12-24,top,detailed route,,,,0,0,,6b56030+,13527,1.678/1.650/1.653/1.686,,,
+region_17_6,2026-12-24,region,detailed route,-0.013,,0.042,0,0,165517,6b56030+,17017,,,,
+top_17_5,2026-12-24,top,detailed route,0.880,0.000,0.090,0,0,215121,6b56030+,13637,1.731/1.701/1.682/1.711,0.706/0.691/0.683/0.699,1.799/1.829/1.848/1.819,0.629/0.644/0.652/0.637
+region_17_7,2026-12-24,region,detailed route,-0.013,-0.040,0.046,0,0,165540,873653f,17021,,,,
+top_17_6,2026-12-24,top,detailed route,0.878,0.000,0.090,0,0,215111,873653f,13642,1.725/1.695/1.670/1.699,0.704/0.689/0.679/0.695,1.799/1.829/1.854/1.824,0.629/0.644/0.653/0.638

@@ -11,56 +11,54 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 [doc/bus_plan_routed.rst](doc/bus_plan_routed.rst), the port budgets in
 [doc/budgets.rst](doc/budgets.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.5 in
+[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.6 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_16_3, release 1.6): four
+The routed top (`make doc-pictures` from the final layout of run top_17_6, release 1.7): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
 register file at north centre among their 121 spare clusters. The red band down the centre gap
-carries the buses and the clock trunk. The routed region (run region_16_5) is in
+carries the buses and the clock trunk. The routed region (run region_17_7) is in
 [doc/images/region_routed.png](doc/images/region_routed.png).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 rebuilds the region on its 1.1 outline and pins and lays the top out again on the
-new region's views with the 1.5 flow. The region's slot banks are now a shift pair, so no
-select stands between them and the pair array, and flat setup goes from +0.093 to +0.239 ns.
-The core is held at 166 rows, the region's spares stand on a lattice of 41 clusters planned
-for an 80 um reach, and the drivers of its tap nets are sized for a 37 fF branch. The top's
-final SPEF now comes from the extraction that sign-off uses. CI keeps the checks of the RTL,
-the bench and the placed region, and the routed work runs in `make signoff`. The record is
-[runs/release_1_6.rst](runs/release_1_6.rst).
+Release 1.7 respins both levels at the causes that release 1.6 recorded, with the function,
+outlines, pins, spare plans and port budgets unchanged. The trunk is judged against release
+1.3's layout read on sign-off's extraction. The region's short tap nets get a second stage
+inserted by the flow, and the tap drivers are sized again after the clock tree, on global
+routes and in the ECO, so every one takes its branch. The duplicate check's guard is the
+sizing's own cost on one database. The slot bank arrays are split so that one block writes
+each, and Verilator's lint of the region is clean. Setup repair on global routes no longer
+removes buffers or sizes cells down, which gives the top +1.083 ns of setup. The top's read
+stations are placed with their own gates, which brings the top to 13,642 cells, under its bar.
+The record is [runs/release_1_7.rst](runs/release_1_7.rst).
 
-Release 1.6 is commit 15403bd. Its recorded run (`make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of 54f5e0a, whose layouts later commits do not change) gave SIGNOFF PASS for the
-region (28 checks) and the top (30). Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a
-clean checkout of 15403bd with an empty build folder, about 45 minutes) gave SIGNOFF PASS for
-the region (29 checks) and the top (31, the record included), with final DEFs equal to the
-recorded run's (region a54f6ec6..., top a7390724...). Its own checks ended as the recorded run's. Of its 24 own checks, 20 pass and four end
-OPEN on their pending rows (the trunk, the region insertion, the routed region reach and the
-cell bar), so `make signoff` exits 1. CI (`.ci/run`, `make ci`) passed its 19 steps
-in 13.0 minutes on f162a98.
+Layouts are from commit 873653f (runs region_17_7 and top_17_6). Its recorded run
+(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
+folder) gave SIGNOFF PASS for the region (28 checks) and the top (30). Release 1.7 is commit
+260c42f, which adds the renewed `runs/signoff.csv`. Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 260c42f with an empty build folder, about 50 minutes) gave SIGNOFF PASS for the region (29 checks) and the top (31, the record included), with final DEFs equal to the recorded run's (region 4f9fb89a..., top 57a730e5...), and its own checks ended as the recorded run's. Of the 27 own checks, 24 passed, two
+ended OPEN on their pending rows (`check-trunk`, `check-region-insertion`) and `clock-report`
+failed on the top's register skew, so `make signoff` exits 1. Later commits change documents,
+run records, the pending list and the pictures only. CI (`.ci/run`, `make ci`) passed its 20
+steps in 12.1 minutes on 873653f.
 
 Open (each with its row in `signoff/pending`):
 
-- The region views' insertion is 71 to 78 ps over 1.5's at the slow corner (`region-insertion`).
-  The latest sinks are the window registers sized for the tap branch; ten other cluster
-  settings gave later trees.
-- The trunk reads 1.630 to 1.664 ns at the region pins on sign-off's extraction, 97 to 115 ps
-  over release 1.3's figures, which were read on the router's extraction; on that extraction
-  the same layout is within 17 ps of them (`trunk`). The trunk's cells are held.
-- Four region tap drivers cannot take the branch at their largest size, without added cells
-  (`region-reach`).
-- The region's sign-off setup and hold are 3 ps under their targets (`region-slack`), and the
-  duplicate check's slack is under 1.5's, though 9.46 ns positive (`duplicate-slack`).
-- The top's sign-off setup is +0.859 ns against +1.0 ns, on the hit ports into the regions'
-  `nbr_b_in` pins, whose arcs come from the rebuilt region (`top-setup`).
-- The top's placed cells stay over their bar, 15,084 against 14,227 (`cell-bar`); the top's
-  netlist and flow are held in this release.
-- Removing only the all-regions step of the stub-mask test is caught by no run, as in 1.4 and
-  1.5 (`tb/README.rst`).
+- The top's register skew at the slow corner is 0.419 ns against 0.40 ns, between read station
+  inner0's slot words and the fast-command registers (`clock-skew`); found in the recorded run,
+  not yet laid out again.
+- The region views' insertion is 194 to 199 ps over 1.5's at the slow corner
+  (`region-insertion`). The tree builder puts its root 217 um from the clock pin with 0.27 pF
+  on it; ten attempts at the tree are in the record.
+- The trunk reaches regions 0 and 1 81 and 83 ps after release 1.3's layout on the same
+  extraction, against 50 ps (`trunk`), since the region's clock pin now loads it with 0.078 pF.
+- The region's sign-off setup is +0.009 ns against +0.070 and hold +0.029 against +0.030 ns,
+  on the `nbr_*_in` registers (`region-slack`).
+- Removing only the all-regions step of the stub-mask test is caught by no run, and the region
+  bench alone does not catch a slot bank narrowed by one slot (`tb/README.rst`,
+  `runs/release_1_7.rst`).
 
 ## Rebuilding older releases
 
@@ -78,34 +76,38 @@ time.
 | 1.3 | 111d60f | `make signoff SIGNOFF_FLAGS=--release` (the spare reach check ends OPEN, as recorded) | [runs/release_1_3.rst](runs/release_1_3.rst) |
 | 1.4 | a126571 | `make signoff SIGNOFF_FLAGS=--release` (the spare reach checks and `check-eco-trunk` end OPEN, as recorded). Its `signoff/weymouth_eco.toml` includes the locked `signoff/weymouth_eco.limits.toml`, which the current lock no longer holds, so this release too needs a folder of its own. On a checkout of a126571, `signoff run` with `--only lock` on `signoff/weymouth_eco.toml` and on `signoff/weymouth.toml` gave `lock` as not applicable, with no lock beside the folder and nothing compared. Each of those runs ends SIGNOFF FAIL, as a run that "judges nothing" does | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.5 | 0f55bc7 | `make signoff SIGNOFF_FLAGS=--release` (the cell bar ends OPEN, as recorded). Its checkout passes `lock` at both levels beside the current lock | [runs/release_1_5.rst](runs/release_1_5.rst) |
+| 1.6 | 15403bd | `make signoff SIGNOFF_FLAGS=--release` (four own checks end OPEN, as recorded). A checkout of 15403bd passes `lock` at both levels beside the current lock | [runs/release_1_6.rst](runs/release_1_6.rst) |
 
 ## Targets
 
-The figures are release 1.6's, from its recorded run on 54f5e0a, with release 1.5's
-beside them. Where a figure misses its target, the miss is in bold and pending.
+The figures are release 1.7's, from its recorded run on 873653f, with release 1.6's beside
+them. Where a figure misses its target, the miss is in bold and pending.
 
-| target | limit | release 1.5 | release 1.6 | run |
+| target | limit | release 1.6 | release 1.7 | run |
 |---|---|---|---|---|
-| core clock, region | 13.333 ns at ss_100C_1v60; setup no worse than +0.070 ns, hold at least +0.030 ns | setup +0.070, hold +0.037 ns | setup +0.067, hold +0.027 ns. **3 ps under both, pending `region-slack`** | sign-off |
-| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | setup +1.055, hold +0.086 ns | setup +0.859, hold +0.087 ns. **Setup under +1.0 ns, pending `top-setup`** | sign-off, with the region's views |
-| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.093 / +0.089 ns | +0.239 / +0.087 ns | `make flat-timing` |
-| region outline and pins | 1.1's, die 765.44 x 462.40 um | 1.1's | 1.1's: 166 rows, 605 pins as listed, antenna figures of 455 pins changed | `make check-lef-outline` |
-| region insertion | within 20 ps of 1.5's at each corner | -- | slow +71 to +78 ps, typical +19 to +26 ps, fast +8 to +19 ps. **Slow and typical over, pending `region-insertion`** | `make check-region-insertion` |
-| clock trunk to the region pins | within 50 ps of 1.3's 1.549, 1.528, 1.533, 1.554 ns (slow) | 1.553 to 1.582 ns (router's extraction) | 1.630 to 1.664 ns on sign-off's extraction, 1.535 to 1.566 ns on the router's. **97 to 115 ps over on the former, pending `trunk`** | `make check-trunk` |
-| region spare reach | every region cell within 80 um of a cluster's flip-flop and `buf_4` | 9 clusters 149 to 154 um apart | 41 clusters, 77.4 um routed | `make check-region-reach-routed` |
-| region tap drivers | 37 fF within 0.5 ns, placed and routed; duplicate check's slack not under 1.5's | not sized | 255 placed, all pass; 252 of 256 routed. **Four short, pending `region-reach`**; duplicate check +9.460 against +10.080 ns, **pending `duplicate-slack`** | region reach check |
-| region utilization | 50% within one point, spares counted | 50.3% with taps | 50.1% with taps (48.4% without), 287 spare cells | `make check-utilisation` |
-| top spare reach and taps | within 50 um; every tap driver takes 35 fF | 48.1 um, 402 of 402 | 48.1 um, 400 of 400 (worst 0.488 ns) | `make check-spare-reach-routed` |
-| top cells as placed | bar 14,227 (spares, taps, fill aside) | 15,074 | 15,084. **Over, pending `cell-bar`** | `make cell-growth` |
-| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; every mutant of the changed lines caught | twelve runs, 610/610 lines, 230/230 branches | twelve runs on the RTL and in `gatesim` on both netlists; lines and branches 100% at both levels; sign-off mutants 100% (region control 95%, 80% by its own bench alone); 48 of 48 mutants of the changed region lines (nine equivalent, listed) | sign-off; `make check-region-mutants` |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS for the region (29) and the top (31) under the release bars, from a clean checkout of 260c42f | release run |
+| own checks | every one passes, none OPEN | 20 pass, 4 OPEN | 24 of 27 pass. **`clock-report` fails, `check-trunk` and `check-region-insertion` OPEN** | `make signoff` |
+| core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | +0.067 / +0.027 ns | +0.009 / +0.029 ns. **Both under, pending `region-slack`** | sign-off |
+| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +0.859 / +0.087 ns | +1.083 / +0.078 ns | sign-off, with the region's views |
+| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.239 / +0.087 ns | +0.550 / +0.069 ns | `make flat-timing` |
+| region outline and pins | 1.1's, by the LEF comparison | 1.1's | 1.1's (166 rows, 605 pins as listed) | `make check-lef-outline` |
+| region insertion | within 20 ps of 1.5's at each corner and slew | slow +71 to +78 ps | slow +194 to +199, typical +78 to +93, fast +44 to +76 ps. **Over, pending `region-insertion`** | `make check-region-insertion` |
+| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction (1.614 to 1.662 ns, slow) | -2 to +22 ps | +37 to +83 ps. **Regions 0 and 1 over, pending `trunk`** | `make check-trunk` |
+| top register skew | at most 0.40 ns at each corner | within | 0.419 ns at the slow corner. **Over, pending `clock-skew`** | `make clock-report` |
+| region tap drivers | 37 fF within 0.5 ns, second stages included, placed and routed | 252 of 256 routed | 252 of 252 placed (0.434 ns), 254 of 254 routed (0.446 ns), 29 second stages | region reach check |
+| duplicate check | the tap sizing's cost at most 0.1 ns on one database | 0.065 ns between two layouts | -0.330 ns placed, -0.649 ns routed | region reach check |
+| region spare reach | every cell within 80 um of a cluster's flip-flop and `buf_4` | 77.4 um | 77.8 um | region reach check |
+| region utilization | 50% within one point | 50.1% with taps | 50.1% with taps (48.5% without) | `make check-utilisation` |
+| top cells as placed | at most 14,227 (spares, taps, fill aside) | 15,084 | 13,642 (bar 14,226 with three second stages) | `make cell-growth` |
+| top spare reach and taps | within 50 um, 35 fF within 0.5 ns | 48.1 um, 400 of 400 | 48.1 um, 398 of 398 (0.486 ns) | `make check-spare-reach-routed` |
+| region lint | no several-driver warnings | five arrays | none | `make check-region-lint` |
+| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; every mutant of the changed lines caught | twelve runs, 100%, 48 of 48 | twelve runs on the RTL and in `gatesim` on both netlists; sign-off coverage and mutants pass at both levels; 50 of 50 mutants of the changed region lines (nine equivalent, listed) | sign-off; `make check-region-mutants` |
 | hit to stub | 14 cycles, spread 0 on both netlists | 14, spread 0 | 14, spread 0 | `make check-netlist-latency` |
-| scan | every chain flushed | 20 chains | 20 chains flushed; region chains 552 each (1.5: 546 or 547) | `make check-scan-shift` |
-| static IR drop, power | region 1%, top 2% | region 0.006%, top 0.356%, 160.0 mW | region 0.005%, 15.91 mW (1.5: 15.92 mW); top 0.356%, 160.1 mW | sign-off `ir`, `power` |
-| bench self-test | passes | fails on the mask runs | passes (eight planted faults, each caught) | `make bench-selftest` |
-| CI | within 20 minutes, step times against budgets | 21.2 min | 13.0 min (777 s) for 19 steps on f162a98, run beside a sign-off run; budgets 1,015 s in all | `.ci/run`, `make ci` |
-| channels between partitions | at most 30 um | 29.44 um | 29.44 um | `make check-utilisation` |
+| scan | every chain flushed | 20 chains | 20 chains flushed | `make check-scan-shift` |
+| static IR drop, power | against 1.6 | region 0.005%, 15.91 mW; top 0.356%, 160.1 mW | region 0.007%, 16.08 mW; top 0.356%, 160.6 mW | sign-off `ir`, `power` |
+| bench self-test | passes | passes | passes | `make bench-selftest` |
+| CI | within 20 minutes, each step within its budget | 13.0 min, 19 steps | 12.1 min (726 s), 20 steps, each within its budget (1,105 s in all) | `.ci/run`, `make ci` |
 | DRC, LVS, antenna, routing | clean at both levels | clean | clean at both levels | sign-off |
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS for the region (29) and the top (31) under the release bars | release run |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
@@ -124,15 +126,16 @@ macros, and the installed `signoff` command, which is the project's sign-off.
 |---|---|
 | `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
 | `make signoff` | `make`, then the sign-off command on the region and the top (one run at a time), then the own checks on the top; fails unless both are SIGNOFF PASS and every own check passes (an own check that ends OPEN does not pass; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make ci` | the test command, which CI runs with a time budget for each step: lock, design, bench, coverage and mutants through sign-off for the top, the mask mutants, lock, design and bench for the region with the mutants of its changed lines, the bench from random start states, the region's bench and its self-test, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, the region's floorplan, LEF outline and reach checks on the placed region with their tests, the tests of the own checks, the budget table and reset-X |
+| `make ci` | the test command, which CI runs with a time budget for each step: lock, design, bench, coverage and mutants through sign-off for the top, the mask mutants, lock, design and bench for the region with the mutants of its changed lines, the bench from random start states, the region's bench and its self-test, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, the region's floorplan, LEF outline and reach checks on the placed region with their tests, the region's lint, the tests of the own checks, the budget table and reset-X |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics |
 | `make handoff` | the region's and the top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
-| `make flat-timing clock-report check-trunk check-bus-plan check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants check-lef-outline check-region-insertion check-region-reach check-region-reach-routed check-spare-reach check-spare-reach-routed cell-growth check-strap-ends` | the own sign-off scripts (with their `-tests` targets where they have them), which `make signoff` runs after the routed layouts and their sign-off |
+| `make flat-timing clock-report check-trunk check-bus-plan check-region-lint check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants check-lef-outline check-region-insertion check-region-reach check-region-reach-routed check-spare-reach check-spare-reach-routed cell-growth check-strap-ends` | the own sign-off scripts (with their `-tests` targets where they have them), which `make signoff` runs after the routed layouts and their sign-off |
 | `make check-spare-drive check-spare-reach-tests weak-cells` | the spare output stage's drive, the weak-cell list against the Liberty and the region's clusters; the reach check's tests; the weak-cell list written again |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
 | `make strap-ends check-strap-ends ir-feed-study` | the top's IR feed points at both ends of every met5 strap, from the final layout, their check against the committed list, and the study fed at one end |
 | `make slew-gap slew-gap-groute run-row RUN=name` | estimated against extracted slew, which sets repair's slew margins, and the `runs/runs.csv` row of the last top run |
+| `make trunk-reference TRUNK_REFERENCE_BUILD=dir` | the trunk's reference list, `flow/top/trunk_reference.txt`, from the build folder of a clean checkout of 111d60f (release 1.3) after its `make signoff` |
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
 
