@@ -57,8 +57,8 @@ Open (each with its row in `signoff/pending`):
 - The region's sign-off setup is +0.009 ns against +0.070 and hold +0.029 against +0.030 ns,
   on the `nbr_*_in` registers (`region-slack`).
 - Removing only the all-regions step of the stub-mask test is caught by no run, and the region
-  bench alone does not catch a slot bank narrowed by one slot (`tb/README.rst`,
-  `runs/release_1_7.rst`).
+  bench alone does not catch a slot bank narrowed by one slot (the first in `tb/README.rst`,
+  the second in `runs/release_1_7.rst`).
 
 ## Rebuilding older releases
 
