@@ -342,7 +342,7 @@ in ``signoff/pending`` as ``clock-skew``, which ``make clock-report`` does not r
 check stays failed.
 
 The release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
-260c42f with an empty build folder) gave SIGNOFF PASS for the region (29 checks) and the top
+260c42f with an empty build folder, 62 minutes) gave SIGNOFF PASS for the region (29 checks) and the top
 (31, the record included), with the recorded run's final DEFs (region 4f9fb89ae001..., top
 57a730e5b030...). Its own checks ended as the recorded run's. The excerpts in
 ``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from this run.

@@ -38,7 +38,7 @@ The record is [runs/release_1_7.rst](runs/release_1_7.rst).
 Layouts are from commit 873653f (runs region_17_7 and top_17_6). Its recorded run
 (`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
 folder) gave SIGNOFF PASS for the region (28 checks) and the top (30). Release 1.7 is commit
-260c42f, which adds the renewed `runs/signoff.csv`. Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 260c42f with an empty build folder, about 50 minutes) gave SIGNOFF PASS for the region (29 checks) and the top (31, the record included), with final DEFs equal to the recorded run's (region 4f9fb89a..., top 57a730e5...), and its own checks ended as the recorded run's. Of the 27 own checks, 24 passed, two
+260c42f, which adds the renewed `runs/signoff.csv`. Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 260c42f with an empty build folder, 62 minutes) gave SIGNOFF PASS for the region (29 checks) and the top (31, the record included), with final DEFs equal to the recorded run's (region 4f9fb89a..., top 57a730e5...), and its own checks ended as the recorded run's. Of the 27 own checks, 24 passed, two
 ended OPEN on their pending rows (`check-trunk`, `check-region-insertion`) and `clock-report`
 failed on the top's register skew, so `make signoff` exits 1. Later commits change documents,
 run records, the pending list and the pictures only. CI (`.ci/run`, `make ci`) passed its 20
