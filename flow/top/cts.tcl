@@ -191,41 +191,177 @@ proc net_registers {net} {
   return $registers
 }
 
+# tree of each group before its delay cells
+proc tree_shape {net} {
+  set depths {}
+  set cells 0
+  set gates 0
+  set front [list [list $net 1]]
+  set visited [dict create]
+  while {$front ne {}} {
+    set front [lassign $front item]
+    lassign $item net depth
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {([$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK") || [$master isBlock]} {
+        lappend depths $depth
+        continue
+      }
+      incr cells
+      if {[regexp {__s?dlclkp_[0-9]+$} [$master getName]]} {
+        incr gates
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  set depths [lsort -integer $depths]
+  list [lindex $depths 0] [lindex $depths end] $cells $gates
+}
+
+proc group_arrival {net} {
+  mean [lmap iterm [net_registers $net] {arrival $iterm}]
+}
+
 estimate_parasitics -placement
 set region_mean [region_register_mean]
-set delay_cells 0
+puts [format "cts: regions' registers at %.3f ns" $region_mean]
+
+# tolerance of the groups' means
+source [file join [file dirname [info script]] .. .. scripts clock_limits.tcl]
+set group_tolerance [expr {[dict get $clock_limits skew] * $group_tolerance_share}]
+
+# A bad target for the stage's own test, as GROUP SHIFT (ns)
+set target_shift [dict create]
+if {[info exists ::env(CLOCK_GROUP_SHIFT)]} {
+  set target_shift [dict create {*}$::env(CLOCK_GROUP_SHIFT)]
+}
+
+# Delay cells go in at the tap one at a time, each tried in every size of delay_candidates.
+# The size that lands the group within a quarter of group_tolerance is kept, or else the
+# largest that stops short of the target. When every size passes it, the last two cells are
+# tried in every pair of sizes, which reaches steps of a few ps.
+set group_landing [expr {$group_tolerance / 4}]
+proc try_sizes {inst net target} {
+  set best ""
+  set best_lag 0
+  set under ""
+  set under_lag 0
+  foreach master $::delay_candidates {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set lag [expr {$target - [group_arrival $net]}]
+    if {$best eq "" || abs($lag) < abs($best_lag)} {
+      set best $master
+      set best_lag $lag
+    }
+    if {$lag > $::group_landing && ($under eq "" || $lag < $under_lag)} {
+      set under $master
+      set under_lag $lag
+    }
+  }
+  list $best $best_lag $under $under_lag
+}
+
+# The last two delay cells of a group are tried in every pair of sizes, and the pair nearest
+# the target is kept.
+proc trim_group {group} {
+  set net [dict get $::group_nets $group]
+  set target [dict get $::group_targets $group]
+  set cells [lrange [dict get $::group_chains $group] end-1 end]
+  set first [lindex $cells 0]
+  set last [lindex $cells end]
+  set best [list [[$first getMaster] getName] [[$last getMaster] getName]]
+  set best_lag [expr {$target - [group_arrival $net]}]
+  foreach master $::delay_candidates {
+    $first swapMaster [[ord::get_db] findMaster $master]
+    foreach other [expr {[llength $cells] > 1 ? $::delay_candidates : [list $master]}] {
+      $last swapMaster [[ord::get_db] findMaster $other]
+      set lag [expr {$target - [group_arrival $net]}]
+      if {abs($lag) < abs($best_lag)} {
+        set best [list $master $other]
+        set best_lag $lag
+      }
+    }
+  }
+  $first swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+
+# A delay cell that only takes the group further from its target comes out again.
+proc remove_delay {inst root} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set pin [$root findITerm A]
+  $pin disconnect
+  $pin connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set group_targets [dict create]
+set group_chains [dict create]
 dict for {group net} $group_nets {
   set target [expr {[string match *_write_* $group] ? $region_mean - $write_port_lead : $region_mean + $region_lead}]
-  set first 1
-  while {1} {
-    set registers [net_registers $net]
-    set lag [expr {$target - [mean [lmap iterm $registers {arrival $iterm}]]}]
-    if {$first} {
-      puts [format "cts: group %s, %d sinks at %.3f ns before delay cells" $group [llength $registers] \
-        [expr {$target - $lag}]]
-      set first 0
-    }
-    set cell ""
+  if {[dict exists $target_shift $group]} {
+    set target [expr {$target + [dict get $target_shift $group]}]
+  }
+  dict set group_targets $group $target
+  set root [dict get $group_roots $group]
+  lassign [tree_shape $net] low high cells gates
+  set lag [expr {$target - [group_arrival $net]}]
+  puts [format "cts: group %s, %d sinks at %.3f ns before delay cells, %d to %d stages, %d cells, %d clock gates" \
+    $group [llength [net_registers $net]] [expr {$target - $lag}] $low $high $cells $gates]
+  set chain {}
+  while {$lag > $group_landing && [llength $chain] < 12} {
+    set cell [lindex $delay_candidates 0]
     foreach {least candidate} $top_delay_steps {
       if {$lag > $least} {
         set cell $candidate
         break
       }
     }
-    if {$cell eq "" || $delay_cells >= 60} {
-      break
-    }
-    set root [dict get $group_roots $group]
     insert_buffer -buffer_cell $cell -load_pins [list [$root getName]/A] -location $tap_place($group) \
       -buffer_name clk_delay_$group -net_name clk_delay_${group}_net
-    incr delay_cells
+    set inst [net_driver [[$root findITerm A] getNet]]
+    lappend chain $inst
+    dict set group_chains $group $chain
     estimate_parasitics -placement
+    lassign [try_sizes $inst $net $target] best best_lag under under_lag
+    if {abs($best_lag) > $group_landing && $under ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $under]
+      set lag $under_lag
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {abs($best_lag) > $group_landing} {
+      trim_group $group
+    }
+    if {abs($target - [group_arrival $net]) >= $lag} {
+      remove_delay $inst $root
+      set chain [lrange $chain 0 end-1]
+      dict set group_chains $group $chain
+      estimate_parasitics -placement
+      if {$chain ne {}} {
+        trim_group $group
+      }
+    }
+    break
   }
-  puts [format "cts: group %s, %d sinks at %.3f ns, %+.3f ns from its target %.3f ns" $group \
-    [llength $registers] [mean [lmap iterm $registers {arrival $iterm}]] [expr {-$lag}] $target]
-  if {$lag < -$balance_tolerance} {
-    puts "cts: group $group is clocked late"
-  }
+  dict set group_chains $group $chain
+  set lag [expr {$target - [group_arrival $net]}]
+  puts [format "cts: group %s, %d delay cells (%s), at %.3f ns, %+.3f ns from its target %.3f ns" $group \
+    [llength $chain] [join [lmap inst $chain {regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}}] {, }] \
+    [expr {$target - $lag}] [expr {-$lag}] $target]
 }
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_* [$inst getName]]} {
@@ -279,6 +415,18 @@ if {[info exists ::env(PNR_HOOKS)]} {
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Repair and legal placement move the groups by up to 20 ps, so they are trimmed once more.
+estimate_parasitics -placement
+dict for {group net} $group_nets {
+  set offset [expr {[group_arrival $net] - [dict get $group_targets $group]}]
+  if {abs($offset) > $group_landing && [dict get $group_chains $group] ne {}} {
+    trim_group $group
+    puts [format "cts: group %s trimmed from %+.3f to %+.3f ns" $group $offset \
+      [expr {[group_arrival $net] - [dict get $group_targets $group]}]]
+  }
+}
+detailed_placement
 check_placement -verbose
 global_connect
 
@@ -306,6 +454,18 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
+
+# Every group must sit within group_tolerance of its target after repair, or the stage fails.
+set late {}
+dict for {group net} $group_nets {
+  set offset [expr {[group_arrival $net] - [dict get $group_targets $group]}]
+  if {abs($offset) > $group_tolerance} {
+    lappend late [format "%s %+.3f ns" $group $offset]
+  }
+}
+if {$late ne {}} {
+  error "cts: groups off their targets by more than [format %.3f $group_tolerance] ns: [join $late {, }]"
+}
 
 write_db $::env(RESULTS_DIR)/cts.odb
 write_def $::env(RESULTS_DIR)/cts.def

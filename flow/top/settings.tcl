@@ -108,6 +108,18 @@ set clock_group_root sky130_fd_sc_hd__clkbuf_16
 # Cells that delay a group's tap or the clk_reg root, each used while the lag exceeds its value (ns). The values
 # are the cells' own delays at the slow corner, less half the step to the next one.
 set top_delay_steps {0.84 sky130_fd_sc_hd__clkdlybuf4s50_2 0.44 sky130_fd_sc_hd__clkdlybuf4s25_2 0.31 sky130_fd_sc_hd__clkdlybuf4s15_2 0.12 sky130_fd_sc_hd__clkbuf_8}
+# sizes that each delay cell of a group is tried in, smallest delay first
+set delay_candidates {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+# A group's mean must land within this share of the register skew limit of its target (0.05 ns
+# of 0.40). On extracted wires the registers of one group spread by up to 0.15 ns, and the
+# north group, whose tap hangs on the port, comes out up to 0.13 ns earlier against the groups
+# under the trunk than the placement estimates show. That leaves 0.12 ns for the groups' means.
+set group_tolerance_share 0.125
 # The regions' lead, the SRAMs' clock pins and the clk_reg registers are held to this
 # distance from the clk_core registers.
 set balance_tolerance 0.3
