@@ -32,7 +32,7 @@ $(eval $(call content_stamp,top_floorplan,flow/top/libraries.tcl flow/top/floorp
 	flow/top/pdn.tcl flow/top/check_floorplan.tcl))
 $(eval $(call content_stamp,top_place,flow/top/place.tcl flow/top/far_stage.tcl flow/top/clock_trunk.tcl flow/top/repeaters.tcl \
 	flow/top/bus_plan.csv flow/top/test_tree.tcl flow/top/spare_plan.tcl flow/top/tap_nets.tcl flow/common/spares.tcl $(TOP_SETTINGS) $(TOP_SDC)))
-$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/scan_mode.tcl flow/top/scan_reach.tcl \
+$(eval $(call content_stamp,top_cts,flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/scan_mode.tcl flow/top/scan_reach.tcl scripts/clock_limits.tcl \
 	$(TOP_TIMING) $(TOP_SHIFT_SDC) $(TOP_SCAN_SDC)))
 $(eval $(call content_stamp,top_groute,flow/top/groute.tcl $(TOP_TIMING)))
 $(eval $(call content_stamp,top_droute,flow/top/droute.tcl $(TOP_TIMING)))
