@@ -11,9 +11,11 @@ it is listed and not run, and with --equivalent it is run and must survive.
 
 The unmutated design and every mutant are built with Verilator. A mutant meets the region bench
 first, at every seed and start of its runs, and then the bench runs of the design file, and is
-caught at its first run that fails or hangs. The unmutated design must pass every run of both
-benches. The check fails when a mutant survives, an equivalent one is caught, a build fails,
-the unmutated design fails a run, an input is missing or a run has no verdict.
+caught at its first run that fails or hangs. The unmutated design must pass every run of the
+region bench, and every run of the top's bench once a mutant survives the region bench (or
+always, with --top-original). The check fails when a mutant survives, an equivalent one is
+caught, a build fails, the unmutated design fails a run, an input is missing or a run has no
+verdict.
 
 Both benches are built as make builds them, with a Verilator configuration that keeps the
 watched modules and the modules below them out of inlining and the watched modules' variables
@@ -30,7 +32,8 @@ Seen to fail, each with exit 1:
 - on the region_slots.sv of 0f55bc7 (the banks under later_bank), it stopped at the same line
 - on a copy of rtl/ whose L1 writer drops the second word, the unmutated design failed all nine
   region runs and no mutant was judged
-- with --seeds 1 --starts zeros --run +test=workload, edges_both_earlier survived
+- with --seeds 1 --starts zeros --run +test=workload, edges_both_earlier survived (before the
+  region bench checked stubs)
 """
 
 import argparse
@@ -61,10 +64,6 @@ WATCHED = [
 CLOCK_DECLARATION = ("a narrowed vector leaves index 1 out of range, which Verilator reports (SELRANGE), "
                      "and every use of the vector has mutants")
 ONE_BIT = "a one-bit register cannot be narrowed, and both of its uses have mutants"
-# Narrowed slot banks were run once and only the top's bench caught them, each after a whole
-# top build, so they stay out to keep the check's time.
-NARROWED_BANK = ("a bank narrowed by a slot is a width mismatch at its writes and outputs, which Verilator "
-                 "reports (WIDTHTRUNC, WIDTHEXPAND), and every use of the bank has mutants")
 CLOCK_COPIES = ("the four bank clocks come from gates with the same clock, enable and scan_en, so "
                 "they are one clock")
 EARLIER_OK_RESET = ("ok_bank_earlier takes ok_bank_later at every write, and after a reset no stage loads "
@@ -83,16 +82,24 @@ RULES = [
     # declarations
     Rule("rtl/region_slots.sv", r"^logic \[1:0\]\s+bank_clock_inner;$", [], reason=CLOCK_DECLARATION),
     Rule("rtl/region_slots.sv", r"^logic \[1:0\]\s+bank_clock_outer;$", [], reason=CLOCK_DECLARATION),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+inner_bank_later;$", [],
-         reason=NARROWED_BANK),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+inner_bank_earlier;$", [],
-         reason=NARROWED_BANK),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+outer_bank_later;$", [],
-         reason=NARROWED_BANK),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+outer_bank_earlier;$", [],
-         reason=NARROWED_BANK),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\s+edge_bank_later;$", [], reason=NARROWED_BANK),
-    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\s+edge_bank_earlier;$", [], reason=NARROWED_BANK),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+inner_bank_later;$", [
+        ("inner_later_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+inner_bank_earlier;$", [
+        ("inner_earlier_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+outer_bank_later;$", [
+        ("outer_later_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\[HIT_W-1:0\]\s+outer_bank_earlier;$", [
+        ("outer_earlier_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\s+edge_bank_later;$", [
+        ("edge_later_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
+    Rule("rtl/region_slots.sv", r"^logic \[SLOTS-1:0\]\s+edge_bank_earlier;$", [
+        ("edge_earlier_narrowed", "[SLOTS-1:0]", "[SLOTS-2:0]"),
+    ]),
     Rule("rtl/region_slots.sv", r"^logic\s+ok_bank_later;$", [], reason=ONE_BIT),
     Rule("rtl/region_slots.sv", r"^logic\s+ok_bank_earlier;$", [], reason=ONE_BIT),
     Rule("rtl/region_slots.sv", r"^logic \[RING_W-1:0\]\s+ring_bank_later;$", [
@@ -363,6 +370,10 @@ class Level:
         self.reference = None
         self.verdicts = None
         self.error = None
+        self.maker = None
+        self.made = None
+        self.starter = None
+        self.lock = threading.Lock()
 
     def new_build(self, folder):
         build = Build(self.work / folder, self.rtl_dir, self.rtl_names, self.others, self.top, self.verilator)
@@ -398,8 +409,33 @@ class Level:
             raise CheckError(f"the unmutated design fails {len(bad)} of {len(self.runs)} {self.name} runs "
                              f"({', '.join(bad)})")
 
+    def start_reference(self, jobs, period, timeout):
+        """The unmutated build and runs in a thread of their own, started once."""
+        with self.lock:
+            if self.maker is not None:
+                return
+
+            def make():
+                try:
+                    self.make_reference(jobs, period, timeout)
+                    self.made = True
+                except BaseException as error:
+                    self.made = error
+                    self.built.set()
+
+            self.maker = threading.Thread(target=make, daemon=True)
+            self.maker.start()
+
+    def finish_reference(self):
+        """Raises what the unmutated build or one of its runs ended with."""
+        self.maker.join()
+        if self.made is not True:
+            raise self.made if isinstance(self.made, CheckError) else CheckError(f"{self.name}: {self.made}")
+
     def built_reference(self):
         """The unmutated build, once compiled; its runs are judged apart."""
+        if self.starter is not None:
+            self.starter()
         self.built.wait()
         if self.error:
             raise CheckError(self.error)
@@ -480,6 +516,8 @@ def main():
     parser.add_argument("--starts", default=STARTS, help="the region bench's starts: zeros, ones or seedN")
     parser.add_argument("--run", action="append", help="plusargs of a top run instead of the design file's")
     parser.add_argument("--equivalent", action="store_true", help="run the equivalent mutants too")
+    parser.add_argument("--top-original", action="store_true",
+                        help="build and run the unmutated top even if no mutant reaches it")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--jobs", type=int, default=4, help="builds, compiles and runs at a time")
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds; a mutant's run that takes longer hangs")
@@ -542,15 +580,18 @@ def main():
         jobs = Jobs(work / "jobs", args.jobs)
         region, top = levels
 
-        # The top's unmutated build starts at once, because it takes longer than all the region's
-        # mutants. Threads wait for it without holding a job, so there are more of them than jobs.
+        # The top's unmutated build starts with the first mutant that survives the region bench,
+        # or at once with --top-original. Threads wait for it without holding a job, so there are
+        # more of them than jobs.
+        top.starter = lambda: top.start_reference(jobs, period, args.timeout)
+        if args.top_original:
+            top.starter()
         with ThreadPoolExecutor(max_workers=2 * args.jobs) as pool:
             pending = []
             try:
-                top_original = pool.submit(top.make_reference, jobs, period, args.timeout)
                 original = pool.submit(region.make_reference, jobs, period, args.timeout)
                 prepared = [pool.submit(prepare_mutant, m, region, jobs) for m in mutants]
-                pending = [top_original, original] + prepared
+                pending = [original] + prepared
                 original.result()
                 say(f"PASS original: {len(region.runs)} region runs pass, built in {region.reference.seconds:.0f} s")
                 builds = [f.result() for f in prepared]
@@ -566,8 +607,11 @@ def main():
                 for i, (_, failure) in enumerate(builds):
                     results.append(("error", failure) if failure else judged[i].result())
                     say(results[-1][1])
-                top_original.result()
-                say(f"PASS original: {len(top.runs)} top runs pass, built in {top.reference.seconds:.0f} s")
+                if top.maker is not None:
+                    top.finish_reference()
+                    say(f"PASS original: {len(top.runs)} top runs pass, built in {top.reference.seconds:.0f} s")
+                else:
+                    say("NOTE original: the top bench was not built, since the region bench caught every mutant")
             except BaseException:
                 for future in pending:
                     future.cancel()
