@@ -47,4 +47,5 @@ include tools/tools.mk
 -include scripts/region_reach.mk
 -include scripts/trunk_reference.mk
 -include scripts/region_lint.mk
+-include scripts/bench_additions.mk
 include ci.mk
