@@ -13,7 +13,7 @@ $(eval $(call content_stamp,region_settings,flow/region/settings.tcl flow/common
 $(eval $(call content_stamp,region_floorplan,flow/region/floorplan.tcl))
 $(eval $(call content_stamp,region_pdn,flow/region/pdn.tcl))
 $(eval $(call content_stamp,region_abstract,flow/region/abstract.tcl))
-$(eval $(call content_stamp,region_place,flow/region/place.tcl flow/region/check.tcl flow/region/spares.tcl flow/top/tap_nets.tcl $(REGION_SDC) $(wildcard constraints/region_budgets.tcl)))
+$(eval $(call content_stamp,region_place,flow/region/place.tcl flow/region/clock_plan.tcl flow/region/route_settings.tcl flow/region/check.tcl flow/region/spares.tcl flow/top/tap_nets.tcl $(REGION_SDC) $(wildcard constraints/region_budgets.tcl)))
 $(eval $(call content_stamp,region_picture,flow/region/picture.tcl))
 
 # $(call region_run,TOOL,SCRIPT,LOG)
@@ -74,9 +74,9 @@ region-script:
 # after placement
 
 $(eval $(call content_stamp,region_route_settings,flow/region/settings.tcl flow/region/route_settings.tcl))
-$(eval $(call content_stamp,region_cts,flow/region/cts.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
+$(eval $(call content_stamp,region_cts,flow/region/cts.tcl flow/region/clock_plan.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
 $(eval $(call content_stamp,region_route,flow/region/route.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
-$(eval $(call content_stamp,region_eco,flow/region/eco.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
+$(eval $(call content_stamp,region_eco,flow/region/eco.tcl flow/region/clock_plan.tcl flow/region/spares.tcl flow/top/tap_nets.tcl))
 $(eval $(call content_stamp,region_views,flow/region/views.tcl))
 $(eval $(call content_stamp,region_gds,flow/region/gds.py))
 $(eval $(call content_stamp,region_final_picture,flow/region/final_picture.tcl))
@@ -126,3 +126,19 @@ route-region: $(REGION_DIR)/final.def $(REGION_DIR)/final.png
 views-region: $(REGION_VIEWS) $(REGION_DIR)/7_abstract.done
 gds-region: $(REGION_DIR)/final.gds
 region: route-region views-region gds-region
+
+# The clock tree stage stops when a driver cannot be trimmed to the leaf target. On a copy of
+# the placed region with the target 0.35 ns earlier than the flow's, it must stop with that
+# message and write no database.
+CLOCK_TEST_DIR := $(REGION_DIR)/clock_test
+.PHONY: check-region-clock-tests
+check-region-clock-tests: $(REGION_DIR)/3_place.odb
+	@rm -rf $(CLOCK_TEST_DIR) && mkdir -p $(CLOCK_TEST_DIR)
+	@cp $(REGION_DIR)/3_place.odb $(CLOCK_TEST_DIR)/
+	@if CLOCK_LEAF_TARGET=1.60 $(subst REGION_RESULTS=$(REGION_DIR),REGION_RESULTS=$(CLOCK_TEST_DIR),$(REGION_ENV)) \
+	    $(PNR) -exit flow/region/cts.tcl > $(CLOCK_TEST_DIR)/cts.log 2>&1; then \
+	  echo "FAIL the clock tree stage passed with the leaf target at 1.60 ns"; exit 1; fi
+	@grep -m1 'drivers off their targets' $(CLOCK_TEST_DIR)/cts.log | cut -c1-160 \
+	  || { tail -n 5 $(CLOCK_TEST_DIR)/cts.log; echo "FAIL the stage stopped for another reason"; exit 1; }
+	@test ! -e $(CLOCK_TEST_DIR)/4_cts.odb || { echo "FAIL the stage wrote a database"; exit 1; }
+	@echo "PASS the clock tree stage stops on a leaf target that its drivers cannot reach"

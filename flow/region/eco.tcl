@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_settings.tcl
 source $flow_dir/../top/tap_nets.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/clock_plan.tcl
 
 read_corners $repair_corners
 read_db $results_dir/5_route.odb
@@ -160,22 +161,31 @@ proc failures {} {
     fanout [sta::max_fanout_violation_count]]
 }
 
-set before [failures]
-puts "routed design: $before"
+# Cells as they stand, so that only new and resized ones move and get new wires.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+# side leaves
+# Routing moves the gated leaves later than the side leaves, whose registers take the nbr_*
+# ports against the region's mean arrival, so the sides are set again on extracted wires.
+lassign [clock_plan_nets] clock_leaves upper_nets
+set side_cells [retrim_sides $clock_leaves $clock_side_steps $clock_free_sizes $clock_side_lead]
+set side_changes [llength [lmap inst $side_cells {
+  expr {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName] ? 1 : [continue]}
+}]]
+
+set before [failures]
+puts "routed design: $before, [expr {$side_changes}] side cells resized"
+
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && $side_changes == 0} {
   foreach suffix {odb def v} {
     file copy -force $results_dir/5_route.$suffix $results_dir/final.$suffix
   }
   puts "no violations, routed design copied through"
 } else {
-  # Cells as they stand, so that only new and resized ones move and get new wires.
-  set block [ord::get_db_block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
   remove_fillers
   global_route -start_incremental
   set trimmed_nets [trim_hold_padding $eco_trim_setup $eco_trim_hold]
@@ -207,6 +217,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  foreach inst $side_cells {
+    $inst setPlacementStatus FIRM
   }
   puts "ECO cells: [llength $changed] new or resized"
 

@@ -24,6 +24,11 @@ puts "scan flip-flops: $swapped"
 set port_registers [place_port_registers FIRM]
 puts "port registers: [llength $port_registers]"
 
+# upper clock tree
+source $flow_dir/route_settings.tcl
+source $flow_dir/clock_plan.tcl
+puts "clock plan: [llength [place_clock_plan]] cells placed"
+
 # global placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density

@@ -20,6 +20,39 @@ set repair_corners {slow fast}
 # clock tree
 set max_skew 0.15
 set clone_clock_gates 1
+
+# clock plan (clock_plan.tcl)
+# clk_core's pin carries the root's input and the stub to it, which the trunk's last stages at
+# the top see as their load: 0.045 to 0.065 pF, the middle of which a clkinv_16 reaches with
+# about 60 um of stub.
+set clock_root_stub 60.0
+# sinks beside the nbr_* pins, which hang on the side leaves
+set clock_side_depth 45.0
+set clock_side_top 170.0
+# clusters of registers, each under a gate copy or a buffer of its own
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_2
+set clock_gate_sinks 150
+set clock_gate_span 300.0
+# mean register arrival of every leaf at the slow corner, derates included, on wires estimated
+# from placement
+set clock_leaf_target 1.95
+set clock_free_driver sky130_fd_sc_hd__clkbuf_8
+set clock_free_sizes [lmap cell {clkbuf_16 buf_16 buf_12 clkbuf_8 buf_8 buf_6 clkbuf_4 buf_4 clkbuf_2 buf_2} { string cat sky130_fd_sc_hd__ $cell }]
+set clock_gate_sizes [lmap cell {sdlclkp_4 sdlclkp_2 sdlclkp_1} { string cat sky130_fd_sc_hd__ $cell }]
+set clock_tree_barred [lmap cell {bufinv_* clkinvlp_* clkinv_1 clkbuf_1 inv_1 buf_1} { string cat sky130_fd_sc_hd__ $cell }]
+set clock_trim_tolerance 0.025
+# the stage fails on a driver further than this from the target, or on a side off its mark
+set clock_driver_tolerance 0.20
+set clock_side_offset 0.025
+# The side branches hold no clock gate, and set level with the rest at the slow corner they came
+# out 15 to 19 ps later than it at the fast one, so they are set this far ahead at the slow corner.
+set clock_side_lead 0.008
+set clock_side_steps {0.20 sky130_fd_sc_hd__clkbuf_8 0.16 sky130_fd_sc_hd__buf_8 0.14 sky130_fd_sc_hd__clkbuf_4
+  0.12 sky130_fd_sc_hd__buf_4 0.10 sky130_fd_sc_hd__clkbuf_2 0.09 sky130_fd_sc_hd__clkbuf_1}
+set clock_side_spread 0.020
+set clock_trim_steps {0.90 sky130_fd_sc_hd__clkdlybuf4s50_2 0.50 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.32 sky130_fd_sc_hd__clkdlybuf4s15_2 0.14 sky130_fd_sc_hd__clkbuf_4 0.09 sky130_fd_sc_hd__clkbuf_1}
+set clock_upper_spacing {met3:met4 *2}
 # Sink clusters of up to 40 registers within 60 um hold the insertion delay at release 1.1's
 # (mean arrival 1.78 ns at the slow corner after the tree), which the top's clock groups and
 # trunk are balanced to. With the builder's own clusters, the slot banks' new placement gave
