@@ -391,9 +391,10 @@ proc clock_clusters {groups max_sinks max_span} {
   return $clusters
 }
 
-# Copies of each clock gate, so that every copy drives one cluster of its registers directly
-# (clock_clusters). Every copy takes the gate's inputs, stands at its cluster's centre and is
-# made gate_cell. Returns the gates' and copies' names.
+# Copies of each clock gate, one for the registers under each pair of leaves that share an
+# H-tree node (clock_clusters splits larger groups), hung on the leaf nearest to its registers'
+# centre. Every copy takes the gate's inputs, stands at that centre and is made gate_cell.
+# Returns the gates' and copies' names.
 proc copy_clock_gates {gate_cell max_sinks max_span} {
   global clock_gate_leaf
   set block [ord::get_db_block]
@@ -409,7 +410,7 @@ proc copy_clock_gates {gate_cell max_sinks max_span} {
     foreach iterm [[$output getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [[$iterm getInst] getLocation] x y
-        dict lappend groups [clock_leaf_at $x $y] [list $x $y $iterm]
+        dict lappend groups [regsub {^(clk_leaf_.*)[ab]$} [clock_leaf_at $x $y] {\1}] [list $x $y $iterm]
       }
     }
     set clusters [clock_clusters $groups $max_sinks $max_span]
@@ -417,9 +418,10 @@ proc copy_clock_gates {gate_cell max_sinks max_span} {
     $gate setDoNotTouch 0
     set index 0
     foreach cluster $clusters {
-      lassign $cluster leaf part
+      lassign $cluster group part
       set cx [expr {round([mean [lmap sink $part {lindex $sink 0}]])}]
       set cy [expr {round([mean [lmap sink $part {lindex $sink 1}]])}]
+      set leaf [expr {[string match clk_side_* $group] ? $group : [clock_leaf_at $cx $cy]}]
       if {$index == 0} {
         set copy $gate
       } else {

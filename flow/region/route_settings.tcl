@@ -61,7 +61,7 @@ set cts_cluster_size 40
 set cts_cluster_diameter 60
 # Flat timing is bounded by the region's own register paths, so repair leaves them above the
 # flat target of +0.189 ns with room for routing.
-set cts_setup_margin 0.3
+set cts_setup_margin 0.6
 set cts_hold_margin 0.03
 set scan_enable_fanout 100
 
@@ -81,7 +81,7 @@ set hold_sizes [lmap cell {buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4} {
 
 # global route
 set route_layer_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
-set grt_setup_margin 0.25
+set grt_setup_margin 0.4
 set grt_hold_margin 0.03
 # Setup repair on global routes keeps the buffers in place, sizes no cell down and uses no delay
 # cell. On the release 1.6 placement it took the hold buffers off the nbr_*_in paths, which can
