@@ -80,6 +80,7 @@ $(eval $(call content_stamp,region_eco,flow/region/eco.tcl flow/region/clock_pla
 $(eval $(call content_stamp,region_views,flow/region/views.tcl))
 $(eval $(call content_stamp,region_gds,flow/region/gds.py))
 $(eval $(call content_stamp,region_final_picture,flow/region/final_picture.tcl))
+$(eval $(call content_stamp,region_clock_picture,flow/region/clock_picture.tcl))
 
 $(REGION_DIR)/4_cts.odb $(REGION_DIR)/4_cts.def &: $(REGION_DIR)/3_place.odb \
 		$(BUILD)/stamps/region_route_settings.sum $(BUILD)/stamps/region_cts.sum
@@ -99,6 +100,11 @@ $(REGION_DIR)/final.odb $(REGION_DIR)/final.def $(REGION_DIR)/final.v &: $(REGIO
 $(REGION_DIR)/final.png: $(REGION_DIR)/final.def $(BUILD)/stamps/region_final_picture.sum
 	@rm -f $@
 	$(call region_run,$(OPENROAD),final_picture,final_picture)
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+$(REGION_DIR)/clock_tree.png: $(REGION_DIR)/final.def $(BUILD)/stamps/region_clock_picture.sum
+	@rm -f $@
+	$(call region_run,$(OPENROAD),clock_picture,clock_picture)
 	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # timing views and parasitics, one session a corner

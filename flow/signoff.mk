@@ -75,8 +75,10 @@ signoff-excerpts:
 # The routed pictures in the documents, scaled down from each level's final picture
 DOC_PICTURE_WIDTH := 800
 .PHONY: doc-pictures
-doc-pictures: doc/images/weymouth_routed.png doc/images/region_routed.png
+doc-pictures: doc/images/weymouth_routed.png doc/images/region_routed.png doc/images/region_clock_tree.png
 doc/images/weymouth_routed.png: $(TOP_DIR)/final.png
 	convert $< -resize $(DOC_PICTURE_WIDTH)x -colors 256 $@
 doc/images/region_routed.png: $(REGION_DIR)/final.png
+	convert $< -resize $(DOC_PICTURE_WIDTH)x -colors 256 $@
+doc/images/region_clock_tree.png: $(REGION_DIR)/clock_tree.png
 	convert $< -resize $(DOC_PICTURE_WIDTH)x -colors 256 $@

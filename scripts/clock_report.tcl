@@ -179,6 +179,29 @@ report_clock_skew -hold -digits 3
 report_clock_latency -digits 3
 sta::redirect_file_end
 
+if {$level eq "region"} {
+  # The nbr_* ports' budgets count from the registers' mean arrival, so each side's capture
+  # registers are printed against it, with the load that the clock pin puts on the top's trunk.
+  # The targets (20 ps of spread, 15 ps from the mean) are judged in the release record.
+  foreach side {a b} {
+    set times {}
+    foreach item $registers {
+      if {[string match "u_input.nbr_${side}_q*" [get_full_name [lindex $item 0]]]} {
+        lappend times [arrival [lindex $item 0]]
+      }
+    }
+    if {$times eq {}} {
+      verdict 0 "no capture registers of nbr_${side}_in"
+      continue
+    }
+    lassign [spread $times] side_earliest side_latest side_mean
+    puts $report [format "NOTE nbr_%s_in capture registers: %d, arrival %.3f to %.3f ns, spread %.3f ns, mean %+.3f ns from the registers' mean" \
+      $side [llength $times] $side_earliest $side_latest [expr {$side_latest - $side_earliest}] [expr {$side_mean - $mean}]]
+  }
+  set pin_net [get_nets -of_objects [get_ports $core_port]]
+  puts $report [format "NOTE clk_core pin load %.4f pF" [expr {[$pin_net capacitance [sta::cmd_corner] max] * 1e12}]]
+}
+
 if {$level eq "weymouth"} {
   # the register port's own clock, for the record
   set reg_registers {}

@@ -105,7 +105,7 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # buffers only where its own setup stays at 0.06 ns. At 0.055 ns sign-off read hold +0.039 ns
 # and setup -0.009 ns on the release 1.7 tree, at 0.045 ns +0.029 and +0.009 ns.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.045
+set eco_hold_margin 0.038
 set eco_hold_setup 0.06
 set eco_insert_setup 0.06
 # Hold buffers come out of paths under this setup slack, where this much hold slack stays. On
@@ -113,7 +113,7 @@ set eco_insert_setup 0.06
 # near 0.065 ns at sign-off, and the third comes out wherever the resizing can then bring
 # hold back to the margin.
 set eco_trim_setup 0.07
-set eco_trim_hold 0.045
+set eco_trim_hold 0.034
 
 proc read_corners {names} {
   define_corners {*}$names
