@@ -101,17 +101,16 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # ECO
 # The ECO reads the routed wires before the constraints, as sign-off does, and then reads hold
-# at the nbr_*_in registers about 16 ps over sign-off. It pads hold to 0.045 ns and inserts hold
-# buffers only where its own setup stays at 0.06 ns. At 0.055 ns sign-off read hold +0.039 ns
-# and setup -0.009 ns on the release 1.7 tree, at 0.045 ns +0.029 and +0.009 ns.
+# at the nbr_*_in registers 5 to 16 ps over sign-off. It pads hold to 0.038 ns and inserts hold
+# buffers only where its own setup stays at 0.06 ns. On the planned tree the windows between
+# setup and hold there are 0.07 to 0.13 ns, and a buffer moves hold by about 0.045 ns at the
+# fast corner, so a second buffer left 0.08 ns of hold and a setup miss: sign-off read setup
+# -0.007 and hold +0.041 ns with a pad of 0.045 ns, and +0.017 and +0.016 ns with these.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.038
 set eco_hold_setup 0.06
 set eco_insert_setup 0.06
-# Hold buffers come out of paths under this setup slack, where this much hold slack stays. On
-# these ports a path holds either two cells, with hold near the margin, or three, with setup
-# near 0.065 ns at sign-off, and the third comes out wherever the resizing can then bring
-# hold back to the margin.
+# Hold buffers come out of paths under this setup slack, where this much hold slack stays.
 set eco_trim_setup 0.07
 set eco_trim_hold 0.034
 
