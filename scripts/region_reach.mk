@@ -24,7 +24,9 @@ check-region-reach-routed: $(REGION_DIR)/final.odb $(REGION_DIR)/region_slow.lib
 # clusters left out, on the distance item alone, with the driver of the widest tap net at its
 # smallest size, on the tap item naming that net, with a cluster's inv_2 made an inv_1, on the
 # output-stage item naming it, and with the duplicate check's bar 5 ps under the sizing's cost,
-# on that item alone. With a pending row written for the forced net, it must end OPEN instead.
+# on that item alone. With pending rows written for the forced net and for the nets that it
+# leaves short (on the planned clock tree, the nets of two repair inverters that it drives), it
+# must end OPEN instead.
 # The four failing cases run side by side.
 REGION_REACH_TEST_PENDING := $(REGION_REACH_DIR)/pending_test
 check-region-reach-tests: $(REGION_DIR)/4_cts.odb
@@ -47,11 +49,13 @@ check-region-reach-tests: $(REGION_DIR)/4_cts.odb
 	    && grep -qF "  $$net " $(REGION_REACH_DIR)/forced_tap.rpt \
 	    || { echo "region reach test: $$net at its smallest size is not reported short"; exit 1; }; \
 	  echo "region reach test: fails with the driver of $$net at its smallest size, as it must"; \
-	  printf 'region-reach  %s  test row of check-region-reach-tests: its driver forced to the smallest size\n' "$$net" \
-	    > $(REGION_REACH_TEST_PENDING); \
+	  short=$$(sed -n '/tap drivers cannot take the branch/,/^[A-Za-z]/s/^  \([^ ]*\) .*/\1/p' $(REGION_REACH_DIR)/forced_tap.rpt); \
+	  for item in $$short; do \
+	    printf 'region-reach  %s  test row of check-region-reach-tests: short once %s is forced to the smallest size\n' "$$item" "$$net"; \
+	  done > $(REGION_REACH_TEST_PENDING); \
 	  $(MAKE) --no-print-directory region-reach-forced-pending > /dev/null 2>&1 \
-	    || { echo "region reach test: failed with the forced net listed as pending"; exit 1; }; \
-	  grep -q '^OPEN 1 tap drivers cannot take the branch' $(REGION_REACH_DIR)/forced_pending.rpt \
+	    || { echo "region reach test: failed with the forced net and the nets behind it listed as pending"; exit 1; }; \
+	  grep -q "^OPEN $$(echo $$short | wc -w) tap drivers cannot take the branch" $(REGION_REACH_DIR)/forced_pending.rpt \
 	    && grep -q '^REGION REACH OPEN' $(REGION_REACH_DIR)/forced_pending.rpt \
 	    || { echo "region reach test: not OPEN with the forced net listed as pending"; exit 1; }; \
 	  echo "region reach test: OPEN with a pending row for $$net, as it must"
