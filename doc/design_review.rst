@@ -11,8 +11,9 @@ that rows E1 to E5 name left the repository in release 1.3, and commit f30c5f3 k
 The review of the Release 1.3 plan has rows S1 to S4 in a table of their own below, since the
 second review's rows S1 to S6 keep their names, the review of the Release 1.4 plan rows P1
 to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, the
-review of the Release 1.6 plan rows G1 to G5 in a fifth, and the review of the Release 1.7
-plan rows K1 to K4 in a sixth. Rows M1 to M4 are the
+review of the Release 1.6 plan rows G1 to G5 in a fifth, the review of the Release 1.7
+plan rows K1 to K4 in a sixth and the review of the Release 1.8 plan rows N1 to N5 in a
+seventh. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -572,3 +573,47 @@ Release 1.7 plan review
        layout (run top_spares_4) rebuilt from its commit, with 50 ps around it.
      - ``make check-trunk`` against ``flow/top/trunk_reference.txt`` (``make
        trunk-reference``), and ``check-trunk-tests``
+   * - N1
+     - A buffer at the region's clock pin would bring the trunk about 90 ps early on its held
+       ``clkinv_8`` taps, whose delay follows the pin's load.
+     - serious
+     - The pin's load is a target of 0.045 to 0.065 pF, met by a ``clkinv_16`` root 60 um
+       below the pin; the upper tree is placed FIRM and held, and the trunk is judged on a
+       placed top with the new views before the release layout.
+     - the pin load in the region clock report and the integration notes (0.052 pF slow);
+       ``make check-trunk`` on the top of run top_18_2 (-11 to -4 ps) and on the release top
+   * - N2
+     - Trees built only under the leaf drivers leave the gated nets unbuilt and the leaves
+       unbalanced against each other.
+     - serious
+     - The gates are copied and the trees behind them built first, the register trees under
+       a buffer per leaf second; every gate and register buffer is trimmed to one slow
+       target and the stage stops on a driver off it; skew is checked in both modes.
+     - the clock stage's own stop, seen on a bad target (``make check-region-clock-tests``),
+       ``make check-region-insertion``, and hold at the fast corner in the functional and
+       shift modes at sign-off
+   * - N3
+     - A bound on the side ports' spread alone lets the side leaves sit early against the
+       mean that the budgets count from.
+     - serious
+     - The side leaves are trimmed to the other registers' mean at the clock stage and again
+       on extracted wires in the ECO, 8 ps ahead at the slow corner.
+     - both sides' capture clocks at both corners in ``runs/release_1_8.rst`` (noted by the
+       region clock report), and the region's sign-off setup and hold
+   * - N4
+     - The top's skew read on 1.7's group targets gets worse when the region's insertion
+       returns to 1.5's.
+     - serious
+     - The fix was derived on 1.5's views: every group lands within 0.05 ns of its target
+       with delay cells tried in every size, and the top's clock stage stops on a group
+       off its target; no target is raised.
+     - ``make clock-report`` at every corner on each candidate and on the release top; the
+       stage's stop seen with one group's target moved early (``flow/top/README.rst``)
+   * - N5
+     - Tests in a new bench file cannot add a run to the top's twelve, so the survivor
+       would live on at release.
+     - serious
+     - The new tests sit inside the existing ``+test=resets`` run and the region bench; the
+       bench files changed by added lines only.
+     - sign-off's mutants at both levels in the release run, ``make check-region-mutants``
+       with the six narrowed banks, and ``make check-bench-additions`` against 260c42f
