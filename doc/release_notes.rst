@@ -1,9 +1,77 @@
 Release notes
 =============
 
-Releases 1.0 to 1.6 of Weymouth-SF, newest first. Each release is the design of one commit,
+Releases 1.0 to 1.7 of Weymouth-SF, newest first. Each release is the design of one commit,
 and its run record under ``runs/`` gives the runs behind its figures. The current release is
 in the README, with the way each older one is rebuilt.
+
+Release 1.7
+-----------
+
+:Release commit: 260c42f
+:Run record: ``runs/release_1_7.rst``
+
+Release 1.7 respins both levels at the causes that release 1.6 recorded, with the function,
+outlines, pins, spare plans and port budgets unchanged. The trunk is judged against release
+1.3's layout read on sign-off's extraction. The region's short tap nets get a second stage
+inserted by the flow, and the tap drivers are sized again after the clock tree, on global
+routes and in the ECO, so every one takes its branch. The duplicate check's guard is the
+sizing's own cost on one database. The slot bank arrays are split so that one block writes
+each, and Verilator's lint of the region is clean. Setup repair on global routes no longer
+removes buffers or sizes cells down, and the top's read stations are placed with their own
+gates, which brings the top to 13,642 cells, under its bar.
+
+Layouts are from commit 873653f (runs region_17_7 and top_17_6). Its recorded run gave SIGNOFF
+PASS for the region (28 checks) and the top (30). From a clean checkout of 260c42f with an
+empty build folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took 62 minutes and gave
+SIGNOFF PASS for the region (29) and the top (31), with the recorded run's final DEFs (region
+4f9fb89a..., top 57a730e5...). Of its 27 own checks, 24 passed, ``check-trunk`` and
+``check-region-insertion`` ended OPEN on their pending rows and ``clock-report`` failed on the
+top's register skew, so ``make signoff`` exits 1. CI passed its 20 steps in 12.1 minutes on
+873653f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - 1.6
+     - 1.7
+   * - region sign-off setup / hold
+     - +0.067 / +0.027 ns
+     - +0.009 / +0.029 ns, pending as ``region-slack``
+   * - top sign-off setup / hold
+     - +0.859 / +0.087 ns
+     - +1.083 / +0.078 ns
+   * - flat setup / hold
+     - +0.239 / +0.087 ns
+     - +0.550 / +0.069 ns
+   * - region insertion against 1.5, slow
+     - +71 to +78 ps
+     - +194 to +199 ps, pending as ``region-insertion``
+   * - trunk against 1.3's layout, slow
+     - -2 to +22 ps
+     - +37 to +83 ps, pending as ``trunk``
+   * - top register skew, slow
+     - within 0.40 ns
+     - 0.419 ns, pending as ``clock-skew``
+   * - region tap drivers, duplicate guard
+     - 252 of 256 routed; 0.065 ns between two layouts
+     - 254 of 254 routed (0.446 ns); -0.649 ns routed on one database
+   * - top cells placed
+     - 15,084
+     - 13,642 against 14,226
+   * - IR, power
+     - region 0.005%, 15.91 mW; top 0.356%, 160.1 mW
+     - region 0.007%, 16.08 mW; top 0.356%, 160.6 mW
+
+What stayed open at 1.7:
+
+* The top's register skew, the views' insertion, the trunk on regions 0 and 1 and the
+  region's sign-off slack, each on its pending row.
+* The region bench alone did not catch a slot bank narrowed by one slot, and
+  ``ok_bank_earlier`` stuck at 1 survived sign-off's mutants at both levels.
+* Removing only the all-regions step of the stub-mask test is caught by no run.
 
 Release 1.6
 -----------
