@@ -108,3 +108,25 @@ region_17_6,2026-12-24,region,detailed route,-0.013,,0.042,0,0,165517,6b56030+,1
 top_17_5,2026-12-24,top,detailed route,0.880,0.000,0.090,0,0,215121,6b56030+,13637,1.731/1.701/1.682/1.711,0.706/0.691/0.683/0.699,1.799/1.829/1.848/1.819,0.629/0.644/0.652/0.637
 region_17_7,2026-12-24,region,detailed route,-0.013,-0.040,0.046,0,0,165540,873653f,17021,,,,
 top_17_6,2026-12-24,top,detailed route,0.878,0.000,0.090,0,0,215111,873653f,13642,1.725/1.695/1.670/1.699,0.704/0.689/0.679/0.695,1.799/1.829/1.854/1.824,0.629/0.644/0.653/0.638
+region_18_1,2026-12-24,region,detailed route,-0.056,-0.603,0.046,0,0,,a7986fe+,,,,,
+region_18_3,2026-12-24,region,detailed route,-0.043,-0.384,0.039,0,0,,a7986fe+,,,,,
+region_18_4,2026-12-24,region,detailed route,-0.038,-0.426,0.036,0,0,,a7986fe+,,,,,
+region_18_5,2026-12-24,region,detailed route,-0.007,-0.010,0.045,0,0,,a7986fe+,,,,,
+region_18_6,2026-12-24,region,detailed route,-0.031,-0.404,0.044,0,0,,a7986fe+,,,,,
+region_18_7,2026-12-24,region,detailed route,0.016,0.000,0.043,0,0,,a7986fe+,,,,,
+region_18_8,2026-12-24,region,detailed route,-0.025,-0.068,0.048,0,0,,a7986fe+,,,,,
+region_18_9,2026-12-24,region,detailed route,-0.005,-0.008,0.056,0,0,,a7986fe+,,,,,
+region_18_10,2026-12-24,region,detailed route,-0.007,-0.011,0.054,0,0,,bc1d7d8,,,,,
+region_18_11,2026-12-24,region,detailed route,-0.005,-0.010,0.053,0,0,,bc1d7d8+,,,,,
+top_18_1,2026-12-24,top,detailed route,0.734,0.000,0.107,0,0,,bc1d7d8,,,,,
+region_18_12,2026-12-24,region,detailed route,-0.011,-0.011,0.059,0,0,,bc1d7d8+,,,,,
+region_18_13,2026-12-24,region,detailed route,-0.019,-0.071,0.046,0,0,,bc1d7d8+,,,,,
+region_18_14,2026-12-24,region,detailed route,-0.018,-0.048,0.047,0,0,,cc0931d,,,,,
+region_18_15,2026-12-24,region,detailed route,-0.006,-0.016,0.042,0,0,,cc0931d+,,,,,
+top_18_2,2026-12-24,top,detailed route,1.122,0.000,0.106,0,0,,cc0931d,,,,,
+region_18_16,2026-12-24,region,detailed route,-0.003,-0.003,0.009,0,0,,cc0931d+,,,,,
+region_18_17,2026-12-24,region,detailed route,-0.018,-0.048,0.045,0,0,,cc0931d+,,,,,
+region_18_18,2026-12-24,region,detailed route,-0.018,-0.030,0.037,0,0,,cc0931d+,,,,,
+region_18_19,2026-12-24,region,detailed route,-0.003,-0.005,0.018,0,0,,7ded98a,,,,,
+region_18_20,2026-12-24,region,detailed route,-0.003,-0.005,0.018,0,0,,18904e4,,,,,
+top_18_3,2026-12-24,top,detailed route,1.190,0.000,0.108,0,0,,18904e4,,,,,
