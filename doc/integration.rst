@@ -86,7 +86,10 @@ region has its own tree, so its pin leads the top's registers by that region's i
 delay. The groups are delayed until the top's registers are clocked 0.1 ns after the regions'
 registers, and the SRAMs' write ports, which the regions write, with the regions' registers.
 The trunk's delay to the region pins is set by its fixed cells and the region's clock pin
-load (0.078 pF in release 1.7), about 1.70 ns at the slow corner on sign-off's extraction. The chip does not see these pins, but they explain why the
+load, about 1.65 ns at the slow corner on sign-off's extraction. The region's pin carries a
+``clkinv_16`` root 60 um away, 0.052 pF at the slow corner and 0.049 pF at the fast one in
+release 1.8 (0.078 pF in 1.7); the region's upper tree is planned and held, so this load does
+not move between layouts. The chip does not see these pins, but they explain why the
 region view's insertion delay must stay as it is in the hand-off.
 
 Port budgets
@@ -404,8 +407,8 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The figures below come from runs region_17_7 and top_17_6 on commit 873653f, the layouts of
-release 1.7, which its recorded run rebuilt, read from the final DEFs, the stage
+The figures below come from runs region_18_20 and top_18_3 on commit 18904e4, the layouts of
+release 1.8, which its recorded run rebuilt, read from the final DEFs, the stage
 and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
 clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
 The sign-off figures (slack, power, IR drop and flat timing) are given in the README.
@@ -439,31 +442,32 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.725, 1.695, 1.670 and 1.699 ns, fast 0.704, 0.689, 0.679 and 0.695 ns
-       (``u_region0`` to ``3``) on sign-off's extraction, against release 1.3's layout on the
-       same extraction 1.642, 1.614, 1.632 and 1.662 ns (regions 0 and 1 over 50 ps, pending
-       as ``trunk``); on the router's own extraction 1.579, 1.557, 1.548 and 1.569 ns slow
-     - clock reports of the layout (``clock_final_CORNER.rpt``)
+     - slow 1.668, 1.635, 1.632 and 1.664 ns (``u_region0`` to ``3``) on sign-off's
+       extraction, against release 1.3's layout on the same extraction 1.642, 1.614, 1.632
+       and 1.662 ns (0 to +26 ps); on the router's own extraction 1.535, 1.513, 1.511 and
+       1.533 ns slow. The region pin loads the trunk with 0.052 pF (slow)
+     - ``make check-trunk``, run top_18_3
    * - ``clk_core`` registers of the top
-     - slow 3.319 to 3.738 ns (mean 3.523; skew 0.419 ns over the 0.40 ns limit, pending as
-       ``clock-skew``), fast 1.241 to 1.427 ns (mean 1.333)
-     - clock reports of the layout
+     - register skew 0.289 ns slow, 0.186 ns typical, 0.143 ns fast (limit 0.40 ns); every
+       group within 12 ps of its target at the clock stage
+     - ``make clock-report``; the layout's clock reports
    * - region insertion
-     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.759 ns, typical
-       0.930 ns, fast 0.619 ns (release 1.5: 1.560, 0.852 and 0.575 ns); over 20 ps at every
-       corner, pending as ``region-insertion``
-     - ``make check-region-insertion``, region_17_7
+     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.756 ns, typical
+       0.990 ns, fast 0.683 ns (release 1.5: 1.560, 0.852 and 0.575 ns); ``min_clock_tree_path``
+       1.527, 0.846 and 0.573 ns; over 20 ps at every corner, pending as ``region-insertion``.
+       A second layout with the window registers unsized read +7.3 ps on the slow max path
+     - ``make check-region-insertion``, region_18_20 and region_18_15
    * - top timing on the layout's own report
-     - setup +0.878 ns, hold +0.090 ns
+     - setup +1.190 ns, hold +0.108 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 13,642 after the ECO stage, against a bar of 14,226 (release 1.6: 15,084, release 1.3:
+     - 13,611 after the ECO stage, against a bar of 14,226 (release 1.7: 13,642, release 1.3:
        14,200)
      - ``make cell-growth``
    * - spare cells
      - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
        the 14 station clusters); 287 in each region's 41 clusters, 2,668 um2 or 0.78% of its rows
-     - ``make cell-growth``; ``make check-utilisation``, region_17_7
+     - ``make cell-growth``; ``make check-utilisation``, region_18_20
    * - guide of the top logic
      - 1,000 x 446.1 um (release 1.1: 372.6 um high), 20.0% of it in cells with the spares
      - placement log
@@ -473,24 +477,23 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
      - all 398 take the 35 fF branch within 0.5 ns on the routed top (189 register-file and
-       209 command-decode nets, worst 0.486 ns; placed 395, worst 0.492 ns). In the region
-       all 254 take the 37 fF branch on the routed region (worst 0.446 ns), 29 of them second
-       stages
+       209 command-decode nets, worst 0.486 ns). In the region all 254 take the 37 fF branch
+       on the routed region (worst 0.454 ns)
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
-     - 18.6% of their drivers take the 35 fF branch on the routed top (reported, not
+     - 36.4% of their drivers take the 35 fF branch on the routed top (reported, not
        required)
      - ``check-spare-reach-routed``
    * - scan chains
      - 16 region chains of 552 flip-flops, top chains of 1,082, 1,083, 1,083 and 44, spare
        flip-flops included
-     - ``make check-scan-shift``, region_17_7 and top_17_6
+     - ``make check-scan-shift``, region_18_20 and top_18_3
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
    * - region sign-off slack
-     - setup +0.009 ns, hold +0.029 ns (release 1.6: +0.067, +0.027), pending as
+     - setup +0.017 ns, hold +0.016 ns (release 1.7: +0.009, +0.029), pending as
        ``region-slack``
-     - whole sign-off, region_17_7
+     - whole sign-off, region_18_20
