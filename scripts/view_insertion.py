@@ -2,12 +2,11 @@
 """Insertion delay of the region's clock pin in its timing views, against a committed list.
 
 The top's clock groups and trunk are balanced to the region's insertion delay, which each
-view gives as the rising max_clock_tree_path of clk_core, the arrival at its latest register.
---write reads the views and writes it with the min_clock_tree_path, the earliest register,
-at a few input slews, one line per corner, path and slew. A check reads the views again and
-fails when an insertion lies further from the list than the tolerance, when a view, its pin
-or a table is missing, or when a line cannot be read. The earliest register's figures are
-printed beside and not judged.
+view gives as the rising max_clock_tree_path of clk_core, the arrival at its latest register,
+and min_clock_tree_path, the earliest one. --write reads the views and writes both at a few
+input slews, one line per corner, path and slew. A check reads the views again and fails when
+either path lies further from the list than the tolerance, when a view, its pin or a table is
+missing, or when a line cannot be read.
 flow/region/insertion.txt was written from release 1.5's views (run of 0f55bc7).
 
 Seen to fail, with exit 1: with a tolerance of 5 ps on the rebuilt region of release 1.6
@@ -124,10 +123,7 @@ def main():
             failed = True
             continue
         moved = measured[key] - reference[key]
-        if kind == "min_clock_tree_path":
-            verdict = "NOTE"
-        else:
-            verdict = "PASS" if abs(moved) <= args.tolerance + 1e-9 else "FAIL"
+        verdict = "PASS" if abs(moved) <= args.tolerance + 1e-9 else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} {corner:8s} {kind:20s} slew {slew:.3f}: {measured[key]:.4f} ns, "
               f"list {reference[key]:.4f} ns, {moved * 1000:+.1f} ps")
