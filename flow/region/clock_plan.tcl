@@ -310,15 +310,28 @@ proc trim_clock_drivers {drivers target steps {fine 0}} {
     if {abs($target - [mean [arrivals $registers]]) <= $::clock_trim_tolerance} {
       continue
     }
+    # A size whose edge at its loads passes the slew bound is not taken: a register buffer
+    # or gate that drives its registers directly sized down to buf_4 gave 174 ps at the
+    # typical corner, over sign-off's 150 ps.
     set best ""
+    set sharpest ""
+    set out_pin [[$output getMTerm] getName]
     foreach size $sizes {
       replace_cell $name $size
       estimate_parasitics -placement
+      set edge [get_property [get_pins $name/$out_pin] slew_max_rise]
       set miss [expr {abs($target - [mean [arrivals $registers]])}]
-      if {$best eq "" || $miss < $best} {
+      if {$edge <= $::clock_trim_slew && ($best eq "" || $miss < $best)} {
         set best $miss
         set chosen $size
       }
+      if {$sharpest eq "" || $edge < $sharpest} {
+        set sharpest $edge
+        set strongest $size
+      }
+    }
+    if {$best eq ""} {
+      set chosen $strongest
     }
     replace_cell $name $chosen
     estimate_parasitics -placement

@@ -41,6 +41,9 @@ set clock_free_sizes [lmap cell {clkbuf_16 buf_16 buf_12 clkbuf_8 buf_8 buf_6 cl
 set clock_gate_sizes [lmap cell {sdlclkp_4 sdlclkp_2 sdlclkp_1} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_tree_barred [lmap cell {bufinv_* clkinvlp_* clkinv_1 clkbuf_1 inv_1 buf_1} { string cat sky130_fd_sc_hd__ $cell }]
 set clock_trim_tolerance 0.025
+# largest edge at a trimmed driver's output at the slow corner, placement estimate: sign-off
+# holds register clock pins to 150 ps at the typical corner, about 0.25 ns at the slow one
+set clock_trim_slew 0.20
 # the stage fails on a driver further than this from the target, or on a side off its mark
 set clock_driver_tolerance 0.20
 set clock_side_offset 0.025
