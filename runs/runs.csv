@@ -130,3 +130,6 @@ region_18_18,2026-12-24,region,detailed route,-0.018,-0.030,0.037,0,0,,cc0931d+,
 region_18_19,2026-12-24,region,detailed route,-0.003,-0.005,0.018,0,0,,7ded98a,,,,,
 region_18_20,2026-12-24,region,detailed route,-0.003,-0.005,0.018,0,0,,18904e4,,,,,
 top_18_3,2026-12-24,top,detailed route,1.190,0.000,0.108,0,0,,18904e4,,,,,
+region_18_21,2026-12-24,region,detailed route,-0.009,-0.011,0.042,0,0,,172c7b0,,,,,
+region_18_22,2026-12-24,region,detailed route,-0.010,-0.018,0.054,0,0,,172c7b0+,,,,,
+top_18_4,2026-12-24,top,detailed route,1.155,0.000,0.098,0,0,,172c7b0,,,,,
