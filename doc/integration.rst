@@ -407,8 +407,8 @@ The block stops at its pins. The chip must provide:
 Figures of the last layout
 --------------------------
 
-The figures below come from runs region_18_20 and top_18_3 on commit 18904e4, the layouts of
-release 1.8, which its recorded run rebuilt, read from the final DEFs, the stage
+The figures below come from runs region_18_21 and top_18_4 on commit 172c7b0, the layouts of
+release 1.8, which its recorded run on da72ccd rebuilt with the same figures, read from the final DEFs, the stage
 and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
 clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
 The sign-off figures (slack, power, IR drop and flat timing) are given in the README.
@@ -442,34 +442,36 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.668, 1.635, 1.632 and 1.664 ns (``u_region0`` to ``3``) on sign-off's
+     - slow 1.676, 1.643, 1.631 and 1.661 ns (``u_region0`` to ``3``) on sign-off's
        extraction, against release 1.3's layout on the same extraction 1.642, 1.614, 1.632
-       and 1.662 ns (0 to +26 ps); on the router's own extraction 1.535, 1.513, 1.511 and
-       1.533 ns slow. The region pin loads the trunk with 0.052 pF (slow)
-     - ``make check-trunk``, run top_18_3
+       and 1.662 ns (-1 to +34 ps); on the router's own extraction 1.542, 1.519, 1.519 and
+       1.542 ns slow. The region pin loads the trunk with 0.052 pF (slow)
+     - ``make check-trunk``, run top_18_4
    * - ``clk_core`` registers of the top
-     - register skew 0.289 ns slow, 0.186 ns typical, 0.143 ns fast (limit 0.40 ns); every
-       group within 12 ps of its target at the clock stage
+     - register skew 0.363 ns slow, 0.218 ns typical, 0.165 ns fast (limit 0.40 ns); the
+       groups within 22 ps of their targets (3.426 and 3.226 ns) at the clock stage and within
+       0.05 ns after repair (``corridor2_0`` +0.044 ns)
      - ``make clock-report``; the layout's clock reports
    * - region insertion
-     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.756 ns, typical
-       0.990 ns, fast 0.683 ns (release 1.5: 1.560, 0.852 and 0.575 ns); ``min_clock_tree_path``
-       1.527, 0.846 and 0.573 ns; over 20 ps at every corner, pending as ``region-insertion``.
-       A second layout with the window registers unsized read +7.3 ps on the slow max path
-     - ``make check-region-insertion``, region_18_20 and region_18_15
+     - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.776 ns, typical
+       0.978 ns, fast 0.673 ns (release 1.5: 1.560, 0.852 and 0.575 ns); ``min_clock_tree_path``
+       1.519, 0.844 and 0.571 ns (1.5: 1.403, 0.785 and 0.527 ns); over 20 ps at every
+       corner, pending as ``region-insertion``. A second layout with the window registers
+       left to repair's sizing read +1.9 ps on the slow max path and -0.1 ps on the min path
+     - ``make check-region-insertion``, region_18_21 and region_18_22
    * - top timing on the layout's own report
-     - setup +1.190 ns, hold +0.108 ns
+     - setup +1.155 ns, hold +0.098 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 13,611 after the ECO stage, against a bar of 14,226 (release 1.7: 13,642, release 1.3:
+     - 13,653 after the ECO stage, against a bar of 14,226 (release 1.7: 13,642, release 1.3:
        14,200)
      - ``make cell-growth``
    * - spare cells
      - 1,606 at the top with 149 flip-flops (1,452 in the top logic's 121 clusters, 154 in
        the 14 station clusters); 287 in each region's 41 clusters, 2,668 um2 or 0.78% of its rows
-     - ``make cell-growth``; ``make check-utilisation``, region_18_20
+     - ``make cell-growth``; ``make check-utilisation``, region_18_21
    * - guide of the top logic
-     - 1,000 x 446.1 um (release 1.1: 372.6 um high), 20.0% of it in cells with the spares
+     - 1,000 x 443.4 um (release 1.1: 372.6 um high), 19.9% of it in cells with the spares
      - placement log
    * - spare reach, top logic
      - farthest top-logic cell 48.1 um from a cluster centre, cluster cells within 9.8 um of
@@ -477,8 +479,8 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
      - all 398 take the 35 fF branch within 0.5 ns on the routed top (189 register-file and
-       209 command-decode nets, worst 0.486 ns). In the region all 254 take the 37 fF branch
-       on the routed region (worst 0.454 ns)
+       209 command-decode nets, worst 0.486 ns). In the region all 248 take the 37 fF branch
+       on the routed region (worst 0.450 ns)
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
      - 36.4% of their drivers take the 35 fF branch on the routed top (reported, not
@@ -487,13 +489,13 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
    * - scan chains
      - 16 region chains of 552 flip-flops, top chains of 1,082, 1,083, 1,083 and 44, spare
        flip-flops included
-     - ``make check-scan-shift``, region_18_20 and top_18_3
+     - ``make check-scan-shift``, region_18_21 and top_18_4
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top
      - study runs ``build/so_ir_west`` and ``so_ir_east`` on 27e0102,
        ``runs/ir_feed_study.rst``
    * - region sign-off slack
-     - setup +0.017 ns, hold +0.016 ns (release 1.7: +0.009, +0.029), pending as
+     - setup +0.028 ns, hold +0.036 ns (release 1.7: +0.009, +0.029), setup pending as
        ``region-slack``
-     - whole sign-off, region_18_20
+     - whole sign-off, recorded run on da72ccd (region_18_21's layout)

@@ -11,54 +11,52 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 [doc/bus_plan_routed.rst](doc/bus_plan_routed.rst), the port budgets in
 [doc/budgets.rst](doc/budgets.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.6 in
+[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.7 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_17_6, release 1.7): four
+The routed top (`make doc-pictures` from the final layout of run top_18_4, release 1.8): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
-register file at north centre among their 121 spare clusters. The red band down the centre gap
-carries the buses and the clock trunk. The routed region (run region_17_7) is in
-[doc/images/region_routed.png](doc/images/region_routed.png).
+register file at north centre among their spare clusters. The red band down the centre gap
+carries the buses and the clock trunk. The routed region (run region_18_21) is in
+[doc/images/region_routed.png](doc/images/region_routed.png), and its planned clock tree in
+[doc/images/region_clock_tree.png](doc/images/region_clock_tree.png).
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 respins both levels at the causes that release 1.6 recorded, with the function,
-outlines, pins, spare plans and port budgets unchanged. The trunk is judged against release
-1.3's layout read on sign-off's extraction. The region's short tap nets get a second stage
-inserted by the flow, and the tap drivers are sized again after the clock tree, on global
-routes and in the ECO, so every one takes its branch. The duplicate check's guard is the
-sizing's own cost on one database. The slot bank arrays are split so that one block writes
-each, and Verilator's lint of the region is clean. Setup repair on global routes no longer
-removes buffers or sizes cells down, which gives the top +1.083 ns of setup. The top's read
-stations are placed with their own gates, which brings the top to 13,642 cells, under its bar.
-The record is [runs/release_1_7.rst](runs/release_1_7.rst).
+Release 1.8 plans the region's clock tree above its sink clusters and lands the top's clock
+groups on their targets, with the RTL, function, outlines, pins, spare lattice and port
+budgets unchanged. A `clkinv_16` root stands 60 um below the region's clock pin, so the pin
+loads the top's trunk with 0.052 pF, and an H-tree of inverters placed by the flow leads to
+sixteen leaves and two side leaves; below them every gate copy and register buffer is trimmed
+to one arrival. The top's groups land within 22 ps of their targets at its clock stage and
+within 0.05 ns after repair, and the stage stops on a group further off. New tests inside the
+existing runs kill the mutants that 1.7 left alive. The record is [runs/release_1_8.rst](runs/release_1_8.rst), and the region's tree is
+derived in [flow/region/README.rst](flow/region/README.rst).
 
-Layouts are from commit 873653f (runs region_17_7 and top_17_6). Its recorded run
-(`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with an empty build
-folder) gave SIGNOFF PASS for the region (28 checks) and the top (30). Release 1.7 is commit
-260c42f, which adds the renewed `runs/signoff.csv`. Its release run (`make signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean checkout of 260c42f with an empty build folder, 62 minutes) gave SIGNOFF PASS for the region (29 checks) and the top (31, the record included), with final DEFs equal to the recorded run's (region 4f9fb89a..., top 57a730e5...), and its own checks ended as the recorded run's. Of the 27 own checks, 24 passed, two
-ended OPEN on their pending rows (`check-trunk`, `check-region-insertion`) and `clock-report`
-failed on the top's register skew, so `make signoff` exits 1. Later commits change documents,
-run records, the pending list and the pictures only. CI (`.ci/run`, `make ci`) passed its 20
-steps in 12.1 minutes on 873653f.
+Release 1.8 is commit 19e211e. From a clean checkout of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the region (29 checks)
+and the top (31) on the layouts of 172c7b0 (runs region_18_21 and top_18_4); of the 30 own
+checks 29 passed and `check-region-insertion` ended OPEN on its pending row, so the command
+fails. The recorded run on da72ccd renewed `runs/signoff.csv` (33494db). Commits after
+19e211e change documents, the excerpts and the record only.
 
-Open (each with its row in `signoff/pending`):
+Open (each with its row in `signoff/pending` where a check judges it):
 
-- The top's register skew at the slow corner is 0.419 ns against 0.40 ns, between read station
-  inner0's slot words and the fast-command registers (`clock-skew`); found in the recorded run,
-  not yet laid out again.
-- The region views' insertion is 194 to 199 ps over 1.5's at the slow corner
-  (`region-insertion`). The tree builder puts its root 217 um from the clock pin with 0.27 pF
-  on it; ten attempts at the tree are in the record.
-- The trunk reaches regions 0 and 1 81 and 83 ps after release 1.3's layout on the same
-  extraction, against 50 ps (`trunk`), since the region's clock pin now loads it with 0.078 pF.
-- The region's sign-off setup is +0.009 ns against +0.070 and hold +0.029 against +0.030 ns,
-  on the `nbr_*_in` registers (`region-slack`).
-- Removing only the all-regions step of the stub-mask test is caught by no run, and the region
-  bench alone does not catch a slot bank narrowed by one slot (the first in `tb/README.rst`,
-  the second in `runs/release_1_7.rst`).
+- The region views' insertion is 215 ps over release 1.5's at the slow corner on the max
+  path and 116 ps on the min path (`region-insertion`, so `make check-region-insertion` ends
+  OPEN and `make signoff` exits non-zero): the planned tree needs six stages to reach its
+  leaves, and four planned trees were laid out before the release's.
+- The region's sign-off setup is +0.028 ns against +0.070 ns on the `nbr_*_in` registers
+  (`region-slack`; hold +0.036 ns meets +0.030 ns): the windows between setup and hold there
+  are 0.07 to 0.13 ns, and one hold buffer moves hold by about 0.045 ns.
+- Side a's capture clocks sit 19 ps after the registers' mean at the fast corner, 4 ps over
+  the 15 ps mark (noted by the region clock report, judged in the record).
+- Sign-off's region control mutant 95 (`u_input.phase` never reset) survives both benches;
+  review row M4 gives why it changes no port of the region.
+- Removing only the all-regions step of the stub-mask test is caught by no run
+  (`tb/README.rst`); the best-match search was not reworked.
 
 ## Rebuilding older releases
 
@@ -77,37 +75,37 @@ time.
 | 1.4 | a126571 | `make signoff SIGNOFF_FLAGS=--release` (the spare reach checks and `check-eco-trunk` end OPEN, as recorded). Its `signoff/weymouth_eco.toml` includes the locked `signoff/weymouth_eco.limits.toml`, which the current lock no longer holds, so this release too needs a folder of its own. On a checkout of a126571, `signoff run` with `--only lock` on `signoff/weymouth_eco.toml` and on `signoff/weymouth.toml` gave `lock` as not applicable, with no lock beside the folder and nothing compared. Each of those runs ends SIGNOFF FAIL, as a run that "judges nothing" does | [runs/release_1_4.rst](runs/release_1_4.rst) |
 | 1.5 | 0f55bc7 | `make signoff SIGNOFF_FLAGS=--release` (the cell bar ends OPEN, as recorded). Its checkout passes `lock` at both levels beside the current lock | [runs/release_1_5.rst](runs/release_1_5.rst) |
 | 1.6 | 15403bd | `make signoff SIGNOFF_FLAGS=--release` (four own checks end OPEN, as recorded). A checkout of 15403bd passes `lock` at both levels beside the current lock | [runs/release_1_6.rst](runs/release_1_6.rst) |
+| 1.7 | 260c42f | `make signoff SIGNOFF_FLAGS=--release` (`clock-report` fails, `check-trunk` and `check-region-insertion` end OPEN, as recorded). A checkout of 260c42f passes `lock` at both levels beside the current lock | [runs/release_1_7.rst](runs/release_1_7.rst) |
 
 ## Targets
 
-The figures are release 1.7's, from its recorded run on 873653f, with release 1.6's beside
-them. Where a figure misses its target, the miss is in bold and pending.
+The figures are release 1.8's, from its recorded run on da72ccd (layouts region_18_21 and
+top_18_4), with release 1.7's beside them. Where a figure misses its target, the miss is in
+bold.
 
-| target | limit | release 1.6 | release 1.7 | run |
+| target | limit | release 1.7 | release 1.8 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS for the region (29) and the top (31) under the release bars, from a clean checkout of 260c42f | release run |
-| own checks | every one passes, none OPEN | 20 pass, 4 OPEN | 24 of 27 pass. **`clock-report` fails, `check-trunk` and `check-region-insertion` OPEN** | `make signoff` |
-| core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | +0.067 / +0.027 ns | +0.009 / +0.029 ns. **Both under, pending `region-slack`** | sign-off |
-| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +0.859 / +0.087 ns | +1.083 / +0.078 ns | sign-off, with the region's views |
-| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.239 / +0.087 ns | +0.550 / +0.069 ns | `make flat-timing` |
-| region outline and pins | 1.1's, by the LEF comparison | 1.1's | 1.1's (166 rows, 605 pins as listed) | `make check-lef-outline` |
-| region insertion | within 20 ps of 1.5's at each corner and slew | slow +71 to +78 ps | slow +194 to +199, typical +78 to +93, fast +44 to +76 ps. **Over, pending `region-insertion`** | `make check-region-insertion` |
-| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction (1.614 to 1.662 ns, slow) | -2 to +22 ps | +37 to +83 ps. **Regions 0 and 1 over, pending `trunk`** | `make check-trunk` |
-| top register skew | at most 0.40 ns at each corner | within | 0.419 ns at the slow corner. **Over, pending `clock-skew`** | `make clock-report` |
-| region tap drivers | 37 fF within 0.5 ns, second stages included, placed and routed | 252 of 256 routed | 252 of 252 placed (0.434 ns), 254 of 254 routed (0.446 ns), 29 second stages | region reach check |
-| duplicate check | the tap sizing's cost at most 0.1 ns on one database | 0.065 ns between two layouts | -0.330 ns placed, -0.649 ns routed | region reach check |
-| region spare reach | every cell within 80 um of a cluster's flip-flop and `buf_4` | 77.4 um | 77.8 um | region reach check |
-| region utilization | 50% within one point | 50.1% with taps | 50.1% with taps (48.5% without) | `make check-utilisation` |
-| top cells as placed | at most 14,227 (spares, taps, fill aside) | 15,084 | 13,642 (bar 14,226 with three second stages) | `make cell-growth` |
-| top spare reach and taps | within 50 um, 35 fF within 0.5 ns | 48.1 um, 400 of 400 | 48.1 um, 398 of 398 (0.486 ns) | `make check-spare-reach-routed` |
-| region lint | no several-driver warnings | five arrays | none | `make check-region-lint` |
-| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; every mutant of the changed lines caught | twelve runs, 100%, 48 of 48 | twelve runs on the RTL and in `gatesim` on both netlists; sign-off coverage and mutants pass at both levels; 50 of 50 mutants of the changed region lines (nine equivalent, listed) | sign-off; `make check-region-mutants` |
-| hit to stub | 14 cycles, spread 0 on both netlists | 14, spread 0 | 14, spread 0 | `make check-netlist-latency` |
-| scan | every chain flushed | 20 chains | 20 chains flushed | `make check-scan-shift` |
-| static IR drop, power | against 1.6 | region 0.005%, 15.91 mW; top 0.356%, 160.1 mW | region 0.007%, 16.08 mW; top 0.356%, 160.6 mW | sign-off `ir`, `power` |
-| bench self-test | passes | passes | passes | `make bench-selftest` |
-| CI | within 20 minutes, each step within its budget | 13.0 min, 19 steps | 12.1 min (726 s), 20 steps, each within its budget (1,105 s in all) | `.ci/run`, `make ci` |
-| DRC, LVS, antenna, routing | clean at both levels | clean | clean at both levels | sign-off |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 29 / 31 (release run on 19e211e) | release run |
+| own checks | every one passes, none OPEN | 24 of 27 pass; `clock-report` fails, two OPEN | 29 of 30 pass; **`check-region-insertion` OPEN** | `make signoff` |
+| core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | +0.009 / +0.029 ns | **+0.028** / +0.036 ns. **Setup under, pending `region-slack`** | sign-off |
+| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +1.083 / +0.078 ns | +1.175 / +0.106 ns | sign-off, with the region's views |
+| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.550 / +0.069 ns | +0.624 / +0.058 ns | `make flat-timing` |
+| region insertion, min and max path | within 20 ps of 1.5's at each corner and slew | slow +194 to +199 ps (max) | max: slow **+207 to +215**, typical **+117 to +126**, fast **+96 to +98** ps; min: **+108 to +116**, **+50 to +59**, **+41 to +44** ps. **Over, pending `region-insertion`** | `make check-region-insertion` |
+| insertion stability | two layouts' slow insertion within 20 ps | moved by up to 0.5 ns | +1.9 ps (max path), -0.1 ps (min path) with the window registers left to repair's sizing (runs region_18_21, _22) | `make check-region-insertion` |
+| region clock pin load | 0.045 to 0.065 pF | 0.078 pF | 0.052 pF slow, 0.049 pF fast | region clock report |
+| `nbr_*_in` capture clocks | each side within 20 ps, mean within 15 ps of the registers' mean, slow and fast | spread 130 ps (slow) | spread 3 to 6 ps; mean -5 and -3 ps (slow), **+19** and +14 ps (fast) | region clock report |
+| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction | +37 to +83 ps | -1 to +34 ps | `make check-trunk` |
+| top register skew | at most 0.40 ns at each corner, every clock limit met | 0.419 ns (slow) | 0.363 / 0.218 / 0.165 ns (slow, typical, fast), every limit met | `make clock-report` |
+| region outline and pins | 1.1's, by the LEF comparison | 1.1's | 1.1's | `make check-lef-outline` |
+| region utilization | 50% within one point | 50.1% with taps | 50.8% with taps (49.1% without) | `make check-utilisation` |
+| region taps, reach, duplicate guard | as in 1.7 | 254 of 254 (0.446 ns), 77.8 um, -0.649 ns | 248 of 248 (0.450 ns), 78.0 um, -0.833 ns | region reach check |
+| top cells as placed | at most 14,226 (spares, taps, fill aside) | 13,642 | 13,653 | `make cell-growth` |
+| top spare reach and taps | as in 1.7 | 48.1 um, 398 of 398 | 48.1 um, 398 of 398 (0.486 ns) | `make check-spare-reach-routed` |
+| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; `ok_bank_earlier` stuck at 1 killed at both levels; the six bank mutants in the region check | survivor at both levels, six mutants left out | twelve runs pass at both levels; coverage 100% of lines and branches; sign-off's mutants at release: region 30/30 and 16/20 by the top's bench (95, `u_input.phase` never reset, review row M4; 101, 104 and 107 caught by the region bench, rows M1 to M3), top 30/30 and 20/20; `ok_bank_earlier` stuck at 1 caught by `+test=resets` at both levels; region check 56 of 56 | sign-off; `make check-region-mutants` |
+| bench files | changed by added tests and checks only | -- | 23 and 211 lines added, none changed | `make check-bench-additions` |
+| hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains | `make check-netlist-latency check-scan-shift` |
+| static IR drop, power | against 1.7 | region 0.007%, 16.08 mW; top 0.356%, 160.6 mW | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | sign-off `ir`, `power` |
+| CI | within 20 minutes, each step within its budget | 12.1 min, 20 steps | 16.3 min, 20 steps; the region bench **201 s** against 200 s (budget now 225 s) | `.ci/run` on 33494db |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
