@@ -69,9 +69,9 @@ ci:
 	@mkdir -p $(CI_DIR)/logs
 	@printf '%-26s %8s %8s   %s\n' step seconds budget result > $(CI_SUMMARY)
 	@date +%s > $(CI_DIR)/start
-	$(call ci_pair,so_weymouth,390,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))),check_mask_mutants,355,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
-	$(call ci_pair,so_region,60,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench),check_region_mutants,250,$(call ci_own_check,check_region_mutants,check-region-mutants))
-	$(call ci_pair,bench_start,130,$(MAKE) --no-print-directory bench-start,bench_region,225,$(MAKE) --no-print-directory bench-region bench-region-selftest)
+	$(call ci_pair,so_weymouth,355,$(call ci_signoff,so_weymouth,signoff/weymouth.toml,--only lock$(comma)design$(comma)bench$(subst $(space),,$(addprefix $(comma),$(CI_MUTANTS)))),check_mask_mutants,345,$(call ci_own_check,check_mask_mutants,check-mask-mutants))
+	$(call ci_pair,so_region,70,$(call ci_signoff,so_region,signoff/region.toml,--only lock$(comma)design$(comma)bench),check_region_mutants,280,$(call ci_own_check,check_region_mutants,check-region-mutants))
+	$(call ci_pair,bench_start,130,$(MAKE) --no-print-directory bench-start,bench_region,210,$(MAKE) --no-print-directory bench-region bench-region-selftest)
 	$(call ci_step,synth_region,15,$(MAKE) --no-print-directory synth-region)
 	$(call ci_step,synth_top,15,$(MAKE) --no-print-directory synth-top)
 	$(call ci_step,place_region,30,$(MAKE) --no-print-directory place-region)
@@ -80,7 +80,7 @@ ci:
 	$(call ci_step,so_weymouth_early,30,$(ci_top_early))
 	$(call ci_step,check_floorplan_region,10,$(call ci_own_check,check_floorplan_region,check-floorplan-region))
 	$(call ci_step,check_lef_outline,10,$(MAKE) --no-print-directory check-lef-outline-tests check-lef-outline)
-	$(call ci_step,check_region_reach,60,$(MAKE) --no-print-directory check-region-reach-tests check-region-reach)
+	$(call ci_step,check_region_reach,55,$(MAKE) --no-print-directory check-region-reach-tests check-region-reach)
 	$(call ci_step,check_region_lint,10,$(MAKE) --no-print-directory check-region-lint-tests check-region-lint)
 	$(call ci_step,check_tests,60,$(call ci_own_check,check_tests,check-tests))
 	$(call ci_step,check_budgets,10,$(call ci_own_check,check_budgets,check-budgets))
