@@ -6,7 +6,7 @@ lists, the top's floorplan, pins, trunk cells and spare plan, and the port budge
 the region's upper clock tree in the flow, lands the top's clock groups on their targets,
 and adds tests for the mutants that release 1.7 left alive. Layouts are from commit
 172c7b0 (runs region_18_21 and top_18_4), which the recorded run rebuilt; later commits
-change documents, run records, the pending list and the pictures only.
+change documents, run records, the pending list, the pictures and CI's step budgets only.
 
 The region's upper tree
 -----------------------
@@ -29,9 +29,9 @@ Below the leaves the clock stage copies each gate once for each pair of leaves u
 H-tree node (66 gates and copies), builds the gated trees first, hangs each leaf's ungated
 registers under a ``clkbuf_8`` and builds those trees second, and then trims every gate and
 register buffer to one arrival target at the slow corner (1.95 ns on the stage's own timing,
-with the SDC's port driver), each driver taking the size nearest the target among those whose
-edge stays under 0.20 ns at the slow corner (see The first recorded run below). The stage stops on a driver more than 0.20 ns off the target or
-a side leaf more than 25 ps off its mark; ``make check-region-clock-tests`` sees it stop with
+with the SDC's port driver), each driver taking the size nearest the target among those
+whose edge stays under 0.20 ns at the slow corner (see The first recorded run below). The
+stage stops on a driver more than 0.20 ns off the target or a side leaf more than 25 ps off its mark; ``make check-region-clock-tests`` sees it stop with
 the target 0.35 ns early::
 
    Error: cts.tcl, 133 clock plan: 62 drivers off their targets: u_l1_write.u_aside_gate.u_icg +0.349, ...
@@ -57,7 +57,8 @@ the load. The root beside the pin is the fix, and the row left ``signoff/pending
 Insertion
 ~~~~~~~~~
 
-Four planned trees were laid out, each a different answer to where the time goes:
+Four planned trees were laid out before the release's, each a different answer to where the
+time goes:
 
 ================  ==============================================================  =========
 run               tree                                                            slow, ps
@@ -90,7 +91,7 @@ fast      0.30   0.7090 (0.6124)      0.6068 (0.5647)
 
 The max path is 207 to 215 ps over at the slow corner, 117 to 126 ps at the typical one and
 96 to 98 ps at the fast one; the min path 108 to 116, 50 to 59 and 41 to 44 ps
-(``make check-region-insertion`` on the recorded run's views, which equal run region_18_21's).
+(``make check-region-insertion`` on the recorded run's views, whose figures equal run region_18_21's).
 Run region_18_20, whose flow differs from the release's only in that bound, read +196 ps on
 the slow max path; where the 19 ps go was not traced further.
 
@@ -289,8 +290,8 @@ the region's sign-off, whose ``clocks`` check failed at the typical corner on a 
 clock pin's edge of 169.6 ps against 150 ps. Read at the typical corner on that layout, the
 registers under three trimmed drivers that drive them directly saw 164 to 174 ps; the trim
 had sized those drivers down to ``clkbuf_4``, ``buf_4`` and ``sdlclkp_1`` to land on the
-target. The trim now takes only the sizes whose
-edge stays under 0.20 ns at the slow corner, and the strongest where none does (172c7b0). On
+target. The trim now takes only the sizes whose edge stays under 0.20 ns at the slow
+corner, and the strongest where none does (172c7b0). On
 the region of 172c7b0 sign-off's ``clocks`` check passes at every corner (recorded run), at
 +19 ps of slow insertion against region_18_20.
 
@@ -309,8 +310,9 @@ region b57e118525ca..., top afcd283670ee.... Of the 30 own checks, 29 passed and
    the misses stand on the pending row region-insertion
    INSERTION OPEN
 
-so ``make signoff`` ended ``not signed off`` and failed (its recipe exits 1). Sign-off's mutants: region 30 of 30
-and 19 of 20 (survivor 95, ``u_input.phase`` never reset), top 30 of 30 and 20 of 20;
+so ``make signoff`` ended ``not signed off`` and failed (its recipe exits 1). Sign-off's
+mutants, counting the region bench as well: region 30 of 30 and 19 of 20 (survivor 95,
+``u_input.phase`` never reset), top 30 of 30 and 20 of 20;
 coverage 100% of lines and branches at both levels (234 and 68 in the region, 610 and 219 at
 the top).
 
@@ -322,8 +324,8 @@ recorded run's: 29 of 30 passed and ``check-region-insertion`` ended OPEN, so ``
 failed. Under the release bar sign-off's region mutants read 30 of 30 and 16 of 20 control
 mutants (at least 70%), with 95, 101, 104 and 107 surviving the design's own bench, where
 1.7's release run had 94 among them too; the top's read 30 of 30 and 20 of 20, with 112
-(``ok_bank_earlier`` stuck at 1 in ``u_region3``) caught by ``+test=resets``. The excerpts in ``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come
-from this run.
+(``ok_bank_earlier`` stuck at 1 in ``u_region3``) caught by ``+test=resets``. The excerpts in ``runs/signoff_region.txt`` and
+``runs/signoff_weymouth.txt`` come from this run.
 
 =================================  ===============  ===============
 figure                             release 1.7      release 1.8
@@ -366,9 +368,24 @@ this machine, alone: 20 steps passed in 975 s (16.3 minutes)::
    total                           975     1200
 
 The two steps of each of the first three pairs run side by side, so the total is less than
-the steps' sum. The region
-bench went over its budget by a second; its budget is now 225 s and the mask mutant step's
-355 s (commit 19e211e), so the budgets still sum to 1,195 s.
+the steps' sum. The region bench went over its budget by a second. Commit 19e211e set it to
+225 s and the mask mutant step to 355 s, which put the budgets, side-by-side steps counted
+once at the longer one, at 1,220 s (its message said 1,195 s).
+
+A second clean checkout, of 9088fd8 (the release commit with the documents), passed the
+same 20 steps in 966 s (16.1 minutes); steps that differ from the first run by more than 5 s:
+
+   =====================  =======  ==============
+   step                   seconds  budget (then)
+   =====================  =======  ==============
+   check_region_mutants       258  250, over
+   bench_region               187  225
+   =====================  =======  ==============
+
+and so_region took 60 s against its 60 s. Commit f14258c sets the budgets from both runs: the
+region mutant step 280 s, the region's sign-off step 70 s, the region bench 210 s, the top's
+sign-off step 355 s, the mask mutants 345 s and the reach step 55 s, 1,195 s in all. No CI
+run was made on f14258c itself before it was committed.
 
 What failed or went unchecked
 -----------------------------
@@ -389,8 +406,9 @@ What failed or went unchecked
 - The top's groups landed within 12 ps at the clock stage on top_18_3, but on top_18_4 the
   north group sits 22 ps early and ``corridor2_0`` 44 ps late after repair, inside the stage's
   0.05 ns stop; no target was moved.
-- The region mutant check took 243 s in CI against its 250 s budget and 244 s in the recorded
-  run; the region bench took 201 s against 200 s in the CI run on 33494db (budget now 225 s).
+- CI steps went over their budgets by 1 to 8 s in the two local CI runs (the region bench
+  201 s against 200 s, the region mutant step 258 s against 250 s); the budgets were set
+  again from both runs (f14258c), and several stay within 10 to 15% of a measured time.
 - The region's control mutant 95 (``u_input.phase`` never reset) survives sign-off's draw;
   review row M4 argues that it changes no port, and no test was added for it.
 - The top's new test in ``+test=resets`` depends on the top's own timing of ``run`` in the
