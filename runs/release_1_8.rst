@@ -384,8 +384,11 @@ same 20 steps in 966 s (16.1 minutes); steps that differ from the first run by m
 
 and so_region took 60 s against its 60 s. Commit f14258c sets the budgets from both runs: the
 region mutant step 280 s, the region's sign-off step 70 s, the region bench 210 s, the top's
-sign-off step 355 s, the mask mutants 345 s and the reach step 55 s, 1,195 s in all. No CI
-run was made on f14258c itself before it was committed.
+sign-off step 355 s, the mask mutants 345 s and the reach step 55 s, 1,195 s in all. A third clean checkout, of 75b21cd (these budgets and the documents),
+passed the 20 steps in 784 s (13.1 minutes), each within its budget: the longest were the
+mask mutants 270 s (345), the top's sign-off step 281 s (355), the region mutant step 190 s
+(280) and the region bench 153 s (210). Step times moved by up to 70 s between the three
+runs on the same machine.
 
 What failed or went unchecked
 -----------------------------

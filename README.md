@@ -105,7 +105,7 @@ bold.
 | bench files | changed by added tests and checks only | -- | 23 and 211 lines added, none changed | `make check-bench-additions` |
 | hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains | `make check-netlist-latency check-scan-shift` |
 | static IR drop, power | against 1.7 | region 0.007%, 16.08 mW; top 0.356%, 160.6 mW | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | sign-off `ir`, `power` |
-| CI | within 20 minutes, each step within its budget | 12.1 min, 20 steps | 16.3 and 16.1 min, 20 steps; **the region bench 201 s against 200 s, the region mutants 258 s against 250 s** (budgets set again in f14258c) | `.ci/run` on 33494db and 9088fd8 |
+| CI | within 20 minutes, each step within its budget | 12.1 min, 20 steps | 13.1 min, 20 steps, each within its budget (75b21cd); before the budgets were set again in f14258c, 16.3 and 16.1 min with the region bench 201 s against 200 s and the region mutants 258 s against 250 s | `.ci/run` on 33494db, 9088fd8 and 75b21cd |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
