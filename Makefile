@@ -48,4 +48,5 @@ include tools/tools.mk
 -include scripts/trunk_reference.mk
 -include scripts/region_lint.mk
 -include scripts/bench_additions.mk
+-include scripts/reset_crossings.mk
 include ci.mk

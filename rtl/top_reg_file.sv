@@ -1,8 +1,10 @@
 // Register file in the clk_core domain. The level request from the register port comes in
 // through a synchroniser, and its rising edge performs the access exactly once and raises the
-// acknowledge, which falls again after the request does. A register-port reset clears this
-// handshake but leaves the registers alone. The hits dropped for ToT 0 come from the four
-// regions, are registered at the centre, summed and added into ZERO_TOT.
+// acknowledge, which falls again after the request does. A register-port reset reaches this
+// side only through a synchroniser (link_up), which clears the handshake in clk_core and
+// leaves the registers alone; no register here is cleared by the register port's reset, and
+// the read data is on no reset. The hits dropped for ToT 0 come from the four regions, are
+// registered at the centre, summed and added into ZERO_TOT.
 module top_reg_file
   import weymouth_pkg::*;
 (
@@ -49,24 +51,45 @@ module top_reg_file
   localparam logic [REG_ADDR_W-1:0] ADDR_EVENT_NUM = 8'h0A;
   localparam logic [REG_DATA_W-1:0] ID_VALUE = 16'h5346;
 
-  // handshake, cleared by either reset
+  // handshake: cleared by the core reset, and in clk_core while the register port's reset is
+  // seen (link_rst_n is low from the moment either reset falls until two clk_core edges after
+  // both have risen)
   logic request_seen;
+  logic link_up;
+  logic request_ok;
+  logic done;
   logic access;
   logic write_access;
 
   sync_cell u_request_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) core_ack <= 1'b0;
-    else core_ack <= request_seen;
+  sync_cell u_link_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_rst_n),
+    .q     (link_up)
+  );
+
+  assign request_ok = request_seen & link_up;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_ack <= 1'b0;
+    else core_ack <= request_ok;
   end
 
-  assign access = request_seen & ~core_ack;
+  // A copy of the acknowledge that the core reset sets, so that the access and the clock
+  // gates that it enables can only fall as that reset comes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) done <= 1'b1;
+    else done <= request_ok;
+  end
+
+  assign access = request_ok & ~done;
   assign write_access = access & request_write;
 
   // L1_LATENCY: bits above [8:0] are dropped, then the value is clamped to 4..256
@@ -185,9 +208,6 @@ module top_reg_file
     .gclk    (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) core_rdata <= '0;
-    else core_rdata <= request_write ? '0 : read_value;
-  end
+  always_ff @(posedge rdata_clk) core_rdata <= request_write ? '0 : read_value;
 
 endmodule

@@ -1,8 +1,11 @@
 // Register-port front end on clk_reg. It turns the host's four-phase handshake into a level
 // request to the core and waits for the core's level acknowledge through a synchroniser. The
-// acknowledged state stays until reg_req falls and only a register-port reset clears it, so a
-// core reset after the acknowledge never makes the core repeat the access. The acknowledge
-// synchroniser and reg_ack itself are also held clear while the core is in reset.
+// request's write flag, address and data are loaded only as a request starts and are on no
+// reset, so they stay still while the core may sample them, whichever reset comes. A core
+// reset reaches this side only through a synchroniser (link_up), which holds the acknowledge
+// off while the core is in reset; no register here is cleared by the core's reset except
+// reg_ack, which nothing inside reads. The acknowledged state stays until reg_req falls, so a
+// core reset after reg_ack has risen never makes the core repeat the access.
 module top_reg_port
   import weymouth_pkg::*;
 (
@@ -27,49 +30,74 @@ module top_reg_port
   input  logic [REG_DATA_W-1:0] core_rdata
 );
 
-  // input registers at the east edge
+  // request pin at the east edge
   logic req_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_q <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
-    end else begin
-      req_q <= reg_req;
-      request_write <= reg_write;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+    if (!rst_n) req_q <= 1'b0;
+    else req_q <= reg_req;
   end
 
-  // acknowledge from the core
+  // the core's side: its acknowledge, and its reset (link_rst_n is low from the moment
+  // either reset falls until two clk_reg edges after both have risen)
   logic ack_seen;
+  logic link_up;
+  logic ack_ok;
 
   sync_cell u_ack_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (rst_n),
     .d     (core_ack),
     .q     (ack_seen)
   );
 
+  sync_cell u_link_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_rst_n),
+    .q     (link_up)
+  );
+
+  assign ack_ok = ack_seen & link_up;
+
   // handshake
   logic acked;
   logic acked_next;
+  logic launch;
   logic taken;
 
-  assign taken = request & ack_seen;
-  assign acked_next = req_q & (acked | taken);
+  // A core reset holds reg_ack low at once, but reaches this side two or three clk_reg edges
+  // later through link_up. An acknowledge taken in those edges was never shown, so as link_up
+  // falls, an acknowledge taken at that edge or the one before is dropped and the access goes
+  // to the core again. One taken earlier was shown before the reset and is kept.
+  logic [1:0] acked_before;
+  logic       unshown;
+
+  assign unshown = ~link_up & acked & ~acked_before[1];
+
+  // a new request waits until the core has dropped the last acknowledge
+  assign launch = ~request & req_q & ~acked & ~ack_ok;
+  assign taken = request & ack_ok;
+  assign acked_next = req_q & ((acked & ~unshown) | taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       acked <= 1'b0;
+      acked_before <= '0;
     end else begin
-      // a new request waits until the core has dropped the last acknowledge
-      request <= request ? ~ack_seen : req_q & ~acked & ~ack_seen;
+      request <= request ? ~ack_ok : launch;
       acked <= acked_next;
+      acked_before <= {acked_before[0], acked};
+    end
+  end
+
+  // held from the start of a request to the start of the next
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      request_write <= reg_write;
+      request_addr <= reg_addr;
+      request_wdata <= reg_wdata;
     end
   end
 

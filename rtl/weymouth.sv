@@ -39,7 +39,8 @@ module weymouth
   output logic [SCAN_CHAINS-1:0]   scan_out
 );
 
-  // resets, with the handshake state on each side cleared by either one
+  // resets. Each link_rst_n falls with either reset, and each side of the register-port
+  // handshake takes its own through a synchroniser and clears its handshake state with it.
   logic core_rst_n;
   logic reg_rst_n;
   logic core_link_rst_n;

@@ -110,7 +110,7 @@ reason = "level request and acknowledge of the register-port handshake, each thr
 scheme = "qualified"
 from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_file.core_rdata"]
 modes = ["func"]
-reason = "held by the four-phase handshake; the core reads the request only behind its synchronised request, and the port takes the read data only behind the synchronised acknowledge"
+reason = "held across the clocks and the resets: the request's flag, address and data load only as a request starts and the read data only in the core's access cycle, none of them is on a reset, and each side's handshake state is cleared only by its own reset and, through a sync_cell of the other side's link reset, in its own clock; so the core reads the request only behind its synchronised request, the port takes the read data only behind the synchronised acknowledge, and no reset changes either while the other side samples it (make check-reset-crossings)"
 
 [[allow]]
 what = "unread_input"
