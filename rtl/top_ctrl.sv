@@ -33,6 +33,7 @@ module top_ctrl
   output logic              trigger,
   output logic [RING_W-1:0] trigger_ring,
   output logic [7:0]        trigger_label,
+  output logic              relabel,
   output logic [7:0]        trigger_event,
   output logic [8:0]        written,
 
@@ -115,28 +116,39 @@ module top_ctrl
   assign trigger_ring = ring_delay[2];
 
   // fast commands
-  logic bc0;
-  logic ec0;
-  logic label_step;
+  logic       bc0;
+  logic       ec0;
+  logic       label_step;
+  logic [7:0] label_q;
 
   // a masked trigger takes no event; BC0 and EC0 still act
   assign trigger = station_valid & station_code[0] & ~l1_mask;
   assign bc0 = station_valid & station_code[1];
   assign ec0 = station_valid & station_code[2];
 
-  // the label moves on with the ring, so both are 0 on the first crossing with run
+  // The label moves on with the ring, so both are 0 on the first crossing with run. A BC0 in
+  // either cycle of a crossing labels the whole crossing 0: in phase 0 it comes before the
+  // trigger label is formed, and in phase 1 relabel tells the readout to set the label of a
+  // trigger that it took in phase 0.
   assign label_step = station_phase0 & step_run & step_run_before;
-  assign trigger_label = bc0 ? 8'd0 : crossing_label + 8'(label_step);
+  assign trigger_label = bc0 ? 8'd0 : label_q + 8'(label_step);
   assign trigger_event = ec0 ? 8'd0 : event_number;
+  assign relabel = bc0 & ~station_phase0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crossing_label <= '0;
+      label_q <= '0;
       event_number <= '0;
     end else begin
-      crossing_label <= trigger_label;
+      label_q <= trigger_label;
       event_number <= trigger_event + 8'(trigger);
     end
+  end
+
+  // CROSSING shows a crossing's label once both of its cycles have been seen
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) crossing_label <= '0;
+    else if (!station_phase0) crossing_label <= trigger_label;
   end
 
   // crossings written since reset, stopping at 256

@@ -16,6 +16,7 @@ module top_l1_readout
   input  logic                  trigger,
   input  logic [RING_W-1:0]     trigger_ring,
   input  logic [7:0]            trigger_label,
+  input  logic                  relabel,
   input  logic [7:0]            trigger_event,
   input  logic [8:0]            written,
   input  logic [8:0]            latency,
@@ -71,22 +72,45 @@ module top_l1_readout
   assign dropped = trigger & held[alloc_slot];
   assign start = accept & complete;
 
+  // A BC0 in phase 1 labels its whole crossing 0, so a trigger accepted in the phase 0 before
+  // it takes label 0 a cycle later, and its selected crossing the same offset.
+  logic accepted;
+  logic accepted_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted <= 1'b0;
+      accepted_slot <= 1'b0;
+    end else begin
+      accepted <= accept;
+      accepted_slot <= alloc_slot;
+    end
+  end
+
   // header without its marker, incomplete flag in bit 27
   logic [27:0] header [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_header
+    logic        load;
+    logic        zero_label;
     logic        header_clk;
     logic [27:0] header_q;
 
+    assign load = accept && alloc_slot == 1'(s);
+    assign zero_label = relabel && accepted && accepted_slot == 1'(s);
+
     clock_gate u_gate (
       .clk     (clk),
-      .enable  (accept && alloc_slot == 1'(s)),
+      .enable  (load | zero_label),
       .scan_en (scan_en),
       .gclk    (header_clk)
     );
 
+    // a slot is never loaded and relabelled in one cycle: the trigger after an accepted one
+    // takes the other slot
     always_ff @(posedge header_clk)
-      header_q <= {~complete, 3'b000, trigger_event, trigger_label, select_label};
+      if (load) header_q <= {~complete, 3'b000, trigger_event, trigger_label, select_label};
+      else header_q[15:0] <= {8'd0, header_q[7:0] - header_q[15:8]};
 
     assign header[s] = header_q;
   end

@@ -167,6 +167,7 @@ module weymouth
   logic              trigger;
   logic [RING_W-1:0] trigger_ring;
   logic [7:0]        trigger_label;
+  logic              relabel;
   logic [7:0]        trigger_event;
   logic [8:0]        written;
 
@@ -189,6 +190,7 @@ module weymouth
     .trigger        (trigger),
     .trigger_ring   (trigger_ring),
     .trigger_label  (trigger_label),
+    .relabel        (relabel),
     .trigger_event  (trigger_event),
     .written        (written),
     .crossing_label (crossing_label),
@@ -467,6 +469,7 @@ module weymouth
     .trigger       (trigger),
     .trigger_ring  (trigger_ring),
     .trigger_label (trigger_label),
+    .relabel       (relabel),
     .trigger_event (trigger_event),
     .written       (written),
     .latency       (latency),

@@ -65,6 +65,7 @@ module weymouth
   reg_set_t   window_regs[HISTORY];
   la_state_t [REGIONS-1:0] la;
   logic [7:0] label;
+  logic [7:0] crossing;
   logic [7:0] next_number;
   logic [7:0] ring;
   int         ring_cycle[256];
@@ -101,6 +102,7 @@ module weymouth
       regs <= reset_regs();
       la <= no_duplicates();
       label <= 8'hFF;
+      crossing <= 8'd0;
       next_number <= 0;
       ring <= 0;
       written <= 0;
@@ -205,6 +207,10 @@ module weymouth
       if (FAULT == 8 && regs.l1_mask) code[CMD_BC0] = 1'b0;
       state = apply_commands(state, phase0, fcmd_valid, code, trig);
       label <= state.label;
+      if (!phase0) crossing <= state.label;
+      // a BC0 in phase 1 labels the whole crossing 0, the phase-0 trigger before it too
+      if (!phase0 && fcmd_valid && code[CMD_BC0])
+        foreach (trig_q[i]) if (trig_q[i].cycle == n - 1) trig_q[i].label = 8'd0;
       next_number <= state.next_number;
       if (trig.trigger) begin
         t.cycle = n;
@@ -284,7 +290,7 @@ module weymouth
     case (addr)
       ADDR_L1_DROPPED: return 16'(dropped);
       ADDR_ZERO_TOT: return zero_tot;
-      ADDR_CROSSING: return 16'(label);
+      ADDR_CROSSING: return 16'(crossing);
       ADDR_EVENT_NUM: return 16'(next_number);
       default: return read_reg(regs, addr);
     endcase
