@@ -86,6 +86,7 @@ ci:
 	$(call ci_step,check_budgets,10,$(call ci_own_check,check_budgets,check-budgets))
 	$(call ci_step,check_signoff_tests,45,$(call ci_own_check,check_signoff_tests,check-signoff-tests))
 	$(call ci_step,check_reset_x,10,$(call ci_own_check,check_reset_x,check-reset-x))
+	$(call ci_step,check_reset_crossings,25,$(MAKE) --no-print-directory check-reset-crossings-tests check-reset-crossings)
 	@printf '%-26s %8d %8d\n' total $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) $(CI_AIM) >> $(CI_SUMMARY)
 	@echo; cat $(CI_SUMMARY); echo "CI PASS"
 	@echo "ci: $$(awk '$$4 ~ /^pass/' $(CI_SUMMARY) | wc -l) passed, 0 failed, $$(awk '$$4 == "skipped"' $(CI_SUMMARY) | wc -l) skipped"

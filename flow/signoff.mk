@@ -39,7 +39,8 @@ $(SIGNOFF_OUT)/weymouth.verdict: $(SIGNOFF_OUT)/region.verdict $(BUILD)/stamps/s
 	  test -s $@.tmp || echo "SIGNOFF ERROR weymouth: the run printed no verdict" > $@.tmp; mv $@.tmp $@
 
 OWN_CHECKS := flat-timing check-flat-timing-tests check-bus-plan clock-report check-trunk check-trunk-tests check-utilisation \
-	check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants \
+	check-scan-shift check-netlist-latency check-reset-x check-reset-crossings check-reset-crossings-tests \
+	check-mask-mutants check-region-mutants \
 	check-floorplan-region check-lef-outline check-lef-outline-tests check-region-insertion \
 	check-region-insertion-tests check-region-reach check-region-reach-routed check-region-reach-tests check-region-lint check-region-lint-tests check-bench-additions check-bench-additions-tests check-region-clock-tests \
 	check-strap-ends check-spare-reach check-spare-reach-routed \

@@ -1,5 +1,5 @@
-# Bench files that may only gain lines in this release, against the release 1.7 sign-off record
-BENCH_ADDITIONS_BASE ?= 260c42f
+# Bench files that may only gain lines in this release, against the release 1.8 commit
+BENCH_ADDITIONS_BASE ?= 19e211e
 BENCH_ADDITIONS_FILES := tb/weymouth_tb.sv tb/region_tb.sv
 BENCH_ADDITIONS := $(PYTHON) scripts/bench_additions.py --base $(BENCH_ADDITIONS_BASE)
 BENCH_ADDITIONS_TESTS := $(BUILD)/checks/bench_additions_tests
@@ -32,5 +32,5 @@ check-bench-additions-tests:
 	$(call expect_bench_fail,a removed line,--base $(BENCH_ADDITIONS_BASE) tb/region_tb.sv \
 	  --text tb/region_tb.sv=$(BENCH_ADDITIONS_TESTS)/removed_tb.sv)
 	$(call expect_bench_fail,an unknown commit,--base 0000000000 $(BENCH_ADDITIONS_FILES))
-	$(call expect_bench_fail,a path not at the base,--base $(BENCH_ADDITIONS_BASE) scripts/bench_additions.py)
+	$(call expect_bench_fail,a path not at the base,--base $(BENCH_ADDITIONS_BASE) scripts/reset_crossings.py)
 	$(call expect_bench_fail,no git,--base $(BENCH_ADDITIONS_BASE) --git no-such-git $(BENCH_ADDITIONS_FILES))
