@@ -138,3 +138,20 @@ bench-region-selftest: $(REGION_RTL) tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(RE
 	  else echo "FAIL fault $$n ($$what): every run passes"; fail=1; fi; \
 	done < $(REGION_FAULTS); \
 	[ $$n -gt 0 ] || { echo "FAIL no fault in $(REGION_FAULTS)"; fail=1; }; exit $$fail
+
+# Figures of the interface measured at the top's ports on the RTL (tb/interface_figures_tb.sv),
+# written to runs/interface_figures.txt with the commit they were measured on
+.PHONY: interface-figures
+$(TB_DIR)/figures/Vinterface_figures_tb: $(ALL_RTL) $(KIT_MODELS) tb/interface_figures_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(subst weymouth_tb,interface_figures_tb,$(VERILATOR_BENCH_FLAGS)) -Mdir $(@D) $^ > $(@D)/build.log 2>&1 \
+		|| { grep -A4 '%Error' $(@D)/build.log | head -n 40; exit 1; }
+
+interface-figures: $(TB_DIR)/figures/Vinterface_figures_tb
+	@$< > $(TB_DIR)/figures/run.log 2>&1 || true
+	@if [ "$$(grep -v '^- ' $(TB_DIR)/figures/run.log | tail -n 1)" != "FIGURES DONE" ]; then \
+	  grep -v '^- ' $(TB_DIR)/figures/run.log | tail -n 5; echo "interface-figures: the run did not finish"; exit 1; fi
+	@{ echo "# Interface figures, written by 'make interface-figures' from tb/interface_figures_tb.sv"; \
+	  echo "# on the RTL of checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  grep '^FIGURE ' $(TB_DIR)/figures/run.log; } > runs/interface_figures.txt
+	@cat runs/interface_figures.txt
