@@ -14,7 +14,7 @@ set scan_reg_clock clk_reg
 set scan_chains {16 17 18 19}
 # first stages of the sync_cell and reset_sync instances
 set scan_sync_first *.meta\$*
-set scan_sync_count 6
+set scan_sync_count 8
 set scan_band_height 10.88
 set scan_buffer sky130_fd_sc_hd__buf_2
 
