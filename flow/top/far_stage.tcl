@@ -21,8 +21,34 @@ proc source_net {net} {
   return $net
 }
 
-# The gate whose signal inputs are exactly the outputs of the registers named, one pattern a
-# register. Synthesis names gates by number only, so the trigger gate is found by its inputs.
+# The nets behind a gate's input: the register's output where the input comes from a
+# register, and the inputs of a gate that drives this input alone, taken in the same way.
+proc input_sources {net} {
+  set net [source_net $net]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver eq "" || [tap_sequential $driver] || $loads != 1 || [llength [$net getBTerms]] > 0} {
+    return [list $net]
+  }
+  set sources {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sources {*}[input_sources [$iterm getNet]]
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# The gate whose signal inputs come exactly from the registers named, one pattern a register,
+# directly or through gates that feed it alone. Synthesis names gates by number only, so the
+# trigger gate is found by its inputs.
 proc gate_of_registers {patterns} {
   set nets {}
   foreach pattern $patterns {
@@ -42,11 +68,13 @@ proc gate_of_registers {patterns} {
     if {[tap_sequential $inst] || [string match spare_* [$inst getName]]} {
       continue
     }
-    set inputs [lmap input [$inst getITerms] {
-      if {![$input isInputSignal]} continue
-      source_net [$input getNet]
-    }]
-    if {[lsort $inputs] eq [lsort $nets]} {
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs {*}[input_sources [$input getNet]]
+      }
+    }
+    if {[lsort -unique $inputs] eq [lsort -unique $nets]} {
       lappend found $inst
     }
   }
