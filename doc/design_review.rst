@@ -13,7 +13,7 @@ second review's rows S1 to S6 keep their names, the review of the Release 1.4 pl
 to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, the
 review of the Release 1.6 plan rows G1 to G5 in a fifth, the review of the Release 1.7
 plan rows K1 to K4 in a sixth and the review of the Release 1.8 plan rows N1 to N5 in a
-seventh. Rows M1 to M4 are the
+seventh. Rows F1 and F2, in the last table, are faults of the released 1.8 RTL. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -617,3 +617,42 @@ Release 1.7 plan review
        bench files changed by added lines only.
      - sign-off's mutants at both levels in the release run, ``make check-region-mutants``
        with the six narrowed banks, and ``make check-bench-additions`` against 260c42f
+
+Rows F1 and F2 are faults found in the released 1.8 RTL after its release. Each needed RTL
+changes, made in release 1.9 and laid out with the top again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A reset of one domain clears registers that the other domain samples through the
+       register-port handshake, through another reset tree than the sampling side's state:
+       eleven core registers took data or an enable from registers that ``rst_reg_n``
+       clears, three register-port registers from ones that ``rst_core_n`` clears. A
+       register-port reset inside an access could write a register with part of the
+       request cleared, and a core reset at the read-data edge could acknowledge a read with
+       zero data. A zero-delay simulation shows neither.
+     - serious
+     - The request's flag, address and data load only as a request starts, and they and
+       the core's read data are on no reset. Each side clears its handshake only by its own
+       reset and, in its own clock, through a ``sync_cell`` of the other side's link reset;
+       the core's access enable can only fall as the core reset comes, and the port drops
+       an acknowledge taken in the edges before it saw a core reset, which ``reg_ack`` never
+       showed.
+     - ``make check-reset-crossings`` (14 registers on 70b7af7, none now, with its tests),
+       and the twelve core resets through a write's handshake in ``+test=resets``
+   * - F2
+     - BC0 in phase 1 did not label phase 0 of its own crossing: a trigger in that phase 0
+       carried the label the crossing would have had without BC0, and ``CROSSING`` showed
+       it for a cycle.
+     - serious
+     - The readout sets the label of a trigger it took in phase 0 when BC0 comes in phase
+       1, and ``CROSSING`` takes a crossing's label once both its cycles have passed.
+     - ``+test=commands``, which requires label 0 and fails on 70b7af7 (19 headers and 6 of
+       12 ``CROSSING`` reads)

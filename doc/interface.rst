@@ -22,7 +22,7 @@ port                 dir    width  clock      meaning
 ``stub_first``       out    1      clk_core   first cycle of an output frame
 ``stub_data``        out    80     clk_core   four 20-bit lanes
 ``l1_valid``         out    1      clk_core   an event word is offered
-``l1_last``          out    1      clk_core   the word is the last of its event
+``l1_last``          out    1      clk_core   the word is the last of its event, 0 while ``l1_valid`` is 0
 ``l1_data``          out    32     clk_core   event word, zero while ``l1_valid`` is 0
 ``l1_ready``         in     1      clk_core   the receiver takes the word
 ``fcmd_valid``       in     1      clk_core   a fast command is present
@@ -72,14 +72,17 @@ L1 output
 ``l1_valid``, ``l1_last`` and ``l1_data`` are a valid/ready stream. A word is transferred in a
 cycle in which ``l1_valid`` and ``l1_ready`` are both 1. While ``l1_valid`` is 1 and the word is
 not taken, the three outputs hold. ``l1_ready`` may be 0 for any number of cycles and may
-change in any cycle. Events leave in trigger order.
+change in any cycle. Events leave in trigger order. With the stream idle and ``l1_ready`` at 1,
+the header of a trigger presented in cycle ``t`` is offered in cycle ``t+18``, or ``t+15`` when
+the event is incomplete.
 
 Fast command
 ------------
 
 ``fcmd_phase0`` must alternate 1, 0 with the crossings. The command flags are in
 :doc:`specification`. A command presented during a core reset, or within 12 cycles after
-``rst_core_n`` rises, may be ignored.
+``rst_core_n`` rises, may be ignored. Each of its flags may be ignored on its own, and a trigger
+taken there gives an incomplete event with trigger crossing label 0.
 
 Registers
 ---------
@@ -102,13 +105,15 @@ addr     name             access  reset        field
 0x04     ``TIME_WIN``     RW      0x0002       [3:0] largest fine-time difference
 0x05     ``TOT_WIN``      RW      0x0003       [3:0] largest ToT difference
 0x06     ``L1_LATENCY``   RW      0x0064       [8:0] trigger latency in crossings, 4 to 256.
-                                               A write below 4 stores 4 and one above 256
-                                               stores 256
+                                               A write whose bits [8:0] are below 4 stores 4,
+                                               and one whose bits [8:0] are above 256 stores
+                                               256
 0x07     ``L1_DROPPED``   R, W0   0x0000       [7:0] triggers discarded, stops at 255. Any write
                                                clears it
 0x08     ``ZERO_TOT``     R, W0   0x0000       [15:0] hits dropped for ToT 0, all links, stops at
                                                65535. Any write clears it
-0x09     ``CROSSING``     R       0x0000       [7:0] label of the current crossing
+0x09     ``CROSSING``     R       0x0000       [7:0] label of the latest crossing whose phase 1
+                                               was presented at least three cycles before
 0x0A     ``EVENT_NUM``    R       0x0000       [7:0] number that the next trigger gets
 =======  ===============  ======  ===========  ====================================================
 
@@ -121,8 +126,10 @@ read, ``reg_rdata`` is valid from the cycle in which ``reg_ack`` rises until ``r
 The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The host may raise
 ``reg_req`` again in the cycle after it sees ``reg_ack`` at 0.
 
-Request and acknowledge cross between the clocks as levels, through two-stage synchronisers,
-so an access takes about ten ``clk_reg`` cycles. The block performs each access exactly once.
+Request and acknowledge cross between the clocks as levels, through two-stage synchronisers.
+With no reset in progress, ``reg_ack`` rises at most five ``clk_reg`` cycles after ``reg_req``
+does, and falls at the first ``clk_reg`` edge at which ``reg_req`` is 0. The block performs
+each access once, except that an access pending at a core reset is performed again after it.
 The register-port side remembers that an access was acknowledged until ``reg_req`` falls, so
 an acknowledged access is never repeated, even if a core reset comes between the acknowledge
 and the fall of ``reg_req``.
@@ -162,7 +169,7 @@ events, and ``CTRL.enable`` still acts on every region. Like the other ``CTRL`` 
 ``stub_mask`` is cleared by a core reset and kept by a register-port reset.
 
 A read of ``CROSSING``, ``EVENT_NUM`` or a counter returns the value at the cycle in which the
-core performs the access. A write that clears a counter in the same cycle as the counter would
+core performs the access, a cycle between the rise of ``reg_req`` and that of ``reg_ack``. A write that clears a counter in the same cycle as the counter would
 count leaves it at 0.
 
 Resets
@@ -180,18 +187,19 @@ Core reset alone (``rst_core_n`` low)
   ``l1_valid`` and ``reg_ack`` are 0 during the reset. Hits and fast commands are ignored.
   Windows whose hits were presented within 16 cycles before the reset falls and events not yet
   sent are lost. Hits presented from 12 cycles after ``rst_core_n`` rises are processed
-  normally, and windows that mix earlier hits are not specified. A register access that is
-  pending when the core reset comes is carried out after it ends. An access that was
-  acknowledged before it is not repeated, and ``reg_ack`` rises again after the reset until
-  ``reg_req`` falls.
+  normally, and windows that mix earlier hits are not specified. An access counts as
+  acknowledged once ``reg_ack`` has risen. One still pending at the reset is carried out after
+  it, even if the core had performed it before. An acknowledged access is not repeated, and
+  ``reg_ack`` rises again after the reset until ``reg_req`` falls.
 
 Register-port reset alone (``rst_reg_n`` low)
   The register-port side forgets the access in progress, and ``reg_ack`` and ``reg_rdata``
-  are 0 during the reset and until the next access. The core registers keep their values. A
-  write whose request had reached the core before the reset is carried out, one that had not
-  is dropped, and read data in flight is lost. The core's side of the handshake returns to
-  idle. The host may start an access in the first ``clk_reg`` cycle after ``rst_reg_n`` rises,
-  and it is carried out once.
+  are 0 during the reset and until ``reg_ack`` of the next access rises. The core registers
+  keep their values. A write whose ``reg_ack`` has not risen when the reset comes is either
+  carried out whole or dropped, and read data in flight is lost. The core's side of the
+  handshake returns to idle. The host may start an access in the first ``clk_reg`` cycle after
+  ``rst_reg_n`` rises, and it is carried out once. A request still high when the reset ends is
+  taken as a new access.
 
 First access after a reset
   An access started in the first ``clk_reg`` cycle after either reset ends completes
@@ -204,7 +212,7 @@ Requests that meet
 case                                         outcome
 ===========================================  ===========================================================
 window write during traffic                  all regions change in the same window, see above
-trigger and BC0 in one cycle                 the trigger carries label 0
+trigger and BC0 in one crossing             the trigger carries label 0, in either phase
 trigger and EC0 in one cycle                 the trigger has event number 0
 two triggers in one crossing                 two events of the same selected crossing
 trigger with both event slots held           discarded, counted in ``L1_DROPPED``, number used

@@ -301,9 +301,10 @@ bits       field               meaning
 [7:0]      selected crossing   trigger crossing minus ``L``, modulo 256
 =========  ==================  ======================================================
 
-A trigger that reaches the readout while both event slots are held is discarded. It still
-takes an event number, so the gap shows downstream, and ``L1_DROPPED`` counts it. A slot is
-free again in the cycle after the last word of its event is sent.
+A trigger presented in cycle ``t`` reaches the readout in cycle ``t+2``. One that reaches it
+while both event slots are held is discarded. It still takes an event number, so the gap shows
+downstream, and ``L1_DROPPED`` counts it. A slot is free again in the cycle after the last word
+of its event is sent.
 
 Crossing phase and fast commands
 --------------------------------
@@ -320,13 +321,14 @@ a crossing groups the hits as the links do.
 bit     command      action
 ======  ===========  ===============================================================
 0       trigger      read out crossing ``m - L`` as one event, unless ``CTRL.l1_mask`` is 1
-1       BC0          the crossing in which it arrives is labelled 0
+1       BC0          the crossing in which it arrives, in either of its cycles, is labelled 0
 2       EC0          the event number restarts at 0 with this command's cycle
 3       reserved     ignored
 ======  ===========  ===============================================================
 
-Two triggers in one crossing give two events of the same crossing. A trigger together with
-BC0 carries label 0. A trigger together with EC0 has event number 0.
+Two triggers in one crossing give two events of the same crossing. A trigger in a crossing
+with BC0 carries label 0, whichever of the two cycles each came in. A trigger together with EC0
+has event number 0.
 
 Floorplan
 ---------
