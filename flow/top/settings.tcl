@@ -145,7 +145,10 @@ set repair_corners {slow fast}
 # the extracted wires.
 set slew_margin 12
 set groute_slew_margin 5
-set setup_margin 0.1
+# Setup repair works to the top's sign-off target of +1.0 ns with 0.1 ns in hand. At a margin
+# of 0.1 ns, run top_19_1 (the 1.9 RTL) left the l1_data and concentrator paths at +0.77 ns on
+# extracted wires, where 1.8's synthesis had left them above +1.15 ns unrepaired.
+set setup_margin 1.1
 # Repair before routing keeps 30 ps of hold in hand, and the ECO mends what routing then leaves
 # short. At 0.1 ns, global routing overflowed by a track in run top_route_20.
 set hold_margin 0.03
