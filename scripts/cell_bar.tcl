@@ -158,6 +158,17 @@ foreach inst $registers {
       error "cell bar: the stub mask reaches [$load getName] directly"
     }
     set reached [reached_registers $load]
+    # A hold mux built of more than one gate feeds the field's own D pins only.
+    if {[llength $reached] > 0 && [llength [lsearch -all -inline -not -glob $reached u_reg_file.stub_mask*]] == 0} {
+      add_cell "hold muxes" $load
+      foreach net [output_nets $load] {
+        lassign [net_loads $net] - added
+        foreach cell $added {
+          add_cell "repair on the hold muxes' nets" $cell
+        }
+      }
+      continue
+    }
     if {[lsearch -glob $reached u_reg_file.core_rdata*] >= 0} {
       set group "read-back terms"
     } elseif {[lsearch -glob $reached u_concentrator.*] >= 0} {
