@@ -78,13 +78,14 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/groute.odb $(BUILD)/stam
 # routed wires as sign-off extracts them
 $(eval $(call content_stamp,top_extract,flow/top/extract.tcl $(TOP_TIMING)))
 TOP_ROUTE_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/route_$(corner).spef)
-$(TOP_ROUTE_SPEFS) &: $(TOP_DIR)/route.def $(BUILD)/stamps/top_extract.sum
-	@rm -f $(TOP_ROUTE_SPEFS)
+$(TOP_ROUTE_SPEFS) $(TOP_DIR)/route_antenna_pins.txt &: $(TOP_DIR)/route.def $(BUILD)/stamps/top_extract.sum
+	@rm -f $(TOP_ROUTE_SPEFS) $(TOP_DIR)/route_antenna_pins.txt
 	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/route $(OPENROAD),extract,extract_route)
 
 # The ECO repairs the routed design with margins on those wires.
 TOP_ROUTER_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/final_router_$(corner).spef)
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_ROUTER_SPEFS) &: $(TOP_DIR)/route.odb $(TOP_ROUTE_SPEFS) \
+		$(TOP_DIR)/route_antenna_pins.txt \
 		$(BUILD)/stamps/top_eco.sum
 	@rm -f $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	$(call top_run,ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(PNR),eco,eco)
@@ -93,7 +94,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_ROUTER_SPEFS)
 TOP_FINAL_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/final_$(corner).spef)
 $(TOP_FINAL_SPEFS) &: $(TOP_DIR)/final.def $(BUILD)/stamps/top_extract.sum
 	@rm -f $(TOP_FINAL_SPEFS)
-	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/final $(OPENROAD),extract,extract_final)
+	$(call top_run,EXTRACT_DEF=$< EXTRACT_PREFIX=$(TOP_DIR)/final EXTRACT_ANTENNA_STOP=1 $(OPENROAD),extract,extract_final)
 
 # clock arrivals at each corner on those wires
 $(TOP_DIR)/reports/clock_final_%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/final_%.spef $(BUILD)/stamps/top_clock_report.sum

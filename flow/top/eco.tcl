@@ -72,6 +72,31 @@ if {1} {
   lassign [size_tap_drivers $tap_branch_load $tap_slew_target 0] tap_resized tap_moved tap_area tap_misses
   puts "eco: $tap_resized tap drivers resized, [llength $tap_misses] short of the branch at their largest size"
 
+  # A diode beside each pin that OpenROAD's antenna check, which sign-off runs, finds broken
+  # on the routed wires; the router's own check can pass them.
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set antenna_pins [open $::env(RESULTS_DIR)/route_antenna_pins.txt]
+  set antenna_diodes 0
+  foreach line [split [read $antenna_pins] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set sink [$block findInst $inst_name]
+    if {$net eq "NULL" || $sink eq "NULL" || [set iterm [$sink findITerm $pin_name]] eq "NULL"} {
+      error "eco: antenna pin $inst_name/$pin_name on $net_name is not in the design"
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master ANTENNA_eco_$antenna_diodes]
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr antenna_diodes
+  }
+  close $antenna_pins
+  puts "eco: $antenna_diodes diodes at pins that break an antenna rule on the routed wires"
+
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
