@@ -28,9 +28,10 @@ check-spare-drive: $(REGION_DIR)/final.def
 weak-cells:
 	@$(PYTHON) scripts/spare_drive.py --liberty $(SLOW_LIB) --weak-cells flow/top/weak_cells.txt
 
-# The check must fail on the placed top without its top-logic clusters, and with a second
-# stage's driver or a stub-mask hold mux at its smallest size. With a pending row written for
-# the forced net, it must end OPEN instead. The three failing cases run side by side.
+# The check must fail on the placed top without its top-logic clusters, with a second stage's
+# driver or a stub-mask hold mux at its smallest size, and with the tap list's floor raised by
+# 1,000 nets. With pending rows written for the forced net or the tap list's parts, it must end
+# OPEN instead. The three failing cases run side by side.
 SPARE_TEST_PENDING := $(SPARE_REACH_DIR)/pending_test
 check-spare-reach-tests: $(TOP_DIR)/place.odb
 	@mkdir -p $(SPARE_REACH_DIR)
@@ -60,8 +61,28 @@ check-spare-reach-tests: $(TOP_DIR)/place.odb
 	    && grep -q '^SPARE REACH OPEN' $(SPARE_REACH_DIR)/forced_pending.rpt \
 	    || { echo "spare reach test: not OPEN with the forced net listed as pending"; exit 1; }; \
 	  echo "spare reach test: OPEN with a pending row for $$net, as it must"
+	@$(MAKE) --no-print-directory spare-reach-floor > /dev/null 2>&1 \
+	  && { echo "spare reach test: passed with the tap list's floor raised by 1,000 nets"; exit 1; }; \
+	  grep -q '^FAIL tap list, register_file: ' $(SPARE_REACH_DIR)/floor.rpt \
+	    || { echo "spare reach test: no tap-list failure with the floor raised"; exit 1; }; \
+	  echo "spare reach test: fails with the tap list's floor raised, as it must"
+	@printf 'spare-tap-list  register_file: test row of check-spare-reach-tests\nspare-tap-list  command_decode: test row\n' \
+	  > $(SPARE_TEST_PENDING)_floor; \
+	  $(MAKE) --no-print-directory spare-reach-floor-pending > /dev/null 2>&1 \
+	    || { echo "spare reach test: failed with both parts of the tap list pending"; exit 1; }; \
+	  grep -q '^OPEN tap list, register_file: ' $(SPARE_REACH_DIR)/floor_pending.rpt \
+	    && grep -q '^SPARE REACH OPEN' $(SPARE_REACH_DIR)/floor_pending.rpt \
+	    || { echo "spare reach test: not OPEN with both parts of the tap list pending"; exit 1; }; \
+	  echo "spare reach test: OPEN with pending rows for the tap list, as it must"
 
-.PHONY: spare-reach-without-clusters spare-reach-forced-far spare-reach-forced-field spare-reach-forced-pending
+.PHONY: spare-reach-without-clusters spare-reach-forced-far spare-reach-forced-field spare-reach-forced-pending \
+	spare-reach-floor spare-reach-floor-pending
+spare-reach-floor:
+	$(call spare_reach,floor,$(TOP_DIR)/place.odb,,SPARE_FLOOR_RAISE=1000 SPARE_PENDING=/dev/null)
+
+spare-reach-floor-pending:
+	$(call spare_reach,floor_pending,$(TOP_DIR)/place.odb,,SPARE_FLOOR_RAISE=1000 SPARE_PENDING=$(SPARE_TEST_PENDING)_floor)
+
 spare-reach-without-clusters:
 	$(call spare_reach,without_clusters,$(TOP_DIR)/place.odb,,SPARE_DROP_CLUSTERS=1)
 

@@ -260,6 +260,7 @@ foreach inst $logic_cells {
 # Tap nets that signoff/pending names in its spare-reach rows, which leave the check open
 # rather than failed, as sign-off treats its own pending items.
 set pending_nets {}
+set pending_parts {}
 set pending_file signoff/pending
 if {[info exists ::env(SPARE_PENDING)]} {
   set pending_file $::env(SPARE_PENDING)
@@ -269,6 +270,8 @@ if {[file exists $pending_file]} {
   foreach line [split [read $handle] "\n"] {
     if {[lindex $line 0] eq "spare-reach"} {
       lappend pending_nets {*}[regexp -all -inline {[^\s,;()]+} $line]
+    } elseif {[lindex $line 0] eq "spare-tap-list"} {
+      lappend pending_parts [string trimright [lindex $line 1] :]
     }
   }
   close $handle
@@ -342,13 +345,23 @@ foreach name [lsort $far_nets] {
 }
 
 # The routed top's tap list holds at least release 1.3's, with the stub mask's nets added to
-# the register file's part.
-if {$routed} {
+# the register file's part. A part that a spare-tap-list row of signoff/pending names leaves the
+# check open rather than failed. SPARE_FLOOR_RAISE raises the floor, for the check's tests on
+# the placed top.
+set floor_raise 0
+if {[info exists ::env(SPARE_FLOOR_RAISE)]} {
+  set floor_raise $::env(SPARE_FLOOR_RAISE)
+}
+if {$routed || $floor_raise > 0} {
   set field_count [llength [lsort -unique $field_nets]]
   foreach {part before} $routed_before {
+    set before [expr {$before + $floor_raise}]
     set bar [expr {$before + ($part eq "register_file" ? $field_count : 0)}]
     set count [expr {[dict exists $tap_count $part] ? [dict get $tap_count $part] : 0}]
-    if {$count < $bar} {
+    if {$count < $bar && [lsearch -exact $pending_parts $part] >= 0} {
+      set open 1
+      puts $report "OPEN tap list, $part: $count nets, below $before of release 1.3 plus the stub mask's $field_count, listed in signoff/pending"
+    } elseif {$count < $bar} {
       set failed 1
       puts $report "FAIL tap list, $part: $count nets, below $before of release 1.3 plus the stub mask's $field_count"
     } else {
