@@ -22,17 +22,17 @@ weymouth,bench_hit_to_stub_cycles,14
 weymouth,bench_hits_per_crossing,40
 weymouth,bench_latency_spread_cycles,0
 weymouth,bench_slots,5
-weymouth,cell_area_um2,228563
+weymouth,cell_area_um2,231815
 weymouth,core_area_um2,6.53877e+06
 weymouth,die_area_um2,6.5675e+06
-weymouth,excepted_endpoints,3552
+weymouth,excepted_endpoints,3522
 weymouth,exceptions,12
 weymouth,hits_per_slot_per_crossing,8
-weymouth,hold_slack_ns,0.106141
+weymouth,hold_slack_ns,0.105936
 weymouth,max_delays_ns,63.333
 weymouth,period_ns,13.333
-weymouth,power_mw,164.636
-weymouth,setup_slack_ns,1.17478
-weymouth,synth_cells,8249
-weymouth,timed_endpoints,19265
-weymouth,wire_length_um,2.00684e+06
+weymouth,power_mw,165.09
+weymouth,setup_slack_ns,1.16793
+weymouth,synth_cells,8467
+weymouth,timed_endpoints,19311
+weymouth,wire_length_um,2.03331e+06
