@@ -1,9 +1,75 @@
 Release notes
 =============
 
-Releases 1.0 to 1.7 of Weymouth-SF, newest first. Each release is the design of one commit,
+Releases 1.0 to 1.8 of Weymouth-SF, newest first. Each release is the design of one commit,
 and its run record under ``runs/`` gives the runs behind its figures. The current release is
 in the README, with the way each older one is rebuilt.
+
+Release 1.8
+-----------
+
+:Release commit: 19e211e
+:Run record: ``runs/release_1_8.rst``
+
+Release 1.8 plans the region's clock tree above its sink clusters and lands the top's clock
+groups on their targets, with the RTL, function, outlines, pins, spare lattice and port
+budgets of 1.7. A ``clkinv_16`` root stands 60 um below the region's clock pin, so the pin
+loads the top's trunk with 0.052 pF, and an H-tree of inverters placed by the flow leads to
+sixteen leaves and two side leaves; below them every gate copy and register buffer is trimmed
+to one arrival. The top's groups land within 22 ps of their targets at its clock stage and
+within 0.05 ns after repair. New tests inside the existing runs kill the mutants that 1.7 left
+alive.
+
+Layouts are from commit 172c7b0 (runs region_18_21 and top_18_4). The recorded run on da72ccd
+renewed ``runs/signoff.csv``. From a clean checkout of 19e211e with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took 64 minutes and gave SIGNOFF PASS for
+the region (29 checks) and the top (31), with the recorded run's final DEFs (region
+b57e1185..., top afcd2836...). Of its 30 own checks, 29 passed and ``check-region-insertion``
+ended OPEN on its pending row, so ``make signoff`` exits 1. CI passed its 20 steps in 13.1
+minutes on 75b21cd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - 1.7
+     - 1.8
+   * - region sign-off setup / hold
+     - +0.009 / +0.029 ns
+     - +0.028 / +0.036 ns, setup pending as ``region-slack``
+   * - top sign-off setup / hold
+     - +1.083 / +0.078 ns
+     - +1.175 / +0.106 ns
+   * - flat setup / hold
+     - +0.550 / +0.069 ns
+     - +0.624 / +0.058 ns
+   * - region insertion against 1.5, slow, max path
+     - +194 to +199 ps
+     - +207 to +215 ps, pending as ``region-insertion``
+   * - trunk against 1.3's layout, slow
+     - +37 to +83 ps
+     - -1 to +34 ps
+   * - top register skew, slow / typical / fast
+     - 0.419 ns (slow)
+     - 0.363 / 0.218 / 0.165 ns
+   * - region clock pin load
+     - 0.078 pF
+     - 0.052 pF slow, 0.049 pF fast
+   * - top cells as placed
+     - 13,642
+     - 13,653
+
+These items stayed open, or were weaknesses found:
+
+* Side a's capture clocks sat 19 ps after the registers' mean at the fast corner, over the
+  15 ps mark.
+* Region control mutant 95 (``u_input.phase`` never reset) survives both benches (review row
+  M4), and 101, 104 and 107 survive the top bench under the release bar.
+* Removing only the all-regions step of the stub-mask test is caught by no run, and the
+  best-match search was not reworked.
+* Two RTL faults of the top were found after the release and mended in 1.9 (review rows F1
+  and F2).
 
 Release 1.7
 -----------

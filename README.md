@@ -11,52 +11,63 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 [doc/bus_plan_routed.rst](doc/bus_plan_routed.rst), the port budgets in
 [doc/budgets.rst](doc/budgets.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.7 in
+[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.8 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_18_4, release 1.8): four
+The routed top (`make doc-pictures` from the final layout of run top_19_3, release 1.9): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
 register file at north centre among their spare clusters. The red band down the centre gap
 carries the buses and the clock trunk. The routed region (run region_18_21) is in
 [doc/images/region_routed.png](doc/images/region_routed.png), and its planned clock tree in
 [doc/images/region_clock_tree.png](doc/images/region_clock_tree.png).
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 plans the region's clock tree above its sink clusters and lands the top's clock
-groups on their targets, with the RTL, function, outlines, pins, spare lattice and port
-budgets unchanged. A `clkinv_16` root stands 60 um below the region's clock pin, so the pin
-loads the top's trunk with 0.052 pF, and an H-tree of inverters placed by the flow leads to
-sixteen leaves and two side leaves; below them every gate copy and register buffer is trimmed
-to one arrival. The top's groups land within 22 ps of their targets at its clock stage and
-within 0.05 ns after repair, and the stage stops on a group further off. New tests inside the
-existing runs kill the mutants that 1.7 left alive. The record is [runs/release_1_8.rst](runs/release_1_8.rst), and the region's tree is
-derived in [flow/region/README.rst](flow/region/README.rst).
+Release 1.9 mends two faults of the top's RTL and states in the interface what a reader had to
+guess; the region's RTL, layout and views are release 1.8's. A reset of one domain no longer
+reaches registers that the other domain samples through the register-port handshake: the
+request's flag, address and data load only as a request starts, they and the core's read data
+are on no reset, and each side clears its handshake only through a synchroniser of the other
+side's link reset (`make check-reset-crossings` lists the RTL's reset crossings: 14 registers
+on 1.8's RTL, none now). A BC0 in either cycle of a crossing labels the whole crossing 0, in
+the headers of triggers of both phases and in `CROSSING`. The top is laid out again by the
+flow, which now repairs setup to +1.1 ns and puts a diode at each pin that sign-off's antenna
+check finds broken on the routed wires. The record is [runs/release_1_9.rst](runs/release_1_9.rst).
 
-Release 1.8 is commit 19e211e. From a clean checkout of it with an empty build folder,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the region (29 checks)
-and the top (31) on the layouts of 172c7b0 (runs region_18_21 and top_18_4); of the 30 own
-checks 29 passed and `check-region-insertion` ended OPEN on its pending row, so the command
-fails. The recorded run on da72ccd renewed `runs/signoff.csv` (33494db). Commits after
-19e211e change documents, the excerpts, the record and CI's step budgets only.
+The recorded run on 0a7c607 (layouts of 8c7eaa8, runs region_18_21 and top_19_3) gave SIGNOFF
+PASS for the region (28 checks) and the top (30) and renewed `runs/signoff.csv` (55590a2). Of
+its 32 own checks, 30 passed and `check-region-insertion` and `check-spare-reach-routed` ended
+OPEN on their pending rows, so `make signoff` fails.
+
+The release commit is the one that adds this README's release 1.9 section. From a clean
+checkout of it with an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` is
+the release run, whose result the record gives.
 
 Open (each with its row in `signoff/pending` where a check judges it):
 
 - The region views' insertion is 215 ps over release 1.5's at the slow corner on the max
   path and 116 ps on the min path (`region-insertion`, so `make check-region-insertion` ends
   OPEN and `make signoff` exits non-zero): the planned tree needs six stages to reach its
-  leaves, and four planned trees were laid out before the release's.
+  leaves, and four planned trees were laid out before 1.8's. The region is 1.8's.
 - The region's sign-off setup is +0.028 ns against +0.070 ns on the `nbr_*_in` registers
   (`region-slack`; hold +0.036 ns meets +0.030 ns): the windows between setup and hold there
   are 0.07 to 0.13 ns, and one hold buffer moves hold by about 0.045 ns.
+- The top's register-file tap list holds 174 nets against the floor of 190 (`spare-tap-list`,
+  so the routed spare reach check ends OPEN): the new write decode has fewer gates, and every
+  one of the 174 drivers takes the branch (worst 0.486 ns).
 - Side a's capture clocks sit 19 ps after the registers' mean at the fast corner, 4 ps over
   the 15 ps mark (noted by the region clock report, judged in the record).
 - Sign-off's region control mutant 95 (`u_input.phase` never reset) survives both benches;
   review row M4 gives why it changes no port of the region.
 - Removing only the all-regions step of the stub-mask test is caught by no run
   (`tb/README.rst`); the best-match search was not reworked.
+- An acknowledge that meets a core reset within a flip-flop's resolution time, and a
+  register-port reset while `clk_core` is stopped, can each perform an access once more than
+  the interface says (found by reasoning, not simulated; `runs/release_1_9.rst`).
+- The bench's self-test (`make bench-selftest`, outside CI and `make signoff`) fails
+  `+test=resets` on its clean stand-in, as on 70b7af7 (`tb/README.rst`).
 
 ## Rebuilding older releases
 
@@ -76,36 +87,38 @@ time.
 | 1.5 | 0f55bc7 | `make signoff SIGNOFF_FLAGS=--release` (the cell bar ends OPEN, as recorded). Its checkout passes `lock` at both levels beside the current lock | [runs/release_1_5.rst](runs/release_1_5.rst) |
 | 1.6 | 15403bd | `make signoff SIGNOFF_FLAGS=--release` (four own checks end OPEN, as recorded). A checkout of 15403bd passes `lock` at both levels beside the current lock | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | 1.7 | 260c42f | `make signoff SIGNOFF_FLAGS=--release` (`clock-report` fails, `check-trunk` and `check-region-insertion` end OPEN, as recorded). A checkout of 260c42f passes `lock` at both levels beside the current lock | [runs/release_1_7.rst](runs/release_1_7.rst) |
+| 1.8 | 19e211e | `make signoff SIGNOFF_FLAGS=--release` (`check-region-insertion` ends OPEN, as recorded). A checkout of 19e211e passes `lock` at both levels beside the current lock | [runs/release_1_8.rst](runs/release_1_8.rst) |
 
 ## Targets
 
-The figures are release 1.8's, from its recorded run on da72ccd (layouts region_18_21 and
-top_18_4), with release 1.7's beside them. Where a figure misses its target, the miss is in
+The figures are release 1.9's, from its recorded run on 0a7c607 (layouts region_18_21 and
+top_19_3), with release 1.8's beside them. Where a figure misses its target, the miss is in
 bold.
 
-| target | limit | release 1.7 | release 1.8 | run |
+| target | limit | release 1.8 | release 1.9 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 29 / 31 (release run on 19e211e) | release run |
-| own checks | every one passes, none OPEN | 24 of 27 pass; `clock-report` fails, two OPEN | 29 of 30 pass; **`check-region-insertion` OPEN** | `make signoff` |
-| core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | +0.009 / +0.029 ns | **+0.028** / +0.036 ns. **Setup under, pending `region-slack`** | sign-off |
-| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +1.083 / +0.078 ns | +1.175 / +0.106 ns | sign-off, with the region's views |
-| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.550 / +0.069 ns | +0.624 / +0.058 ns | `make flat-timing` |
-| region insertion, min and max path | within 20 ps of 1.5's at each corner and slew | slow +194 to +199 ps (max) | max: slow **+207 to +215**, typical **+117 to +126**, fast **+96 to +98** ps; min: **+108 to +116**, **+50 to +59**, **+41 to +44** ps. **Over, pending `region-insertion`** | `make check-region-insertion` |
-| insertion stability | two layouts' slow insertion within 20 ps | moved by up to 0.5 ns | +1.9 ps (max path), -0.1 ps (min path) with the window registers left to repair's sizing (runs region_18_21, _22) | `make check-region-insertion` |
-| region clock pin load | 0.045 to 0.065 pF | 0.078 pF | 0.052 pF slow, 0.049 pF fast | region clock report |
-| `nbr_*_in` capture clocks | each side within 20 ps, mean within 15 ps of the registers' mean, slow and fast | spread 130 ps (slow) | spread 3 to 6 ps; mean -5 and -3 ps (slow), **+19** and +14 ps (fast) | region clock report |
-| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction | +37 to +83 ps | -1 to +34 ps | `make check-trunk` |
-| top register skew | at most 0.40 ns at each corner, every clock limit met | 0.419 ns (slow) | 0.363 / 0.218 / 0.165 ns (slow, typical, fast), every limit met | `make clock-report` |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 28 / 30 (recorded run); release run in the record | sign-off |
+| own checks | every one passes, none OPEN | 29 of 30 pass; `check-region-insertion` OPEN | 30 of 32 pass; **`check-region-insertion` and `check-spare-reach-routed` OPEN** | `make signoff` |
+| reset crossings | no register takes data or an enable from one that the other domain's reset clears | 14 registers | none (1,390 registers) | `make check-reset-crossings` |
+| crossing labels | a BC0 in either cycle labels the whole crossing, in headers and `CROSSING` | trigger in phase 0 kept the other label | label 0 required and met in `+test=commands` | bench |
+| core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | **+0.028** / +0.036 ns | **+0.028** / +0.036 ns (the region is 1.8's). **Setup under, pending `region-slack`** | sign-off |
+| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +1.175 / +0.106 ns | +1.168 / +0.106 ns | sign-off, with the region's views |
+| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.624 / +0.058 ns | +0.624 / +0.054 ns | `make flat-timing` |
+| region insertion, min and max path | within 20 ps of 1.5's at each corner and slew | max slow **+207 to +215** ps | as 1.8 (the same views). **Over, pending `region-insertion`** | `make check-region-insertion` |
+| region clock pin load | 0.045 to 0.065 pF | 0.052 pF slow, 0.049 pF fast | 0.052 pF slow, 0.049 pF fast | region clock report |
+| `nbr_*_in` capture clocks | each side within 20 ps, mean within 15 ps of the registers' mean, slow and fast | spread 3 to 6 ps; mean -5 and -3 ps (slow), **+19** and +14 ps (fast) | as 1.8 | region clock report |
+| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction | -1 to +34 ps | +11 to +24 ps | `make check-trunk` |
+| top register skew | at most 0.40 ns at each corner, every clock limit met | 0.363 / 0.218 / 0.165 ns (slow, typical, fast) | 0.277 / 0.183 ns (slow, fast), every limit met | `make clock-report` |
 | region outline and pins | 1.1's, by the LEF comparison | 1.1's | 1.1's | `make check-lef-outline` |
-| region utilization | 50% within one point | 50.1% with taps | 50.8% with taps (49.1% without) | `make check-utilisation` |
-| region taps, reach, duplicate guard | as in 1.7 | 254 of 254 (0.446 ns), 77.8 um, -0.649 ns | 248 of 248 (0.450 ns), 78.0 um, -0.833 ns | region reach check |
-| top cells as placed | at most 14,226 (spares, taps, fill aside) | 13,642 | 13,653 | `make cell-growth` |
-| top spare reach and taps | as in 1.7 | 48.1 um, 398 of 398 | 48.1 um, 398 of 398 (0.486 ns) | `make check-spare-reach-routed` |
-| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; `ok_bank_earlier` stuck at 1 killed at both levels; the six bank mutants in the region check | survivor at both levels, six mutants left out | twelve runs pass at both levels; coverage 100% of lines and branches; sign-off's mutants at release: region 30/30 and 16/20 by the top's bench (95, `u_input.phase` never reset, review row M4; 101, 104 and 107 caught by the region bench, rows M1 to M3), top 30/30 and 20/20; `ok_bank_earlier` stuck at 1 caught by `+test=resets` at both levels; region check 56 of 56 | sign-off; `make check-region-mutants` |
-| bench files | changed by added tests and checks only | -- | 23 and 211 lines added, none changed | `make check-bench-additions` |
-| hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains | `make check-netlist-latency check-scan-shift` |
-| static IR drop, power | against 1.7 | region 0.007%, 16.08 mW; top 0.356%, 160.6 mW | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | sign-off `ir`, `power` |
-| CI | within 20 minutes, each step within its budget | 12.1 min, 20 steps | 13.1 min, 20 steps, each within its budget (75b21cd); before the budgets were set again in f14258c, 16.3 and 16.1 min with the region bench 201 s against 200 s and the region mutants 258 s against 250 s | `.ci/run` on 33494db, 9088fd8 and 75b21cd |
+| region utilization | 50% within one point | 50.8% with taps | 50.8% with taps (49.1% without) | `make check-utilisation` |
+| region taps, reach, duplicate guard | as in 1.7 | 248 of 248 (0.450 ns), 78.0 um, -0.833 ns | as 1.8 | region reach check |
+| top cells as placed | at most the cell bar (1.3's 14,200 plus the stub mask's and second stages' cells) | 13,653 (bar 14,226) | 14,162 (bar 14,223) | `make cell-growth` |
+| top spare reach and taps | as in 1.7; tap list at least 1.3's plus the stub mask's | 48.1 um, 398 of 398 (0.486 ns) | 48.1 um, 398 of 398 (0.486 ns); **register-file tap list 174 against 190, pending `spare-tap-list`** | `make check-spare-reach-routed` |
+| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; mutants caught | twelve runs pass at both levels; coverage 100%; region 30/30 and 19/20, top 30/30 and 20/20 | twelve runs pass at both levels; coverage 100% of lines and branches; sign-off's mutants: region 100% and 95% (survivor 95, review row M4; 80% by the top bench alone), top 100% and 100%; mask mutants 44 of 44; region check 56 of 56 | sign-off; `make check-mask-mutants check-region-mutants` |
+| bench files | changed by added tests and checks only | 23 and 211 lines added | 32 lines added to the top bench against 1.8, none changed | `make check-bench-additions` |
+| hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains (2,302 cycles) | `make check-netlist-latency check-scan-shift` |
+| static IR drop, power | against 1.8 | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | region 0.007%, 17.08 mW; top 0.374%, 165.1 mW | sign-off `ir`, `power` |
+| CI | within 20 minutes, each step within its budget | 13.1 min, 20 steps | 8.9 min, 21 steps, each within its budget (433e239, beside a layout run) | `.ci/run` |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
@@ -124,11 +137,11 @@ macros, and the installed `signoff` command, which is the project's sign-off.
 |---|---|
 | `make` | both levels from the RTL to GDS, with their views, and the hand-off views |
 | `make signoff` | `make`, then the sign-off command on the region and the top (one run at a time), then the own checks on the top; fails unless both are SIGNOFF PASS and every own check passes (an own check that ends OPEN does not pass; `SIGNOFF_FLAGS=--release` applies the release bars) |
-| `make ci` | the test command, which CI runs with a time budget for each step: lock, design, bench, coverage and mutants through sign-off for the top, the mask mutants, lock, design and bench for the region with the mutants of its changed lines, the bench from random start states, the region's bench and its self-test, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, the region's floorplan, LEF outline and reach checks on the placed region with their tests, the region's lint, the tests of the own checks, the budget table and reset-X |
+| `make ci` | the test command, which CI runs with a time budget for each step: lock, design, bench, coverage and mutants through sign-off for the top, the mask mutants, lock, design and bench for the region with the mutants of its changed lines, the bench from random start states, the region's bench and its self-test, synthesis, region placement with its guards, equivalence of the placed region, early sign-off of both levels, the region's floorplan, LEF outline and reach checks on the placed region with their tests, the region's lint, the tests of the own checks, the budget table, reset-X and the reset crossings with their tests |
 | `make synth-region synth-top` | synthesis of both levels |
 | `make region`, `make top` | each level to GDS; the region with its timing views, abstract and parasitics |
 | `make handoff` | the region's and the top's GDS, LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode in `build/handoff/`, each read back, with a manifest of commit and run |
-| `make flat-timing clock-report check-trunk check-bus-plan check-region-lint check-utilisation check-scan-shift check-netlist-latency check-reset-x check-mask-mutants check-region-mutants check-lef-outline check-region-insertion check-region-reach check-region-reach-routed check-spare-reach check-spare-reach-routed cell-growth check-strap-ends` | the own sign-off scripts (with their `-tests` targets where they have them), which `make signoff` runs after the routed layouts and their sign-off |
+| `make flat-timing clock-report check-trunk check-bus-plan check-region-lint check-utilisation check-scan-shift check-netlist-latency check-reset-x check-reset-crossings check-mask-mutants check-region-mutants check-lef-outline check-region-insertion check-region-reach check-region-reach-routed check-spare-reach check-spare-reach-routed cell-growth check-strap-ends` | the own sign-off scripts (with their `-tests` targets where they have them), which `make signoff` runs after the routed layouts and their sign-off |
 | `make check-spare-drive check-spare-reach-tests weak-cells` | the spare output stage's drive, the weak-cell list against the Liberty and the region's clusters; the reach check's tests; the weak-cell list written again |
 | `make budgets bus-plan-table cell-growth worst-paths` | the generated budget table and routed bus plan, and the reports of the run records |
 | `make strap-ends check-strap-ends ir-feed-study` | the top's IR feed points at both ends of every met5 strap, from the final layout, their check against the committed list, and the study fed at one end |
@@ -136,6 +149,7 @@ macros, and the installed `signoff` command, which is the project's sign-off.
 | `make trunk-reference TRUNK_REFERENCE_BUILD=dir` | the trunk's reference list, `flow/top/trunk_reference.txt`, from the build folder of a clean checkout of 111d60f (release 1.3) after its `make signoff` |
 | `make signoff-excerpts`, `make doc-pictures` | the committed excerpts of the last whole runs, and the pictures in `doc/images` |
 | `make bench bench-start bench-region bench-sim bench-selftest` | the bench in Verilator, from random start states, the region's bench, in the simulator, and the self-test |
+| `make interface-figures` | the interface's delays measured at the top's ports on the RTL, written to `runs/interface_figures.txt` |
 
 CI (`.ci/run`) runs `make ci` from a clean checkout with an empty HOME.
 
