@@ -192,8 +192,20 @@ against 1.3's layout; top cells 14,162 against the bar of 14,223; top spare reac
 mask mutants 44 of 44; region check 56 of 56; reset crossings none; 20 chains flushed in
 2,302 cycles.
 
-The release run is made from a clean checkout of the release commit with an empty build
-folder; its result follows here once made.
+The release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+34e4722 with an empty build folder, 35 minutes) gave SIGNOFF PASS for the region (29 checks)
+and the top (31, the record included), with the recorded run's final DEFs (region
+b57e118525ca..., top 88f5a642d31a...) and the same figures. Its own checks ended as the
+recorded run's: 30 of 32 passed, and ``check-region-insertion`` and
+``check-spare-reach-routed`` ended OPEN, so ``make signoff`` failed. Under the release bar
+sign-off's region mutants read 100% and 16 of 20 control mutants (95, 101, 104 and 107 survive
+the top's bench, as in 1.8's release run; the region bench catches 101, 104 and 107), and the
+top's 100% and 100%. The excerpts in ``runs/signoff_region.txt`` and
+``runs/signoff_weymouth.txt`` come from this run.
+
+CI (``.ci/run`` from a clean checkout with an empty HOME) passed its 21 steps in 430 s on
+34e4722 while the release run was going beside it, and in 533 s on 433e239 beside a layout
+run; each step stayed within its budget, the new reset-crossing step at 10 and 12 s of 25 s.
 
 Open
 ----

@@ -41,9 +41,11 @@ PASS for the region (28 checks) and the top (30) and renewed `runs/signoff.csv` 
 its 32 own checks, 30 passed and `check-region-insertion` and `check-spare-reach-routed` ended
 OPEN on their pending rows, so `make signoff` fails.
 
-The release commit is the one that adds this README's release 1.9 section. From a clean
-checkout of it with an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` is
-the release run, whose result the record gives.
+Release 1.9 is commit 34e4722. From a clean checkout of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` took 35 minutes and gave SIGNOFF PASS for the
+region (29 checks) and the top (31) with the recorded run's final DEFs; its own checks ended as
+the recorded run's, 30 of 32 passing and the same two OPEN. Commits after 34e4722 change the
+README, the record and the excerpts only.
 
 Open (each with its row in `signoff/pending` where a check judges it):
 
@@ -97,7 +99,7 @@ bold.
 
 | target | limit | release 1.8 | release 1.9 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 28 / 30 (recorded run); release run in the record | sign-off |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 29 / 31 (release run on 34e4722) | sign-off |
 | own checks | every one passes, none OPEN | 29 of 30 pass; `check-region-insertion` OPEN | 30 of 32 pass; **`check-region-insertion` and `check-spare-reach-routed` OPEN** | `make signoff` |
 | reset crossings | no register takes data or an enable from one that the other domain's reset clears | 14 registers | none (1,390 registers) | `make check-reset-crossings` |
 | crossing labels | a BC0 in either cycle labels the whole crossing, in headers and `CROSSING` | trigger in phase 0 kept the other label | label 0 required and met in `+test=commands` | bench |
@@ -118,7 +120,7 @@ bold.
 | bench files | changed by added tests and checks only | 23 and 211 lines added | 32 lines added to the top bench against 1.8, none changed | `make check-bench-additions` |
 | hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains (2,302 cycles) | `make check-netlist-latency check-scan-shift` |
 | static IR drop, power | against 1.8 | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | region 0.007%, 17.08 mW; top 0.374%, 165.1 mW | sign-off `ir`, `power` |
-| CI | within 20 minutes, each step within its budget | 13.1 min, 20 steps | 8.9 min, 21 steps, each within its budget (433e239, beside a layout run) | `.ci/run` |
+| CI | within 20 minutes, each step within its budget | 13.1 min, 20 steps | 7.2 min, 21 steps, each within its budget (34e4722, beside the release run; 8.9 min on 433e239) | `.ci/run` |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
