@@ -65,9 +65,11 @@ Open (each with its row in `signoff/pending` where a check judges it):
   review row M4 gives why it changes no port of the region.
 - Removing only the all-regions step of the stub-mask test is caught by no run
   (`tb/README.rst`); the best-match search was not reworked.
-- An acknowledge that meets a core reset within a flip-flop's resolution time, and a
-  register-port reset while `clk_core` is stopped, can each perform an access once more than
-  the interface says (found by reasoning, not simulated; `runs/release_1_9.rst`).
+- An acknowledge that meets a core reset within a flip-flop's resolution time may be shown
+  after the reset with its data from before it, and after a register-port reset that came while
+  `clk_core` was stopped, an access started before `clk_core` runs again may be performed
+  twice; the interface says neither (found by reasoning, not simulated;
+  `runs/release_1_9.rst`).
 - The bench's self-test (`make bench-selftest`, outside CI and `make signoff`) fails
   `+test=resets` on its clean stand-in, as on 70b7af7 (`tb/README.rst`).
 
