@@ -156,8 +156,12 @@ all, spares aside               13,653  14,513     14,163
 
 Synthesis gives 8,479 cells against 1.8's 8,249: the request registers' load enables, the
 header's relabel (a subtractor and a mux for each slot), ``CROSSING``'s own register and the
-synchronisers. The hold buffers on the region inputs and the clock tree's buffers grew without
-an RTL change near them; their cause was not traced. The cell bar of 14,223 (release 1.3's
+synchronisers. The hold buffers on the region inputs all sit on the hit links: 287 of the 292
+drive ``hit_*`` pins of the regions (1.8: 49 of 49). Those paths start at the ports with an input
+delay of 0 ns against the top's mean register arrival, and at the fast corner the regions'
+registers sit +0.033 to +0.055 ns after that mean, against +0.016 to +0.040 ns in 1.8 (the top's
+clock reports), so about 15 ps more of their hold is padded. Why the mean moved, and why the
+clock tree has 50 more buffers, was not traced. The cell bar of 14,223 (release 1.3's
 14,200 and 23 cells that the stub mask and the second stages add) holds for top_19_2.
 
 The spare reach check's floor
@@ -214,7 +218,8 @@ Open
   1.8, since the region is 1.8's.
 * ``spare-tap-list``: the register file's tap list is under its floor (above).
 * The two weaknesses of the handshake found by reasoning (above).
-* The hold buffers on the region inputs (292 against 49 in 1.8) and the clock tree's buffers
-  (487 against 437) were not traced to their cause.
+* Why the top's mean register arrival at the fast corner moved about 15 ps against the
+  regions', which pads 287 hit-link pins for hold against 49 in 1.8, and why the clock tree has
+  50 more buffers, was not traced.
 * Region control mutant 95, the all-regions stub-mask step, the best-match search and the
   bench self-test's ``+test=resets`` run stand as in ``tb/README.rst`` and the README.
