@@ -81,8 +81,9 @@ Fast command
 
 ``fcmd_phase0`` must alternate 1, 0 with the crossings. The command flags are in
 :doc:`specification`. A command presented during a core reset, or within 12 cycles after
-``rst_core_n`` rises, may be ignored. Each of its flags may be ignored on its own, and a trigger
-taken there gives an incomplete event with trigger crossing label 0.
+``rst_core_n`` rises, may be ignored. Each of its flags may be ignored on its own. A trigger
+taken there gives an incomplete event, with trigger crossing label 0 if its crossing comes
+before the first crossing that the block processes.
 
 Registers
 ---------
