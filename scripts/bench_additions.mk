@@ -1,5 +1,5 @@
-# Bench files that may only gain lines in this release, against the release 1.8 commit
-BENCH_ADDITIONS_BASE ?= 19e211e
+# Bench files that may only gain lines in this release, against the release 1.9 commit
+BENCH_ADDITIONS_BASE ?= 34e4722
 BENCH_ADDITIONS_FILES := tb/weymouth_tb.sv tb/region_tb.sv
 BENCH_ADDITIONS := $(PYTHON) scripts/bench_additions.py --base $(BENCH_ADDITIONS_BASE)
 BENCH_ADDITIONS_TESTS := $(BUILD)/checks/bench_additions_tests
