@@ -66,14 +66,16 @@ module top_reg_port
   logic launch;
   logic taken;
 
-  // A core reset holds reg_ack low at once, but reaches this side two or three clk_reg edges
-  // later through link_up. An acknowledge taken in those edges was never shown, so as link_up
-  // falls, an acknowledge taken at that edge or the one before is dropped and the access goes
-  // to the core again. One taken earlier was shown before the reset and is kept.
-  logic [1:0] acked_before;
+  // A core reset clears reg_ack at once, but reaches this side only at the second clk_reg edge
+  // after it falls, through link_up. The host sees reg_ack at clk_reg's rising edges, so an
+  // acknowledge launched at the edge before the reset, or taken at any edge up to the one at
+  // which link_up falls, was never seen at 1: as link_up falls, an acknowledge taken at that
+  // edge or at one of the two before it is dropped and the access goes to the core again. One
+  // taken earlier was seen at an edge before the reset and is kept.
+  logic [2:0] acked_before;
   logic       unshown;
 
-  assign unshown = ~link_up & acked & ~acked_before[1];
+  assign unshown = ~link_up & acked & ~acked_before[2];
 
   // a new request waits until the core has dropped the last acknowledge
   assign launch = ~request & req_q & ~acked & ~ack_ok;
@@ -88,7 +90,7 @@ module top_reg_port
     end else begin
       request <= request ? ~ack_ok : launch;
       acked <= acked_next;
-      acked_before <= {acked_before[0], acked};
+      acked_before <= {acked_before[1:0], acked};
     end
   end
 
