@@ -153,5 +153,6 @@ interface-figures: $(TB_DIR)/figures/Vinterface_figures_tb
 	  grep -v '^- ' $(TB_DIR)/figures/run.log | tail -n 5; echo "interface-figures: the run did not finish"; exit 1; fi
 	@{ echo "# Interface figures, written by 'make interface-figures' from tb/interface_figures_tb.sv"; \
 	  echo "# on the RTL of checkout $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
-	  grep '^FIGURE ' $(TB_DIR)/figures/run.log; } > runs/interface_figures.txt
+	  grep '^FIGURE ' $(TB_DIR)/figures/run.log; } > $(TB_DIR)/figures/interface_figures.txt
+	@cp $(TB_DIR)/figures/interface_figures.txt runs/interface_figures.txt
 	@cat runs/interface_figures.txt
