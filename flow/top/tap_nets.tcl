@@ -208,6 +208,42 @@ proc size_tap_driver {net load target} {
   return 0
 }
 
+# The XOR cells, which synthesis keeps for the read stations, can fall short of the branch at
+# their largest size (an xnor2_4 gave 0.536 ns at sign-off in run top_20_1). A tap driver of
+# one is rebuilt as the buffered cell of the same function, with each input on two pins:
+# xnor2 (A, B) as a2bb2o (A1_N = B1 = A, A2_N = B2 = B), (A & B) | (!A & !B), and xor2 (A, B)
+# as o2bb2a with the same pins, (!A | !B) & (A | B). It keeps the old cell's place for the
+# legaliser. Returns whether the driver was rebuilt.
+proc tap_rebuild_xor {net name} {
+  set driver [tap_driver $net]
+  set master [[$driver getMaster] getName]
+  if {[regexp {^(.*__)xnor2_\d+$} $master -> prefix]} {
+    set function a2bb2o
+  } elseif {[regexp {^(.*__)xor2_\d+$} $master -> prefix]} {
+    set function o2bb2a
+  } else {
+    return 0
+  }
+  set new_master [[ord::get_db] findMaster [lindex [tap_sizes ${prefix}${function}_1] 0]]
+  if {$new_master eq "NULL"} {
+    error "tap nets: no ${prefix}${function} cell to rebuild $master"
+  }
+  set a [[$driver findITerm A] getNet]
+  set b [[$driver findITerm B] getNet]
+  set block [ord::get_db_block]
+  set rebuilt [odb::dbInst_create $block $new_master $name]
+  lassign [$driver getLocation] x y
+  $driver setDoNotTouch 0
+  odb::dbInst_destroy $driver
+  $rebuilt setLocation $x $y
+  $rebuilt setPlacementStatus PLACED
+  foreach {pin input} [list A1_N $a B1 $a A2_N $b B2 $b] {
+    [$rebuilt findITerm $pin] connect $input
+  }
+  [$rebuilt findITerm X] connect $net
+  return 1
+}
+
 # Sizes each tap driver up, without adding cells, until it takes the branch within the
 # target. Where moves are allowed, a driver that falls short at its largest size moves to the
 # middle of its loads, and a second round sizes again, also the drivers whose loads the first
@@ -246,9 +282,28 @@ proc size_tap_drivers {load target {allow_moves 1}} {
   }
 
   set misses {}
+  set rebuilt 0
   dict for {net part} $nets {
-    if {![size_tap_driver $net $load $target]} {
+    if {[size_tap_driver $net $load $target]} {
+      continue
+    }
+    set old [tap_driver $net]
+    if {$allow_moves && [tap_rebuild_xor $net tap_rebuilt_[incr ::tap_rebuilt_count]]} {
+      incr rebuilt
+      dict unset before $old
+      dict set before [tap_driver $net] NULL
+    } else {
       lappend misses [$net getName]
+    }
+  }
+  if {$rebuilt > 0} {
+    puts "tap nets: $rebuilt XOR drivers rebuilt as buffered cells"
+    estimate_parasitics -placement
+    set misses {}
+    dict for {net part} $nets {
+      if {![size_tap_driver $net $load $target]} {
+        lappend misses [$net getName]
+      }
     }
   }
 
@@ -257,6 +312,10 @@ proc size_tap_drivers {load target {allow_moves 1}} {
   set resized 0
   set area 0.0
   dict for {driver master} $before {
+    if {$master eq "NULL"} {
+      incr resized
+      continue
+    }
     set now [$driver getMaster]
     if {$now ne $master} {
       incr resized
