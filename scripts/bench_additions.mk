@@ -32,5 +32,6 @@ check-bench-additions-tests:
 	$(call expect_bench_fail,a removed line,--base $(BENCH_ADDITIONS_BASE) tb/region_tb.sv \
 	  --text tb/region_tb.sv=$(BENCH_ADDITIONS_TESTS)/removed_tb.sv)
 	$(call expect_bench_fail,an unknown commit,--base 0000000000 $(BENCH_ADDITIONS_FILES))
-	$(call expect_bench_fail,a path not at the base,--base $(BENCH_ADDITIONS_BASE) scripts/reset_crossings.py)
+	$(call expect_bench_fail,a path not at the base,--base $(BENCH_ADDITIONS_BASE) tb/held_by_no_commit.sv \
+	  --text tb/held_by_no_commit.sv=$(BENCH_ADDITIONS_TESTS)/added_tb.sv)
 	$(call expect_bench_fail,no git,--base $(BENCH_ADDITIONS_BASE) --git no-such-git $(BENCH_ADDITIONS_FILES))
