@@ -596,6 +596,9 @@ foreach guide $guides {
   lassign $guide name kind insts objects x1 y1 x2 y2 macros
   set inside 0
   foreach inst $insts {
+    if {[info exists ::tap_rebuilt] && [dict exists $::tap_rebuilt $inst]} {
+      set inst [dict get $::tap_rebuilt $inst]
+    }
     set box [$inst getBBox]
     if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
       incr inside

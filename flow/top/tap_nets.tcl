@@ -213,7 +213,8 @@ proc size_tap_driver {net load target} {
 # one is rebuilt as the buffered cell of the same function, with each input on two pins:
 # xnor2 (A, B) as a2bb2o (A1_N = B1 = A, A2_N = B2 = B), (A & B) | (!A & !B), and xor2 (A, B)
 # as o2bb2a with the same pins, (!A | !B) & (A | B). It keeps the old cell's place for the
-# legaliser. Returns whether the driver was rebuilt.
+# legaliser, and ::tap_rebuilt maps the old handle to the new cell for lists taken before.
+# Returns whether the driver was rebuilt.
 proc tap_rebuild_xor {net name} {
   set driver [tap_driver $net]
   set master [[$driver getMaster] getName]
@@ -234,6 +235,7 @@ proc tap_rebuild_xor {net name} {
   set rebuilt [odb::dbInst_create $block $new_master $name]
   lassign [$driver getLocation] x y
   $driver setDoNotTouch 0
+  dict set ::tap_rebuilt $driver $rebuilt
   odb::dbInst_destroy $driver
   $rebuilt setLocation $x $y
   $rebuilt setPlacementStatus PLACED
