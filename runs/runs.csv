@@ -136,3 +136,5 @@ top_18_4,2026-12-24,top,detailed route,1.155,0.000,0.098,0,0,,172c7b0,,,,,
 top_19_1,2026-12-25,top,detailed route,0.668,0.000,0.112,0,0,208085,bfe609f,14513,1.663/1.632/1.644/1.674,0.676/0.660/0.668/0.685,1.832/1.863/1.851/1.821,0.629/0.645/0.637/0.620
 top_19_2,2026-12-25,top,detailed route,1.167,0.000,0.106,0,0,,f25e0df,14163,,,,
 top_19_3,2026-12-25,top,detailed route,1.167,0.000,0.106,0,0,217795,8c7eaa8,14162,1.666/1.633/1.643/1.673,0.680/0.662/0.668/0.684,1.832/1.865/1.855/1.825,0.627/0.645/0.639/0.622
+top_20_1,2026-12-25,top,detailed route,1.158,0.000,0.085,0,0,217626,8340f2f,14139,1.666/1.633/1.643/1.673,0.678/0.660/0.670/0.685,1.843/1.876/1.866/1.836,0.643/0.661/0.651/0.636
+top_20_3,2026-12-25,top,detailed route,1.111,0.000,0.085,0,0,216807,20a01f3,13882,1.669/1.635/1.650/1.681,0.679/0.660/0.670/0.686,1.853/1.886/1.871/1.841,0.648/0.667/0.657/0.641
