@@ -13,7 +13,8 @@ second review's rows S1 to S6 keep their names, the review of the Release 1.4 pl
 to P6 in a third table, the review of the Release 1.5 plan rows B1 to B4 in a fourth, the
 review of the Release 1.6 plan rows G1 to G5 in a fifth, the review of the Release 1.7
 plan rows K1 to K4 in a sixth and the review of the Release 1.8 plan rows N1 to N5 in a
-seventh. Rows F1 and F2, in the last table, are faults of the released 1.8 RTL. Rows M1 to M4 are the
+seventh. Rows F1 and F2, in the last table, are faults of the released 1.8 RTL, and row F3 one
+of the released 1.9 RTL. Rows M1 to M4 are the
 control mutants of the region that the top bench left alive in the sign-off's mutant check
 (run ``so_region_mut`` on commit 2c593cd, 16 of 20 caught), with the RTL frozen.
 
@@ -619,7 +620,8 @@ Release 1.7 plan review
        with the six narrowed banks, and ``make check-bench-additions`` against 260c42f
 
 Rows F1 and F2 are faults found in the released 1.8 RTL after its release. Each needed RTL
-changes, made in release 1.9 and laid out with the top again.
+changes, made in release 1.9 and laid out with the top again. Row F3 is a fault found in the
+released 1.9 RTL, mended in release 1.10 and laid out with the top again.
 
 .. list-table::
    :header-rows: 1
@@ -656,3 +658,17 @@ changes, made in release 1.9 and laid out with the top again.
        1, and ``CROSSING`` takes a crossing's label once both its cycles have passed.
      - ``+test=commands``, which requires label 0 and fails on 70b7af7 (19 headers and 6 of
        12 ``CROSSING`` reads)
+   * - F3
+     - A core reset in the clk_reg cycle after the edge that launches ``reg_ack`` clears it
+       before the host's next edge, but the port kept the acknowledge: it dropped only one
+       taken at the edge at which ``link_up`` falls or the one before, and ``link_up`` falls at
+       the second edge after the reset. A pending write was lost, and a pending read returned
+       its data from before the reset.
+     - serious
+     - As ``link_up`` falls, the port drops an acknowledge taken at that edge or at either of
+       the two before it, so only a reset within a flip-flop's resolution time of the host's
+       edge can count either way.
+     - ``+test=resets``, whose host now sees ``reg_ack`` at the rising edges, with a core
+       reset between that launch and the host's next edge in a write and a read of each
+       writable register; it fails on 11f481d, the new bench on 1.9's RTL (six writes lost,
+       six reads with old data)

@@ -408,7 +408,7 @@ Figures of the last layout
 --------------------------
 
 The figures below come from runs region_18_21 (commit 172c7b0, the region of releases 1.8 and
-1.9) and top_19_3 (commit 8c7eaa8), as the recorded run on 0a7c607 read them, from the final DEFs, the stage
+1.9 and 1.10) and top_20_3 (commit 20a01f3), as the recorded run on cd81794 read them, from the final DEFs, the stage
 and clock reports, ``make cell-growth``, ``make check-utilisation`` and the reach checks. The
 clock reports read the final SPEF, which the top extracts from ``final.def`` as sign-off does.
 The sign-off figures (slack, power, IR drop and flat timing) are given in the README.
@@ -442,15 +442,15 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        each
      - final DEF
    * - trunk to the region clock pins
-     - slow 1.666, 1.633, 1.643 and 1.673 ns (``u_region0`` to ``3``) on sign-off's
+     - slow 1.669, 1.635, 1.650 and 1.681 ns (``u_region0`` to ``3``) on sign-off's
        extraction, against release 1.3's layout on the same extraction 1.642, 1.614, 1.632
-       and 1.662 ns (+11 to +24 ps); on the router's own extraction 1.525, 1.502, 1.499 and
-       1.520 ns slow. The region pin loads the trunk with 0.052 pF (slow)
-     - ``make check-trunk``, run top_19_3
+       and 1.662 ns (+18 to +27 ps); on the router's own extraction 1.550, 1.526, 1.520 and
+       1.541 ns slow. The region pin loads the trunk with 0.052 pF (slow)
+     - ``make check-trunk``, run top_20_3
    * - ``clk_core`` registers of the top
-     - register skew 0.277 ns slow, 0.183 ns fast (limit 0.40 ns); the groups within 10 ps
-       of their targets (3.426 and 3.226 ns) at the clock stage and -0.022 to +0.007 ns after
-       the trim that follows repair
+     - register skew 0.277 ns slow, 0.131 ns fast (limit 0.40 ns); the groups -9 to +16 ps
+       from their targets (3.426 and 3.226 ns) at the clock stage, and the trimmed groups
+       -0.022 to +0.031 ns after the trim that follows repair
      - ``make clock-report``; the layout's clock reports
    * - region insertion
      - the views' ``max_clock_tree_path`` at 0.05 ns input slew: slow 1.776 ns, typical
@@ -460,10 +460,10 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        left to repair's sizing read +1.9 ps on the slow max path and -0.1 ps on the min path
      - ``make check-region-insertion``, region_18_21 and region_18_22
    * - top timing on the layout's own report
-     - setup +1.167 ns, hold +0.106 ns
+     - setup +1.111 ns, hold +0.085 ns
      - ``build/weymouth/reports/final.rpt``
    * - top cells, spares and taps aside
-     - 14,162 after the ECO stage, against a bar of 14,223 (release 1.8: 13,653, release 1.3:
+     - 13,882 after the ECO stage, against a bar of 14,220 (release 1.9: 14,162, release 1.3:
        14,200)
      - ``make cell-growth``
    * - spare cells
@@ -478,19 +478,19 @@ The sign-off figures (slack, power, IR drop and flat timing) are given in the RE
        their centre, on the placed and the routed top
      - ``make check-spare-reach``, ``check-spare-reach-routed``
    * - tap drivers
-     - all 398 take the 35 fF branch within 0.5 ns on the routed top (174 register-file and
-       224 command-decode nets, worst 0.486 ns; the register-file part is under its floor of
-       190, pending as ``spare-tap-list``). In the region all 248 take the 37 fF branch on the
+     - all 400 take the 35 fF branch within 0.5 ns on the routed top (181 register-file and
+       219 command-decode nets, worst 0.442 ns; the register-file part is under its floor of
+       187, pending as ``spare-tap-list``). In the region all 248 take the 37 fF branch on the
        routed region (worst 0.450 ns)
      - ``check-spare-reach-routed``, ``place_taps.rpt``, ECO log
    * - other nets of the top logic
-     - 35.7% of their drivers take the 35 fF branch on the routed top (reported, not
+     - 37.1% of their drivers take the 35 fF branch on the routed top (reported, not
        required)
      - ``check-spare-reach-routed``
    * - scan chains
-     - 16 region chains of 552 flip-flops, top chains of 1,087, 1,087, 1,087 and 48, spare
+     - 16 region chains of 552 flip-flops, top chains of 1,087, 1,087, 1,087 and 49, spare
        flip-flops included
-     - ``make check-scan-shift``, region_18_21 and top_19_3
+     - ``make check-scan-shift``, region_18_21 and top_20_3
    * - static IR drop, top fed at one end of each strap
      - 1.274% from the west ends, 1.277% from the east ends (23.0 mV at ``u_region0``), on
        the release 1.1 top

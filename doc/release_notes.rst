@@ -1,9 +1,75 @@
 Release notes
 =============
 
-Releases 1.0 to 1.8 of Weymouth-SF, newest first. Each release is the design of one commit,
+Releases 1.0 to 1.9 of Weymouth-SF, newest first. Each release is the design of one commit,
 and its run record under ``runs/`` gives the runs behind its figures. The current release is
 in the README, with the way each older one is rebuilt.
+
+Release 1.9
+-----------
+
+:Release commit: 34e4722
+:Run record: ``runs/release_1_9.rst``
+
+Release 1.9 mends two faults of the top's RTL and states in the interface what a reader had to
+guess; the region's RTL, layout and views are release 1.8's. A reset of one domain no longer
+reaches registers that the other domain samples through the register-port handshake: the
+request's flag, address and data load only as a request starts, they and the core's read data
+are on no reset, and each side clears its handshake only through a synchroniser of the other
+side's link reset (``make check-reset-crossings``: 14 registers on 1.8's RTL, none in 1.9). A
+BC0 in either cycle of a crossing labels the whole crossing 0, in the headers of triggers of
+both phases and in ``CROSSING``. The top was laid out again by the flow, which repairs setup to
++1.1 ns and puts a diode at each pin that sign-off's antenna check finds broken on the routed
+wires.
+
+Layouts are from commit 8c7eaa8 (runs region_18_21 and top_19_3). The recorded run on 0a7c607
+renewed ``runs/signoff.csv``. From a clean checkout of 34e4722 with an empty build folder,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took 35 minutes and gave SIGNOFF PASS for
+the region (29 checks) and the top (31), with the recorded run's final DEFs (region
+b57e1185..., top 88f5a642...). Of its 32 own checks, 30 passed and ``check-region-insertion``
+and ``check-spare-reach-routed`` ended OPEN on their pending rows, so ``make signoff`` exits 1.
+CI passed its 21 steps in 7.2 minutes on 34e4722.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - 1.8
+     - 1.9
+   * - reset crossings
+     - 14 registers
+     - none (1,390 registers)
+   * - top sign-off setup / hold
+     - +1.175 / +0.106 ns
+     - +1.168 / +0.106 ns
+   * - flat setup / hold
+     - +0.624 / +0.058 ns
+     - +0.624 / +0.054 ns
+   * - trunk against 1.3's layout, slow
+     - -1 to +34 ps
+     - +11 to +24 ps
+   * - top register skew, slow / fast
+     - 0.363 / 0.165 ns
+     - 0.277 / 0.183 ns
+   * - top cells as placed
+     - 13,653 (bar 14,226)
+     - 14,162 (bar 14,223)
+   * - top spare reach and taps
+     - 48.1 um, 398 of 398 (0.486 ns)
+     - 48.1 um, 398 of 398; register-file tap list 174 against 190, pending as
+       ``spare-tap-list``
+   * - top power, static IR drop
+     - 164.6 mW, 0.374%
+     - 165.1 mW, 0.374%
+
+Open at 1.9: ``region-insertion``, ``region-slack`` and side a's fast capture clocks as in 1.8;
+``spare-tap-list``; two weaknesses of the handshake found by reasoning; the hold padding of
+287 hit-link pins (49 in 1.8), not traced; region control mutant 95, the all-regions
+stub-mask step, the best-match search and the bench self-test's ``+test=resets`` run. One of
+the two weaknesses was wider than the record said: a core reset in the whole clk_reg cycle
+after the edge that launches ``reg_ack`` lost a pending access (review row F3, mended in
+1.10).
 
 Release 1.8
 -----------

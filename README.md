@@ -11,41 +11,37 @@ the ports and registers in [doc/interface.rst](doc/interface.rst), the bus plan 
 [doc/bus_plan_routed.rst](doc/bus_plan_routed.rst), the port budgets in
 [doc/budgets.rst](doc/budgets.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), the review table in
-[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.8 in
+[doc/design_review.rst](doc/design_review.rst) and the notes of releases 1.0 to 1.9 in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![routed top level](doc/images/weymouth_routed.png)
 
-The routed top (`make doc-pictures` from the final layout of run top_19_3, release 1.9): four
+The routed top (`make doc-pictures` from the final layout of run top_20_3, release 1.10): four
 regions on the south edge, their SRAM stacks above them, and the concentrator, readout and
 register file at north centre among their spare clusters. The red band down the centre gap
 carries the buses and the clock trunk. The routed region (run region_18_21) is in
 [doc/images/region_routed.png](doc/images/region_routed.png), and its planned clock tree in
 [doc/images/region_clock_tree.png](doc/images/region_clock_tree.png).
 
-## Release 1.9
+## Release 1.10
 
-Release 1.9 mends two faults of the top's RTL and states in the interface what a reader had to
-guess; the region's RTL, layout and views are release 1.8's. A reset of one domain no longer
-reaches registers that the other domain samples through the register-port handshake: the
-request's flag, address and data load only as a request starts, they and the core's read data
-are on no reset, and each side clears its handshake only through a synchroniser of the other
-side's link reset (`make check-reset-crossings` lists the RTL's reset crossings: 14 registers
-on 1.8's RTL, none now). A BC0 in either cycle of a crossing labels the whole crossing 0, in
-the headers of triggers of both phases and in `CROSSING`. The top is laid out again by the
-flow, which now repairs setup to +1.1 ns and puts a diode at each pin that sign-off's antenna
-check finds broken on the routed wires. The record is [runs/release_1_9.rst](runs/release_1_9.rst).
+Release 1.10 mends one fault of the top's RTL: a core reset in the clk_reg cycle after the
+edge that launches `reg_ack` clears it before the host's next edge, and the register port
+kept that acknowledge, so a pending write was lost and a pending read returned its data from
+before the reset. As the core reset reaches the port (`link_up` falls), an acknowledge taken
+at that edge or at either of the two before it is now dropped and the access is carried out
+after the reset. The bench's host now sees `reg_ack` at the rising edges of `clk_reg`, and
+`+test=resets` puts a core reset in that cycle in a write and a read of each writable
+register. The interface's fast-command sentence on triggers after a core reset now agrees
+with the specification. The region's RTL, layout and views are release 1.8's; the top is laid
+out again by the 1.9 flow, whose placement now rebuilds a tap driver of `xnor2` or `xor2` that
+falls short of the spare branch as the buffered cell of its function. The record is
+[runs/release_1_10.rst](runs/release_1_10.rst).
 
-The recorded run on 0a7c607 (layouts of 8c7eaa8, runs region_18_21 and top_19_3) gave SIGNOFF
-PASS for the region (28 checks) and the top (30) and renewed `runs/signoff.csv` (55590a2). Of
+The recorded run on cd81794 (layouts of 20a01f3, runs region_18_21 and top_20_3) gave SIGNOFF
+PASS for the region (28 checks) and the top (30) and renewed `runs/signoff.csv` (d5c5cd7). Of
 its 32 own checks, 30 passed and `check-region-insertion` and `check-spare-reach-routed` ended
 OPEN on their pending rows, so `make signoff` fails.
-
-Release 1.9 is commit 34e4722. From a clean checkout of it with an empty build folder,
-`make signoff THREADS=8 SIGNOFF_FLAGS=--release` took 35 minutes and gave SIGNOFF PASS for the
-region (29 checks) and the top (31) with the recorded run's final DEFs; its own checks ended as
-the recorded run's, 30 of 32 passing and the same two OPEN. Commits after 34e4722 change the
-README, the record and the excerpts only.
 
 Open (each with its row in `signoff/pending` where a check judges it):
 
@@ -56,20 +52,21 @@ Open (each with its row in `signoff/pending` where a check judges it):
 - The region's sign-off setup is +0.028 ns against +0.070 ns on the `nbr_*_in` registers
   (`region-slack`; hold +0.036 ns meets +0.030 ns): the windows between setup and hold there
   are 0.07 to 0.13 ns, and one hold buffer moves hold by about 0.045 ns.
-- The top's register-file tap list holds 174 nets against the floor of 190 (`spare-tap-list`,
-  so the routed spare reach check ends OPEN): the new write decode has fewer gates, and every
-  one of the 174 drivers takes the branch (worst 0.486 ns).
+- The top's register-file tap list holds 181 nets against the floor of 187 (`spare-tap-list`,
+  so the routed spare reach check ends OPEN): the write decode of 1.9's RTL has fewer gates,
+  and every tap driver takes the branch (worst 0.442 ns of 400).
 - Side a's capture clocks sit 19 ps after the registers' mean at the fast corner, 4 ps over
   the 15 ps mark (noted by the region clock report, judged in the record).
 - Sign-off's region control mutant 95 (`u_input.phase` never reset) survives both benches;
   review row M4 gives why it changes no port of the region.
 - Removing only the all-regions step of the stub-mask test is caught by no run
   (`tb/README.rst`); the best-match search was not reworked.
-- An acknowledge that meets a core reset within a flip-flop's resolution time may be shown
-  after the reset with its data from before it, and after a register-port reset that came while
-  `clk_core` was stopped, an access started before `clk_core` runs again may be performed
-  twice; the interface says neither (found by reasoning, not simulated;
-  `runs/release_1_9.rst`).
+- A core reset that falls within a flip-flop's resolution time of the host's first edge after
+  `reg_ack` is launched may count either way: the access is then acknowledged after the reset
+  with its data from before it, or carried out again. After a register-port reset that came
+  while `clk_core` was stopped, an access started before `clk_core` runs again may be performed
+  twice. The interface says neither (found by reasoning, not simulated;
+  `runs/release_1_10.rst`).
 - The bench's self-test (`make bench-selftest`, outside CI and `make signoff`) fails
   `+test=resets` on its clean stand-in, as on 70b7af7 (`tb/README.rst`).
 
@@ -92,37 +89,39 @@ time.
 | 1.6 | 15403bd | `make signoff SIGNOFF_FLAGS=--release` (four own checks end OPEN, as recorded). A checkout of 15403bd passes `lock` at both levels beside the current lock | [runs/release_1_6.rst](runs/release_1_6.rst) |
 | 1.7 | 260c42f | `make signoff SIGNOFF_FLAGS=--release` (`clock-report` fails, `check-trunk` and `check-region-insertion` end OPEN, as recorded). A checkout of 260c42f passes `lock` at both levels beside the current lock | [runs/release_1_7.rst](runs/release_1_7.rst) |
 | 1.8 | 19e211e | `make signoff SIGNOFF_FLAGS=--release` (`check-region-insertion` ends OPEN, as recorded). A checkout of 19e211e passes `lock` at both levels beside the current lock | [runs/release_1_8.rst](runs/release_1_8.rst) |
+| 1.9 | 34e4722 | `make signoff SIGNOFF_FLAGS=--release` (`check-region-insertion` and `check-spare-reach-routed` end OPEN, as recorded). A checkout of 34e4722 passes `lock` at both levels beside the current lock | [runs/release_1_9.rst](runs/release_1_9.rst) |
 
 ## Targets
 
-The figures are release 1.9's, from its recorded run on 0a7c607 (layouts region_18_21 and
-top_19_3), with release 1.8's beside them. Where a figure misses its target, the miss is in
+The figures are release 1.10's, from its recorded run on cd81794 (layouts region_18_21 and
+top_20_3), with release 1.9's beside them. Where a figure misses its target, the miss is in
 bold.
 
-| target | limit | release 1.8 | release 1.9 | run |
+| target | limit | release 1.9 | release 1.10 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 29 / 31 (release run on 34e4722) | sign-off |
-| own checks | every one passes, none OPEN | 29 of 30 pass; `check-region-insertion` OPEN | 30 of 32 pass; **`check-region-insertion` and `check-spare-reach-routed` OPEN** | `make signoff` |
-| reset crossings | no register takes data or an enable from one that the other domain's reset clears | 14 registers | none (1,390 registers) | `make check-reset-crossings` |
-| crossing labels | a BC0 in either cycle labels the whole crossing, in headers and `CROSSING` | trigger in phase 0 kept the other label | label 0 required and met in `+test=commands` | bench |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 28 / 30 (recorded run on cd81794) | sign-off |
+| own checks | every one passes, none OPEN | 30 of 32 pass; `check-region-insertion` and `check-spare-reach-routed` OPEN | 30 of 32 pass; **`check-region-insertion` and `check-spare-reach-routed` OPEN** | `make signoff` |
+| register handshake over a core reset | an access pending at the host's edge is carried out after the reset, an acknowledged one is not repeated | a reset in the clk_reg cycle after `reg_ack`'s launch lost the access | twelve resets in that cycle in `+test=resets` (six writes, six reads) pass; 11f481d, the bench on 1.9's RTL, fails them | bench |
+| reset crossings | no register takes data or an enable from one that the other domain's reset clears | none (1,390 registers) | none (1,391 registers) | `make check-reset-crossings` |
+| crossing labels | a BC0 in either cycle labels the whole crossing, in headers and `CROSSING` | label 0 required and met in `+test=commands` | as 1.9 | bench |
 | core clock, region | setup at least +0.070 ns, hold at least +0.030 ns | **+0.028** / +0.036 ns | **+0.028** / +0.036 ns (the region is 1.8's). **Setup under, pending `region-slack`** | sign-off |
-| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +1.175 / +0.106 ns | +1.168 / +0.106 ns | sign-off, with the region's views |
-| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.624 / +0.058 ns | +0.624 / +0.054 ns | `make flat-timing` |
-| region insertion, min and max path | within 20 ps of 1.5's at each corner and slew | max slow **+207 to +215** ps | as 1.8 (the same views). **Over, pending `region-insertion`** | `make check-region-insertion` |
+| core clock, top | setup at least +1.0 ns, hold at least +0.030 ns | +1.168 / +0.106 ns | +1.153 / +0.079 ns | sign-off, with the region's views |
+| flat timing, both levels | setup at least +0.189 ns (slow), hold at least +0.030 ns (fast) | +0.624 / +0.054 ns | +0.624 / +0.075 ns | `make flat-timing` |
+| region insertion, min and max path | within 20 ps of 1.5's at each corner and slew | as 1.8, max slow **+207 to +215** ps | as 1.8 (the same views). **Over, pending `region-insertion`** | `make check-region-insertion` |
 | region clock pin load | 0.045 to 0.065 pF | 0.052 pF slow, 0.049 pF fast | 0.052 pF slow, 0.049 pF fast | region clock report |
-| `nbr_*_in` capture clocks | each side within 20 ps, mean within 15 ps of the registers' mean, slow and fast | spread 3 to 6 ps; mean -5 and -3 ps (slow), **+19** and +14 ps (fast) | as 1.8 | region clock report |
-| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction | -1 to +34 ps | +11 to +24 ps | `make check-trunk` |
-| top register skew | at most 0.40 ns at each corner, every clock limit met | 0.363 / 0.218 / 0.165 ns (slow, typical, fast) | 0.277 / 0.183 ns (slow, fast), every limit met | `make clock-report` |
+| `nbr_*_in` capture clocks | each side within 20 ps, mean within 15 ps of the registers' mean, slow and fast | as 1.8: mean **+19** and +14 ps (fast) | as 1.8 | region clock report |
+| trunk to the region pins | within 50 ps of 1.3's layout on sign-off's extraction | +11 to +24 ps | +18 to +27 ps | `make check-trunk` |
+| top register skew | at most 0.40 ns at each corner, every clock limit met | 0.277 / 0.183 ns (slow, fast), every limit met | 0.277 / 0.131 ns (slow, fast), every limit met | `make clock-report` |
 | region outline and pins | 1.1's, by the LEF comparison | 1.1's | 1.1's | `make check-lef-outline` |
-| region utilization | 50% within one point | 50.8% with taps | 50.8% with taps (49.1% without) | `make check-utilisation` |
-| region taps, reach, duplicate guard | as in 1.7 | 248 of 248 (0.450 ns), 78.0 um, -0.833 ns | as 1.8 | region reach check |
-| top cells as placed | at most the cell bar (1.3's 14,200 plus the stub mask's and second stages' cells) | 13,653 (bar 14,226) | 14,162 (bar 14,223) | `make cell-growth` |
-| top spare reach and taps | as in 1.7; tap list at least 1.3's plus the stub mask's | 48.1 um, 398 of 398 (0.486 ns) | 48.1 um, 398 of 398 (0.486 ns); **register-file tap list 174 against 190, pending `spare-tap-list`** | `make check-spare-reach-routed` |
-| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; mutants caught | twelve runs pass at both levels; coverage 100%; region 30/30 and 19/20, top 30/30 and 20/20 | twelve runs pass at both levels; coverage 100% of lines and branches; sign-off's mutants: region 100% and 95% (survivor 95, review row M4; 80% by the top bench alone), top 100% and 100%; mask mutants 44 of 44; region check 56 of 56 | sign-off; `make check-mask-mutants check-region-mutants` |
-| bench files | changed by added tests and checks only | 23 and 211 lines added | 32 lines added to the top bench against 1.8, none changed | `make check-bench-additions` |
-| hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains | 14, 0; 20 chains (2,302 cycles) | `make check-netlist-latency check-scan-shift` |
-| static IR drop, power | against 1.8 | region 0.007%, 17.08 mW; top 0.374%, 164.6 mW | region 0.007%, 17.08 mW; top 0.374%, 165.1 mW | sign-off `ir`, `power` |
-| CI | within 20 minutes, each step within its budget | 13.1 min, 20 steps | 7.2 min, 21 steps, each within its budget (34e4722, beside the release run; 8.9 min on 433e239) | `.ci/run` |
+| region utilization | 50% within one point | 50.8% with taps (49.1% without) | as 1.9 | `make check-utilisation` |
+| region taps, reach, duplicate guard | as in 1.7 | as 1.8 | as 1.8 | region reach check |
+| top cells as placed | at most the cell bar (1.3's 14,200 plus the stub mask's and second stages' cells) | 14,162 (bar 14,223) | 13,882 (bar 14,220) | `make cell-growth` |
+| top spare reach and taps | as in 1.7; tap list at least 1.3's plus the stub mask's | 48.1 um, 398 of 398 (0.486 ns); **register-file tap list 174 against 190** | 48.1 um, 400 of 400 (0.442 ns); **register-file tap list 181 against 187, pending `spare-tap-list`** | `make check-spare-reach-routed` |
+| function | twelve runs on the RTL and in `gatesim` on both netlists; coverage at least 90%; mutants caught | twelve runs pass at both levels; coverage 100%; region 100% and 95%, top 100% and 100%; mask mutants 44 of 44; region check 56 of 56 | twelve runs pass at both levels; coverage 100% of lines and branches; sign-off's mutants: region 100% and 95% (survivor 95, review row M4), top 100% and 100%; mask mutants 44 of 44; region check 56 of 56 | sign-off; `make check-mask-mutants check-region-mutants` |
+| bench files | changed by added tests and checks only | 32 lines added to the top bench against 1.8, none changed | 74 lines added to the top bench against 1.9, none changed | `make check-bench-additions` |
+| hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains (2,302 cycles) | 14, 0; 20 chains (2,302 cycles) | `make check-netlist-latency check-scan-shift` |
+| static IR drop, power | against 1.9 | region 0.007%, 17.08 mW; top 0.374%, 165.1 mW | region 0.007%, 17.00 mW; top 0.372%, 164.5 mW | sign-off `ir`, `power` |
+| CI | within 20 minutes, each step within its budget | 7.2 min, 21 steps | 10.3 min, 21 steps, each within its budget (cd81794, beside the recorded run) | `.ci/run` |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
