@@ -160,8 +160,22 @@ forced net pending, and ``check-bench-additions-tests`` failed: its path missing
 was ``scripts/reset_crossings.py``, which the new base 34e4722 holds. The test now names a
 path that no commit holds (aaa70ef).
 
-CI (``.ci/run`` from a clean checkout with an empty HOME) passed its 21 steps in 615 s on
-cd81794, beside the recorded run.
+The release run (``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+e2a3f2f with an empty build folder, 41 minutes beside CI) gave SIGNOFF PASS for the region (29
+checks) and the top (31, the record included), with the recorded run's final DEFs (region
+b57e118525ca..., top 5170dbe80fcb...) and the same figures. Its own checks ended as the
+recorded run's: 30 of 32 passed, and ``check-region-insertion`` and
+``check-spare-reach-routed`` ended OPEN, so ``make signoff`` failed. Under the release bar
+sign-off's region mutants read 100% and 16 of 20 control mutants (95, 101, 104 and 107
+survive the top's bench, as in 1.9's release run), and the top's 100% and 100%. The excerpts
+in ``runs/signoff_region.txt`` and ``runs/signoff_weymouth.txt`` come from this run.
+
+CI (``.ci/run`` from a clean checkout with an empty HOME) passed its 21 steps in 646 s on
+e2a3f2f, beside the release run, and in 615 s on cd81794, beside the recorded run; each step
+stayed within its budget.
+
+No ECO or metal-change script was written for this release, and none that the tree holds was
+made obsolete by it: the top is laid out again by the flow.
 
 Open
 ----

@@ -43,6 +43,14 @@ PASS for the region (28 checks) and the top (30) and renewed `runs/signoff.csv` 
 its 32 own checks, 30 passed and `check-region-insertion` and `check-spare-reach-routed` ended
 OPEN on their pending rows, so `make signoff` fails.
 
+Release 1.10 is commit e2a3f2f. From a clean checkout of it with an empty build folder,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--release` took 41 minutes, beside CI, and gave SIGNOFF
+PASS for the region (29 checks) and the top (31) with the recorded run's final DEFs; its own
+checks ended as the recorded run's, 30 of 32 passing and the same two OPEN. Commits after
+e2a3f2f change the README, the record and the excerpts only. No ECO or metal-change script was
+written for this release or made obsolete by it, since the top is laid out again by the flow;
+the ECO machinery of releases 1.2 and 1.4 runs at f30c5f3 and a126571 (table below).
+
 Open (each with its row in `signoff/pending` where a check judges it):
 
 - The region views' insertion is 215 ps over release 1.5's at the slow corner on the max
@@ -99,7 +107,7 @@ bold.
 
 | target | limit | release 1.9 | release 1.10 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 28 / 30 (recorded run on cd81794) | sign-off |
+| sign-off | SIGNOFF PASS at both levels, release bars | PASS 29 / 31 | PASS 29 / 31 (release run on e2a3f2f) | sign-off |
 | own checks | every one passes, none OPEN | 30 of 32 pass; `check-region-insertion` and `check-spare-reach-routed` OPEN | 30 of 32 pass; **`check-region-insertion` and `check-spare-reach-routed` OPEN** | `make signoff` |
 | register handshake over a core reset | an access pending at the host's edge is carried out after the reset, an acknowledged one is not repeated | a reset in the clk_reg cycle after `reg_ack`'s launch lost the access | twelve resets in that cycle in `+test=resets` (six writes, six reads) pass; 11f481d, the bench on 1.9's RTL, fails them | bench |
 | reset crossings | no register takes data or an enable from one that the other domain's reset clears | none (1,390 registers) | none (1,391 registers) | `make check-reset-crossings` |
@@ -121,7 +129,7 @@ bold.
 | bench files | changed by added tests and checks only | 32 lines added to the top bench against 1.8, none changed | 74 lines added to the top bench against 1.9, none changed | `make check-bench-additions` |
 | hit to stub, scan | 14 cycles, spread 0; every chain flushed | 14, 0; 20 chains (2,302 cycles) | 14, 0; 20 chains (2,302 cycles) | `make check-netlist-latency check-scan-shift` |
 | static IR drop, power | against 1.9 | region 0.007%, 17.08 mW; top 0.374%, 165.1 mW | region 0.007%, 17.00 mW; top 0.372%, 164.5 mW | sign-off `ir`, `power` |
-| CI | within 20 minutes, each step within its budget | 7.2 min, 21 steps | 10.3 min, 21 steps, each within its budget (cd81794, beside the recorded run) | `.ci/run` |
+| CI | within 20 minutes, each step within its budget | 7.2 min, 21 steps | 10.8 min, 21 steps, each within its budget (e2a3f2f, beside the release run; 10.3 min on cd81794) | `.ci/run` |
 
 The figures of each layout run are in [runs/runs.csv](runs/runs.csv), including the trunk's
 delay and the region pins' lead at both corners, the sign-off figures in
